@@ -1,0 +1,995 @@
+===================
+Azha-PWFR interface
+===================
+
+The engine has two stream paths and a register port. On the PSN side (west) it
+receives pseudowire packets from the packet processor and sends fragmented
+pseudowire packets to it. On the AC side (east) it sends reassembled frames to
+the traffic manager and receives frames to be fragmented from it. An AHB-Lite
+slave gives access to the pseudowire tables, the counters and a few control
+registers. This document gives everything that is seen at these ports. The
+implementation is described in the specification.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 56
+
+   * - clock
+     - source
+     - period
+     - use
+   * - clk_core
+     - port ``clk_core``
+     - 941 ps
+     - core logic, reference for all port timing of the synchronous clocks
+   * - clk_psn
+     - clk_core divided by 2
+     - 1,882 ps
+     - PSN ports
+   * - clk_ac
+     - clk_core divided by 4
+     - 3,764 ps
+     - AC ports
+   * - hclk
+     - port ``hclk``
+     - 4.0 ns
+     - AHB port, asynchronous to the others
+   * - scan clock
+     - port ``clk_core``
+     - 10 ns
+     - all flip-flops in shift mode
+
+clk_psn and clk_ac are generated inside the block and are not ports. Each
+rising edge of a divided clock coincides with a rising edge of clk_core. The
+neighbours divide the same PLL output, and ``div_sync`` from the chip clock
+controller makes the phases agree.
+
+Divider alignment
+-----------------
+
+Let ``div_sync`` be sampled high at clk_core rising edge *n*. From edge *n* + 4
+on, clk_psn rises at edges *n* + 4 + 2\ *k* and clk_ac at edges
+*n* + 4 + 4\ *k* (*k* = 0, 1, 2, ...). Between edges *n* + 1 and *n* + 3 a
+divided clock may rise on its previous phase or on the new one. A rising edge
+that would follow the previous rising edge of the same clock by less than its
+period (2 or 4 clk_core cycles) is skipped, and that clock next rises one
+period later. A realignment therefore never shortens a divided period. At most
+one period of each clock is lengthened, by less than one period. A pulse that
+agrees with the current phase changes nothing.
+
+``div_sync`` is sampled on each rising edge of clk_core and is normally a
+single-cycle pulse. A later sample high overrides an earlier one. The phase
+counter has no reset and starts in an unknown state at power-up. One
+``div_sync`` pulse is required before the first release of ``rst_core_n``, at
+least 8 clk_core cycles before the release. After that the phase is kept
+through all resets, and ``div_sync`` is not required again. A pulse in
+mid-traffic is allowed and moves the phase by the rule above. Scan shift
+overwrites the phase, so after test mode a ``div_sync`` pulse is required again
+before ``rst_core_n`` is released, as at power-up.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 10 55
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - clk_core
+     - in
+     - 1
+     -
+     - core clock, 1.0625 GHz, scan clock in shift mode
+   * - hclk
+     - in
+     - 1
+     -
+     - AHB clock, 250 MHz
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     - reset of the whole engine except the AHB slave, active low
+   * - rst_psn_n
+     - in
+     - 1
+     - async
+     - reset of the PSN port logic, active low
+   * - rst_ac_n
+     - in
+     - 1
+     - async
+     - reset of the AC port logic, active low
+   * - hresetn
+     - in
+     - 1
+     - async
+     - reset of the AHB slave, active low
+   * - div_sync
+     - in
+     - 1
+     - clk_core
+     - divider alignment pulse
+   * - psn_rx_data
+     - in
+     - 512
+     - clk_psn
+     - PSN receive data
+   * - psn_rx_valid, psn_rx_sop, psn_rx_eop, psn_rx_err
+     - in
+     - 1 each
+     - clk_psn
+     - PSN receive beat qualifiers
+   * - psn_rx_empty
+     - in
+     - 6
+     - clk_psn
+     - unused bytes in the eop beat
+   * - psn_rx_ready
+     - out
+     - 1
+     - clk_psn
+     - PSN receive ready
+   * - psn_tx_data
+     - out
+     - 512
+     - clk_psn
+     - PSN transmit data
+   * - psn_tx_valid, psn_tx_sop, psn_tx_eop, psn_tx_err
+     - out
+     - 1 each
+     - clk_psn
+     - PSN transmit beat qualifiers
+   * - psn_tx_empty
+     - out
+     - 6
+     - clk_psn
+     - unused bytes in the eop beat
+   * - psn_tx_ready
+     - in
+     - 1
+     - clk_psn
+     - PSN transmit ready
+   * - ac_rx_data
+     - in
+     - 1,024
+     - clk_ac
+     - AC receive data (frames to fragment)
+   * - ac_rx_valid, ac_rx_sop, ac_rx_eop, ac_rx_err
+     - in
+     - 1 each
+     - clk_ac
+     - AC receive beat qualifiers
+   * - ac_rx_empty
+     - in
+     - 7
+     - clk_ac
+     - unused bytes in the eop beat
+   * - ac_rx_pw
+     - in
+     - 10
+     - clk_ac
+     - pseudowire index, valid with sop
+   * - ac_rx_len
+     - in
+     - 14
+     - clk_ac
+     - payload length in bytes, valid with sop
+   * - ac_rx_ready
+     - out
+     - 1
+     - clk_ac
+     - AC receive ready
+   * - ac_tx_data
+     - out
+     - 1,024
+     - clk_ac
+     - AC transmit data (reassembled frames)
+   * - ac_tx_valid, ac_tx_sop, ac_tx_eop, ac_tx_err
+     - out
+     - 1 each
+     - clk_ac
+     - AC transmit beat qualifiers
+   * - ac_tx_empty
+     - out
+     - 7
+     - clk_ac
+     - unused bytes in the eop beat
+   * - ac_tx_pw
+     - out
+     - 10
+     - clk_ac
+     - pseudowire index, valid with sop
+   * - ac_tx_ready
+     - in
+     - 1
+     - clk_ac
+     - AC transmit ready
+   * - ahb_hsel, ahb_hwrite, ahb_hready
+     - in
+     - 1 each
+     - hclk
+     - AHB-Lite select, direction, bus ready
+   * - ahb_haddr
+     - in
+     - 16
+     - hclk
+     - byte address
+   * - ahb_htrans
+     - in
+     - 2
+     - hclk
+     - transfer type
+   * - ahb_hsize, ahb_hburst
+     - in
+     - 3 each
+     - hclk
+     - ignored
+   * - ahb_hprot
+     - in
+     - 4
+     - hclk
+     - ignored
+   * - ahb_hwdata
+     - in
+     - 32
+     - hclk
+     - write data
+   * - ahb_hreadyout
+     - out
+     - 1
+     - hclk
+     - slave ready
+   * - ahb_hresp
+     - out
+     - 1
+     - hclk
+     - always 0 (OKAY)
+   * - ahb_hrdata
+     - out
+     - 32
+     - hclk
+     - read data
+   * - test_mode
+     - in
+     - 1
+     - static
+     - 1 in test, 0 in functional operation
+   * - scan_en
+     - in
+     - 1
+     - scan
+     - 1 during scan shift
+   * - scan_in
+     - in
+     - 16
+     - scan
+     - chain inputs
+   * - scan_out
+     - out
+     - 16
+     - scan
+     - chain outputs
+
+Port timing is given in the requirements, section Targets. The PSN and AC
+ports are sampled and driven on the divided clocks that the block generates,
+with the phase set by ``div_sync``.
+
+
+Streams
+=======
+
+The four streams follow one set of rules.
+
+* A beat is transferred on a rising edge of the port clock at which valid and
+  ready are both high.
+* Byte *k* of a beat is on data bits 8\ *k* + 7 to 8\ *k*. Byte 0 is the first
+  byte on the wire.
+* A frame starts on a new beat, marked by sop, and ends on the beat marked by
+  eop. A one-beat frame has sop and eop on the same beat.
+* ``empty`` is the number of unused bytes at the top of the eop beat. The used
+  bytes are 0 to *N* - empty - 1, where *N* is 64 on the PSN side and 128 on
+  the AC side. ``empty`` is ignored on other beats and driven 0 on them by the
+  engine.
+* ``err`` is meaningful on the eop beat only.
+* The engine's ready outputs are driven from registers and never depend
+  combinationally on valid. A source may see ready go low at any time.
+* Once the engine raises a valid output, it holds valid high and the beat
+  unchanged until the beat is transferred.
+* A source may hold valid low between beats of a frame, and so may the engine.
+* ``ac_rx_pw`` and ``ac_rx_len`` are read with the sop beat. ``ac_tx_pw`` is
+  valid with the sop beat and is held for the rest of the frame.
+
+A source that breaks the framing is handled as follows. A beat with sop while
+a frame is open ends the open frame as if its last beat had carried err, and
+starts a new frame. A beat without sop while no frame is open is discarded.
+Neither case has a counter of its own.
+
+
+PSN frames
+==========
+
+A PSN frame is an 8-byte header followed by the payload. The same format is
+used in both directions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - byte
+     - transmit
+     - receive
+   * - 0
+     - {6'b0, pw[9:8]}
+     - bits 1 to 0 give pw[9:8], bits 7 to 2 are ignored
+   * - 1
+     - pw[7:0]
+     - pw[7:0]
+   * - 2, 3
+     - 0
+     - ignored
+   * - 4
+     - {4'b0000, flags[3:0]} with flags 0
+     - bits 7 to 4 must be 0, flags are ignored
+   * - 5
+     - {frg[1:0], length[5:0]} with length 0
+     - frg is used, length is ignored
+   * - 6
+     - seq[15:8]
+     - seq[15:8]
+   * - 7
+     - seq[7:0]
+     - seq[7:0]
+   * - 8 on
+     - payload
+     - payload
+
+Bytes 4 to 7 are the Ethernet pseudowire control word (RFC 4385) with the
+fragmentation bits of RFC 4623. The fragment field ``frg`` takes these values:
+
+====== ======================
+frg    meaning
+====== ======================
+2'b00  whole frame
+2'b01  first fragment
+2'b11  intermediate fragment
+2'b10  last fragment
+====== ======================
+
+Sequence numbers are 16 bits and count modulo 65,536. Zero is an ordinary
+number and is not skipped.
+
+
+AC frames
+=========
+
+An AC frame carries the payload alone, with no header. ``ac_rx_pw`` and
+``ac_tx_pw`` give the pseudowire index on the sop beat. ``ac_rx_len`` gives
+the payload length in bytes on the sop beat, from 1 to 16,383. The fragmenter
+uses it to set the control words of all fragments before the frame has
+arrived.
+
+``ac_tx_err`` on the eop beat marks a frame that could not be completed. This
+happens only to a frame sent in cut-through (see `Cut-through`_) whose PSN
+packet ended in error, including a PSN packet cut by ``rst_psn_n``. Such a
+frame carries the payload bytes that were received before the error.
+
+
+Fragmentation
+=============
+
+The fragmenter takes frames from the AC receive port and sends PSN packets
+on the PSN transmit port. It reads the pseudowire's TX entry (see
+`Table entries`_) at the sop beat and computes the control words of all
+fragments from ``ac_rx_len`` at that time.
+
+* A frame whose pseudowire has enable 0 is discarded whole and counted in
+  ``tx_drop_disabled``. The sequence number is unchanged.
+* A frame with ``ac_rx_len`` = 0 is discarded whole and counted in
+  ``tx_drop_length``. The sequence number is unchanged.
+* The fragment size is F = 8 x F8 bytes. When F8 = 0 or len <= F, the frame is
+  sent as one whole packet (frg 00). Otherwise it is sent as
+  n = ceil(len / F) fragments.
+* Fragment *k* (*k* = 0 to n - 1) carries payload bytes *k* x F to
+  min((*k* + 1) x F, len) - 1. Fragment 0 has frg 01, fragment n - 1 has
+  frg 10, and the others have frg 11.
+* Each packet takes the next sequence number. With S the entry's sequence
+  number at the sop beat, packet *k* carries S + *k*, and the entry is written
+  back with S + n when the frame ends.
+* Each packet starts on a new PSN beat and has the header of section
+  `PSN frames`_, with flags 0 and length 0.
+* ``ac_rx_err`` on the eop beat ends the packet being sent with
+  ``psn_tx_err`` = 1 and is counted in ``tx_err``.
+* A frame that ends before len bytes ends the packet being sent, at the last
+  byte received, with ``psn_tx_err`` = 1. No further packet of that frame is
+  sent. The entry is still written back with S + n. The frame is counted in
+  ``tx_drop_length``. A frame that ends exactly at a fragment boundary before
+  len bytes ends that fragment with ``psn_tx_err`` = 1.
+* A frame that runs past len bytes has the excess bytes discarded and is
+  counted in ``tx_drop_length``. Its packets are sent as computed from len,
+  without error. If ``ac_rx_err`` is set on its eop beat after the last packet
+  has been sent, the frame is counted in ``tx_err`` and no packet is marked.
+
+F8 ranges from 1 to 4,095, so F ranges from 8 to 32,760 bytes. A fragment size
+of 64\ *j* - 8 bytes gives PSN packets of exactly *j* beats.
+
+
+Reassembly
+==========
+
+The reassembly takes PSN packets, checks them, holds those that arrive early
+and joins fragments into frames for the AC transmit port. Each pseudowire has
+an expected sequence number. While anything of a pseudowire is held, the
+pseudowire has an open context, which holds the expected number, the partial
+frame in progress and up to eight early packets. At most 64 contexts are open
+at a time. The number *d* below is (seq - expected) mod 65,536.
+
+Checks and classification
+-------------------------
+
+Each packet is checked in the order of the table. The first row that applies
+decides, and the packet is counted in that row's counter only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - step
+     - condition
+     - outcome
+   * - 1
+     - frame shorter than 9 bytes, or bits 7 to 4 of byte 4 not 0
+     - dropped, ``rx_drop_hdr``, expected number unchanged
+   * - 2
+     - no open context and the RX entry has enable 0
+     - dropped, ``rx_drop_disabled``, expected number unchanged
+   * - 3
+     - d >= 32,768 (behind)
+     - dropped, ``rx_drop_late``
+   * - 4
+     - 9 <= d <= 32,767 with an open context
+     - dropped, ``rx_drop_window``
+   * - 5
+     - 9 <= d <= 32,767 with no open context
+     - resynchronisation: expected := seq, ``rx_resync`` counted, and the
+       packet continues as in order (d = 0)
+   * - 6
+     - 1 <= d <= 8 and slot d already holds a packet
+     - dropped, ``rx_drop_dup``
+   * - 7
+     - 1 <= d <= 8
+     - held in slot d (see `Held packets`_)
+   * - 8
+     - d = 0
+     - in order (see `In-order packets`_)
+
+With an open context the expected number and the timeout come from the
+context, and the RX entry is not read. Its enable bit is checked only for
+packets of a pseudowire with no open context.
+
+A packet accepted at step 5, 7 or 8 that ends with ``psn_rx_err`` = 1 is
+dropped and counted in ``rx_drop_err``. Its cells are freed and its sequence
+number stays missing, as if the packet had been lost. A frame in cut-through
+is the exception (see `Cut-through`_). A packet dropped at another step is
+counted at that step, whatever its err bit.
+
+In-order packets
+----------------
+
+An in-order packet is placed according to its fragment field and the partial
+frame of its pseudowire. A partial frame exists after a first fragment has
+been accepted and until its last fragment arrives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - frg
+     - partial frame
+     - outcome
+   * - 00
+     - none
+     - Whole frame. Delivered (in cut-through when no context is open).
+   * - 00
+     - open
+     - The partial frame is freed and counted in ``rx_drop_frag``. The packet
+       is then delivered as a whole frame.
+   * - 01
+     - none
+     - Starts a partial frame.
+   * - 01
+     - open
+     - The partial frame is freed and counted in ``rx_drop_frag``. The packet
+       starts a new partial frame.
+   * - 11
+     - open
+     - Appended to the partial frame.
+   * - 10
+     - open
+     - Appended. The frame is complete and is delivered.
+   * - 11 or 10
+     - none
+     - The packet is freed and counted in ``rx_drop_frag``.
+
+An in-order packet that ends without error consumes its sequence number,
+whatever its outcome above. The expected number then advances by one, and held
+packets at the new expected number are taken in turn by the same rules
+(joining). A whole frame (frg 00) with fewer than 60 payload bytes is a runt.
+It consumes its sequence number, is counted in ``rx_drop_runt`` and is not
+delivered.
+
+Held packets
+------------
+
+A packet with 1 <= d <= 8 is held in slot d of its pseudowire's context. A
+context is opened for it if none is open. A held packet is taken when the
+expected number reaches its sequence number, and is then handled as an
+in-order packet.
+
+* A held packet takes buffer cells only while more free cells remain than the
+  value of the RESERVE register. When it needs a cell and no more than RESERVE
+  cells are free, it is dropped, its cells are freed, and it is counted in
+  ``rx_drop_nobuf``. The reserve is kept for in-order packets, so held packets
+  never block the packet that closes their gap.
+* When a context is needed and all 64 are open, the packet is dropped and
+  counted in ``rx_drop_nobuf``. A held packet so dropped leaves the expected
+  number unchanged. An in-order first fragment so dropped consumes its number.
+* A held runt (frg 00, fewer than 60 payload bytes) is dropped and counted in
+  ``rx_drop_runt``. Its number stays missing.
+
+Buffer rules
+------------
+
+The buffer holds 512 cells of 64 bytes. Each packet starts in a new cell. An
+in-order packet may use any free cell, the reserve included. When an
+in-order packet needs a cell and none is free, the reassembly waits while a
+complete frame or a frame in cut-through remains to be read, and
+``psn_rx_ready`` falls. When nothing remains to be read, the arriving packet is
+dropped and counted in ``rx_drop_nobuf``, the partial frame of its context is
+freed, and the expected number advances past the packet.
+
+Timeout
+-------
+
+A context's timer restarts when the context opens and whenever its expected
+number advances. The timer counts ticks of 1,024 clk_core cycles and expires
+after T8 ticks, where T8 is the RX entry's timeout field (T8 = 0 means 256
+ticks). The first tick can come at any time within the first 1,024 cycles, so
+the timeout lies between T8 - 1 and T8 ticks after the restart. At expiry:
+
+1. the partial frame, if any, is freed,
+2. the expected number skips to the lowest held sequence number, and
+3. held packets are then joined by the in-order rules, so that complete frames
+   behind the gap are delivered.
+
+Each expiry is counted once in ``rx_timeout``. A context that holds nothing
+after the expiry closes. A context closes whenever it holds nothing, and its
+expected number is then written back to the RX entry.
+
+Cut-through
+-----------
+
+A whole frame (frg 00) that is in order and has no open context is sent in
+cut-through. It is queued for the AC transmit port when its first cell is
+complete, or at its end when it is shorter than one cell, and it is read while
+it is still being written. Its sequence number is consumed when it is
+accepted. If the PSN packet then ends with ``psn_rx_err`` = 1, or is cut by
+``rst_psn_n``, the AC frame ends with ``ac_tx_err`` = 1 on its eop beat and the
+packet is counted in ``rx_drop_err``. A runt never reaches the AC port, because
+it is shorter than one cell and is checked at its end.
+
+Delivery order
+--------------
+
+Frames leave the AC transmit port in the order in which they are queued. A
+frame in cut-through is queued at its first cell, and any other frame when
+it is complete. Frames of one pseudowire leave in sequence order.
+While the AC port is stalled, up to 64 frames wait in the queue, and further
+frames hold the reassembly, which lowers ``psn_rx_ready``.
+
+
+AHB slave
+=========
+
+The slave is AHB-Lite with 32-bit data. A transfer starts at a rising edge of
+hclk at which ``ahb_hsel`` = 1, ``ahb_hready`` = 1 and ``ahb_htrans`` is
+NONSEQ or SEQ. IDLE and BUSY transfers complete with no wait state.
+
+* All accesses are 32-bit word accesses. ``ahb_hsize`` is ignored, and
+  ``ahb_haddr[1:0]`` are ignored.
+* ``ahb_hburst`` and ``ahb_hprot`` are ignored. Each beat of a burst is handled
+  as a single access with its wait states.
+* ``ahb_hresp`` is always 0 (OKAY).
+* ``ahb_hreadyout`` is low from the first cycle of the data phase until the
+  access completes. Read data is valid on ``ahb_hrdata`` in the cycle in which
+  ``ahb_hreadyout`` returns high. Write data is taken from ``ahb_hwdata`` in the
+  data phase.
+* Reads of unmapped addresses return 0. Writes to unmapped addresses and
+  read-only registers are ignored. Neither gives an error response.
+
+All accesses are carried out on the core side. Once ``core_ready`` is 1 and no
+reset is active, an access completes within 16 wait states. Table and
+context accesses wait for an idle cycle of the memory (see `Concurrent
+requests`_). While ``rst_core_n`` is active, and until the initialisation after
+it has ended, table and context accesses wait with ``ahb_hreadyout`` low.
+Register and counter accesses wait only while the core side is in reset.
+
+
+Register map
+============
+
+Addresses are byte addresses on ``ahb_haddr``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 10 48
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x0000
+     - ID
+     - RO
+     - 0x5057_0001
+   * - 0x0004
+     - STATUS
+     - RO
+     - bit 0 core_ready (initialisation done), other bits 0
+   * - 0x0008
+     - RESERVE
+     - RW
+     - bits 9 to 0, cells kept for in-order packets, reset value 24, other
+       bits read 0
+   * - 0x0100 + 4\ *i*, *i* = 0 to 31
+     - counter *i*
+     - RW
+     - see `Counters`_, a write clears
+   * - 0x1000 + 4\ *pw*
+     - RX entry
+     - RW
+     - see `Table entries`_
+   * - 0x2000 + 4\ *pw*
+     - TX entry
+     - RW
+     - see `Table entries`_
+   * - 0x4000 + 32\ *c* + 4\ *w*
+     - context *c*, word *w*
+     - RO
+     - *c* = 0 to 63, *w* = 0 to 7, see `Context words`_
+
+A RESERVE value of 512 or more makes each held packet a ``rx_drop_nobuf``
+drop. Its reset value holds back one packet of up to 1,536 payload bytes.
+
+
+Table entries
+=============
+
+Both pseudowire tables have one 32-bit entry for each of the 1,024
+pseudowires. After ``rst_core_n`` all entries are 0, which is a disabled
+pseudowire with no fragmentation, the longest timeout and sequence number 0.
+Reserved bits read 0 and are ignored on write.
+
+RX entry
+--------
+
+======== ========== ===================================================
+bits     field      meaning
+======== ========== ===================================================
+31       enable     1 accepts packets of this pseudowire
+30 to 24 reserved
+23 to 16 T8         timeout in ticks of 1,024 clk_core cycles, 0 = 256
+15 to 0  expected   next expected sequence number
+======== ========== ===================================================
+
+While a context of the pseudowire is open, its expected number lives in the
+context, and the entry's expected field is out of date until the context
+closes.
+
+TX entry
+--------
+
+======== ========== ===================================================
+bits     field      meaning
+======== ========== ===================================================
+31       enable     1 accepts frames of this pseudowire
+30 to 28 reserved
+27 to 16 F8         fragment size in units of 8 bytes, 0 = no
+                    fragmentation
+15 to 0  sequence   sequence number of the next packet
+======== ========== ===================================================
+
+Context words
+-------------
+
+A context is 256 bits, read as eight words. Word *w* holds context bits
+32\ *w* + 31 to 32\ *w*. The words of a closed context hold stale values. Cell
+fields are 9-bit cell indices, and fill fields give the number of bytes in a
+cell minus one.
+
+========== =========== ============================================
+bits       field       meaning
+========== =========== ============================================
+15 to 0    expected    next expected sequence number
+24 to 16   chain head  first cell of the partial frame
+33 to 25   chain tail  last cell of the partial frame
+39 to 34   chain fill  fill of the partial frame's last cell
+255 to 40  slots       eight slots of 27 bits
+========== =========== ============================================
+
+Slot *d* (*d* = 1 to 8) holds the packet with sequence number expected + *d*
+and occupies context bits 40 + 27(*d* - 1) onward, with these fields:
+
+========== =========== ============================================
+slot bits  field       meaning
+========== =========== ============================================
+0          valid       the slot holds a packet
+2 to 1     frg         fragment field of the held packet
+11 to 3    head        first cell of the held packet
+20 to 12   tail        last cell of the held packet
+26 to 21   fill        fill of the held packet's last cell
+========== =========== ============================================
+
+The pseudowire index, the open flag, the partial-frame flag, T8 and the timer
+of each context are held beside the context lookup and are not readable.
+
+
+Counters
+========
+
+Each counter is 32 bits wide and saturates at 0xFFFF_FFFF. A write of any
+value clears it. ``rst_core_n`` clears all counters. Counters 20 to 31 read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 74
+
+   * - *i*
+     - name
+     - event counted
+   * - 0
+     - rx_frames
+     - a frame complete in the buffer without error, counted when it is
+       queued, or at its end for a frame in cut-through
+   * - 1
+     - rx_drop_hdr
+     - a PSN packet shorter than 9 bytes, or with bits 7 to 4 of byte 4 not 0
+   * - 2
+     - rx_drop_disabled
+     - a PSN packet of a disabled pseudowire with no open context
+   * - 3
+     - rx_drop_runt
+     - a whole frame (frg 00) with fewer than 60 payload bytes that was in
+       order or would have been held
+   * - 4
+     - rx_drop_late
+     - a PSN packet with d >= 32,768
+   * - 5
+     - rx_drop_window
+     - a PSN packet with 9 <= d <= 32,767 and an open context
+   * - 6
+     - rx_drop_dup
+     - a PSN packet with 1 <= d <= 8 whose slot already holds a packet
+   * - 7
+     - rx_drop_frag
+     - a partial frame freed by a fragment-order violation, or a last or
+       intermediate fragment freed because no frame was open, one count for
+       each freed item
+   * - 8
+     - rx_drop_err
+     - an accepted PSN packet that ended with ``psn_rx_err`` = 1, including a
+       packet cut by ``rst_psn_n``
+   * - 9
+     - rx_drop_nobuf
+     - a PSN packet dropped for lack of a buffer cell or of a free context
+   * - 10
+     - rx_resync
+     - a resynchronisation (9 <= d <= 32,767 with no open context)
+   * - 11
+     - rx_timeout
+     - a context timer expiry
+   * - 12
+     - tx_frames
+     - an AC frame accepted for fragmentation (enabled, len >= 1), counted at
+       its sop beat
+   * - 13
+     - tx_fragments
+     - a PSN packet sent with frg other than 00
+   * - 14
+     - tx_drop_disabled
+     - an AC frame of a disabled pseudowire
+   * - 15
+     - tx_drop_length
+     - an AC frame with ``ac_rx_len`` = 0, or whose beats hold fewer or more
+       bytes than ``ac_rx_len``
+   * - 16
+     - tx_err
+     - an AC frame with ``ac_rx_err`` = 1 on its eop beat, including a frame
+       cut by ``rst_ac_n``
+   * - 17
+     - ac_tx_frames
+     - a frame whose eop beat is transferred on the AC transmit port, with or
+       without ``ac_tx_err``
+   * - 18
+     - psn_rx_cut
+     - a PSN receive frame ended with an error because ``rst_psn_n`` cut it
+   * - 19
+     - ac_rx_cut
+     - an AC receive frame ended with an error because ``rst_ac_n`` cut it
+
+A counter counts at most one event per clk_core cycle.
+
+
+Concurrent requests
+===================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource. Where the order is free, either order can occur, and the result is
+always that of one order or the other, not a mixture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - AHB access to the RX or TX table and traffic using the same memory
+     - Traffic has priority, and the AHB access takes the next idle cycle. An
+       access that has waited 8 clk_core cycles takes the next cycle, and the
+       packet waits one cycle. This can happen only on the RX table, when
+       one-beat runts or orphan fragments arrive back to back.
+   * - AHB write to a TX entry and the sop beat of a frame of the same
+       pseudowire reaching the table
+     - Order free. The frame uses either the old or the new entry.
+   * - AHB write to a TX entry while a frame of that pseudowire is being
+       fragmented
+     - The frame uses the entry read at its sop beat. At the frame's end the
+       engine writes only the sequence field (S + n). The written enable and
+       F8 apply from the next frame, and a written sequence number is
+       replaced.
+   * - AHB write to an RX entry while a whole frame of that pseudowire is in
+       progress or its context is open
+     - Packets of the open context or frame keep using the values they were
+       started with. When the frame ends or the context closes, the engine
+       writes only the expected field. The written enable and T8 apply to the
+       next packet that reads the entry, and a written expected number is
+       replaced.
+   * - AHB write to one pseudowire's entry while the engine writes back the
+       other entry of the same memory row (pw and pw ^ 1)
+     - Both take effect. The engine's write-back leaves the other entry
+       unchanged.
+   * - AHB read of an RX entry while a context of that pseudowire is open
+     - Returns the table contents, whose expected field is out of date.
+   * - AHB read of a context word while the context is updated
+     - Returns the word before or after the update. Words read by separate
+       accesses can come from different updates.
+   * - Two PSN packets of one pseudowire back to back
+     - Handled in arrival order. The second sees all effects of the first
+       (expected number, slots, partial frame, context opened or closed).
+   * - Two AC frames of one pseudowire back to back
+     - The second frame's first packet carries S + n of the first.
+   * - Counter event and counter write in one clk_core cycle
+     - The clear is applied first and the event is counted, so the counter
+       holds 1.
+   * - Counter event and counter read in one clk_core cycle
+     - The read returns the value before the event.
+   * - Context timer expiry and a packet of the same context
+     - Order free. If the packet comes first and advances the expected number,
+       the timer restarts and no expiry occurs.
+   * - RESERVE write during traffic
+     - Applies to cell decisions after the write completes. Cells already
+       taken are kept.
+   * - AHB table or context access during initialisation after
+       ``rst_core_n``
+     - Waits with ``ahb_hreadyout`` low until ``core_ready`` is 1, and is then
+       carried out on the initialised table.
+   * - Frame in cut-through read while it is being written
+     - The reader never passes the writer. When the PSN side pauses,
+       ``ac_tx_valid`` may fall between beats of the frame.
+   * - Completion queue full
+     - The reassembly waits, and ``psn_rx_ready`` falls.
+
+
+Resets
+======
+
+Each reset input is asserted and released asynchronously by its source and
+is synchronised inside the block, assertion and release alike. Each stream
+port closes one cycle of its clock before the logic behind it enters reset,
+and opens one cycle after that logic leaves reset. While closed, its
+ready and valid outputs are low, so no transfer takes place.
+
+Port timing
+-----------
+
+For a reset that acts on a port's clock domain, with edges counted on that
+port's clock:
+
+* after the reset input falls, a transfer can still occur at the first four
+  rising edges, and none occurs from the fifth edge on,
+* after the reset input rises, no transfer occurs before the sixth rising
+  edge, and from the seventh edge on the port transfers normally,
+* the receive ports open only when ``core_ready`` is also 1.
+
+``rst_core_n`` closes the PSN and AC ports by these rules. The core logic
+enters reset only after both have closed, at most 21 clk_core cycles after
+``rst_core_n`` falls.
+
+What each reset does
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - reset
+     - clears
+     - keeps
+   * - rst_core_n
+     - all core logic, the PSN and AC port logic, the buffer, contexts and
+       completion queue, all counters, RESERVE (to 24), and both pseudowire
+       tables (to 0, by the initialisation after release)
+     - the divider phase and the divided clocks, which keep running, and the
+       AHB slave on hclk
+   * - rst_psn_n
+     - the PSN port registers and the clk_psn side of the PSN gearboxes
+     - the core, tables, buffer and counters
+   * - rst_ac_n
+     - the AC port registers and the clk_ac side of the AC gearboxes
+     - the core, tables, buffer and counters
+   * - hresetn
+     - the hclk side of the AHB slave
+     - everything on the core side, registers and counters included
+
+After ``rst_core_n`` is released, the engine initialises its tables and free
+lists with the ports closed. STATUS.core_ready rises within 300 clk_core cycles
+of the release. Until then the receive ports stay closed and table accesses
+wait.
+
+A frame in progress when a port reset acts is handled as follows.
+
+* PSN receive: if part of the frame has passed to the core, the core ends it
+  with an error. The reassembly counts the packet in ``rx_drop_err``, and a
+  frame in cut-through ends on the AC side with ``ac_tx_err``. The cut is
+  counted in ``psn_rx_cut``. Beats held in the port registers are lost.
+* AC receive: the core ends the frame with an error, and the fragmenter ends
+  the packet being sent with ``psn_tx_err`` = 1. The frame is counted in
+  ``tx_err`` and ``ac_rx_cut``.
+* PSN transmit and AC transmit: the frame stops at the port without an eop
+  beat. The core discards the rest of that frame, and frees its cells on the
+  AC side, so the core does not stall. The next frame starts with sop.
+
+An AHB access in progress when ``hresetn`` is asserted is lost to the master.
+The core side completes an access that it has started, and the slave starts no
+new access until the handshake has returned to idle. A write so caught may or
+may not take effect. An access in progress when ``rst_core_n`` is asserted is
+carried out either before the reset or after it, table accesses after the
+initialisation. A write so caught may be carried out both times. During
+``hresetn`` the slave drives ``ahb_hreadyout`` high and takes no transfer.
+
+Minimum lengths
+---------------
+
+Each reset input must stay asserted for at least the time in the table. The
+derivation is given in the specification, section Resets.
+
+============ ================================================
+reset        minimum asserted time
+============ ================================================
+rst_core_n   32 clk_core cycles (8 clk_ac cycles)
+rst_psn_n    32 clk_core cycles (16 clk_psn cycles)
+rst_ac_n     32 clk_core cycles (8 clk_ac cycles)
+hresetn      4 hclk cycles
+============ ================================================
+
+At power-up ``rst_core_n`` must be asserted with clk_core running, and a
+``div_sync`` pulse must occur before its release (see `Divider alignment`_).
