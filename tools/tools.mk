@@ -1,0 +1,89 @@
+# synthesis: gatesyn; place and route: laypnr in the ORFS flow; equivalence: eqcheck
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+
+TOOL_FILES := tools/tools.mk tools/synth.tcl
+
+# synthesis
+SYNTH_EFFORT ?= 2
+SYNTH_CLOCK_GATING ?= 0
+SYNTH_SETTINGS = $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATING) $(TOP)
+
+$(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth.stamp
+	@mkdir -p $(SYNTH_DIR)/reports
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) \
+	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) \
+	SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_NETLIST=$@.new SYNTH_REPORTS=$(SYNTH_DIR)/reports \
+	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	mv $@.new $@
+
+# layout: the ORFS flow run by laypnr
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ORFS_DIR)) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(TOP).v) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+ORFS_LOG = $(FLOW_DIR)/logs
+orfs_step = mkdir -p $(ORFS_LOG); $(ORFS) $(1) > $(ORFS_LOG)/$(2).log 2>&1 || { tail -40 $(ORFS_LOG)/$(2).log; exit 1; }
+
+$(RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/$(TOP).v $(STAMPS)/floorplan.stamp
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/$(TOP).v $(RESULTS)/1_2_yosys.v
+	cp $(SDC_FUNC) $(RESULTS)/1_2_yosys.sdc
+	$(call orfs_step,do-1_synth do-floorplan,floorplan)
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.stamp
+	$(call orfs_step,do-place,place)
+
+$(FLOW_DIR)/floorplan/figures.txt: $(RESULTS)/2_floorplan.odb flow/export.tcl
+	$(call orfs_step,run RUN_SCRIPT=$(CURDIR)/flow/export.tcl EXPORT_STAGE=2_floorplan EXPORT_DIR=$(abspath $(@D)) RUN_LOG_NAME_STEM=export_floorplan,export_floorplan)
+
+$(PLACE_DIR)/$(TOP).def $(PLACE_DIR)/figures.txt &: $(RESULTS)/3_place.odb flow/export.tcl
+	$(call orfs_step,run RUN_SCRIPT=$(CURDIR)/flow/export.tcl EXPORT_STAGE=3_place EXPORT_DIR=$(abspath $(PLACE_DIR)) RUN_LOG_NAME_STEM=export_place,export_place)
+
+# equivalence of the placed netlist with the RTL
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the
+# real build folder with its inputs one level down.
+EQ_WORK = $(realpath $(BUILD))/flow/eq
+EQ_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
+EQ_BUDGET ?= 1200
+
+$(FLOW_DIR)/eq/pass: $(PLACE_DIR)/$(TOP).def $(SYNTH_DIR)/$(TOP).v
+	rm -rf $(EQ_WORK) && mkdir -p $(EQ_WORK)/in
+	$(GATESYN) ref --top $(TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out --threads $(THREADS) \
+		-o $(EQ_WORK)/in/ref.v --findings $(EQ_WORK)/in/ref.findings $(RTL_FILES) > $(EQ_WORK)/ref.log 2>&1 \
+		|| { tail -20 $(EQ_WORK)/ref.log; exit 1; }
+	cp $(PLACE_DIR)/$(TOP)_functional.v $(EQ_WORK)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_WORK)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: $(TOP)"; \
+	  echo "verilog_design2_top: $(TOP)"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQ_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk_core, hclk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQ_BUDGET)"; \
+	  echo "report_json: eq.json"; \
+	  echo "log_file: eq.log"; } > $(EQ_WORK)/job.yaml
+	cd $(EQ_WORK) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
+		if [ $$status -ne 0 ]; then echo "equivalence check failed with exit $$status"; exit 1; fi
+	touch $@
+
+# constraints that match nothing
+# gatesyn (SDC-002) and the timer of the flow (STA warnings) both name an SDC object that
+# they cannot find.
+check-sdc: $(RESULTS)/2_floorplan.odb
+	@if grep -E "SDC-002|STA-[0-9]+\].*(not found|no match)" $(SYNTH_DIR)/synth.log $(ORFS_DIR)/logs/asap7/$(TOP)/base/1_synth.log; then \
+		echo "constraints name objects that do not exist"; exit 1; fi
