@@ -1,0 +1,51 @@
+FLOW_SOURCE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT := $(abspath $(FLOW_SOURCE)/..)
+
+export DESIGN_NAME = pwfr
+export DESIGN_NICKNAME = pwfr
+export PLATFORM = asap7
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT)/constraints/pwfr_func.sdc
+export FLOW_SETTINGS = $(FLOW_SOURCE)/floorplan.cfg
+
+# cells
+# LVT first: it gives the flops and the clock buffers; SLVT only if timing needs it.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+
+# memories
+MEMORIES = fakeram_256x128 fakeram7_256x32 fakeregfile_64x64 fakeram_256x64 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+# The outline comes from the netlist unless FROZEN_CORE gives the core's width and height.
+export FROZEN_CORE ?=
+export PRE_FLOORPLAN_TCL = $(FLOW_SOURCE)/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_SOURCE)/pins.tcl
+export PIN_ORDER_DIR = $(FLOW_SOURCE)/pins
+export POST_FLOORPLAN_TCL = $(FLOW_SOURCE)/scan_swap.tcl
+export SCAN_EXCLUDE = $(FLOW_SOURCE)/scan_exclude.txt
+export MACRO_PLACEMENT_TCL = $(FLOW_SOURCE)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_SOURCE)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SOURCE)/scan_stitch.tcl
+export SKIP_REPORT_METRICS = 1
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SOURCE)/layer_rc.tcl

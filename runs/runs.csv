@@ -1,0 +1,4 @@
+run,stage,cells,utilization_pct,WNS_ps,TNS_ps,hold_ps,overflow,DRC count,area_um2
+first-placement,synthesis,88551,,-414.5,-552216.6,,,,13086.8
+first-placement,floorplan,88983,48.73,-11.0,-69.9,-11.7,,,15508.0
+first-placement,place,101669,50.26,-59.5,-307.2,-2.6,0.0991,,16488.4
