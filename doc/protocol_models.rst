@@ -1,0 +1,467 @@
+Protocol models
+===============
+
+Two Murphi models check the reassembly protocol before and beside its RTL. The
+messages model (``model/murphi/reassembly_messages.m``) follows packets, held
+slots, frames and cells at the level of the reassembly rules. The pipeline
+model (``model/murphi/buffer_pipeline.m``) follows the context
+read-modify-write and the buffer manager cycle by cycle, with the slot
+ownership, the free lists and the hand-over of freed cells. Both are checked
+by explicit state enumeration with Rumur, which the project installs from its
+Debian package (``.ci/install-model.sh``). ``make model`` builds and runs every
+configuration in the table of results and fails if any reports an error.
+``make model-naive`` runs the deliberately broken variants, each of which must
+fail.
+
+Messages model
+--------------
+
+Design
+~~~~~~
+
+A far end sends a legal fragment stream on each pseudowire (frg 00 whole,
+01 first, 11 middle, 10 last), with payloads of 1 or 2 cells, runts and
+errored packets. The network holds a few packets and can reorder, lose and
+duplicate them, so late packets and duplicates arise from it. One rule firing
+is one packet taken by the reassembly, one cell read by the egress reader, one
+timeout, or one event of the far end or the network. The ager is free to
+expire an open context at any time, which covers every timer value.
+
+The reassembly applies the rules of the specification to the packet at
+distance d = (seq - expected) mod SEQMOD from the expected number:
+
+============================= ================================================
+d and state                   action in the model
+============================= ================================================
+0, frg 00                     any partial frame freed, frame queued
+0, frg 01                     any partial frame freed, new partial frame
+0, frg 11 or 10               appended to the partial frame, 10 queues it;
+                              freed if no frame is open
+0, runt                       number consumed, any partial frame freed
+0, err                        gap, as if lost; a cut-through frame is queued
+                              with its abort mark
+0, too few free cells         waits while the reader has cells to give back,
+                              else dropped with the partial frame
+1 to WINDOW                   held in slot d; dropped if a duplicate, a runt,
+                              errored, or if it would cut into the reserve
+WINDOW+1 to HALF-1, closed    resynchronisation, then as d = 0
+WINDOW+1 to HALF-1, open      window drop
+HALF and above                late drop
+timeout                       partial frame freed, expected number moved to
+                              the first held packet, held packets joined
+============================= ================================================
+
+After every packet taken at the expected number, held packets that have
+become in order are joined in turn. A context opens for a held packet or a
+partial frame and closes when it holds neither. Cells are real cell numbers
+with a next pointer and an eof flag. The free cells are a set (a flag a cell),
+and every partial frame, slot, completion queue entry and the reader hold
+cell numbers, never counts. Each
+cell carries a content tag (pseudowire, sequence number, frg, cell index,
+last cell of its packet), which the reader checks as it frees the cell.
+
+A packet or cell that a state does not expect stops the run with an error
+instead of being ignored. The switch that places a packet ends in an error
+branch for any frg it does not handle, and the reader stops on any cell that
+does not continue its frame.
+
+Checks
+~~~~~~
+
+================================ ============================================
+check                            how
+================================ ============================================
+frame integrity                  the reader accepts only a whole frame or a
+                                 first, middle and last run of consecutive
+                                 numbers of one pseudowire, with all cells of
+                                 each packet in order, and eof at its end
+order, never twice               every delivered packet must be newer than the
+                                 last delivered one of its pseudowire
+ownership                        every cell is referenced exactly once by the
+                                 free set, a partial frame, a slot, a queued
+                                 frame or the reader
+reserve                          held cells never exceed NCELL - RESERVE
+contexts                         a closed context holds nothing, open contexts
+                                 never exceed NCTX
+no deadlock                      a state without an enabled rule is an error
+drain (liveness)                 from every state a state with every cell free,
+                                 an empty queue and an idle reader is reachable
+================================ ============================================
+
+Sizes
+~~~~~
+
+======================= ========== ========== ==========================
+constant                one pw     two pw     engine
+======================= ========== ========== ==========================
+pseudowires (NPW)       1          2          1024
+contexts (NCTX)         1          2          64
+sequence space (SEQMOD) 8          8          65536
+window (WINDOW)         2          2          8
+cells (NCELL)           4          3          512
+reserve (RESERVE)       2          1          24 by default
+cells a packet (MAXLEN) 2          1          up to 24 (1,514-byte
+                                              packet)
+packets a frame         3          2          unbounded
+pseudowires sending     1          1          all
+fragments (FRAG_PWS)
+packets in flight       2          2          unbounded
+errored packets, runts  yes        no         yes
+======================= ========== ========== ==========================
+
+A window of 2 still shows every collision of the rules. Two slots can hold a
+frame end and the next frame's start, or two whole frames, so a frame
+boundary inside one context and a join of more than one held packet both
+occur. A held packet can be duplicated, overtaken by a resynchronising or
+late packet, or cut off by the reserve. With SEQMOD = 8 and HALF = 4, the
+distances 1 and 2 are held, 3 resynchronises or is a window drop, and 4 to 7
+are late, so every class of d is reached. The reserve equals the largest
+packet, as in the engine. In the two-pseudowire configuration both
+pseudowires share the buffer and its reserve, so one pseudowire's in-order
+traffic can take cells that the other's gap packet needs. Only pseudowire 0
+sends fragments there, and pseudowire 1 sends whole frames.
+
+The far end obeys two assumptions that the engine gets from its 16-bit
+numbers. No packet stays in the network or the buffer while half the number
+space is sent after it, and a number is reused only when every copy of the
+earlier packet with that number has left the network and the buffer. The
+first assumption is a requirement on the timeout, given under decisions.
+
+To keep equal situations in one state, each pseudowire's numbers are turned
+after every step so that its expected number is 0 (the rules only compare
+differences), the network is kept sorted, cells are a scalarset with symmetry
+reduction, and every unused field of a packet, slot, chain, cell or queue
+entry is undefined.
+
+Pipeline model
+--------------
+
+Design
+~~~~~~
+
+One rule firing is one clk_core cycle. The inputs of the cycle are chosen
+freely: a packet header for the context part, a new packet for the writer and
+whether the writer's data for the cycle are there, whether the AC side takes
+data, and the release or drop of a held packet.
+
+The context part is the read-modify-write of the 1R1W context file. A header
+reads its context at stage 1, the read data are registered at stage 2 where
+the update is computed, and stage 3 writes the result. Because the file
+returns the old word when it is read and written at one address in the same
+cycle, the stage-1 read also captures the value that stage 3 writes in that
+cycle. At stage 2 the pending stage-3 value wins over the captured value,
+which wins over the file's data. The context word is reduced to a one-bit
+count, and a reference count updated in program order must match at stage 2.
+
+The buffer part has two bank pairs of CELLS cells. Each pair has its pointer
+memory, holding the free list threaded through it and each used cell's next
+pointer and eof flag. Slots are two cycles long; the writer owns pair
+``slot`` and the reader the other, and they swap every slot. In its slot the
+writer writes the even bank at phase 0 and the odd bank and the cell's
+pointer entry at phase 1. The reader reads the even bank and the entry at
+phase 0 and the odd bank at phase 1, then frees the cell.
+
+==================== ============================================================
+item                 behaviour in the model
+==================== ============================================================
+spare cell           the writer keeps one cell of each pair taken off the free
+                     list ahead of use, so a cell's entry can name the next
+                     cell in the cell's own slot
+hand-over            the cell the reader frees in its slot waits in a register
+                     of its pair; in the writer's next slot on that pair it
+                     becomes the spare (no memory access), or, if the spare is
+                     full, is pushed onto the free list at phase 0
+pop                  if the spare is empty and no hand-over came, phase 0 pops
+                     the free-list head (one pointer read)
+next cell            the other pair's spare, else this pair's spare (the chain
+                     then does not alternate and the reader waits a slot)
+no cell              an in-order packet keeps its last entry unwritten and
+                     waits while the reader, the reclaim walker, a hand-over or
+                     a free list can still supply a cell; otherwise it is
+                     dropped and its cells reclaimed
+reserve              before each cell of an out-of-order packet, the free count
+                     (free lists, spares and hand-overs) must exceed RESERVE,
+                     else the packet is dropped and its cells reclaimed
+held packets         an out-of-order packet is held in its context until it is
+                     released to the completion queue or dropped
+reclaim walker       frees a dropped chain one cell at a time, reading the
+                     entry and then pushing the cell, in pointer-memory cycles
+                     that neither writer nor reader uses
+==================== ============================================================
+
+Checks
+~~~~~~
+
+================================ ============================================
+check                            how
+================================ ============================================
+context update                   value at stage 2 equals the reference count
+ownership                        every cell is referenced exactly once by a
+                                 free list, a spare, a hand-over, the packet
+                                 being written, a held packet, a queued frame,
+                                 the reader or the reclaim walker
+data                             each cell read carries the frame's packet
+                                 number and the next cell index
+order                            cells of a frame come in index order and the
+                                 frame ends at eof
+port use                         no bank and no pointer memory gets two users
+                                 in one cycle, and writer and reader never use
+                                 the same pair in one cycle
+no deadlock, drain (liveness)    as in the messages model, with the writer
+                                 idle as well
+================================ ============================================
+
+Sizes
+~~~~~
+
+============================= ======== ==============================
+constant                      model    engine
+============================= ======== ==============================
+bank pairs                    2        2 (NUM_BANKS = 4)
+cells a pair (CELLS)          2        256
+cells a packet (MAXLEN)       2        up to 17
+contexts (NCTX)               2 and 1  64
+context pipeline stages       3        3
+reserve (RESERVE)             1        24 by default
+packet numbers (NPID)         2        not applicable
+============================= ======== ==============================
+
+The two parts do not share state, and their product was too large to
+enumerate in the time limit, so they are run as two configurations of the
+same file: the context part alone with two contexts, and the buffer part
+alone with one context.
+
+Decisions
+---------
+
+The following points are open in the interface contract and were fixed
+while writing the models. The specification must record them.
+
+#. An errored packet at d = 0 that is not a cut-through frame is a gap, as if
+   lost. The expected number does not move, so held packets behind it wait for
+   the timeout.
+#. A runt or errored packet at 1 <= d <= 8 is dropped and not held. Its number
+   stays a gap until the timeout.
+#. When all contexts are open, a packet that needs a new context is dropped
+   (rx_drop_nobuf). An in-order first fragment consumes its number, and the
+   rest of its frame is then freed by the frg rules.
+#. The no-buffer drop at d = 0 frees the context's partial frame whatever the
+   frg of the arriving packet.
+#. A timeout with no held packet frees the partial frame, leaves the expected
+   number and closes the context. A timeout moves the expected number to the
+   first held packet only; a further gap keeps the context open with a new
+   timer.
+#. The PSN header carries no usable length, so the reserve rule is applied
+   per cell: an out-of-order packet is dropped, and its cells reclaimed, at the
+   first cell that would leave fewer than RESERVE free cells. The free count
+   includes spare and hand-over cells.
+#. The writer keeps one spare cell per pair, and writes each cell's pointer
+   entry (next, eof) at phase 1 of the cell's own slot. If the other pair has
+   no cell, the packet's next cell is taken from the same pair.
+#. A cell freed by the reader is handed to the writer's next slot on its pair
+   through a register. It fills the writer's spare, or is pushed onto the free
+   list with one pointer write at phase 0.
+#. An in-order packet that finds no cell waits, with its last entry
+   unwritten, while the reader, the reclaim walker, a hand-over or a free list
+   can still supply one. It is dropped only when none can.
+#. The reclaim walker takes two pointer accesses a cell (read the entry, push
+   the cell), in cycles that writer and reader leave idle.
+#. The context read-modify-write forwards the stage-3 value to stage 2, and
+   captures the stage-3 write data in the cycle of the stage-1 read, because
+   the regfile returns old data on a read during a write.
+#. The gap timeout must be shorter than the time the far end needs to send
+   half the sequence space on one pseudowire. While a context is open, the
+   packets that follow a gap are window drops and do not restart the timer.
+   Once the far end has sent 65,536 numbers, its next packet carries the
+   expected number again and is taken in order, and the held packets of the
+   previous lap are joined behind it. At one packet per PSN beat (1.882 ns),
+   32,768 packets take 61.7 us, or 64 ticks of 1,024 cycles. T8 = 0 gives
+   256 ticks, which is too long for this traffic. Either T8 is limited to 60
+   ticks (and 0 no longer means 256), or a window drop on an open context
+   counts toward the timeout. The models assume the limit holds.
+#. The reserve rule as written lets any in-order packet take the reserve,
+   which the gap-packet case below exploits. The specification must choose
+   between keeping this (a gap packet can then be dropped, and its held
+   frames follow at once) and holding the reserve for in-order packets of
+   contexts that hold out-of-order packets, with other in-order packets
+   treated like out-of-order ones for the reserve. The models check the
+   rule as written.
+
+Counterexamples and directed bench cases
+----------------------------------------
+
+Every counterexample found is listed with the packets that replay it on the
+engine. Packets are given as (pw, seq, frg, payload bytes). Unless stated,
+the pseudowire is enabled with T8 = 0, RESERVE is 24, and ac_tx_ready is
+high.
+
+Stale held packet after a sequence lap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Found in the messages model before its far end was bound by the timeout
+assumption. A packet held in a slot survived while the far end sent a whole
+lap of numbers, and the new packet at the expected number joined it.
+
+#. (1, 0, 00, 64) is lost (not sent).
+#. (1, 1, 00, 64) is sent with a payload marked A, then (1, 2, 00, 64) to
+   (1, 8, 00, 64). All eight are held.
+#. (1, 9, 11, 8) to (1, 65535, 11, 8) are sent back to back, one PSN beat
+   each, which takes about 123 us (128 ticks). Each is a window drop.
+#. (1, 0, 00, 64) is sent with a payload marked B.
+
+With the contract as written, frame B is delivered and the eight held frames
+of the previous lap, A first, follow it. With the timeout limit of the decisions above, the context
+times out before the lap ends and delivers the eight held frames, the
+fragments after them are dropped by the frg or window rules, and B is
+delivered last. The bench must expect the fixed behaviour.
+
+Stall of an in-order packet with no reserve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The naive variant ``naive_nobuf_wait`` has no reserve and lets an in-order
+packet wait for cells instead of dropping it. Two held packets of two cells
+fill the four cells, and the packet at the expected number can never be
+written until the timeout.
+
+The bench case scales this to the engine's buffer with RESERVE = 0:
+
+#. On pseudowires 1, 2 and 3: (p, 0, 00, 1514) is lost, and (p, 1, 00, 1514)
+   to (p, 8, 00, 1514) are sent. They hold 3 x 8 x 24 = 576 cells, more than
+   the 512 cells, so the last of them are dropped as rx_drop_nobuf.
+#. (1, 0, 00, 1514), (2, 0, 00, 1514) and (3, 0, 00, 1514) are sent.
+
+Expected with RESERVE = 0: no stall. The reader is idle, so each gap packet
+that finds no cell is dropped with rx_drop_nobuf, its expected number
+advances, and the held frames behind it are delivered at once. Expected with
+RESERVE = 24: out-of-order packets stop 24 cells short, and every gap packet
+is delivered, followed by its held frames, with no timeout.
+
+Gap packet dropped because another pseudowire took the reserve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is a hole in the rules, found with the contract's rules in the
+two-pseudowire configuration (``gap_closer_drop``, with GAP_CLOSER_CHECK
+set). Pseudowire 1 holds two packets behind a gap, which leaves exactly the
+reserve free. Pseudowire 0 then takes the reserve with an in-order first
+fragment, which is allowed because the reserve is shared by every in-order
+packet. The packet that closes pseudowire 1's gap finds no cell while the
+reader is idle, and is dropped (rx_drop_nobuf). The reserve protects the gap
+packet against held packets, but not against in-order partial frames of
+other pseudowires.
+
+Bench case, with RESERVE = 24:
+
+#. (1, 0, 00, 1514) is held back by the bench.
+#. (1, 1, 00, 1514) to (1, 8, 00, 1514), then the same for pseudowire 2 and
+   for pseudowire 3 with seq 1 to 4 and a last (3, 5, 00, 512), held behind
+   their own lost seq 0. They hold 192 + 192 + 104 = 488 cells and leave 24
+   free.
+#. (4, 0, 01, 1514), an in-order first fragment, takes the 24 cells.
+#. (1, 0, 00, 1514) is sent.
+
+With the contract as written, the last packet is dropped with
+rx_drop_nobuf, and pseudowire 1's held frames are delivered after it. If the
+specification keeps the reserve for packets that close a gap (decision 13
+below), the first fragment of pseudowire 4 is dropped instead, and every
+frame of pseudowire 1 is delivered without a timeout.
+
+Lost context update without write forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The naive variant ``naive_context_forward`` forwards only the pending
+stage-3 value at stage 2 and does not capture the value that stage 3 writes
+in the cycle of a stage-1 read. Headers for contexts 0, 1 and 0 in three
+consecutive cycles make the second read of context 0 coincide with the first
+write of context 0, which returns the old word, and the update is lost.
+
+Bench case: three one-beat PSN frames (payload 24 bytes or less, so each is
+one core beat) queued behind a stall so that they reach the reassembly on
+consecutive cycles: (1, 0, 01, 24), (2, 0, 01, 24), (1, 1, 10, 24), with
+(2, 1, 10, 24) after them. Expected: two frames of 48 bytes, one per
+pseudowire, no rx_drop_frag and no rx_drop_dup, and expected numbers 2 on
+both. A lost update shows as the second packet of pseudowire 1 taken against
+a stale context.
+
+Writer and reader on one bank after a PSN pause
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The naive variant ``naive_row1_slot`` lets the writer finish a cell's odd row
+at phase 1 of whichever slot its data arrive in. A one-cell frame is written
+and queued, the next frame opens its first cell in the same pair, its data
+pause for one slot, and the writer finishes the odd row in the slot in which
+the reader reads the first frame from that pair. This is the case of the
+design review's bank-steering finding.
+
+Bench case: (1, 0, 00, 60) then (1, 1, 00, 128), with psn_rx_valid low for
+one clk_psn cycle after the first PSN beat of the second frame, and an
+assertion that no payload bank and no pointer memory gets two requests in a
+cycle. Expected: both frames delivered intact, the assertion never fires.
+
+Results
+-------
+
+The runs were made with Rumur v2025.02.02 on two threads. The generated
+verifiers were compiled with ``cc -O2 -mcx16 -o X X.c -lpthread``. Every
+run uses ``rumur --threads 2 --deadlock-detection stuck``.
+
+``make model`` runs the four configurations below and stops at the first
+that reports an error. ``make model-naive`` runs the four variants after them,
+each of which must report the error shown. The verifiers and their logs are
+placed in ``build/murphi/``. Times are the verifiers' own figures for the
+search and the liveness proof on two threads, without the generation and
+compilation (about half a minute each).
+
+================== ====================== ========== ============ ====== ===========================================
+configuration      constants set          states     rules fired  time   result
+================== ====================== ========== ============ ====== ===========================================
+messages_one_pw    NPW=1 NCTX=1           442,369    2,324,476    33 s   no error
+messages_two_pw    MAXFRAG=2 MAXLEN=1     2,058,793  11,030,428   144 s  no error
+                   NCELL=3 RESERVE=1
+                   ERRORS=false
+                   RUNTS=false FRAG_PWS=1
+pipeline_context   BUFFER_PART=false      720        2,160        1 s    no error
+pipeline_buffer    CONTEXT_PART=false     719,665    6,757,844    111 s  no error
+                   NCTX=1
+naive_nobuf_wait   as messages_one_pw,    2,024      3,414        0 s    in-order packet stalls until the timeout
+                   RESERVE=0
+                   NOBUF_DROP=false
+gap_closer_drop    as messages_two_pw,    7,933      19,610       0 s    gap-closing packet dropped for lack of
+                   GAP_CLOSER_CHECK=true                                 cells
+naive_context\_    as pipeline_context,   112        111          0 s    context update lost
+forward            FORWARD_WRITE_AT_READ
+                   =false
+naive_row1_slot    as pipeline_buffer,    1,783      7,599        1 s    two users on one bank in a cycle
+                   ROW1_IN_OWN_SLOT=false
+================== ====================== ========== ============ ====== ===========================================
+
+The messages model takes about 3 minutes in its two configurations and the
+pipeline model about 2 minutes, each under the limit of five minutes. A first
+two-pseudowire run with fragments on both pseudowires, two-cell packets,
+errored packets and runts passed 10 million states without finishing in five
+minutes, which is why the second configuration is cut down. With one context
+for two pseudowires it did not finish either, so the rule for a packet that
+finds no free context (decision 3) is in the model but is not reached by
+any configuration that ``make model`` runs.
+
+While the models were written, the first versions also failed on faults of
+the models themselves (a slot shift missing after a runt, a timeout that
+moved the expected number one short, an order check that did not allow for
+the far end wrapping its numbers). Those are not listed as bench cases.
+
+What the models leave out
+-------------------------
+
+The messages model leaves out header errors, disabled pseudowires, the
+counters, the RX table's split from the open contexts, and the timing of
+cut-through: a packet is taken in one step, so a cut-through frame is either
+written whole or aborted whole. Its far end sends only legal fragment streams,
+so frg violations arise only from loss, timeout and drops. Frames have at most
+three packets (two in the two-pseudowire run), packets at most two cells (one
+in the two-pseudowire run), and errored packets and runts are left out of the
+two-pseudowire run, which the one-pseudowire run covers.
+
+The pipeline model carries whole-frame packets only. It leaves out the link
+port that joins the packets of a fragmented frame, the cut-through reader
+that follows the writer, the reassembly rules themselves, and the AHB and ager
+accesses to the context file. The context part and the buffer part are checked
+separately.
