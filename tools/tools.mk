@@ -46,28 +46,46 @@ $(FLOW_DIR)/floorplan/figures.txt: $(RESULTS)/2_floorplan.odb flow/export.tcl
 $(PLACE_DIR)/$(TOP).def $(PLACE_DIR)/figures.txt &: $(RESULTS)/3_place.odb flow/export.tcl
 	$(call orfs_step,run RUN_SCRIPT=$(CURDIR)/flow/export.tcl EXPORT_STAGE=3_place EXPORT_DIR=$(abspath $(PLACE_DIR)) RUN_LOG_NAME_STEM=export_place,export_place)
 
-# equivalence of the placed netlist with the RTL
-# eqcheck refuses paths through links and inputs in its own folder, so it runs in the
-# real build folder with its inputs one level down.
-EQ_WORK = $(realpath $(BUILD))/flow/eq
+# equivalence with the RTL
+# eqcheck refuses paths through links and inputs in its own folder, so each job runs in
+# the real build folder with its inputs one level down.
 EQ_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
-EQ_BUDGET ?= 1200
+EQ_BUDGET ?= 600
+EQ_RESET_CYCLES ?= 32
+EQ_RESET := {rst_core_n: 0, rst_psn_n: 0, rst_ac_n: 0, hresetn: 0}
 
-$(FLOW_DIR)/eq/pass: $(PLACE_DIR)/$(TOP).def $(SYNTH_DIR)/$(TOP).v
-	rm -rf $(EQ_WORK) && mkdir -p $(EQ_WORK)/in
-	$(GATESYN) ref --top $(TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out --threads $(THREADS) \
-		-o $(EQ_WORK)/in/ref.v --findings $(EQ_WORK)/in/ref.findings $(RTL_FILES) > $(EQ_WORK)/ref.log 2>&1 \
-		|| { tail -20 $(EQ_WORK)/ref.log; exit 1; }
-	cp $(PLACE_DIR)/$(TOP)_functional.v $(EQ_WORK)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_WORK)/in/stages
+# golden_x: free proves the netlist for every value of an x of the RTL. A read past the
+# end of an array (SV-276) leaves such an x in states that only a power-up reaches, and no
+# netlist can match all its values, so with such reads the job falls back to dont_care and
+# says so. EQ_GOLDEN_X=free or dont_care overrides the choice.
+EQ_GOLDEN_X ?= auto
+
+# $(1) work folder, $(2) netlist, $(3) options of the reference
+define eq_job
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(GATESYN) ref --top $(TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) $(3) --threads $(THREADS) \
+		-o $(1)/in/ref.v --findings $(1)/in/ref.findings $(RTL_FILES) > $(1)/ref.log 2>&1 \
+		|| { tail -20 $(1)/ref.log; exit 1; }
+	cp $(2) $(1)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	@golden_x=$(EQ_GOLDEN_X); \
+	if [ $$golden_x = auto ]; then \
+		if grep -q "SV-276" $(1)/ref.log; then golden_x=dont_care; else golden_x=free; fi; \
+	fi; \
+	if [ $$golden_x = dont_care ]; then \
+		echo "WARNING: x of the RTL taken as don't care (golden_x: dont_care); reads past an end:"; \
+		grep "SV-276" $(1)/ref.log | sed 's/^Warning: \[SV-276\] /  /; s/: this read of \([^ ]*\) can pass the end of \(\[[^]]*\]\).*/: \1 of \2/'; \
+	fi; \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: $(TOP)"; \
 	  echo "verilog_design2_top: $(TOP)"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQ_LIBS)))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "mode: reset"; \
+	  echo "reset: $(EQ_RESET)"; \
+	  echo "reset_cycles: $(EQ_RESET_CYCLES)"; \
+	  echo "golden_x: $$golden_x"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk_core, hclk]"; \
 	  echo "control_rule: off"; \
@@ -76,10 +94,18 @@ $(FLOW_DIR)/eq/pass: $(PLACE_DIR)/$(TOP).def $(SYNTH_DIR)/$(TOP).v
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQ_BUDGET)"; \
 	  echo "report_json: eq.json"; \
-	  echo "log_file: eq.log"; } > $(EQ_WORK)/job.yaml
-	cd $(EQ_WORK) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
+	  echo "log_file: eq.log"; } > $(1)/job.yaml
+	@cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+		grep -v "search is at work" run.log | tail -4 | cut -c1-2000; \
 		if [ $$status -ne 0 ]; then echo "equivalence check failed with exit $$status"; exit 1; fi
-	touch $@
+	grep -h "Verdict" $(1)/run.log | sed 's/.*Verdict: //' > $(1)/pass
+endef
+
+$(FLOW_DIR)/eq/pass: $(PLACE_DIR)/$(TOP).def $(SYNTH_DIR)/$(TOP).v
+	$(call eq_job,$(realpath $(BUILD))/flow/eq,$(PLACE_DIR)/$(TOP)_functional.v,--remove-port scan_out)
+
+$(SYNTH_DIR)/eq/pass: $(SYNTH_DIR)/$(TOP).v
+	$(call eq_job,$(realpath $(BUILD))/synth/eq,$(SYNTH_DIR)/$(TOP).v,)
 
 # constraints that match nothing
 # gatesyn (SDC-002) and the timer of the flow (STA warnings) both name an SDC object that
