@@ -6,7 +6,7 @@ PYTHON ?= python3
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FUNC := constraints/pwfr_func.sdc
 
-BUILD := build
+BUILD ?= build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 ORFS_DIR := $(FLOW_DIR)/orfs
@@ -38,7 +38,7 @@ empty :=
 space := $(empty) $(empty)
 include tools/tools.mk
 
-.PHONY: all synth floorplan place equivalence early check-floorplan check-floorplan-faults check-sdc ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place equivalence equivalence-synth picture early check-floorplan check-floorplan-faults check-sdc ci-flow clean-flow FORCE
 all: place
 
 # content stamps
@@ -66,6 +66,7 @@ floorplan: $(FLOW_DIR)/floorplan/figures.txt
 place: $(PLACE_DIR)/$(TOP).def
 
 equivalence: $(FLOW_DIR)/eq/pass
+equivalence-synth: $(SYNTH_DIR)/eq/pass
 
 ORFS_REPORTS := $(ORFS_DIR)/reports/asap7/$(TOP)/base
 FAULTS := pin-south macro-turned macro-west-edge macro-overlap chain-short outline layers cell-in-halo
@@ -82,6 +83,25 @@ check-floorplan-faults: $(PLACE_DIR)/$(TOP).def $(FLOW_DIR)/floorplan/figures.tx
 			echo "check-floorplan passed with fault $$fault"; exit 1; \
 		else echo "check-floorplan fails with fault $$fault: $$(grep -m1 FAIL $(FLOW_DIR)/fault-$$fault.txt)"; fi; \
 	done
+
+# layout picture
+# `make picture` draws the placed layout and copies it to doc/layout.png, the one generated
+# file that is committed. OpenROAD leaves out cells narrower than a few pixels, so the
+# picture is drawn three times as large and averaged down.
+PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+OPENROAD ?= openroad
+
+$(PLACE_DIR)/layout.png: $(PLACE_DIR)/$(TOP).def flow/picture.tcl scripts/shrink_picture.py
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(abspath $(PLACE_DIR))/layout.ppm PICTURE_WIDTH=2700 \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+	$(PYTHON) scripts/shrink_picture.py --factor 3 $(PLACE_DIR)/layout.ppm $@
+	rm -f $(PLACE_DIR)/layout.ppm
+
+doc/layout.png: $(PLACE_DIR)/layout.png
+	cp $< $@
+
+picture: doc/layout.png
 
 ci-flow: place check-sdc check-floorplan check-floorplan-faults equivalence early
 	@cat $(FLOW_DIR)/floorplan/figures.txt $(PLACE_DIR)/figures.txt

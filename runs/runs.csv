@@ -2,3 +2,6 @@ run,stage,cells,utilization_pct,WNS_ps,TNS_ps,hold_ps,overflow,DRC count,area_um
 first-placement,synthesis,88551,,-414.5,-552216.6,,,,13086.8
 first-placement,floorplan,88983,48.73,-11.0,-69.9,-11.7,,,15508.0
 first-placement,place,101669,50.26,-59.5,-307.2,-2.6,0.0991,,16488.4
+reassembly-timing,synthesis,90622,,-213.2,-156948.5,,,,13294.6
+reassembly-timing,floorplan,91101,48.72,-3.6,-3.6,-12.5,,,15738.7
+reassembly-timing,place,103130,50.19,12.5,0.0,-4.6,0.0992,,16690.4
