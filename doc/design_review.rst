@@ -5,8 +5,20 @@ Azha-PWFR design review
 The plan was reviewed against the requirements before design work began.
 Each finding is a fault shown with a concrete failing case. Findings R1 to R11
 come from the review of the first plan, and S1 to S5 from a second review of
-the plan with those fixes. The specification and the interface specification
-include all fixes. Bench runs are named by their ``+test`` argument.
+the plan with those fixes. M1 and M2 are holes in the reassembly rules that
+the protocol models found. I1 to I14 are faults that showed when the units
+were integrated and run on the testbench and through the flow. The
+specification and the interface specification include every fix.
+
+Bench runs are named by their ``+test`` argument. The ten runs
+(``workload``, ``latency``, ``idle``, ``fragments``, ``reorder``, ``gaps``,
+``resets``, ``ahb_resets``, ``tables``, and ``stress`` with ``+seed=1`` and
+``+seed=2``) all pass on the RTL with the latest fixes, and the results below
+are theirs unless a row says otherwise. Unit testbenches are named by their
+file. The protocol models are run by ``make model``, and their
+configurations are listed in the protocol models document, section Results.
+Neither the four-state simulation nor the scan shift simulation exists yet,
+and the clock tree, routing and IR-drop analysis have not been run.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +38,8 @@ include all fixes. Bench runs are named by their ``+test`` argument.
      - ``ac_rx_len`` gives the payload length at the sop beat. All control
        words and the sequence advance are computed at the first beat.
      - +test=fragments, with payloads of n x F - 8, n x F and n x F + 8 bytes
-       for several F, checking all control words
+       for 11 sizes F, checking every control word: pass.
+       fragmenter_tb.sv at 14 sizes: pass
    * - R2
      - The header strip makes the second row of a cell wait for the next PSN
        beat. With ``psn_rx_valid`` low for one clk_psn cycle, that row is
@@ -35,10 +48,13 @@ include all fixes. Bench runs are named by their ``+test`` argument.
        writer the same way.
      - high
      - A cell spans one row in each bank of a pair. In slots of two cycles
-       the writer and the reader own different pairs and swap at the end of each slot.
-     - +test=stress with random gaps on ``psn_rx_valid`` and ``ac_tx_ready``
-       and an assertion of one request per bank and pointer memory a cycle,
-       the protocol models (make model)
+       the writer and the reader own different pairs and swap at the end of
+       each slot.
+     - buffer_tb.sv at 4 and 2 banks, asserting one request per bank and
+       pointer memory a cycle: pass. Pipeline model: no error, and the
+       variant naive_row1_slot fails as it should. +test=gaps with random
+       gaps on all four ports: pass, without a bank assertion in the
+       top-level testbench. The model's directed case is not in the bench
    * - R3
      - Fragment sizes in multiples of 64 bytes waste a PSN beat on each
        fragment. With F = 128 a 1,528-byte payload becomes 12 fragments in
@@ -47,19 +63,22 @@ include all fixes. Bench runs are named by their ``+test`` argument.
      - medium
      - Any multiple of 8 bytes is allowed, with a four-position byte rotator.
        Sizes of 64\ *j* - 8 bytes fill whole PSN beats.
-     - +test=workload with fragment sizes of 64\ *j* - 8 bytes and others,
-       +test=fragments
+     - +test=workload with fragment sizes of 64\ *j* - 8 bytes and others:
+       psn_tx_gbps 272.05, pass. +test=fragments: pass
    * - R4
      - The reader walks a stored frame in banks A and B while the writer may
        use only C and D. Cells freed on one pointer memory never reach the
        writer, so each pointer memory carries two accesses per cell and is
        fully busy. Any reclaim, join or ager access then stalls a direction.
      - high
-     - Each pair has its own free list. A cell freed by the reader in one slot
-       is handed to the writer in the next, bypassing the memory, which keeps
-       two cycles in four free.
-     - the protocol models (make model), +test=workload, +test=stress with an
-       assertion on pointer accesses per four cycles
+     - Each pair has its own free list and a cache of four free cells. A cell
+       freed by the reader in one slot is handed to the writer in the next
+       without a memory access. As built, one cycle in four of each pointer
+       memory, in the reader's slot, is left for links, spills, reclaim and
+       refills, where the plan had two.
+     - Pipeline model: no error. buffer_tb.sv: at most two pointer accesses per
+       memory in four cycles in steady cut-through, pass. +test=workload:
+       272.05 Gb/s in both directions, pass
    * - R5
      - ``rst_core_n`` stopped the divided clocks, so the PSN and AC port
        registers were never reset. During a 16-cycle reset in mid-frame, 8
@@ -69,8 +88,10 @@ include all fixes. Bench runs are named by their ``+test`` argument.
      - The dividers run through all resets. ``rst_core_n`` also resets the
        PSN and AC port logic through their synchronizers, and each port is
        closed while the logic behind it is in reset.
-     - +test=resets (each reset alone and all together, in mid-traffic, at
-       the minimum length), the four-state simulation
+     - +test=resets (each reset alone and together, in mid-traffic, at the
+       minimum length, checking that no port transfers in reset or within
+       five edges of its release): pass. The four-state simulation: not
+       written
    * - R6
      - Three pseudowires each lose packet n and receive n + 1 to n + 8 as
        24-cell frames, which fill 192 + 192 + 128 = 512 cells. Packet n then
@@ -78,17 +99,22 @@ include all fixes. Bench runs are named by their ``+test`` argument.
      - high
      - A reserve of free cells (RESERVE, 24 by default) can be used only by
        in-order packets. A held packet that would cut into it is dropped and
-       counted in ``rx_drop_nobuf``.
-     - +test=reorder, which fills the buffer with held packets and then
-       checks that each missing packet is delivered without a timeout
+       counted in ``rx_drop_nobuf``. As built, the check is made at every
+       beat against RESERVE + 4, the 4 cells covering the writer's
+       latency.
+     - +test=reorder, which fills the buffer with held packets to 472 cells,
+       drops one more held packet, and then delivers every missing packet
+       without a timeout: pass
    * - R7
      - ``rst_core_n`` set the divider phase to 0 at release. With clk_psn one
        core cycle off the neighbours, a PSN port path has
        941 - 750 - 56.5 = 134.5 ps instead of 1,075.5 ps.
      - high
      - Only ``div_sync`` loads the phase counter, which has no reset.
-     - +test=resets with ``rst_core_n`` alone at each divider phase and a
-       ``div_sync`` that moves the phase in mid-traffic
+     - +test=resets with ``rst_core_n`` alone at each divider phase, a
+       ``div_sync`` after it, and a ``div_sync`` that moves the phase in
+       mid-traffic, checking that port outputs change only on their clock's
+       edges: pass
    * - R8
      - The table walk after reset set fragment size 0 and timeout 0 for all
        pseudowires, which stalled the splitter and aged all contexts at once.
@@ -97,41 +123,45 @@ include all fixes. Bench runs are named by their ``+test`` argument.
      - high
      - 0 is the safe value of each field (disabled, no fragmentation,
        longest timeout). Table accesses wait until ``core_ready``.
-     - +test=tables with an AHB write in the first hclk cycle after each reset,
-       read back and used by traffic, +test=resets
+     - +test=resets and +test=ahb_resets, with an AHB write in the first hclk
+       cycle after each reset, read back and used by traffic, and a check
+       that a table access after ``rst_core_n`` finishes within about 300
+       clk_core cycles: pass
    * - R9
      - One-beat fragments alternating between pseudowires in two rows of one
        RX macro read and write the macro in each cycle, so any AHB or ager
        access stops ingress.
      - medium
      - Open contexts are found in a 64-entry table in flip-flops and carry the
-       expected number and timeout. The RX table is read only without an open
-       context, and is busy at most one cycle in two for valid traffic. An AHB
-       access that has waited 8 cycles takes the next one.
-     - +test=tables with one-beat fragments on two rows of one macro while
-       AHB reads the table, checking the ingress rate
+       expected number and timeout. The RX table is read only for a
+       pseudowire without a context, at most once a packet, and AHB accesses
+       and write-backs take turns in the cycles between lookups. The ager
+       does not use the macro.
+     - +test=tables with 48-byte fragments alternating between two rows of one
+       macro under background AHB reads: 375 of 375 offered beats taken,
+       pass
    * - R10
      - Free clock branches reached their registers 150 to 250 ps before the
        gated datapath registers, which broke the 80 ps skew, the port
        register window and output hold at FF. The divided datapath sat one
        gate deeper than the clk_core side of each crossing.
      - high
-     - Each register branch sits behind two clock gates of the same cell,
-       the always-open ones enabled from a register, and the tree builder
-       balances the branches.
-     - the clock-tree measurement script at all corners, over port and
-       crossing registers, and the sign-off clock checks
+     - Each register branch sits behind two clock gates of the same cell, the
+       always-open ones enabled from a register. As built, there are no idle
+       gates, so every branch is free and the idle-power target is open.
+     - Not run: the clock tree has not been built, and the skew and insertion
+       measurement and the sign-off clock checks wait for it
    * - R11
      - The cell estimate left out about 10,400 hold buffers at macro inputs,
        3,290 port buffers and the clock tree. A bank count chosen by cell
        count alone would have been two, which halves the rate without
        conflicts.
      - medium
-     - The estimate is itemised (51,800 to 60,300 placed cells). The bank
-       count is chosen among values that keep one beat a cycle in both
-       directions, which leaves four.
-     - the runs/ record of the first synthesis and placement, with the bank
-       count
+     - The bank count is four, the only supported value that keeps one beat a
+       cycle in both directions. The estimate itself proved wrong by a factor
+       of two (see I12).
+     - runs/ record of the first placement: 88,551 cells after synthesis and
+       101,669 after placement, against 37,000 and 50,000 to 56,000 planned
    * - S1
      - After nine packets in a row are lost and no context is open, all
        later packets are beyond the window and are dropped. The pseudowire is
@@ -139,26 +169,29 @@ include all fixes. Bench runs are named by their ``+test`` argument.
      - high
      - With no open context, a packet 9 to 32,767 ahead is taken as the new
        in-order packet, and the gap is counted in ``rx_resync``.
-     - +test=reorder with runs of 9 and more lost packets, the protocol
-       models (make model)
+     - +test=reorder with jumps of 9, 12 and 32,767 and a late packet at
+       32,768: pass. Messages model: no error
    * - S2
      - In-order first fragments on 64 pseudowires can fill the whole buffer,
        the reserve included. No frame is complete, so each in-order packet
        waits for a cell that is never freed.
      - high
-     - When no permitted cell is free and nothing remains to be read, the
-       arriving packet is dropped, its context's partial frame is freed, the
-       expected number advances, and ``rx_drop_nobuf`` counts it.
-     - +test=reorder with partial frames on 64 pseudowires, the protocol
-       models (make model)
+     - When the writer has found no free cell for 32 cycles with nothing to
+       read or free, it gives up the packet, the context's partial frame is
+       freed, the expected number advances, and ``rx_drop_nobuf`` counts it
+       (see I2).
+     - +test=reorder with three-fragment frames on 64 pseudowires: pass.
+       rx_buffer_tb.sv with 63 pseudowires: pass, all 512 cells returned.
+       Messages model: no error, and the variant naive_nobuf_wait fails as it
+       should
    * - S3
      - The enable registers of the always-open clock gates could power up at
        0, or be shifted to 0, and then block their clock for good.
      - high
-     - These registers are clocked from the clk_core port ahead of all
-       gates, load 1 on each edge and stay out of the scan chains.
-     - the four-state simulation, the scan shift simulation through all
-       chains
+     - The register is clocked from the clk_core port ahead of all gates,
+       loads 1 on each edge and stays out of the scan chains.
+     - The floorplan check, which holds the chains to the exclusion list:
+       pass. The four-state and scan shift simulations: not written
    * - S4
      - Waiting for a new ``div_sync`` after each ``rst_core_n`` keeps the
        ports closed forever when the chip sends ``div_sync`` only once.
@@ -166,8 +199,8 @@ include all fixes. Bench runs are named by their ``+test`` argument.
      - No wait. One ``div_sync`` is required before the first release of
        ``rst_core_n``, and the phase counter keeps the alignment through
        later resets.
-     - +test=resets with a single ``div_sync`` at power-up followed by
-       repeated core resets in traffic
+     - +test=resets with a single ``div_sync`` at power-up followed by core
+       resets in traffic without one: pass
    * - S5
      - With asynchronous assertion, a reset could force ready or valid low
        just before a running neighbour's clock edge, inside its setup window.
@@ -176,8 +209,152 @@ include all fixes. Bench runs are named by their ``+test`` argument.
        clock one cycle before the logic behind it is reset, the core
        waits for the PSN and AC ports to close, and the minimum reset length
        of 32 clk_core cycles covers both steps.
-     - +test=resets with each reset asserted in every cycle of a transfer
-       between clocks, checking that outputs change only on their clock
-       edges
+     - +test=resets with each port reset asserted in each core cycle of a
+       clk_ac period, checking that port outputs change only on their clock
+       edges: pass
+   * - M1
+     - A pseudowire loses packet 0 and has packets 1 to 8 held. The far end
+       then sends 9 to 65,535, all window drops, which do not restart the
+       timer. With T8 = 0 (256 ticks, 247 us) the context is still open when
+       the next packet 0 arrives, and the eight frames of the previous lap
+       are delivered behind it.
+     - high
+     - Open. Either T8 is limited to 60 ticks and 0 no longer means 256, or a
+       window drop on an open context counts toward its timeout. The
+       interface specification states the limit on the timeout.
+     - Messages model, before its far end was bound by the limit. No bench
+       case yet
+   * - M2
+     - Pseudowires 1 to 3 hold packets behind their gaps and leave exactly
+       the reserve free. An in-order first fragment of pseudowire 4 takes
+       the reserve, and pseudowire 1's gap packet then finds no cell with
+       the reader idle and is dropped as ``rx_drop_nobuf``.
+     - medium
+     - Open. The reserve would be kept for in-order packets of contexts that
+       hold out-of-order packets, with other in-order packets treated like
+       held ones for the reserve.
+     - Messages model configuration gap_closer_drop shows it. No bench case
+       yet
+   * - I1
+     - The clk_ac synchronizer takes up to four clk_ac cycles to close the
+       AC ports, and the core entered reset from its own synchronizer after a
+       few clk_core cycles, while the AC receive port could still accept a
+       transfer.
+     - high
+     - The core reset rises only when the core synchronizer's reset is high
+       and both divided ports have closed.
+     - +test=resets and +test=ahb_resets: pass
+   * - I2
+     - The buffer filled with in-order first fragments of 63 pseudowires.
+       The writer waited for a cell and the reassembly for the writer, and
+       ingress stopped for good.
+     - high
+     - The writer reports a stall. After 32 cycles with no free cell, nothing
+       to read and the back end idle, the reassembly tells it to give up its
+       packet, which it reports as dropped in packet order.
+     - rx_buffer_tb.sv: pass, all 512 cells returned. +test=reorder: pass
+   * - I3
+     - First-beat latency of 28 cycles in +test=latency, over the limit of
+       26.
+     - high
+     - The cut-through push goes to the completion queue in the cycle of the
+       writer's first-cell report when nothing waits, and a transmit gearbox
+       beat that completes the only open entry loads the port register
+       directly.
+     - +test=latency: 24 cycles, pass
+   * - I4
+     - ``tx_fragments`` took the frg of the next descriptor on a packet's last
+       beat and read 880 where 861 fragments were sent in +test=workload.
+     - medium
+     - The counter keeps the frg of the current packet.
+     - +test=workload, which checks all counters: pass
+   * - I5
+     - A frame that ended before ``ac_rx_len`` was sent past its last byte,
+       280 payload bytes where 273 were received in +test=fragments.
+     - medium
+     - Such a frame ends in the packet that holds its last received byte, and
+       that packet carries ``psn_tx_err``.
+     - +test=fragments and +test=stress: pass
+   * - I6
+     - AHB reads of the TX table under AC traffic took up to 147 wait states,
+       because accesses waited for a gap between frames.
+     - medium
+     - An AHB access takes any cycle in which the macros are free and no
+       write-back follows, and one that has waited 8 cycles holds off frame
+       starts.
+     - +test=stress and +test=tables: at most 7 wait states, pass
+   * - I7
+     - An AHB write in the first hclk cycle after ``hresetn`` was lost, or
+       took the data of the write before the reset.
+     - high
+     - A transfer started during the slave's synchronized reset is kept and
+       carried out when the reset ends, with the data of its own data
+       phase.
+     - +test=ahb_resets, with ``hresetn`` in each hclk cycle of an access:
+       pass
+   * - I8
+     - ``rst_psn_n`` during a long fragmented frame dropped every PSN packet
+       made during the reset, ten in a row, not only the one at the port.
+     - high
+     - An egress port reset stops only the frame already at the port register
+       and holds the frames behind it until the port opens.
+     - +test=resets with ``rst_psn_n`` while a 16,000-byte frame leaves in
+       fragments: pass
+   * - I9
+     - The receive gearbox and the egress reader read three-entry arrays with
+       a two-bit index. Index 3, reachable only from a power-up state, read
+       past the end and gave an unknown value, so equivalence checking could
+       only prove the netlist equal with those values left free.
+     - low
+     - The read index is clamped in both units.
+     - buffer_tb.sv after the egress reader's clamp: pass. Equivalence with
+       the full claim: not rerun since the clamps
+   * - I10
+     - A held runt, a held packet ending in error and an in-order packet
+       ending in error consumed their sequence numbers, so their gaps were
+       closed without a timeout (+test=reorder counted 4 timeouts where 6
+       were due).
+     - medium
+     - These packets leave their number missing. A frame in cut-through that
+       ends in error still consumes its number, because it was queued on its
+       first cell.
+     - +test=reorder: pass
+   * - I11
+     - With all 64 contexts taken, a packet that needed one stalled ingress.
+       A partial frame freed for lack of cells was counted twice.
+     - high
+     - A held packet or an in-order first fragment that finds no context is
+       dropped as ``rx_drop_nobuf``, whole frames are delivered with the new
+       expected number written back, and a partial frame freed for lack of
+       cells counts only ``rx_drop_nobuf``.
+     - +test=reorder with 64 open contexts and three more pseudowires: pass
+   * - I12
+     - The first placement missed clk_core by 59.5 ps in the reassembly's
+       admission and context update, and held 101,669 cells, above the
+       locked ceiling of 100,000 before the clock tree and hold repair.
+     - high
+     - Timing: the same-context select is registered, the increments are
+       computed ahead of the window decision, and admission no longer waits
+       on the lookup, which gave +12.5 ps. Size: the PSN gearboxes lost one
+       entry each (1,039 registers). No further fix yet.
+     - runs/ record of the placement after the reassembly timing changes:
+       WNS +12.5 ps, 103,130 cells. The cell count remains open
+   * - I13
+     - A whole in-order frame right behind another packet of its pseudowire
+       is not sent in cut-through, so when it ended in error no AC frame
+       with ``ac_tx_err`` came and its number was not consumed, where the
+       interface specification promised cut-through.
+     - low
+     - No RTL change. The interface specification now allows cut-through
+       only when no earlier packet of the pseudowire is still being
+       processed, and otherwise leaves the number missing.
+     - +test=stress +seed=2: pass
+   * - I14
+     - At power-up, about one state in 128 of the hclk reset synchronizer and
+       the AHB slave's handshake flip-flops issues a spurious access to the
+       core side when the reset ends.
+     - low
+     - Open. No fix has been designed yet.
+     - No test, because the testbench starts from one power-up state
 
-Results of these runs are recorded in runs/.
+The runs of the flow are recorded in runs/.

@@ -404,20 +404,25 @@ fragments from ``ac_rx_len`` at that time.
   frg 10, and the others have frg 11.
 * Each packet takes the next sequence number. With S the entry's sequence
   number at the sop beat, packet *k* carries S + *k*, and the entry is written
-  back with S + n when the frame ends.
+  back with S + n once all n packets have been planned, which can be before
+  the frame's last beat has arrived. A frame that is dropped writes nothing
+  back.
 * Each packet starts on a new PSN beat and has the header of section
   `PSN frames`_, with flags 0 and length 0.
-* ``ac_rx_err`` on the eop beat ends the packet being sent with
-  ``psn_tx_err`` = 1 and is counted in ``tx_err``.
-* A frame that ends before len bytes ends the packet being sent, at the last
-  byte received, with ``psn_tx_err`` = 1. No further packet of that frame is
-  sent. The entry is still written back with S + n. The frame is counted in
-  ``tx_drop_length``. A frame that ends exactly at a fragment boundary before
-  len bytes ends that fragment with ``psn_tx_err`` = 1.
-* A frame that runs past len bytes has the excess bytes discarded and is
-  counted in ``tx_drop_length``. Its packets are sent as computed from len,
-  without error. If ``ac_rx_err`` is set on its eop beat after the last packet
-  has been sent, the frame is counted in ``tx_err`` and no packet is marked.
+* A frame of exactly len bytes with ``ac_rx_err`` = 1 on its eop beat has its
+  last packet sent with ``psn_tx_err`` = 1.
+* A frame that ends before len bytes ends in the packet that holds its last
+  received byte, and that packet is sent with ``psn_tx_err`` = 1, whatever
+  ``ac_rx_err``. A frame that ends exactly at a fragment boundary ends with
+  that fragment. No further packet of the frame is sent, but the entry is
+  still written back with S + n, so the numbers of the packets not sent stay
+  missing at the far end.
+* A frame that runs past len bytes is sent as computed from len without
+  error, whatever ``ac_rx_err``. Its excess beats are discarded.
+
+A frame whose beats hold fewer or more bytes than len is counted once in
+``tx_drop_length``, and a frame with ``ac_rx_err`` = 1 on its eop beat is
+counted in ``tx_err``, whichever of the cases above applies.
 
 F8 ranges from 1 to 4,095, so F ranges from 8 to 32,760 bytes. A fragment size
 of 64\ *j* - 8 bytes gives PSN packets of exactly *j* beats.
@@ -430,14 +435,17 @@ The reassembly takes PSN packets, checks them, holds those that arrive early
 and joins fragments into frames for the AC transmit port. Each pseudowire has
 an expected sequence number. While anything of a pseudowire is held, the
 pseudowire has an open context, which holds the expected number, the partial
-frame in progress and up to eight early packets. At most 64 contexts are open
-at a time. The number *d* below is (seq - expected) mod 65,536.
+frame in progress and up to eight early packets. A context that has become
+empty is written back to the RX entry and is closing until that write is
+done. There are 64 contexts, open or closing. The number *d* below is
+(seq - expected) mod 65,536.
 
 Checks and classification
 -------------------------
 
 Each packet is checked in the order of the table. The first row that applies
-decides, and the packet is counted in that row's counter only.
+decides, and the packet is counted in that row's counter only. A context is
+open here when it holds a partial frame or a held packet.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +458,7 @@ decides, and the packet is counted in that row's counter only.
      - frame shorter than 9 bytes, or bits 7 to 4 of byte 4 not 0
      - dropped, ``rx_drop_hdr``, expected number unchanged
    * - 2
-     - no open context and the RX entry has enable 0
+     - no context, open or closing, and the RX entry has enable 0
      - dropped, ``rx_drop_disabled``, expected number unchanged
    * - 3
      - d >= 32,768 (behind)
@@ -463,24 +471,37 @@ decides, and the packet is counted in that row's counter only.
      - resynchronisation: expected := seq, ``rx_resync`` counted, and the
        packet continues as in order (d = 0)
    * - 6
-     - 1 <= d <= 8 and slot d already holds a packet
+     - 1 <= d <= 8 and a packet with the same sequence number is held
      - dropped, ``rx_drop_dup``
    * - 7
-     - 1 <= d <= 8
-     - held in slot d (see `Held packets`_)
+     - 1 <= d <= 8, and the packet ends with ``psn_rx_err`` = 1 or is a
+       runt (frg 00, fewer than 60 payload bytes)
+     - dropped, ``rx_drop_err`` or ``rx_drop_runt``, number left missing
    * - 8
+     - 1 <= d <= 8, and the free cells fell below RESERVE + 4 at one of its
+       beats, or no context is free
+     - dropped, ``rx_drop_nobuf``, expected number unchanged (see
+       `Held packets`_)
+   * - 9
+     - 1 <= d <= 8
+     - held (see `Held packets`_)
+   * - 10
      - d = 0
      - in order (see `In-order packets`_)
 
-With an open context the expected number and the timeout come from the
-context, and the RX entry is not read. Its enable bit is checked only for
-packets of a pseudowire with no open context.
+While a pseudowire has a context, open or closing, the expected number, the
+enable bit and the timeout come from the context, and the RX entry is not
+read. The entry's enable bit is checked only for packets of a pseudowire
+with no context.
 
-A packet accepted at step 5, 7 or 8 that ends with ``psn_rx_err`` = 1 is
+A packet taken in order (step 5 or 10) that ends with ``psn_rx_err`` = 1 is
 dropped and counted in ``rx_drop_err``. Its cells are freed and its sequence
-number stays missing, as if the packet had been lost. A frame in cut-through
-is the exception (see `Cut-through`_). A packet dropped at another step is
-counted at that step, whatever its err bit.
+number stays missing, as if the packet had been lost, so the partial frame
+and the held packets wait for the timeout. A frame in cut-through is the
+exception (see `Cut-through`_). A packet dropped at another step is counted
+at that step, whatever its err bit. Every packet except those dropped at
+steps 1 and 2 is written to the buffer before it is classified, and the
+cells of a dropped packet are then freed.
 
 In-order packets
 ----------------
@@ -498,14 +519,16 @@ been accepted and until its last fragment arrives.
      - outcome
    * - 00
      - none
-     - Whole frame. Delivered (in cut-through when no context is open).
+     - Whole frame. Delivered, in cut-through when the conditions of
+       `Cut-through`_ hold.
    * - 00
      - open
      - The partial frame is freed and counted in ``rx_drop_frag``. The packet
        is then delivered as a whole frame.
    * - 01
      - none
-     - Starts a partial frame.
+     - Starts a partial frame. With no context free, the packet is freed and
+       counted in ``rx_drop_nobuf``.
    * - 01
      - open
      - The partial frame is freed and counted in ``rx_drop_frag``. The packet
@@ -524,77 +547,104 @@ An in-order packet that ends without error consumes its sequence number,
 whatever its outcome above. The expected number then advances by one, and held
 packets at the new expected number are taken in turn by the same rules
 (joining). A whole frame (frg 00) with fewer than 60 payload bytes is a runt.
-It consumes its sequence number, is counted in ``rx_drop_runt`` and is not
-delivered.
+It consumes its sequence number, is counted in ``rx_drop_runt``, frees a
+partial frame as any whole frame does, and is not delivered. A whole frame of
+a pseudowire that finds no context free is delivered, and its new expected
+number is written back to the RX entry.
 
 Held packets
 ------------
 
-A packet with 1 <= d <= 8 is held in slot d of its pseudowire's context. A
-context is opened for it if none is open. A held packet is taken when the
-expected number reaches its sequence number, and is then handled as an
-in-order packet.
+A packet with 1 <= d <= 8 is held in its pseudowire's context, in the slot
+given by the low three bits of its sequence number. A context is opened for
+it if none is open. A held packet is taken when the expected number reaches
+its sequence number, and is then handled as an in-order packet.
 
-* A held packet takes buffer cells only while more free cells remain than the
-  value of the RESERVE register. When it needs a cell and no more than RESERVE
-  cells are free, it is dropped, its cells are freed, and it is counted in
-  ``rx_drop_nobuf``. The reserve is kept for in-order packets, so held packets
-  never block the packet that closes their gap.
-* When a context is needed and all 64 are open, the packet is dropped and
-  counted in ``rx_drop_nobuf``. A held packet so dropped leaves the expected
-  number unchanged. An in-order first fragment so dropped consumes its number.
-* A held runt (frg 00, fewer than 60 payload bytes) is dropped and counted in
-  ``rx_drop_runt``. Its number stays missing.
+* The reserve is checked at every beat of a packet, against the free-cell
+  count as the buffer manager reports it, which leaves out the cell that the
+  writer holds for its next write and cells being reclaimed. A packet at
+  whose beats the count was ever below RESERVE + 4 is not held. It is dropped,
+  its cells are freed, and it is counted in ``rx_drop_nobuf``. The 4 cells
+  cover the writer's latency behind the check. The reserve is kept for
+  in-order packets, so held packets never block the packet that closes their
+  gap. In-order packets of other pseudowires can take it, however (see the
+  design review table, M2).
+* When a context is needed and all 64 are open or closing, a held packet is
+  dropped, counted in ``rx_drop_nobuf``, and leaves the expected number
+  unchanged.
+* A runt or a packet that ends with ``psn_rx_err`` = 1 is never held, and its
+  number stays missing until the timeout.
 
 Buffer rules
 ------------
 
 The buffer holds 512 cells of 64 bytes. Each packet starts in a new cell. An
-in-order packet may use any free cell, the reserve included. When an
-in-order packet needs a cell and none is free, the reassembly waits while a
-complete frame or a frame in cut-through remains to be read, and
-``psn_rx_ready`` falls. When nothing remains to be read, the arriving packet is
-dropped and counted in ``rx_drop_nobuf``, the partial frame of its context is
-freed, and the expected number advances past the packet.
+in-order packet may use any free cell, the reserve included. When a packet
+needs a cell and none is free, the writer waits while a frame remains to be
+read or cells remain to be freed, and ``psn_rx_ready`` falls. When the writer
+has found no free cell for 32 cycles with nothing to read and nothing to
+free, the packet being written is given up and its cells are freed. If it
+was in order, it is counted in ``rx_drop_nobuf``, the partial frame of its
+context is freed without a count of its own, and the expected number
+advances past the packet.
 
 Timeout
 -------
 
-A context's timer restarts when the context opens and whenever its expected
-number advances. The timer counts ticks of 1,024 clk_core cycles and expires
-after T8 ticks, where T8 is the RX entry's timeout field (T8 = 0 means 256
-ticks). The first tick can come at any time within the first 1,024 cycles, so
-the timeout lies between T8 - 1 and T8 ticks after the restart. At expiry:
+A context's timer restarts when the context goes from empty to holding a
+partial frame or a held packet, and whenever its expected number advances
+while it stays open. Drops of any kind do not restart it. The timer counts
+ticks of 1,024 clk_core cycles, where T8 is the timeout field that the RX
+entry held when the context opened (T8 = 0 means 256 ticks). The timer
+expires at the T8-th tick after the restart, between (T8 - 1) x 1,024 and
+T8 x 1,024 clk_core cycles after it, and the expiry takes effect a few cycles
+later. At expiry:
 
-1. the partial frame, if any, is freed,
+1. the partial frame, if any, is freed without a count of its own,
 2. the expected number skips to the lowest held sequence number, and
 3. held packets are then joined by the in-order rules, so that complete frames
    behind the gap are delivered.
 
-Each expiry is counted once in ``rx_timeout``. A context that holds nothing
-after the expiry closes. A context closes whenever it holds nothing, and its
-expected number is then written back to the RX entry.
+Each expiry of an open context is counted once in ``rx_timeout``. If the
+joined packets end at a further gap, the timer restarts and that gap takes
+another expiry. A context that holds nothing after the expiry closes with its
+expected number unchanged. A context closes whenever it holds nothing, and
+its expected number is then written back to the RX entry.
+
+The timeout must end before the far end can send half the sequence space on
+one pseudowire, because window drops do not restart the timer. At one packet
+per PSN beat, 32,768 packets take 61.7 us, 64 ticks. With a longer timeout a
+context can stay open across a lap of 65,536 numbers and join packets held
+in the previous lap (see the design review table, M1).
 
 Cut-through
 -----------
 
-A whole frame (frg 00) that is in order and has no open context is sent in
-cut-through. It is queued for the AC transmit port when its first cell is
-complete, or at its end when it is shorter than one cell, and it is read while
-it is still being written. Its sequence number is consumed when it is
-accepted. If the PSN packet then ends with ``psn_rx_err`` = 1, or is cut by
-``rst_psn_n``, the AC frame ends with ``ac_tx_err`` = 1 on its eop beat and the
-packet is counted in ``rx_drop_err``. A runt never reaches the AC port, because
-it is shorter than one cell and is checked at its end.
+A whole frame (frg 00) of an enabled pseudowire is sent in cut-through when
+its sequence number equals the RX entry's expected number, its pseudowire has
+no context, open or closing, and no earlier packet or delivery of its
+pseudowire is still being processed in the reassembly. Otherwise it is
+handled as a stored frame. It is queued for the AC transmit port when its
+first cell is complete, or at its end when it is shorter than one cell, and
+it is read while it is still being written. Its sequence number is consumed
+when it is accepted. If the PSN packet then ends with ``psn_rx_err`` = 1, or
+is cut by ``rst_psn_n``, the AC frame ends with ``ac_tx_err`` = 1 on its eop
+beat and the packet is counted in ``rx_drop_err``. A whole frame that arrives
+right behind another packet of its pseudowire is therefore stored, and if it
+ends in error it is dropped and leaves its number missing. A runt is never
+sent in cut-through, because it fits in one cell and is found to be a runt
+before that cell is complete.
 
 Delivery order
 --------------
 
 Frames leave the AC transmit port in the order in which they are queued. A
-frame in cut-through is queued at its first cell, and any other frame when
-it is complete. Frames of one pseudowire leave in sequence order.
-While the AC port is stalled, up to 64 frames wait in the queue, and further
-frames hold the reassembly, which lowers ``psn_rx_ready``.
+frame in cut-through is queued at its first cell, ahead of stored frames of
+other pseudowires that are complete but still waiting in the reassembly for
+their links to be written, and any other frame when it is complete. Frames
+of one pseudowire leave in sequence order. While the AC port is stalled, up
+to 62 frames wait in the queue, and further frames hold the reassembly,
+which lowers ``psn_rx_ready``.
 
 
 AHB slave
@@ -617,9 +667,9 @@ NONSEQ or SEQ. IDLE and BUSY transfers complete with no wait state.
   read-only registers are ignored. Neither gives an error response.
 
 All accesses are carried out on the core side. Once ``core_ready`` is 1 and no
-reset is active, an access completes within 16 wait states. Table and
-context accesses wait for an idle cycle of the memory (see `Concurrent
-requests`_). While ``rst_core_n`` is active, and until the initialisation after
+reset is active, an access completes within 16 wait states. The testbench
+saw at most 8. Table and context accesses wait for an idle cycle of the
+memory (see `Concurrent requests`_). While ``rst_core_n`` is active, and until the initialisation after
 it has ended, table and context accesses wait with ``ahb_hreadyout`` low.
 Register and counter accesses wait only while the core side is in reset.
 
@@ -726,8 +776,9 @@ bits       field       meaning
 255 to 40  slots       eight slots of 27 bits
 ========== =========== ============================================
 
-Slot *d* (*d* = 1 to 8) holds the packet with sequence number expected + *d*
-and occupies context bits 40 + 27(*d* - 1) onward, with these fields:
+Slot *k* (*k* = 0 to 7) holds the held packet whose sequence number has
+*k* in its low three bits, and occupies context bits 40 + 27\ *k* to
+66 + 27\ *k*, with these fields:
 
 ========== =========== ============================================
 slot bits  field       meaning
@@ -758,8 +809,8 @@ value clears it. ``rst_core_n`` clears all counters. Counters 20 to 31 read 0.
      - event counted
    * - 0
      - rx_frames
-     - a frame complete in the buffer without error, counted when it is
-       queued, or at its end for a frame in cut-through
+     - a frame delivered without error, counted when the reassembly decides
+       its delivery, which for a frame in cut-through is after its last beat
    * - 1
      - rx_drop_hdr
      - a PSN packet shorter than 9 bytes, or with bits 7 to 4 of byte 4 not 0
@@ -768,8 +819,8 @@ value clears it. ``rst_core_n`` clears all counters. Counters 20 to 31 read 0.
      - a PSN packet of a disabled pseudowire with no open context
    * - 3
      - rx_drop_runt
-     - a whole frame (frg 00) with fewer than 60 payload bytes that was in
-       order or would have been held
+     - a whole frame (frg 00) with fewer than 60 payload bytes, without
+       error, that was in order or would have been held
    * - 4
      - rx_drop_late
      - a PSN packet with d >= 32,768
@@ -781,44 +832,52 @@ value clears it. ``rst_core_n`` clears all counters. Counters 20 to 31 read 0.
      - a PSN packet with 1 <= d <= 8 whose slot already holds a packet
    * - 7
      - rx_drop_frag
-     - a partial frame freed by a fragment-order violation, or a last or
-       intermediate fragment freed because no frame was open, one count for
-       each freed item
+     - a partial frame freed because a whole frame, a runt or a first
+       fragment was taken in order while it was open, or a last or
+       intermediate fragment taken in order with no frame open, one count
+       for each freed item. A partial frame freed by a timeout or for lack of
+       cells is not counted here.
    * - 8
      - rx_drop_err
-     - an accepted PSN packet that ended with ``psn_rx_err`` = 1, including a
-       packet cut by ``rst_psn_n``
+     - a PSN packet that ended with ``psn_rx_err`` = 1, including a packet
+       cut by ``rst_psn_n``, and was in order, would have been held, or was
+       a frame in cut-through
    * - 9
      - rx_drop_nobuf
-     - a PSN packet dropped for lack of a buffer cell or of a free context
+     - a packet at 1 <= d <= 8 refused by the reserve or for lack of a
+       context, an in-order first fragment that found no context free, or an
+       in-order packet given up for lack of cells
    * - 10
      - rx_resync
      - a resynchronisation (9 <= d <= 32,767 with no open context)
    * - 11
      - rx_timeout
-     - a context timer expiry
+     - a context timer expiry while the context was open
    * - 12
      - tx_frames
-     - an AC frame accepted for fragmentation (enabled, len >= 1), counted at
-       its sop beat
+     - an AC frame of an enabled pseudowire with len >= 1, counted when its
+       first beat leaves the fragmenter
    * - 13
      - tx_fragments
-     - a PSN packet sent with frg other than 00
+     - a PSN packet with frg other than 00, counted when its last beat
+       leaves the fragmenter, including a packet ended early by a short
+       frame
    * - 14
      - tx_drop_disabled
      - an AC frame of a disabled pseudowire
    * - 15
      - tx_drop_length
      - an AC frame with ``ac_rx_len`` = 0, or whose beats hold fewer or more
-       bytes than ``ac_rx_len``
+       bytes than ``ac_rx_len``, counted once for each frame
    * - 16
      - tx_err
      - an AC frame with ``ac_rx_err`` = 1 on its eop beat, including a frame
        cut by ``rst_ac_n``
    * - 17
      - ac_tx_frames
-     - a frame whose eop beat is transferred on the AC transmit port, with or
-       without ``ac_tx_err``
+     - a frame whose eop beat has passed from the egress reader to the AC
+       transmit gearbox, with or without ``ac_tx_err``, including a frame
+       that ``rst_ac_n`` then stops at the port
    * - 18
      - psn_rx_cut
      - a PSN receive frame ended with an error because ``rst_psn_n`` cut it
@@ -826,7 +885,8 @@ value clears it. ``rst_core_n`` clears all counters. Counters 20 to 31 read 0.
      - ac_rx_cut
      - an AC receive frame ended with an error because ``rst_ac_n`` cut it
 
-A counter counts at most one event per clk_core cycle.
+A counter counts at most one event per clk_core cycle. Each event is
+registered once before it is counted.
 
 
 Concurrent requests
@@ -842,20 +902,25 @@ always that of one order or the other, not a mixture.
 
    * - requests
      - outcome
-   * - AHB access to the RX or TX table and traffic using the same memory
-     - Traffic has priority, and the AHB access takes the next idle cycle. An
-       access that has waited 8 clk_core cycles takes the next cycle, and the
-       packet waits one cycle. This can happen only on the RX table, when
-       one-beat runts or orphan fragments arrive back to back.
+   * - AHB access to the TX table and traffic using the same memory
+     - The AHB access takes any cycle in which the memory is free and no
+       write-back follows. A frame start arriving in the write cycle of an
+       AHB table write waits one cycle. An access that has waited 8 cycles
+       holds off frame starts until it is taken.
+   * - AHB access to the RX table and traffic using the same memory
+     - A lookup for a packet always takes its cycle. The AHB access and the
+       write-backs of closing contexts take turns in the cycles between
+       lookups. An AHB write and a write-back each read the row and write it
+       back, in two cycles free of lookups.
    * - AHB write to a TX entry and the sop beat of a frame of the same
        pseudowire reaching the table
      - Order free. The frame uses either the old or the new entry.
-   * - AHB write to a TX entry while a frame of that pseudowire is being
-       fragmented
-     - The frame uses the entry read at its sop beat. At the frame's end the
-       engine writes only the sequence field (S + n). The written enable and
-       F8 apply from the next frame, and a written sequence number is
-       replaced.
+   * - AHB write to a TX entry between the lookup of a frame of that
+       pseudowire and its write-back
+     - The frame uses the entry read at its sop beat. The write is merged
+       into the row held for the frame, and the write-back replaces only the
+       sequence field (S + n). The written enable and F8 apply from the next
+       frame, and a written sequence number is lost.
    * - AHB write to an RX entry while a whole frame of that pseudowire is in
        progress or its context is open
      - Packets of the open context or frame keep using the values they were
@@ -895,7 +960,7 @@ always that of one order or the other, not a mixture.
    * - Frame in cut-through read while it is being written
      - The reader never passes the writer. When the PSN side pauses,
        ``ac_tx_valid`` may fall between beats of the frame.
-   * - Completion queue full
+   * - Completion queue full (62 frames)
      - The reassembly waits, and ``psn_rx_ready`` falls.
 
 
@@ -916,8 +981,10 @@ port's clock:
 
 * after the reset input falls, a transfer can still occur at the first four
   rising edges, and none occurs from the fifth edge on,
-* after the reset input rises, no transfer occurs before the sixth rising
-  edge, and from the seventh edge on the port transfers normally,
+* after the reset input rises, no transfer occurs at the first six rising
+  edges, and from the seventh edge on the port transfers normally,
+* an input that changes in the setup window of the first edge moves each of
+  these limits one edge later,
 * the receive ports open only when ``core_ready`` is also 1.
 
 ``rst_core_n`` closes the PSN and AC ports by these rules. The core logic
@@ -957,24 +1024,41 @@ wait.
 
 A frame in progress when a port reset acts is handled as follows.
 
-* PSN receive: if part of the frame has passed to the core, the core ends it
-  with an error. The reassembly counts the packet in ``rx_drop_err``, and a
-  frame in cut-through ends on the AC side with ``ac_tx_err``. The cut is
-  counted in ``psn_rx_cut``. Beats held in the port registers are lost.
-* AC receive: the core ends the frame with an error, and the fragmenter ends
-  the packet being sent with ``psn_tx_err`` = 1. The frame is counted in
-  ``tx_err`` and ``ac_rx_cut``.
-* PSN transmit and AC transmit: the frame stops at the port without an eop
-  beat. The core discards the rest of that frame, and frees its cells on the
-  AC side, so the core does not stall. The next frame starts with sop.
+* PSN receive: beats held in the port registers are lost, and so is a beat
+  transferred at the edge at which the port closes. If part of the frame has
+  passed to the core, the core ends it with an error beat that carries 32
+  bytes of undefined data. The reassembly counts the packet in
+  ``rx_drop_err``, and a frame in cut-through ends on the AC side with
+  ``ac_tx_err``. The cut is counted in ``psn_rx_cut``.
+* AC receive: the core ends the frame in the same way, and the fragmenter
+  ends the packet being sent with ``psn_tx_err`` = 1. The frame is counted in
+  ``tx_err`` and ``ac_rx_cut``, and in ``tx_drop_length`` when it ends before
+  len bytes.
+* PSN transmit and AC transmit: the frame whose first beat has reached the
+  port register when the port closes stops without an eop beat. Its remaining
+  beats are discarded at the port rate, and the frames behind it wait until
+  the port opens. A frame that the core starts while the port is closed waits
+  the same way.
 
 An AHB access in progress when ``hresetn`` is asserted is lost to the master.
 The core side completes an access that it has started, and the slave starts no
 new access until the handshake has returned to idle. A write so caught may or
-may not take effect. An access in progress when ``rst_core_n`` is asserted is
-carried out either before the reset or after it, table accesses after the
-initialisation. A write so caught may be carried out both times. During
-``hresetn`` the slave drives ``ahb_hreadyout`` high and takes no transfer.
+may not take effect. While ``hresetn`` is low the master keeps
+``ahb_htrans`` at IDLE, and the slave drives ``ahb_hreadyout`` high. The
+slave's own reset ends four or five hclk edges after ``hresetn`` rises, but a
+transfer may start in the first hclk cycle after the rise. It waits with
+``ahb_hreadyout`` low until the slave's reset has ended, and is then carried
+out. A write whose address phase is sampled at the first edge after
+``hresetn`` rises takes its data from ``ahb_hwdata`` in the next cycle, as
+any write does, if it takes effect. At power-up, about one state in 128 of
+the slave's reset synchronizer and handshake flip-flops can issue a spurious
+access when the reset ends.
+
+An access in progress when ``rst_core_n`` is asserted is carried out before
+the reset, after it, or both. An access that the core side acknowledged
+before the reset is complete, and the reset may then clear what it wrote. An
+access not yet acknowledged is carried out again after the reset, table
+accesses after the initialisation. The result is always that of one write.
 
 Minimum lengths
 ---------------

@@ -21,143 +21,199 @@ the design review table.
 Units and data flow
 ===================
 
+Each unit is one module under the top level ``pwfr``. The table names the
+top-level instance of each unit and the modules inside it.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 22 16 42
+   :widths: 18 24 16 42
 
    * - unit
-     - module
+     - modules
      - clocks
      - function
    * - PSN receive port
-     - pwfr_psn_rx
+     - pwfr_psn_rx, with pwfr_gear_rx
      - clk_psn, clk_core
-     - port registers, 512 to 256-bit gearbox
+     - port registers in two 512-bit entries, 512 to 256-bit gearbox, closing
+       of frames cut by a port reset
    * - PSN transmit port
-     - pwfr_psn_tx
-     - clk_psn, clk_core
-     - 256 to 512-bit gearbox, port registers
+     - pwfr_psn_tx, with pwfr_gear_tx
+     - clk_core, clk_psn
+     - 256 to 512-bit gearbox in one entry, port registers, discard of a
+       frame cut by a port reset
    * - AC receive port
-     - pwfr_ac_rx
+     - pwfr_ac_rx, with pwfr_gear_rx
      - clk_ac, clk_core
-     - port registers, 1,024 to 256-bit gearbox
+     - port registers in three 1,024-bit entries, 1,024 to 256-bit gearbox
    * - AC transmit port
-     - pwfr_ac_tx
-     - clk_ac, clk_core
-     - 256 to 1,024-bit gearbox, port registers
+     - pwfr_ac_tx, with pwfr_gear_tx
+     - clk_core, clk_ac
+     - 256 to 1,024-bit gearbox in two entries, port registers
    * - fragmenter
      - pwfr_fragmenter
      - clk_core
-     - TX table, splitting, header insertion, byte rotator, sequence numbers
+     - TX table, input queue, fragment planner, header insertion and byte
+       rotator, sequence numbers, table write-back
    * - reassembly
-     - pwfr_reassembly
+     - pwfr_reassembly, with pwfr_rx_strip, pwfr_rx_admit, pwfr_rx_table,
+       pwfr_rx_context, pwfr_rx_chain and pwfr_ager
      - clk_core
-     - header parse, open-context lookup, RX table, sequence window, context
-       update, ager, requests to the buffer and completion queue
+     - header strip, admission to the buffer, RX table, open-context table
+       and context update, links, reclaims and deliveries, context timeout
    * - buffer manager
-     - pwfr_buffer_manager
+     - pwfr_buffer_manager, with pwfr_buf_writer, pwfr_buf_free_cache,
+       pwfr_buf_reclaim, pwfr_completion_queue, pwfr_egress_reader and
+       pwfr_realigner
      - clk_core
-     - payload banks, pointer memories, free lists, slots, chain reclaim
-   * - egress reader
-     - pwfr_egress_reader
-     - clk_core
-     - completion queue, cell walk with cut-through, byte packing
+     - payload banks, pointer memories, free lists and their caches, slots,
+       cell writer, chain reclaim, completion queue, cell reader with
+       cut-through and byte realignment
    * - AHB slave
-     - pwfr_ahb_slave
+     - pwfr_ahb_slave, with pwfr_sync_bit
      - hclk
      - AHB-Lite protocol, request handshake to the core
    * - registers
-     - pwfr_registers
+     - pwfr_registers, with pwfr_counters and pwfr_sync_bit
      - clk_core
-     - ID, status, reserve, counters, table ports
+     - ID, STATUS, RESERVE, counters, table ports
    * - clocks and resets
-     - pwfr_clock_reset
+     - pwfr_clock_reset, with pwfr_clock_gate, pwfr_clock_mux and
+       pwfr_reset_sync
      - all
-     - dividers, clock gates, test clock mux, reset synchronizers
+     - dividers, always-open gates, test clock mux, reset synchronizers,
+       core reset sequencing
 
-SRAMs, clock gates, clock muxes and synchronizers sit behind wrapper
-modules.
+The memories sit behind the wrappers pwfr_ram_payload (two
+fakeram_256x128 side by side), pwfr_ram_pointer, pwfr_ram_pw_table,
+pwfr_ram_completion and pwfr_regfile_context. Clock gates, the clock mux and
+the synchronizers (pwfr_reset_sync, pwfr_sync_bit) are the other wrappers. The
+top level ANDs the three ``init_done`` outputs of the reassembly, the buffer
+manager and the fragmenter into the registered ``core_ready``.
 
 The reassembly path runs from the PSN receive port registers through the
-gearbox, an 8-byte header strip (a fixed shift), the reassembly, the payload
-buffer and the egress reader to the AC gearbox and port registers. The
-fragmenter path runs from the AC receive port registers through the gearbox
-and the fragmenter to the PSN gearbox and port registers. Inside the core all
-streams are valid/ready streams of 256-bit beats with sop, eop, a byte count
-and an error flag, and run at one beat per clk_core cycle without bubbles in
-steady traffic.
+gearbox, the 8-byte header strip, the admission stages, the buffer writer,
+the payload banks, the completion queue, the cell reader and realigner to the
+AC gearbox and port registers. The fragmenter path runs from the AC receive
+port registers through the gearbox and the fragmenter to the PSN gearbox and
+port registers. Inside the core all streams are valid/ready streams of
+256-bit beats with sop, eop, a byte count and an error flag, and run at one
+beat per clk_core cycle without bubbles in steady traffic.
 
 Gearboxes
 ---------
 
 A PSN receive beat becomes two core beats, or one when its eop leaves 32 or
-more bytes empty. The core side takes the low half in the clk_core cycle after
-the clk_psn edge that loaded the port register and the high half in the next.
-The transmit gearbox collects two core beats into one PSN beat, and a packet
-starts on a new PSN beat. The AC gearboxes do the same with four core beats
-for each 1,024-bit beat. The core side knows the divided-clock phase from
-``psn_edge_next`` and ``ac_edge_next``, which are high in the clk_core cycle
-that ends with a rising edge of the divided clock. Each crossing between
-clk_core and a divided clock is timed in one clk_core period (see
-`Gearbox crossings`_).
+more bytes empty. The receive side writes each port beat into an entry on the
+port clock, and the core side reads the head entry one 256-bit part a cycle
+into a core beat register. The port ready is a register, set when the
+occupancy plus the transfers that ready already allows stays within the entry
+count. It has no term from the core side. The PSN receive side has two
+entries, which is enough at full rate because the entry freed at an edge is
+counted as drained. The AC receive side has three, so that a core-side stall
+out of phase with clk_ac costs no port beat.
+
+The transmit gearbox collects two core beats into one PSN beat, or four into
+one AC beat, and a packet starts on a new port beat. A beat that completes
+the only open entry at a port edge is loaded straight into the port register,
+which saves a port cycle on the first beat of a frame. The PSN transmit side
+has one entry and the AC transmit side two. Removing the third AC receive
+entry or the second AC transmit entry cost port beats in the sustained
+workload (256.07 and 271.94 Gb/s), so both stay. Each crossing between
+clk_core and a divided clock is timed in one clk_core period (see `Gearbox
+crossings`_).
+
+A receive gearbox also closes a frame left open by a port reset or by a new
+sop with an eop beat carrying err (32 bytes, data undefined), and discards a
+beat without sop while no frame is open (interface specification, section
+Streams).
 
 Fragmenter
 ----------
 
-The fragmenter reads the pseudowire's TX entry at the sop beat, computes the
-number of fragments and all control words from ``ac_rx_len``, and inserts an
+The fragmenter takes AC beats into a queue of four beats and reads the TX
+table row when the sop beat enters the queue. A planner then computes one
+fragment a cycle from ``ac_rx_len`` and the entry (size, control word,
+sequence number) into a two-deep descriptor queue, and an emitter inserts the
 8-byte header at the start of each packet. Fragment *k* starts at payload
 byte *k* x F. Because F is a multiple of 8 bytes, the header lands at one of
-four byte offsets in a 32-byte beat. A four-position rotator (0, 8, 16 and 24
-bytes) aligns the payload behind each header. The TX entry is written back
-with the advanced sequence number at the frame's end. A following frame of the
-same pseudowire takes the new number from a forwarding register, since the
-write-back may not yet have reached the memory.
+four byte offsets in a 32-byte beat, and a four-position rotator (0, 8, 16
+and 24 bytes, a 4:1 part-select) aligns the payload behind it.
+
+When the planner has planned a frame's last fragment, the whole row is
+written back with the advanced sequence number in the frame's half. At most
+one frame waits behind the frame being planned. A following frame whose row
+is read before that write-back takes the final row from the planner, so it
+sees the new sequence number. An AHB write to a row that is held for a
+waiting or planned frame is merged into the held copy, so the write-back
+keeps it. Frames that are dropped (disabled, or ``ac_rx_len`` = 0) write
+nothing back.
 
 Reassembly pipeline
 -------------------
 
-The reassembly handles one packet header at a time in a short pipeline, while
-the payload follows in a delay line of a few beats so that the decision is
-known when the first payload beat reaches the buffer writer. The stages are,
-in order:
+The reassembly splits the work into a data path, which carries every beat to
+the buffer writer, and an event path, which decides each packet after its
+last cell has been written.
 
-1. header capture from the first core beat,
-2. open-context lookup (a 64-entry table in flip-flops, compared on the
-   pseudowire index) and, with no open context, the RX table read,
-3. context read from the four 1R1W register files,
-4. classification by the rules of the interface specification, section
-   Reassembly,
-5. context write, table write-back, and requests to the buffer manager and
-   completion queue.
+1. Header strip (pwfr_rx_strip). Output beat *i* is bytes 8 to 31 of input
+   beat *i* and bytes 0 to 7 of beat *i* + 1. An eop beat of 8 bytes or less
+   only completes the beat before it. The header fields are taken from the
+   first beat.
+2. First stage (S1, pwfr_rx_admit). The open-context table is searched, and
+   the RX table is read when the pseudowire has no context and no packet of
+   it is in flight.
+3. Second stage (S2). The RX row arrives. An expected number still queued
+   for write-back is forwarded in its place.
+4. Third stage (S3). Header errors and packets of a disabled pseudowire
+   without a context are dropped here and never reach the buffer. Whole
+   frames eligible for cut-through are marked. Each beat checks the free
+   cell count against RESERVE + 4 (see the interface specification, section
+   Held packets).
+5. A two-entry skid register feeds the buffer writer, which reports the first
+   and the last cell of each packet.
+6. The event pipeline (pwfr_rx_context) takes one packet a cycle after its
+   last cell: lookup or allocation of a context, register-file read, data,
+   and update. The update classifies the packet by the rules of the
+   interface specification, section Reassembly, writes the context, the
+   lookup entry and the write-back queue, and sends link, free and delivery
+   requests to pwfr_rx_chain.
 
-The context read-modify-write is one loop that cannot be pipelined away.
-Packets take at least one PSN beat, so two packets of one context are at
-least two clk_core cycles apart. The read in stage 3 can miss a
-write of the same context that is still in stages 4 and 5, and because a
-register-file read in the cycle of a write to the same row returns the old
-data, the newest state is forwarded from those stages. The lookup table is
-updated in the same cycle as the context write, so that a context opened or
-closed by one packet is seen by the next. The exact stage assignment is fixed
-in the RTL. The context bit layout is given in the register-level tables of
-the interface specification, section Table entries.
+The context read-modify-write is one loop that cannot be pipelined away. The
+update is a single cycle, and a register-file read in the cycle of a write to
+the same row returns the old data, so the update stage takes the last
+written context when the next event is for the same context. The
+same-context select is registered and the increments are computed ahead of
+the window decision, which keeps the loop within the clk_core period.
 
-Next to each lookup entry the reassembly keeps in flip-flops the open flag,
-the pseudowire index, a partial-frame flag, the timeout T8 and the remaining
-timer ticks, 28 bits for each of the 64 contexts. The ager scans these
-entries, one a cycle, once in each tick of 1,024 clk_core cycles, and does
-not read the context files.
+Next to each lookup entry the reassembly keeps in flip-flops the valid and
+closing flags, the pseudowire index, T8, the enable bit and the partial-frame
+flag. The ager (pwfr_ager) keeps a 9-bit timer for each context. Once in each
+tick of 1,024 clk_core cycles it walks the 64 timers, one a cycle, and
+reports an expired context to the event pipeline, which gives it priority
+over packets at its read stage. The ager does not read the context files.
+
+A context that ends empty is written back (expected number only) through the
+RX table's write-back queue and marked closing. It is freed once the
+write-back is done and no packet of its pseudowire is in flight, so a closing
+context still occupies its entry.
 
 Egress reader
 -------------
 
-The egress reader takes frames from the completion queue in order, follows
-each chain of cells through the pointer memories and reads the cells in its
-slots. Cells may be partly filled, because fragment sizes from the far end are
-arbitrary. A byte packer joins the valid bytes into full 32-byte beats. The
-reader frees each cell once it has been read. In cut-through it stops at the
-cell that the writer has not yet committed. A cell marked aborted ends the
-frame with an error on the AC side.
+The completion queue (pwfr_completion_queue) keeps its two oldest entries in
+flip-flops and the rest in the macro. It holds 62 frames, and ``cq_ready``
+falls at 62. A push into an empty queue goes straight to an idle reader.
+
+The reader (pwfr_egress_reader) follows each chain through the pointer
+memories and reads one cell a slot, both halves in one cycle, into a queue of
+three cells. For a frame in cut-through it reads cell *n* only when the
+writer has committed more than *n* cells of it, so it never passes the
+writer. It does not read a cell with a link request pending. The realigner
+(pwfr_realigner) has a rotate stage and a merge stage and joins the valid
+bytes of partly filled cells into full 32-byte beats. The reader frees each
+cell as it reads its pointer entry. A cell marked aborted ends the frame with
+an error on the AC side.
 
 
 Memories
@@ -181,7 +237,7 @@ Memories
      - fakeram7_256x32
      - 2
      - one for each bank pair, one entry for each cell
-     - writer, reader, reclaim, links
+     - writer, reader, reclaim, links, free-list caches
    * - contexts
      - fakeregfile_64x64
      - 4
@@ -191,7 +247,7 @@ Memories
      - fakeram_256x64
      - 2
      - 1,024 entries of 32 bits, two a row
-     - reassembly, ager, AHB
+     - reassembly, AHB
    * - TX table
      - fakeram_256x64
      - 2
@@ -200,7 +256,7 @@ Memories
    * - completion queue
      - fakeram7_64x28
      - 1
-     - 64 entries
+     - 64 rows, up to 62 queued frames with the two oldest in flip-flops
      - reassembly, egress reader
 
 All macros except the register files are single-port. Read data appears after
@@ -225,37 +281,50 @@ Slots
 -----
 
 Access to the banks and pointer memories is divided into slots of two clk_core
-cycles. In each slot the writer owns one pair and the reader the other, and
-they swap at the end of each slot. The writer places the successive cells of a
-packet in alternate pairs and starts each packet in the pair that it owns in
-the current slot. The writer and reader therefore do not address one bank or
-one pointer memory in the same cycle, whatever the pauses on either side. A
-cell takes one slot, one row in each bank of its pair. A reader in cut-through
-follows the writer by one slot. A chain that does not alternate, which happens
-where a held packet has been joined, costs the reader at most one slot.
+cycles, counted by a two-bit slot counter that the core reset clears. With
+four banks, bit 1 of the counter gives the writer one pair and the reader the
+other, and they swap at the end of each slot. The writer puts the first cell
+of a packet in the pair that it owns and the following cells in alternate
+pairs. When the preferred pair has no free cell, the other pair is used. The
+writer and reader therefore never address one bank or one pointer memory in
+the same cycle, whatever the pauses on either side. A cell takes one slot,
+one row in each bank of its pair. A reader in cut-through follows the writer
+by one slot. A chain that does not alternate, which happens where a held
+packet has been joined, costs the reader at most one slot.
 
-With six banks the three pairs rotate, and the third pair is idle in each slot.
-With two banks the writer and reader share the one pair in alternate slots,
-and the rate without conflicts halves.
+The parameter ``NUM_BANKS`` takes 4 or 2. With two banks the writer and
+reader share the one pair in alternate slots, and the reader's rate halves.
+Six banks would need a 10-bit cell index, which the buffer manager's ports do
+not carry, so the buffer manager stops elaboration for any value other than 2
+or 4.
 
 Free lists
 ----------
 
-Each pair has a free list, threaded through its pointer memory, with the
-head held in a register. A pop reads the head entry to find the next free
-cell, and a push writes the freed cell's entry to point at the old head. The
-reader frees a cell in the slot in which it owns that cell's pair, and in the
-next slot the writer owns the same pair. The freed cell is then handed straight
-to the writer. In steady traffic the pop and the push meet in one cycle and
-neither reaches the memory. This bypass is the second loop that stays in one
-cycle. After reset the free lists are threaded through all 256 entries of each
-pointer memory.
+Each pair has a free list, threaded through its pointer memory, and a cache
+of up to four free cells in flip-flops in front of it. The writer takes cells
+from the cache. The reader frees each cell into the cache of its pair in the
+cycle in which it reads the cell's pointer entry, and the writer owns that
+pair in the next slot, so in steady traffic freed cells go from the reader to
+the writer without a pointer-memory access. The cache is refilled from the
+list (one read) when it holds one cell or none, and spills its newest cell to
+the list (one write) when it holds four. After reset the lists are threaded
+through all 256 entries of each pointer memory, which takes 263 clk_core
+cycles.
+
+The free count given to the reassembly is registered. It counts the lists and
+the caches and leaves out the cell that the writer holds for its next write
+and the cells in the reclaim walker.
 
 Pointer memory accesses
 -----------------------
 
 In each four-cycle period a pointer memory has four access cycles, two in the
-writer's slot and two in the reader's slot.
+writer's slot and two in the reader's slot. The writer writes a cell's pointer
+entry in the cycle in which it writes the cell's last half, which commits the
+cell. The reader reads each cell's entry in the cycle in which it reads the
+cell. The other cycle of the writer's slot is left unused, so that the choice
+of the idle-cycle user never depends on the writer in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -264,31 +333,30 @@ writer's slot and two in the reader's slot.
    * - traffic
      - writer slot
      - reader slot
-     - free cycles
+     - idle cycles for other users
    * - both directions at full rate
-     - link write (pop bypassed)
-     - next-pointer read (push bypassed)
-     - 2
+     - entry write
+     - entry read
+     - 1
    * - writer only
-     - link write, pop read
+     - entry write
      - none
      - 2
    * - reader only
      - none
-     - next-pointer read, push write
-     - 2
-   * - reader frees while the writer pauses
-     - none
-     - next-pointer read, push write
-     - 2
+     - entry read
+     - 1
    * - idle
      - none
      - none
-     - 4
+     - 2
 
-The free cycles serve chain reclaim (a read and a push for each cell of a
-dropped packet), joins of held packets (one link write) and frees ordered by
-the ager. The writer and reader are not delayed by them.
+Idle cycles are taken only in the reader's slot. They serve, in this order
+of priority, a link write (joining a held packet), a cache spill, a reclaim
+walker step (one read for each cell of a dropped chain, the cell going into
+the cache) and a cache refill. The plan counted two idle cycles in four,
+one in each slot. The buffer unit testbench measured at most two pointer
+accesses per memory in four cycles in steady cut-through.
 
 Pointer entry
 -------------
@@ -326,36 +394,36 @@ Context
 
 A context holds the expected sequence number, the partial frame (head, tail
 and fill of the last cell) and eight slots, each with a valid bit, the
-fragment field, and the head, tail and fill of one held packet. The 256 bits
-are spread over the four register files, 64 bits in each. The bit layout is
-given in the register-level tables of the interface specification, section
-Context words. The fields fill the 256 bits exactly (16 + 24 + 8 x 27). The
-pseudowire index, the open and partial-frame flags, T8 and the timer are kept
-beside the lookup table.
+fragment field, and the head, tail and fill of one held packet. A held packet
+goes to the slot given by the low three bits of its sequence number. The 256
+bits are spread over the four register files, 64 bits in each. The bit layout
+is given in the interface specification, section Context words. The fields
+fill the 256 bits exactly (16 + 24 + 8 x 27).
 
 Pseudowire tables
 -----------------
 
 The RX and TX fields sit in separate macros, and the fragmenter and the
 reassembly do not meet on a memory. In each table, pw[9] selects the macro,
-pw[8:1] the row and pw[0] the half of the 64-bit row. An entry write is a
-read-modify-write of the row, because the macros have no write mask. The unit
-that owns the table keeps the row read at the frame's start and merges any AHB
-write to that row into it. Its write-back then keeps the other entry.
+pw[8:1] the row and pw[0] the half of the 64-bit row. Every write is a
+read-modify-write of the row, because the macros have no write mask. After
+the core reset each owner writes all 256 rows of its two macros with 0, in
+256 cycles.
 
-An RX access occurs when a packet of a pseudowire with no open context is
-looked up, when such a packet consumes a sequence number, and when a context
-closes. A packet occupies at least one PSN beat, two clk_core cycles. A
-packet causes at most one access except a packet with no open context that
-consumes its number, which causes two. In valid traffic such a packet is a
-whole frame of at least 60 payload bytes, which is 68 bytes with its header
-and takes two PSN beats. The RX macro is then busy at most one cycle in two,
-and AHB and the ager find an idle cycle. Only runts and orphan fragments of
-one beat can raise the rate to one access a cycle. An AHB access that has
-waited 8 clk_core cycles then takes the next cycle, and the packet waits one
-cycle. The TX macro takes a read
-and a write for each AC frame, which is at least one AC beat of four clk_core
-cycles. It is busy at most one cycle in two.
+The RX table (pwfr_rx_table) serves three users. A lookup read for a packet
+whose pseudowire has no context and no packet in flight always takes its
+cycle. Write-backs of closing contexts and AHB accesses take turns between
+lookups. A write-back reads the row, merges the expected field and writes it
+back, two port cycles, and an AHB write does the same with the whole entry.
+A packet takes at least one PSN beat, two clk_core cycles at the port rate,
+and causes at most one lookup, so the other users find a free cycle at least
+every other cycle in steady traffic.
+
+The TX table takes a lookup at each AC frame's sop and one write-back for each
+frame that is not dropped. An AHB access takes any cycle in which the macros
+are free and no write-back follows. A lookup arriving in the store cycle of an
+AHB write waits one cycle. An access that has waited 8 cycles holds off
+lookups until it is taken.
 
 
 Clocks
@@ -375,74 +443,64 @@ generated clocks on the output pin of their gate, with ``-edges {1 2 5}`` and
 ``-edges {1 2 9}`` of clk_core. Their high phase is one clk_core high phase,
 470 ps.
 
-The phase counter is clocked from a free clk_core branch and has no reset.
+The phase counter is clocked from the free clk_core branch and has no reset.
 Only ``div_sync`` loads it, so the divided clocks run through all resets and
-keep the phase of the neighbours. ``div_sync`` enters a port register on a
-free clk_core branch, and a counter compares the time since the last divided
-pulse with the period, to skip a pulse that would come too early. The timing
-seen at the ports is given in the interface specification, section Divider
-alignment.
+keep the phase of the neighbours. ``div_sync`` enters a register on the same
+branch. The clk_psn enable is never high in two cycles in a row, and a
+two-bit count of the cycles since the last clk_ac pulse holds back a clk_ac
+pulse that would come less than four cycles after the previous one. The
+timing seen at the ports is given in the interface specification, section
+Divider alignment.
 
 Two gates on each branch
 ------------------------
 
 Each register branch of the three synchronous clocks sits behind exactly two
-clock gates of the same cell, counted from the clk_core root. Free and gated
-branches, and both sides of each crossing, start with the same delay, and the
-tree builder balances them to the insertion targets.
+clock gates of the same cell (ICGx2 behind pwfr_clock_gate), counted from the
+clk_core root, so that both sides of each crossing start with the same
+delay and the tree builder can balance them to the insertion targets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 18 46
+   :widths: 18 22 22 38
 
    * - branch
      - first gate
      - second gate
      - registers
    * - clk_core_free
-     - always open
-     - always open
-     - state machines, valid bits, handshakes, counters, phase counter,
-       div_sync port register
-   * - clk_core_gated
-     - always open
-     - core idle gate
-     - core datapath registers
+     - always open (u_core_div)
+     - always open (u_core_free)
+     - all clk_core registers
    * - clk_psn_free
-     - clk_psn divider
-     - always open
-     - PSN handshakes and state
-   * - clk_psn_gated
-     - clk_psn divider
-     - PSN idle gate
-     - PSN data registers
+     - clk_psn divider (u_psn_div)
+     - always open (u_psn_free)
+     - all clk_psn registers
    * - clk_ac_free
-     - clk_ac divider
-     - always open
-     - AC handshakes and state
-   * - clk_ac_gated
-     - clk_ac divider
-     - AC idle gate
-     - AC data registers
+     - clk_ac divider (u_ac_div)
+     - always open (u_ac_free)
+     - all clk_ac registers
 
-The enable of an always-open gate comes from a register, not from a tie,
-because static timing passes no clock through a gate whose enable is a
-constant.
-That register is clocked from the clk_core port ahead of all gates, loads 1 on
-each edge and has no reset. Whatever value it powers up with, it holds 1 after
-the first edge and cannot stop its clock. It is kept out of the scan chains
-for the same reason.
+The enable of an always-open gate comes from a register (``open_enable``),
+not from a tie, because static timing passes no clock through a gate whose
+enable is a constant. That register is clocked from the clk_core port ahead
+of all gates, loads 1 on each edge and has no reset. Whatever value it powers
+up with, it holds 1 after the first edge and cannot stop its clock. It is
+kept out of the scan chains for the same reason.
 
-The idle gates are enabled from registered activity signals of the units.
-Only datapath registers are on the gated branches. Anything that must react to
-a new input stays on a free branch and opens the gate one cycle ahead of the
-data. Synthesis may add register-bank gates below these.
+No idle gate exists yet. The planned gated branches, with an idle gate in
+place of the second always-open gate and enables from registered activity
+signals of the units, were removed when the units were integrated, because
+no unit drove them. Synthesis is run without clock-gate inference, so no
+register-bank gate exists either. Every register therefore toggles its clock
+pin in every cycle of its clock, and the idle-power target (15% of full load)
+is open. It has not been measured.
 
 Test clock
 ----------
 
 In ``test_mode`` the test enables of all gates are high and the gates pass
-clk_core, and a clock mux behind its wrapper puts clk_core on the hclk tree.
+clk_core, and a clock mux (pwfr_clock_mux) puts clk_core on the hclk tree.
 One clock then reaches all flip-flops in shift mode.
 
 Clock tree targets
@@ -452,38 +510,53 @@ The insertion delay is measured from the clk_core port, through the gates, to
 the register clock pins. The targets are 350 ps for clk_core and 420 ps for
 the divided clocks. Skew is held to 80 ps within each domain and between
 clk_core and the divided clocks at crossing registers. A root buffer and about
-100 um of wire from the north edge to the centre take about 30 ps at SS, the
-two gates about 100 ps, and four buffer levels to about 12,200 sinks about
-160 ps, which gives about 290 ps for each branch.
+140 um of wire from the north edge to the centre take about 35 ps at SS, the
+two gates about 100 ps, and five buffer levels to about 23,000 sinks about
+200 ps, which gives about 335 ps for each branch. The clock tree has not been
+built yet, so these figures are estimates.
 
 
 Resets
 ======
 
-Each reset input enters a two-flop synchronizer in its domain, and both
-assertion and release are synchronous. The synchronizers are the only
-flip-flops that sample an asynchronous input. All other flip-flops have a
-synchronous reset or none and map to scan flops.
-``rst_psn_n`` and ``rst_ac_n`` are each ANDed with ``rst_core_n`` ahead of
-their synchronizers.
+Each reset input enters a synchronizer (pwfr_reset_sync) in its domain, and
+both assertion and release are synchronous. ``rst_psn_n`` and ``rst_ac_n``
+are each ANDed with ``rst_core_n`` ahead of their synchronizers. The
+synchronizers are the only flip-flops that sample an asynchronous reset
+input. All other flip-flops have a synchronous reset or none and map to scan
+flops.
 
-From each synchronizer the clock and reset unit derives a registered
-``port_open`` and a registered reset for the domain's logic. ``port_open``
-falls one clock before the reset rises and rises one clock after it falls. Port
-ready and valid registers are cleared by the reset and ANDed with
-``port_open``. A port therefore closes before the logic behind it is reset and
-opens after that logic is out of reset, and its outputs change only on edges
-of its clock. An asynchronous assertion could instead change them just before a
-running neighbour's edge.
+A synchronizer has five flip-flops on its domain's free clock: two that
+sample the input, a delay flop, the registered reset and the registered
+``port_open``. Counted in edges of the domain's clock from the first edge
+after the input falls, ``port_open`` falls after the third edge and the reset
+rises after the fourth. After the input rises, the reset falls after the
+fourth edge and ``port_open`` rises after the fifth. An input that changes in
+the setup window of the first edge adds one edge to each step. Port ready and
+valid registers are cleared by the reset and loaded with ``port_open`` ANDed
+with their own condition, so they fall at the first edge after ``port_open``
+falls, which is the edge at which the reset rises. A port therefore closes
+before the logic behind it is reset and opens after that logic is out of
+reset, and its outputs change only on edges of its clock. An asynchronous
+assertion could instead change them just before a running neighbour's edge.
 
-The core logic lies behind all four stream ports. For ``rst_core_n`` the core
-reset rises one clk_core cycle after the core synchronizer has seen the reset
-and both the PSN and AC ports have closed. On release the core logic
-leaves reset first. The receive ports open only once ``core_ready`` is 1.
+The core logic lies behind all four stream ports. Its reset is a register
+that rises only when the core synchronizer's reset is high and both the PSN
+and the AC ``port_open`` are low, and falls with the core synchronizer's
+reset. The clk_ac synchronizer can take four clk_ac cycles, 16 clk_core
+cycles, to close its port, and without this wait the core could enter reset
+while the AC receive port still accepted a transfer. On release the core
+logic leaves reset first, the divided port logic follows, and the receive
+ports open only once ``core_ready`` is 1.
 
-The AHB slave has a separate reset, ``hresetn``. The core side of its
-handshake is reset by ``rst_core_n`` and acknowledges nothing while in reset.
-An access waits for it.
+The AHB slave has a separate reset, ``hresetn``, through its own
+synchronizer on the hclk tree. The core side of the handshake
+(pwfr_registers) is reset with the core logic and acknowledges nothing while
+in reset, so an access waits for it. The hclk side samples the core side's
+acknowledge and a busy level through pwfr_sync_bit. The busy level stays
+high from the core's first sight of a request until that request has been
+withdrawn, so after ``hresetn`` the slave starts no new access while the core
+is still completing one that the reset cut off.
 
 What each reset clears on its own, and what is seen at the ports meanwhile,
 is listed in the interface specification, section Resets.
@@ -494,36 +567,32 @@ Initialisation
 After the core reset falls, each unit that owns a memory initialises it and
 raises its ``init_done``. The pseudowire tables are written with 0, which is a
 disabled pseudowire with no fragmentation, the longest timeout and sequence
-number 0. The free lists are threaded through the pointer memories. Each of
-these memories has 256 rows, and they are written in parallel. The walk takes
-about 260 clk_core cycles. ``core_ready``, the AND of all ``init_done``
-signals, then rises. Until then the receive ports stay closed and AHB table
-accesses wait. An access made in the first cycle after a reset is carried out
-on the initialised table. The contexts and the completion queue need no
-walk, because their valid state is in reset flip-flops.
+number 0, in 256 cycles. The free lists are threaded through the pointer
+memories in 263 cycles. ``core_ready``, the registered AND of the three
+``init_done`` signals, then rises. Until then the receive ports stay closed
+and AHB table accesses wait, so an access made in the first cycle after a
+reset is carried out on the initialised table. The contexts and the
+completion queue need no walk, because their valid state is in reset
+flip-flops.
 
 Minimum lengths
 ---------------
 
-With edges counted on the domain's clock after the input falls, the first
-synchronizer flop holds the reset after the first edge, or after the second
-when the first samples it in its metastable window. The second flop follows
-one edge later, ``port_open`` falls after the third or fourth edge, and the
-reset rises one edge after that. Release runs through the same stages. An
-input held low for more than two periods is sampled cleanly at least once, so
-the reset reaches the logic for at least one edge. One more period is counted
-below for the metastable sample, three in all.
-
 ``rst_core_n`` has the longest sequence. The AC port closes at most four
 clk_ac periods, 16 clk_core cycles, after the input falls, and the core reset
-rises one or two clk_core cycles later. The core synchronizer releases two or
-three clk_core cycles after the input rises. For the core reset to be seen
-for at least one edge the input must stay low for about 20 clk_core
-cycles. The minimum of 32 clk_core cycles (8 clk_ac cycles) leaves 12 cycles
-of margin. ``rst_psn_n`` and ``rst_ac_n`` need more than 3 periods of their
-clocks (6 and 12 clk_core cycles) and are given the same 32 clk_core cycles.
-``hresetn`` needs more than 3 hclk periods and is given 4. The figures are
-listed in the interface specification, section Resets.
+rises one clk_core cycle later. The core synchronizer releases four or five
+clk_core cycles after the input rises, and the core reset falls with it. For
+the core reset to be seen for at least one edge the input must stay low for
+about 14 clk_core cycles. The clk_ac synchronizer must also sample the input
+cleanly at least once, or the AC port never closes and the core is not reset
+at all, which needs more than two clk_ac periods plus one for a metastable
+sample, 12 clk_core cycles. The minimum of 32 clk_core cycles (8 clk_ac
+cycles) leaves about 18 cycles of margin over the longer of the two.
+``rst_psn_n`` and ``rst_ac_n`` need more than 3 periods of their clocks (6
+and 12 clk_core cycles) and are given the same 32 clk_core cycles.
+``hresetn`` needs more than 3 hclk periods, and the AHB handshake needs it to
+last at least 2, so it is given 4. The figures are listed in the interface
+specification, section Resets.
 
 
 Modes and test
@@ -536,23 +605,25 @@ gates and the hclk mux. In shift all ports have 3.0 ns input and output delay
 on the scan clock.
 
 Plain flip-flops are replaced by scan flip-flops after the floorplan, and 16
-chains are stitched in placement order after the first global placement,
-from ``scan_in[i]`` to ``scan_out[i]``. These flip-flops stay out of the chains:
+chains are stitched by location after global placement, from ``scan_in[i]``
+to ``scan_out[i]``. These flip-flops stay out of the chains:
 
-* the reset and clock-domain synchronizers, whose inputs are asynchronous, so
-  their captured values are unknown to pattern generation,
+* the four reset synchronizers (five flip-flops each), which must keep
+  releasing the logic while the chains shift,
 * the enable register of the always-open gates, which would stop its clock if
   a 0 were shifted into it.
 
-About 12,200 flip-flops less about 30 exclusions leave about 760 for each
-chain, and the chains must be balanced within 5%. A pattern load then takes
-about 760 shift cycles, 7.6 us. Scan shift overwrites the divider phase
-counter, which is in the chains. A ``div_sync`` pulse is required after test
-mode before ``rst_core_n`` is released.
+The first placement had 23,342 registers, and the 16 chains held 1,457 or
+1,458 flip-flops each, well within the 5% balance. A pattern load then takes
+1,458 shift cycles, 14.6 us. Scan shift overwrites the divider phase counter,
+which is in the chains. A ``div_sync`` pulse is required after test mode
+before ``rst_core_n`` is released. The scan outputs are tied low in the RTL
+and driven by the chains only in the placed netlist.
 
 The divider phase counter, the synchronizers and the always-open enable
 register have no reset. A short four-state simulation, with a ``div_sync``
-pulse during reset, checks that no control output is unknown after reset.
+pulse during reset, is to check that no control output is unknown after
+reset. It has not been run yet, and neither has the scan shift simulation.
 
 
 Model checking
@@ -564,8 +635,10 @@ context read-modify-write with forwarding, and the free-list handoff between
 the reader and the writer) are model-checked in Murphi before their RTL. The
 models check that each cell has one owner at a time, that frames are
 delivered whole and in sequence order, and that no state deadlocks. Their
-sizes, what they leave out and what their counterexamples showed are given in
-the protocol models document. Each counterexample becomes a bench test.
+sizes, what they leave out, their counterexamples and the bench cases that
+replay them are given in the protocol models document. Two counterexamples
+show holes in the rules that the RTL has not closed. They are listed in the
+design review table.
 
 
 Rates and budgets
@@ -669,56 +742,26 @@ The latency of an unfragmented frame on an idle engine with ``ac_tx_ready``
 high is counted in clk_core cycles from the clk_psn edge that accepts the
 first PSN beat (time 0) to the clk_ac edge that transfers the first AC beat.
 The first AC beat carries payload bytes 0 to 127, which are PSN bytes 8 to 135
-and end in the third PSN beat.
+and end in the third PSN beat. The frame passes these registers in order:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 70 12 18
+#. the PSN receive entry (clk_psn) and the gearbox's core beat register,
+#. the header strip's hold register and output stage,
+#. the admission stages S1, S2 and S3 and the skid register to the writer,
+#. the writer's input queue and the bank write that commits the first cell,
+#. the cut-through push, which goes to an idle reader in the cycle of the
+   writer's first-cell report when nothing waits ahead of it,
+#. the reader's cell read in its next slot and the three-cell queue,
+#. the realigner's rotate, merge and output registers,
+#. the AC transmit entry, loaded straight into the port register at the
+   clk_ac edge that completes it, and the transfer at the next clk_ac edge.
 
-   * - step
-     - cycles
-     - time at end
-   * - second and third PSN beats accepted
-     - 4
-     - 4
-   * - low half of the third beat registered in the core
-     - 1
-     - 5
-   * - header strip, payload beat 3 formed
-     - 1
-     - 6
-   * - delay line while the header decision completes
-     - 2
-     - 8
-   * - buffer write of payload beat 3
-     - 1
-     - 9
-   * - reader one slot behind the writer, plus one slot of alignment
-     - 4
-     - 13
-   * - read data registered
-     - 1
-     - 14
-   * - byte packer
-     - 1
-     - 15
-   * - fourth core beat in the AC gearbox
-     - 1
-     - 16
-   * - wait for a clk_ac edge, port register loaded
-     - 1 to 4
-     - 20
-   * - transfer at the next clk_ac edge
-     - 4
-     - 24
-
-The worst case over both clk_ac phases is 24 cycles against the limit of 26.
-The header decision starts when the first core beat arrives at time 1 and has
-until time 5 (lookup, RX table read, classification), when the first payload
-beat leaves the delay line. The frame is queued when its first cell is
-complete at time 7. A reader that starts at time 8 reads payload beat 3 at
-time 11, so the slot of alignment in the table is the margin for the
-completion queue.
+The testbench's latency run (``+test=latency``) sends 11 frames of 60 to
+1,528 bytes with the first PSN beat at each of two clk_ac phases, and
+measured 24 cycles at worst, against the limit of 26. Frames of 60 and 64
+bytes took 20 cycles, and longer frames 24 or 22 depending on the phase. The
+plan's budget of 19 cycles did not count the admission stages and the
+writer's queue. The first integrated RTL took 28 cycles. The same-cycle push
+of step 5 and the direct port-register load of step 8 brought it to 24.
 
 
 Floorplan
@@ -727,12 +770,16 @@ Floorplan
 Outline
 -------
 
-The utilization of 54% is taken, as in the floorplan step, from the
-synthesized netlist's cell area with the macros included. The core is a
-rectangle 1.25 times as tall as it is wide.
+The flow derives the outline from the synthesized netlist on every run. The
+cell area is increased by the growth of each flip-flop to its scan twin and by
+an allowance of 25% for hold, port and tree buffers, the macros are added,
+and the sum is divided by the utilization of 54%. The core is a rectangle
+1.25 times as tall as it is wide, rounded to whole sites and rows, with a
+margin of 1.08 um to the die edge on each side. The outline will be frozen
+at RTL freeze.
 
 ================================================ ==========================
-item                                             area
+item                                             value
 ================================================ ==========================
 8 fakeram_256x128, 16.72 x 84.00 um              11,235.8 um2
 4 fakeram_256x64, 16.72 x 42.00 um               2,809.0 um2
@@ -740,205 +787,173 @@ item                                             area
 1 fakeram7_64x28, 14.63 x 6.00 um                87.8 um2
 4 fakeregfile_64x64, 8.36 x 28.00 um             936.3 um2
 macros                                           15,771.1 um2
-12,200 flip-flops at 0.2916 um2                  3,557.5 um2
-26,800 other cells at about 0.08 um2             2,144 um2
-standard cells after synthesis                   5,702 um2
-core area, (5,702 + 15,771) / 0.54               39,765 um2
-width, sqrt(39,765 / 1.25)                       178.4 um
-height, 1.25 x width                             223.0 um
+standard cells after synthesis                   13,625.8 um2
+growth to scan flip-flops                        1,711.5 um2
+expected cells, (13,625.8 + 1,711.5) x 1.25      19,171.7 um2
+core area, (19,171.7 + 15,771.1) / 0.54          64,709 um2
+core width, sqrt(64,709 / 1.25), on sites        227.50 um
+core height, 1.25 x width, on rows               284.31 um
+die, with the margins                            229.66 x 286.47 um
 ================================================ ==========================
 
-The outline is about 180 um wide and 225 um tall. It is recomputed from the
-first synthesized netlist and then frozen. Scan flip-flops (0.3645 um2 each),
-hold and port buffers, the clock tree, repair and tap cells add about 2,000 to
-2,600 um2 after placement, which brings the placed density to 59 to 61%. The
-figures below are for the 178.4 by 223.0 um outline.
+These figures are from the latest synthesis. The first synthesis gave a core
+of 226.6 by 283.2 um. The plan expected 5,702 um2 of cells and a core of
+178.4 by 223.0 um. After placement the cells take 50.2% of the core with the
+macros, below the 54% planned, because the clock tree and hold repair have
+not been run yet.
 
-Cell estimate
--------------
+Size
+----
 
-.. list-table::
-   :header-rows: 1
-   :widths: 58 16 26
+The first synthesis of the whole RTL gave 88,551 cells with 23,342
+registers, and placement 101,669 cells. After the reassembly timing changes
+placement gave 103,130 cells. The plan had estimated 37,000 cells after
+synthesis and 50,000 to 56,000 after placement. Registers by unit, from the
+first synthesized netlist:
 
-   * - part
-     - flip-flops
-     - cells
-   * - port registers and gearboxes (3,072 data bits, two entries on each
-       receive side)
-     - 6,100
-     - 10,000
-   * - reassembly, context lookup and ager (28 bits for each of 64 contexts)
-     - 2,900
-     - 9,000
-   * - buffer manager at four banks
-     - 700
-     - 5,000
-   * - egress reader and byte packer
-     - 800
-     - 5,000
-   * - fragmenter and rotator
-     - 700
-     - 5,000
-   * - AHB slave, registers, 20 counters of 32 bits, clocks and resets
-     - 1,000
-     - 5,000
-   * - synthesized
-     - 12,200
-     - 39,000
-   * - hold buffers at 1,832 macro inputs, 3 to 5 each
-     -
-     - 5,500 to 9,200
-   * - buffers at 3,290 ports
-     -
-     - 3,300
-   * - hold buffers at 1,671 input ports, 1 to 3 each
-     -
-     - 1,700 to 5,000
-   * - clock tree
-     -
-     - 800
-   * - timing repair
-     -
-     - 1,500 to 3,000
-   * - placed
-     -
-     - 51,800 to 60,300
+==================================== ==========
+unit                                 registers
+==================================== ==========
+reassembly                           6,592
+buffer manager and egress reader     3,683
+AC receive port                      3,475
+AC transmit port                     3,141
+fragmenter                           2,117
+PSN receive port                     1,840
+PSN transmit port                    1,571
+registers and counters               808
+AHB slave                            87
+clocks and resets                    27
+total                                23,342
+==================================== ==========
 
-The macro inputs count address, data, chip enable and write enable. The
-register-file write masks are tied off and need no buffers. At FF a hold
-buffer (HB1xp67) delays about 15 ps and a flip-flop's clock to output is about
-35 ps, against the macro's 50 ps hold plus 10 ps uncertainty and the local
-skew, which gives 3 to 5 buffers a pin. The input-port hold buffers cover the
-skew of the port registers about the mean arrival. The range of the total is
-set by the local skew at FF. Two banks would save about 4,000 cells but halve
-the rate without conflicts. The bank count stays at four, the smallest that
-keeps one beat a cycle in both directions.
+The port registers and gearboxes take 10,027 registers, twice the 5,000 of
+the plan, because each receive side had three full-width entries and each
+transmit side two. The PSN receive and transmit sides have since lost one
+512-bit entry each (1,039 registers), at unchanged port rate, and now hold
+1,322 and 1,050 registers. The AC sides keep theirs, because removing an
+entry on either side cost port beats in the sustained workload.
+
+The bank count was not chosen by cell count. Of the values that the buffer
+manager supports, 2 halves the reader's rate, so ``NUM_BANKS`` = 4 is the
+only one that keeps one beat per cycle in both directions. Six banks would
+need a 10-bit cell index, which the buffer manager does not support.
 
 Macro placement
 ---------------
 
-The payload array stands on the south edge between the reassembly (west) and
-the egress reader (east). Each bank pair is a block of two by two macros
-around a vertical channel 14 um wide. The even bank is on the west of the
-channel, mirrored (MY) so that its pins face east, and the odd bank is on the
-east in R0, with its pins facing west. The low half of each bank is in the
-lower row. The RX tables and contexts sit west of the array next to the
-reassembly logic. The pointer memories and TX tables stand in a band along the
-north edge, at the tops of the channels, and face them. The completion queue
-sits north of the contexts. Each macro has a halo of 2 um, in which no
-standard cell is placed, and no macro is nearer than 22 um to the west or east
-edge.
+The placement script finds the macros by master name, tells the TX tables
+from the RX tables by the port (``ac_rx`` or ``psn_rx``) nearest in their
+fan-in, and places them by these rules, measured from the core's lower left
+corner:
+
+* The RX tables and the four context files stand in one column on the west,
+  20 um from the west edge, RX tables at the bottom, all in R0.
+* The payload array stands flush with the south edge, 8 um east of that
+  column. Each bank pair is a block of two by two macros around a vertical
+  channel 12 um wide. The even bank is on the west of the channel, mirrored
+  (MY) so that its pins face east, and the odd bank is on the east in R0,
+  with its pins facing west. The wrapper's ``u_high`` macro is in the lower
+  row and ``u_low`` above it. The pairs are 8 um apart.
+* Each pair's pointer memory stands at the top of its channel, centred on it,
+  and the completion queue stands beside pointer memory 0.
+* The TX tables stand flush with the north edge, east of pointer memory 1, in
+  R0.
+* Each macro has a halo of 2 um, so neighbouring macros are 4 um apart.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 28 12 24
+   :widths: 40 36 12
 
    * - macros
      - lower left (x, y) in um
      - orient.
-     - pins face
-   * - pair 0 even bank, low and high
-     - (55.00, 2.00), (55.00, 90.00)
-     - MY
-     - channel 0
-   * - pair 0 odd bank, low and high
-     - (85.72, 2.00), (85.72, 90.00)
-     - R0
-     - channel 0
-   * - pair 1 even bank, low and high
-     - (106.44, 2.00), (106.44, 90.00)
-     - MY
-     - channel 1
-   * - pair 1 odd bank, low and high
-     - (137.16, 2.00), (137.16, 90.00)
-     - R0
-     - channel 1
    * - RX table 0 and 1
-     - (24.00, 4.00), (24.00, 50.00)
-     - MY
-     - reassembly
-   * - contexts 0 and 1
-     - (24.00, 96.00), (24.00, 128.00)
-     - MY
-     - context channel
-   * - contexts 2 and 3
-     - (40.36, 96.00), (40.36, 128.00)
+     - (19.98, 0.00), (19.98, 45.90)
      - R0
-     - context channel
-   * - completion queue
-     - (24.00, 164.00)
+   * - contexts 0 to 3
+     - (19.98, 92.07), (19.98, 123.93), (19.98, 156.06), (19.98, 187.92)
+     - R0
+   * - pair 0 even bank, u_high and u_low
+     - (44.71, 0.00), (44.71, 88.02)
      - MY
-     - reassembly
-   * - TX table 0 and 1
-     - (55.00, 178.00), (106.44, 178.00)
+   * - pair 0 odd bank, u_high and u_low
+     - (73.44, 0.00), (73.44, 88.02)
+     - R0
+   * - pair 1 even bank, u_high and u_low
+     - (98.17, 0.00), (98.17, 88.02)
      - MY
-     - channel tops
+   * - pair 1 odd bank, u_high and u_low
+     - (126.90, 0.00), (126.90, 88.02)
+     - R0
    * - pointer memory 0 and 1
-     - (85.72, 178.00), (137.16, 178.00)
+     - (63.23, 176.04), (116.69, 176.04)
      - R0
-     - channel tops
+   * - completion queue
+     - (75.60, 176.04)
+     - R0
+   * - TX table 0 and 1
+     - (129.06, 242.19), (149.80, 242.19)
+     - R0
 
-The array spans x = 55.00 to 153.88 um and y = 2.00 to 174.00 um. The band
-macros end at y = 220.00 um, 3 um inside the north edge. This leaves a strip
-of 22 um along the west edge for the PSN port logic, one of 22.5 um along the
-east edge for the AC port logic and the byte packer, and the north-west corner
-for the AHB slave, registers and counters. Write data from the reassembly
-crosses the even banks on M6 to reach the channels. The placement script finds
-the macros by master name and instance path and derives their positions from
-the core edges by these rules.
+The coordinates are those of the latest run on the 227.50 by 284.31 um core
+and move with the outline. The payload array spans x = 44.71 to 143.62 um and
+y = 0 to 172.02 um. East of it, and east of the TX tables, which end 61 um
+from the east edge, lies the area for the AC ports, the egress reader and
+the fragmenter. The west column leaves a strip of 20 um for the PSN port
+logic.
 
 Pins
 ----
 
+Each edge's pins are spread evenly along the whole edge in the order of the
+pin-order files, and alternate between two layers.
+
 ============ ============================== ====== ============== ===========
-edge         group                          pins   layers         spacing
+edge         group, from the first corner   pins   layers         pitch
 ============ ============================== ====== ============== ===========
-west, north  psn_tx_*                       523    M4, M6         0.192 um
-west, south  psn_rx_*                       523    M4, M6         0.192 um
-east, north  ac_rx_*                        1,060  M4, M6         0.096 um
-east, south  ac_tx_*                        1,046  M4, M6         0.096 um
-north        AHB, clocks, resets, div_sync, 138    M5             0.48 um
-             test
+west         ``psn_rx_*`` from the south,   1,046  M4, M6         0.272 um
+             then ``psn_tx_*``
+east         ``ac_tx_*`` from the south,    2,106  M4, M6         0.135 um
+             then ``ac_rx_*``
+north        AHB, clocks, resets, div_sync, 138    M5, M7         1.649 um
+             test, from the west
 south        none
 ============ ============================== ====== ============== ===========
 
-Neighbouring pins alternate between M4 and M6. Each layer carries a pin at a
-pitch of 0.384 um on the west edge (8 M4 tracks, 6 M6 tracks) and 0.192 um on
-the east edge (4 M4 tracks, 3 M6 tracks). The east groups take
-1,060 x 0.096 = 101.8 um of the 111.5 um half edge. Each bus is placed in bit
-order from south to north, with its control pins at the end nearer the middle
-of the edge. Along the north edge, from west to east: ``rst_psn_n``,
-``hresetn``, ``hclk``, the AHB pins, ``test_mode``, ``scan_en``, ``scan_in``,
-``clk_core``, ``div_sync``, ``rst_core_n``, ``scan_out``, ``rst_ac_n``. The
-``clk_core`` pin lies in the gap between pointer memory 0 and TX table 1, near
-x = 100 um, where the clock root enters near the middle of the block.
+Each bus is placed in bit order, with its control pins at the end nearer the
+middle of the edge. Along the north edge, from west to east: ``rst_psn_n``,
+``hresetn``, the AHB pins, ``hclk``, ``clk_core``, ``div_sync``,
+``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
+``rst_ac_n``.
 
 Power grid
 ----------
 
-Signals are routed on M1 to M7. M8 and M9 carry only power.
+Signals are routed on M2 to M7. M8 and M9 carry only power.
 
 =========== ========== ========== ================ ===============================
 layer       direction  width      pitch, each net  use
 =========== ========== ========== ================ ===============================
 M1, M2      horizontal 0.018 um   0.54 um          standard-cell rails
-M5          vertical   0.48 um    4.0 um           straps over macros only
-M8          horizontal 1.2 um     12.0 um          mesh
-M9          vertical   1.2 um     12.0 um          mesh, block power pins
+M5          vertical   0.12 um    5.4 um           straps, 2.7 um over macros
+M6          horizontal 0.288 um   5.4 um           straps
+M7          vertical   0.544 um   10.8 um          straps
+M8          horizontal 1.6 um     21.6 um          mesh
+M9          vertical   1.6 um     21.6 um          mesh, block power pins
 =========== ========== ========== ================ ===============================
 
-VDD and VSS straps are offset by half a pitch. The M9 straps are the block's
-power pins and run the full height. Via stacks connect M9 to the M2 rails at
-the crossings over standard-cell rows. M8 ties the M9 straps together. Over
-each macro the M5 straps cross the macro's M4 supply pins and connect up to
-M8. The mesh takes 20% of M8 and M9.
+The M9 straps are the block's power pins. Over each macro the M5 straps at
+2.7 um connect the macro's M4 supply pins up to M6. The vias between M6 and
+M7 and between M8 and M9 are placed at cut pitches of 0.078 um and 0.114 um
+to keep the via spacing rules between wide straps.
 
-The static drop is estimated with the macros at their stated power (8 x 4 mW
-+ 4 x 4 mW + 7 x 1.5 mW = 58.5 mW) and about 20 mW for the standard cells,
-about 112 mA at 0.7 V. The block is one level, and its whole budget of 3% per
-rail, 21 mV, applies from its M9 pins to the cell rails. The standard-cell
-figures assume twice the average power density, 4 uW/um2.
+The static drop was estimated for the planned grid with the macros at their
+stated power (8 x 4 mW + 4 x 4 mW + 7 x 1.5 mW = 58.5 mW) and about 20 mW
+for the standard cells, about 112 mA at 0.7 V. The block is one level, and
+its whole budget of 3% per rail, 21 mV, applies from its M9 pins to the cell
+rails. The standard-cell figures assume twice the average power density,
+4 uW/um2.
 
 =================================================== ============
 part of the path                                    drop
@@ -951,6 +966,8 @@ M8 and M9 straps                                    below 0.5 mV
 worst path                                          about 5 mV
 =================================================== ============
 
-The estimate leaves a margin of about 16 mV. The sign-off analysis uses the
-placed power instead of these assumptions.
-
+The built grid has straps on M5 to M7 that the plan did not have, which
+shorten the rail segments, and sparser M8 and M9 straps, which lengthen the
+mesh paths. The estimate has not been redone for it, and no IR-drop analysis
+has been run. The standard-cell power of the built design, with
+ungated clocks on all registers, has not been estimated either.
