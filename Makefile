@@ -38,7 +38,7 @@ empty :=
 space := $(empty) $(empty)
 include tools/tools.mk
 
-.PHONY: all synth floorplan place equivalence equivalence-synth picture early check-floorplan check-floorplan-faults check-sdc ci-flow clean-flow FORCE
+.PHONY: ci ci-bench all synth floorplan place equivalence equivalence-synth picture early check-floorplan check-floorplan-faults check-sdc ci-flow clean-flow FORCE
 all: place
 
 # content stamps
@@ -112,3 +112,11 @@ early: $(PLACE_DIR)/$(TOP).def
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/orfs $(STAMPS) $(SYNTH_DIR) $(PLACE_DIR)
+
+# continuous integration
+# The sign-off command's lock, design and bench checks, then the flow through
+# placement with its own checks and the early sign-off run on the placed layout.
+ci: ci-bench ci-flow
+
+ci-bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench -j $(THREADS)

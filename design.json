@@ -58,6 +58,7 @@
       "+test=reorder",
       "+test=gaps",
       "+test=resets",
+      "+test=ahb_resets",
       "+test=tables",
       "+test=stress +seed=1",
       "+test=stress +seed=2"

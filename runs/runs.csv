@@ -5,3 +5,5 @@ first-placement,place,101669,50.26,-59.5,-307.2,-2.6,0.0991,,16488.4
 reassembly-timing,synthesis,90622,,-213.2,-156948.5,,,,13294.6
 reassembly-timing,floorplan,91101,48.72,-3.6,-3.6,-12.5,,,15738.7
 reassembly-timing,place,103130,50.19,12.5,0.0,-4.6,0.0992,,16690.4
+gearbox-reduction,synthesis,86340,,,,,,,
+gearbox-reduction,place,97603,50.21,-38.4,-61.2,0.6,,,16027.7
