@@ -114,9 +114,9 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/orfs $(STAMPS) $(SYNTH_DIR) $(PLACE_DIR)
 
 # continuous integration
-# The sign-off command's lock, design and bench checks, then the flow through
+# The sign-off command's lock, design, bench and mutant checks, then the flow through
 # placement with its own checks and the early sign-off run on the placed layout.
 ci: ci-bench ci-flow
 
 ci-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS)
