@@ -7,3 +7,4 @@ reassembly-timing,floorplan,91101,48.72,-3.6,-3.6,-12.5,,,15738.7
 reassembly-timing,place,103130,50.19,12.5,0.0,-4.6,0.0992,,16690.4
 gearbox-reduction,synthesis,86340,,,,,,,
 gearbox-reduction,place,97603,50.21,-38.4,-61.2,0.6,,,16027.7
+context-lookup,place,99362,50.29,-18.6,-88.6,1.3,,,16119.2
