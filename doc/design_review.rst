@@ -191,7 +191,9 @@ and the clock tree, routing and IR-drop analysis have not been run.
      - The register is clocked from the clk_core port ahead of all gates,
        loads 1 on each edge and stays out of the scan chains.
      - The floorplan check, which holds the chains to the exclusion list:
-       pass. The four-state and scan shift simulations: not written
+       pass. All eleven bench runs from random start states (two seeds) and
+       from all ones, on commit 390d21c: pass. The four-state and scan shift
+       simulations: not written
    * - S4
      - Waiting for a new ``div_sync`` after each ``rst_core_n`` keeps the
        ports closed forever when the chip sends ``div_sync`` only once.

@@ -1050,7 +1050,7 @@ transfer may start in the first hclk cycle after the rise. It waits with
 ``ahb_hreadyout`` low until the slave's reset has ended, and is then carried
 out. A write whose address phase is sampled at the first edge after
 ``hresetn`` rises takes its data from ``ahb_hwdata`` in the next cycle, as
-any write does, if it takes effect. At power-up, about one state in 128 of
+any write does. At power-up, about one state in 128 of
 the slave's reset synchronizer and handshake flip-flops can issue a spurious
 access when the reset ends.
 
