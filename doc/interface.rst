@@ -631,7 +631,10 @@ when it is accepted. If the PSN packet then ends with ``psn_rx_err`` = 1, or
 is cut by ``rst_psn_n``, the AC frame ends with ``ac_tx_err`` = 1 on its eop
 beat and the packet is counted in ``rx_drop_err``. A whole frame that arrives
 right behind another packet of its pseudowire is therefore stored, and if it
-ends in error it is dropped and leaves its number missing. A runt is never
+ends in error it is dropped and leaves its number missing. So is a whole frame
+whose ``psn_rx_err`` arrives with the beat that completes its first cell, which
+is the case for frames of up to 99 bytes: the error is known before the frame
+would be queued, so it never reaches the AC side. A runt is never
 sent in cut-through, because it fits in one cell and is found to be a runt
 before that cell is complete.
 

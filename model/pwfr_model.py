@@ -33,6 +33,8 @@ FRG_MIDDLE = 3
 # delivered frame flags, as the bench reads them
 OPTIONAL = 1
 ERR_PREFIX = 2
+CUT_CANDIDATE = 16
+ALTERNATIVE = 32
 
 
 def data_byte(seed, index):
@@ -202,6 +204,12 @@ class Reassembly:
     def reset(self):
         self.table = [0] * 1024
         self.contexts = {}
+        self.recent = set()
+        self.uncertain = set()
+
+    def settle(self):
+        """The engine has gone idle: no packet or delivery is still being processed."""
+        self.recent.clear()
 
     def expected(self, pw):
         return self.table[pw] & 0xFFFF
@@ -264,6 +272,11 @@ class Reassembly:
         self._close_if_empty(pw)
 
     def packet(self, p):
+        out = self._packet(p)
+        self.recent.add(p.pw)
+        return out
+
+    def _packet(self, p):
         out = []
         if p.plen < 1 or p.nibble != 0:
             self.counters.add("rx_drop_hdr")
@@ -273,6 +286,11 @@ class Reassembly:
             self.counters.add("rx_drop_disabled")
             return out
         d = (p.seq - self.expected(p.pw)) % SEQ_MOD
+        if p.pw in self.uncertain:
+            # the number may or may not have been consumed: only a resynchronisation is
+            # decided the same way for both
+            assert ctx is None and WINDOW < d < SEQ_MOD // 2 - 1, (p.pw, p.seq, d)
+            self.uncertain.discard(p.pw)
         if d >= SEQ_MOD // 2:
             self.counters.add("rx_drop_late")
             return out
@@ -295,19 +313,28 @@ class Reassembly:
                     ctx = self.contexts.setdefault(p.pw, Context())
                 ctx.held[p.seq] = p
             return out
+        candidate = ctx is None and p.frg == FRG_WHOLE and p.plen >= RUNT_BYTES
         if p.err:
             self.counters.add("rx_drop_err")
-            if ctx is None and p.frg == FRG_WHOLE and p.plen >= RUNT_BYTES:
-                # cut-through: queued at its first cell, ended with ac_tx_err
-                flags = ERR_PREFIX if p.plen >= 256 else ERR_PREFIX | OPTIONAL
-                out.append(Frame(p.pw, merge_segments([p]), True, flags, [p]))
-                if flags & OPTIONAL:
-                    self.counters.taint("ac_tx_frames")
+            if candidate:
+                # In cut-through the frame is queued at its first cell and ends with
+                # ac_tx_err, and its number is consumed.  Right behind another packet of
+                # its pseudowire it is stored instead, dropped, and its number stays
+                # missing.  A frame whose error arrives with the beat that completes its
+                # first cell is stored too; the bench does not time beats, so every frame
+                # shorter than two cells may go either way.
+                flags = ERR_PREFIX | CUT_CANDIDATE
+                if p.pw in self.recent or p.plen < 2 * CELL_BYTES:
+                    flags |= OPTIONAL | ALTERNATIVE
+                    self.uncertain.add(p.pw)
                 else:
                     self.counters.add("ac_tx_frames")
+                out.append(Frame(p.pw, merge_segments([p]), True, flags, [p]))
                 self.set_expected(p.pw, p.seq + 1)
             return out
         self._in_order(p, out)
+        if candidate and out:
+            out[0].flags |= CUT_CANDIDATE
         return out
 
     def timeout(self, pw):
