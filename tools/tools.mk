@@ -113,3 +113,29 @@ $(SYNTH_DIR)/eq/pass: $(SYNTH_DIR)/$(TOP).v
 check-sdc: $(RESULTS)/2_floorplan.odb
 	@if grep -E "SDC-002|STA-[0-9]+\].*(not found|no match)" $(SYNTH_DIR)/synth.log $(ORFS_DIR)/logs/asap7/$(TOP)/base/1_synth.log; then \
 		echo "constraints name objects that do not exist"; exit 1; fi
+
+# back end: clock tree, global and detailed route, GDS
+# The stages after placement take the settings of flow/backend.mk, which adds the tree,
+# the repair hooks and the routing settings to those of the placement. The routed figures
+# come from a session of their own on the extracted wires.
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. BUFx12 leaves
+# with BUFx16f and BUFx24 above them, and leaves aimed at 50 ps of slew, gave 36 ps less
+# insertion at the slow corner than a tree of BUFx12 at the libraries' slew (37.5 ps).
+CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 50 -max_slew 50
+ORFS_BACKEND = $(subst $(CURDIR)/flow/config.mk,$(CURDIR)/flow/backend.mk,$(ORFS)) CTS_ARGS='$(CTS_ARGS)'
+backend_step = mkdir -p $(ORFS_LOG); $(ORFS_BACKEND) $(1) > $(ORFS_LOG)/$(2).log 2>&1 || { tail -40 $(ORFS_LOG)/$(2).log; exit 1; }
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.stamp
+	$(call backend_step,do-cts,cts)
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/global_route.stamp
+	$(call backend_step,do-grt,global_route)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(call backend_step,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(call backend_step,do-finish do-gds,final)
+
+$(ORFS_DIR)/reports/asap7/$(TOP)/base/6_final_figures.txt: $(RESULTS)/6_final.gds flow/routed_figures.tcl flow/stage_figures.tcl
+	$(call backend_step,run RUN_SCRIPT=$(CURDIR)/flow/routed_figures.tcl RUN_LOG_NAME_STEM=routed_figures,routed_figures)
