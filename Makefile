@@ -120,3 +120,49 @@ ci: ci-bench ci-flow
 
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS)
+
+# back end
+# Clock tree, global route, detailed route and the GDS. Each stage's figures and reports are
+# copied out of the flow, and the routed layout goes where the sign-off configuration reads it.
+BACKEND_INPUTS := flow/backend.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/stage_figures.tcl $(SDC_FUNC) $(TOOL_FILES)
+ROUTE_INPUTS := flow/backend.mk flow/route_setup.tcl flow/route_figures.tcl flow/stage_figures.tcl $(TOOL_FILES)
+
+$(STAMPS)/cts.stamp: FORCE
+	@$(call stamp,$(BACKEND_INPUTS),$(FLOW_DONT_USE) $(THREADS))
+
+$(STAMPS)/global_route.stamp: FORCE
+	@$(call stamp,$(ROUTE_INPUTS),$(FLOW_DONT_USE) $(THREADS))
+
+CTS_DIR := $(BUILD)/cts
+GRT_DIR := $(BUILD)/global_route
+ROUTE_DIR := $(BUILD)/route
+
+.PHONY: cts global-route route
+cts: $(CTS_DIR)/figures.txt
+global-route: $(GRT_DIR)/figures.txt
+route: $(ROUTE_DIR)/figures.txt
+
+$(CTS_DIR)/figures.txt: $(RESULTS)/4_cts.odb
+	mkdir -p $(@D)
+	cp $(ORFS_REPORTS)/4_cts_built_figures.txt $(@D)/built_figures.txt
+	cp $(ORFS_REPORTS)/4_cts_clocks.txt $(ORFS_REPORTS)/4_cts_built_clocks.txt $(ORFS_REPORTS)/4_cts_paths.txt \
+		$(ORFS_REPORTS)/4_cts_tree.txt $(ORFS_REPORTS)/4_memory_clocks.txt $(@D)/
+	cp $(ORFS_REPORTS)/4_cts_figures.txt $@
+	cat $@
+
+$(GRT_DIR)/figures.txt: $(RESULTS)/5_1_grt.odb
+	mkdir -p $(@D)
+	cp $(ORFS_REPORTS)/5_1_grt_clocks.txt $(ORFS_REPORTS)/5_1_grt_paths.txt $(ORFS_REPORTS)/congestion.rpt \
+		$(ORFS_REPORTS)/congestion_post_recover_power.rpt $(@D)/
+	{ cat $(ORFS_REPORTS)/5_1_grt_figures.txt; \
+	  echo "overflow_edges_first_route $$(grep -c 'violation type' $(ORFS_REPORTS)/congestion.rpt)"; \
+	  echo "overflow_edges $$(grep -c 'violation type' $(ORFS_REPORTS)/congestion_post_recover_power.rpt)"; } > $@
+	cat $@
+
+$(ROUTE_DIR)/figures.txt: $(ORFS_REPORTS)/6_final_figures.txt
+	mkdir -p $(@D)
+	cp $(ORFS_REPORTS)/6_final_clocks.txt $(ORFS_REPORTS)/6_final_paths.txt $(ORFS_REPORTS)/5_route_drc.rpt $(@D)/
+	cp $(RESULTS)/6_final.def $(@D)/$(TOP).def
+	cp $(RESULTS)/6_final.gds $(@D)/$(TOP).gds
+	{ cat $<; echo "router_violations $$(grep -c violation $(ORFS_REPORTS)/5_route_drc.rpt)"; } > $@
+	cat $@

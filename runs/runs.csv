@@ -8,3 +8,8 @@ reassembly-timing,place,103130,50.19,12.5,0.0,-4.6,0.0992,,16690.4
 gearbox-reduction,synthesis,86340,,,,,,,
 gearbox-reduction,place,97603,50.21,-38.4,-61.2,0.6,,,16027.7
 context-lookup,place,99362,50.29,-18.6,-88.6,1.3,,,16119.2
+clock-tree,cts-first-tree,104723,50.54,1.9,0.0,5.0,,,16278.3
+clock-tree,cts,105312,50.67,11.9,0.0,6.0,,,16362.0
+first-route,global_route-m6-0.15,107717,51.02,18.9,0.0,7.0,4,,16579.0
+first-route,global_route,107755,51.02,21.5,0.0,6.4,12,,16581.8
+first-route,route,107755,51.02,39.5,0.0,1.0,,0,16581.8
