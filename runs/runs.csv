@@ -13,3 +13,4 @@ clock-tree,cts,105312,50.67,11.9,0.0,6.0,,,16362.0
 first-route,global_route-m6-0.15,107717,51.02,18.9,0.0,7.0,4,,16579.0
 first-route,global_route,107755,51.02,21.5,0.0,6.4,12,,16581.8
 first-route,route,107755,51.02,39.5,0.0,1.0,,0,16581.8
+first-signoff-checks,route,107755,51.02,45.7,0.0,6.1,,0,16581.8

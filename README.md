@@ -12,46 +12,54 @@ and a 256-bit core datapath that carries one beat per cycle in each direction.
 
 ## Targets and results
 
-Figures from the sign-off command's bench check and from the placement of commit
-`390d21c` (record in [runs/context-lookup.rst](runs/context-lookup.rst)). Timing is at
-the slow corner after placement, with ideal clocks and no hold repair; the layout is not
-routed yet, so no figure below is signed off.
+The layout of commit `f7e7431` (RTL of `390d21c`) has been routed and merged into a GDS with
+the flow's first back-end settings (records in [runs/first-route.rst](runs/first-route.rst)
+and [runs/clock-tree.rst](runs/clock-tree.rst)). The sign-off command's slack, electrical,
+placement and routing checks were run on it alone (`--only`); the whole sign-off run has
+not been made, so nothing below is signed off. Rates and latency come from the bench check.
 
 | target | requirement | measured | from |
 |---|---|---|---|
 | PSN ingress rate | at least 272 Gb/s | 272.05 Gb/s | bench `+test=workload` |
 | PSN egress rate | at least 272 Gb/s | 272.05 Gb/s | bench `+test=workload` |
 | first-beat latency | at most 26 core cycles | 24 cycles | bench `+test=latency` |
-| clk_core setup, 941 ps | no negative slack | -18.6 ps (within 5% at placement) | placement |
-| clk_psn, clk_ac, hclk setup | no negative slack | +6.4, +175.6, +1,659.9 ps | placement |
-| hold at the fast corner | no negative slack | +1.3 ps before repair | placement |
-| utilization, outline | 54%, 1.25 tall to 1 wide | 54.0% planned, 50.3% placed; core 225.2 x 281.6 um | floorplan check |
+| setup, mode func | no negative slack at SS | +45.7 ps worst (all clocks) | sign-off slack, routed |
+| hold, mode func | no negative slack at SS and FF | +26.8 ps at SS, +6.1 ps at FF | sign-off slack, routed |
+| hold, mode shift | no negative slack | -63.1 ps (SS), -48.4 ps (TT), -42.2 ps (FF), reset inputs into their synchronizers | sign-off slack, routed |
+| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, routed |
+| routing | no open, short or rule marker | met, 0 router violations | sign-off routing, routed |
+| insertion delay | clk_core 350 ps, divided clocks 420 ps | 364, 359, 354 ps at SS | flow's clock report, routed |
+| skew within a domain | 80 ps | 81.4, 60.8, 62.4 ps at SS | flow's clock report, routed |
+| utilization, outline | 54%, 1.25 tall to 1 wide | 54.0% planned, 51.0% routed; core 225.2 x 281.6 um | floorplan check |
 | scan | 16 chains within 5% | 16 chains of 1,457 to 1,458 flops | floorplan check |
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | synthesis settings |
-| size | about 50,000 placed cells | 99,362 placed, 86,604 synthesized | placement |
-| insertion delay, skew | 350/420 ps, 80 ps | not built | |
+| size | about 50,000 placed cells | 107,755 routed, 86,604 synthesized | flow |
 | static IR drop | 3% per rail | not run | |
 | idle power | at most 15% of full load | not measured | |
-| equivalence | placed netlist equal to RTL | proved | `make equivalence` |
-| mutants | 26 of 30, 14 of 20 caught | 24 of 30, 18 of 20 | sign-off mutant check |
-| early sign-off | constraints and taps | SIGNOFF PARTIAL, all run checks pass | `make early` |
+| equivalence | netlist equal to RTL | placed netlist proved | `make equivalence` |
+| mutants | 26 of 30, 14 of 20 caught | 27 of 30, 18 of 20 | sign-off mutant check |
+| early sign-off | constraints and taps | all run checks pass | `make early` |
 
 ## Status
 
-The design is not signed off. What is closed and what is open:
+The design is not signed off. What is closed and what is open, as of the commit that last
+changed this file:
 
 - Closed: the RTL of every unit at full size with 19 macros; the specification, interface
   specification and design review table; the two Murphi protocol models (`make model`);
   the reference model and the self-checking bench, whose eleven runs pass on the RTL; the
-  constraints for both modes; the flow through placement with scan stitching, the floorplan
-  check, the equivalence check and the sign-off command's early checks, all in CI.
-- Open: clock tree synthesis, routing, GDS and the whole `signoff run` in both modes; the
-  idle gates near the root of the three synchronous trees (not built, so the idle-power
-  target is open); the clock-tree, IR-drop and idle-power measurements; the placed cell
-  count, about twice the plan's estimate; the two protocol holes found by the models and
-  the other open rows of the design review table; coverage, gate-level simulation and the
-  scan shift and four-state simulations. Items that the bench or the sign-off command
-  report are listed in `tb/pending` and `signoff/pending`.
+  mutant bars; the constraints for both modes; the flow through placement with scan
+  stitching, the floorplan check, the equivalence check and the sign-off command's early
+  checks, all in CI; a first clock tree, route and GDS.
+- Open: the whole `signoff run` in both modes (only slack, electrical, placement and routing
+  were run on the routed layout), with hold in mode shift from the reset inputs into
+  their synchronizers; clk_core insertion (364 ps against 350) and spread (81.4 ps against
+  80); the idle gates near the root of the three synchronous trees, which are not built,
+  so the idle-power target is open; IR drop, DRC, LVS, coverage, gate-level simulation,
+  and the scan shift and four-state simulations, none run yet; the placed cell count,
+  about twice the plan's estimate; the two holes found by the protocol models and the
+  other open rows of the design review table. The open-item list `signoff/pending` is
+  empty because CI runs no check that fails.
 
 ## Building and testing
 
