@@ -35,5 +35,5 @@ constraints give every port a minimum delay of 0 on scan_clk, and the flow reads
 func constraints, so nothing repairs those paths yet. The next step is a hold repair with
 the shift constraints loaded as well; the paths themselves were not examined further.
 
-Not run on this layout: the whole sign-off run, the clocks check (recorded when it
-finishes), IR drop, power, DRC, LVS, antennas and equivalence of the routed netlist.
+The clocks check was started in the same run, which a 25-minute limit then stopped before
+that check reported, so it has no result. Not run on this layout: the whole sign-off run, IR drop, power, DRC, LVS, antennas and equivalence of the routed netlist.
