@@ -303,6 +303,12 @@ The four streams follow one set of rules.
 * ``err`` is meaningful on the eop beat only.
 * The engine's ready outputs are driven from registers and never depend
   combinationally on valid. A source may see ready go low at any time.
+* A receive port holds ready low while its side of the engine sleeps. The
+  engine goes to sleep at most 16 clk_core cycles after it holds no frame, no
+  cell and no register access. A beat offered to a sleeping port wakes it and
+  is taken one port cycle later at the earliest, so the first beat after an
+  idle time waits one clk_psn or clk_ac cycle. Nothing is lost, and ready
+  still changes only on edges of the port clock.
 * Once the engine raises a valid output, it holds valid high and the beat
   unchanged until the beat is transferred.
 * A source may hold valid low between beats of a frame, and so may the engine.

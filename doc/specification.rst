@@ -81,8 +81,8 @@ top-level instance of each unit and the modules inside it.
      - pwfr_clock_reset, with pwfr_clock_gate, pwfr_clock_mux and
        pwfr_reset_sync
      - all
-     - dividers, always-open gates, test clock mux, reset synchronizers,
-       core reset sequencing
+     - dividers, always-open and idle gates with their enables, test clock
+       mux, reset synchronizers, core reset sequencing
 
 The memories sit behind the wrappers pwfr_ram_payload (two
 fakeram_256x128 side by side), pwfr_ram_pointer, pwfr_ram_pw_table,
@@ -471,15 +471,28 @@ delay and the tree builder can balance them to the insertion targets.
    * - clk_core_free
      - always open (u_core_div)
      - always open (u_core_free)
-     - all clk_core registers
+     - divider phase, reset synchronizers and core reset, ``core_ready``,
+       idle gate enables, AHB request synchronizer, buffer slot counter
+   * - clk_core_gated
+     - always open (u_core_div)
+     - core idle gate (u_core_idle)
+     - all other clk_core registers
    * - clk_psn_free
      - clk_psn divider (u_psn_div)
      - always open (u_psn_free)
-     - all clk_psn registers
+     - PSN reset synchronizer, PSN idle gate enable
+   * - clk_psn_gated
+     - clk_psn divider (u_psn_div)
+     - PSN idle gate (u_psn_idle)
+     - PSN port registers and gearbox entries
    * - clk_ac_free
      - clk_ac divider (u_ac_div)
      - always open (u_ac_free)
-     - all clk_ac registers
+     - AC reset synchronizer, AC idle gate enable
+   * - clk_ac_gated
+     - clk_ac divider (u_ac_div)
+     - AC idle gate (u_ac_idle)
+     - AC port registers and gearbox entries
 
 The enable of an always-open gate comes from a register (``open_enable``),
 not from a tie, because static timing passes no clock through a gate whose
@@ -488,13 +501,102 @@ of all gates, loads 1 on each edge and has no reset. Whatever value it powers
 up with, it holds 1 after the first edge and cannot stop its clock. It is
 kept out of the scan chains for the same reason.
 
-No idle gate exists yet. The planned gated branches, with an idle gate in
-place of the second always-open gate and enables from registered activity
-signals of the units, were removed when the units were integrated, because
-no unit drove them. Synthesis is run without clock-gate inference, so no
-register-bank gate exists either. Every register therefore toggles its clock
-pin in every cycle of its clock, and the idle-power target (15% of full load)
-is open. It has not been measured.
+Synthesis is run without clock-gate inference, so the idle gates are the only
+gates below the dividers.
+
+Idle gates
+----------
+
+Each idle gate stands in parallel with the always-open gate of its branch and
+behind the same first gate. Its enable is an awake register on the matching
+free branch (``core_awake_q``, ``psn_awake_q`` and ``ac_awake_q`` in
+pwfr_clock_reset). An ICG samples its enable while its clock input is low, so
+a gated branch passes the edge after the one at which its awake register
+was set. The buffer manager's two-bit slot counter stays on the free branch,
+because the slot phase must not slip against clk_psn and clk_ac while the
+core sleeps. The divider registers stay on the free branch as well, so the
+divided clocks keep their phase through any sleep.
+
+Every unit on a gated clock reports a registered ``busy``. It is high while
+the unit holds anything whose state can change without a new input, as listed
+below. The top level ORs the eight flags into ``core_busy``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - unit
+     - busy while
+   * - PSN and AC receive ports
+     - an entry is written and not yet read, a core beat is waiting, a frame
+       is open towards the core, or a cut frame is still to be closed
+   * - PSN and AC transmit ports
+     - an entry is open or full, a port beat waits for ready, or a frame is
+       being sent or cut on the port
+   * - fragmenter
+     - the init walk runs, a beat is queued, a lookup, plan or descriptor is
+       pending, the emitter is inside a frame, a PSN beat waits, or a table
+       access is open
+   * - reassembly
+     - the init walk runs, a beat or packet is in the strip, admission or
+       context stages, a write-back or chain operation is queued, or a
+       context is open or closing (which covers every armed timer)
+   * - buffer manager
+     - the free-list walk runs, a beat, stash, link or reclaim is pending, a
+       cache needs a refill or spill, the completion queue is not empty, the
+       reader or realigner holds a frame, or fewer than all cells are free
+   * - registers
+     - an access is between request and the fall of its acknowledge, or a
+       counter event arrives
+
+The core requests its clock on ``core_busy``, on the AHB request after its
+two-flop synchronizer, while ``core_ready`` is 0 (init walk) and from the
+first synchronized edge of a core reset until the core port would open
+again. A four-bit hold-off keeps the request for 8 further clk_core cycles.
+This covers the one-cycle lag of the registered flags at a hand-over from one
+unit to the next. The PSN side is awake on ``psn_rx_valid``, during its own
+reset and while the core request or its hold-off is on. The AC side follows
+the same rule with ``ac_rx_valid``. ``core_awake_q`` is set by the core
+request, the hold-off or either port-side awake register, so the core runs at
+every port edge that can move a beat. The port sides follow the core's
+request, not ``core_awake_q``, because each side following the other's awake
+register would keep both awake for good.
+
+A reset of any domain sets its awake register from the synchronizer's second
+flop, at the edge at which ``port_open`` falls. The gated logic therefore
+sees ``port_open`` and the reset at the same edges as on a free clock. The
+domain stays awake until ``port_open`` has risen again, and the init walk
+holds the core awake until ``core_ready`` is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event while all three sides sleep
+     - clk_core edges until the first gated edge
+   * - ``psn_rx_valid`` sampled high at a clk_psn edge
+     - PSN 2 (the next clk_psn edge), core 2
+   * - ``ac_rx_valid`` sampled high at a clk_ac edge
+     - AC 4 (the next clk_ac edge), core 2
+   * - AHB request raised on hclk
+     - core 2 after the synchronizer output rises, which takes 2 or 3 edges
+
+The first beat offered to a sleeping receive port is taken at the next edge
+of its clock, because the port's ready output is its ready register ANDed
+with the awake register. The core and the port side start at the same edge,
+so the core side sees the beat at the same clk_core edge as with free clocks.
+Latency counted from the accepting clk_psn edge does not change. When the
+core requests its clock, the PSN awake register follows within 2 clk_core
+cycles and the AC one within 4, and the gated branch passes its next edge.
+A transmit gearbox keeps a beat written while its port side is still waking,
+so this costs latency at most, and the first beat towards a transmit port
+leaves the core well after that in every path.
+
+In the testbench's idle run (``+test=idle``) the core branch passed 12 of the
+2,999 clk_core edges between the two idle figures, the PSN branch 5 of 1,500
+and the AC branch 3 of 750. All of them fall at the start of the window, as
+the tail of the last register access: the busy flag, the hold-off and the
+awake registers. The power of the idle window has not been estimated.
 
 Test clock
 ----------
@@ -757,7 +859,10 @@ and end in the third PSN beat. The frame passes these registers in order:
 
 The testbench's latency run (``+test=latency``) sends 11 frames of 60 to
 1,528 bytes with the first PSN beat at each of two clk_ac phases, and
-measured 24 cycles at worst, against the limit of 26. Frames of 60 and 64
+measured 24 cycles at worst, against the limit of 26. A frame that reaches a
+sleeping port waits one clk_psn cycle for its first beat to be taken, which
+is before time 0 and is not counted. The figure is 24 with and without idle
+gates. Frames of 60 and 64
 bytes took 20 cycles, and longer frames 24 or 22 depending on the phase. The
 plan's budget of 19 cycles did not count the admission stages and the
 writer's queue. The first integrated RTL took 28 cycles. The same-cycle push
@@ -969,5 +1074,5 @@ worst path                                          about 5 mV
 The built grid has straps on M5 to M7 that the plan did not have, which
 shorten the rail segments, and sparser M8 and M9 straps, which lengthen the
 mesh paths. The estimate has not been redone for it, and no IR-drop analysis
-has been run. The standard-cell power of the built design, with
-ungated clocks on all registers, has not been estimated either.
+has been run. The standard-cell power of the built design has not been
+estimated either.
