@@ -61,7 +61,8 @@
       "+test=ahb_resets",
       "+test=tables",
       "+test=stress +seed=1",
-      "+test=stress +seed=2"
+      "+test=stress +seed=2",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",
