@@ -4,7 +4,10 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 
-TOOL_FILES := tools/tools.mk tools/synth.tcl
+# stage stamps: the synthesis script, and each stage's full command line
+SYNTH_TOOL_FILES := tools/synth.tcl
+FLOW_TOOL_SETTINGS = $(ORFS)
+BACKEND_TOOL_SETTINGS = $(ORFS_BACKEND)
 
 # synthesis
 SYNTH_EFFORT ?= 2
@@ -121,7 +124,9 @@ check-sdc: $(RESULTS)/2_floorplan.odb
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. BUFx12 leaves
 # with BUFx16f and BUFx24 above them, and leaves aimed at 50 ps of slew, gave 36 ps less
 # insertion at the slow corner than a tree of BUFx12 at the libraries' slew (37.5 ps).
-CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 50 -max_slew 50
+# The same tree in LVT left clk_core at 364 ps of insertion at the slow corner, over its
+# 350 ps, so the buffers are SLVT.
+CTS_ARGS = -buf_list {$(SLVT_CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL -max_skew 50 -max_slew 50
 ORFS_BACKEND = $(subst $(CURDIR)/flow/config.mk,$(CURDIR)/flow/backend.mk,$(ORFS)) CTS_ARGS='$(CTS_ARGS)'
 backend_step = mkdir -p $(ORFS_LOG); $(ORFS_BACKEND) $(1) > $(ORFS_LOG)/$(2).log 2>&1 || { tail -40 $(ORFS_LOG)/$(2).log; exit 1; }
 
@@ -131,8 +136,12 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.stamp
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/global_route.stamp
 	$(call backend_step,do-grt,global_route)
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(call backend_step,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
+	$(call backend_step,do-5_2_route,route)
+
+# the routed ECO writes the filled database that the flow's copy step takes on
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/route_eco.stamp
+	$(call backend_step,run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_3_route_eco do-5_route do-5_route.sdc,route_eco)
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(call backend_step,do-finish do-gds,final)

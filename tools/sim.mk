@@ -1,0 +1,72 @@
+# simulation: poppy
+
+POPPY ?= poppy
+SIM_DIR := $(BUILD)/sims
+SIM_NETLIST ?= $(BUILD)/route/$(TOP).v
+SIM_THREADS ?= 2
+SIM_SEED ?= 1
+SIM_CELLS := $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v))
+SIM_MEMORIES := $(sort $(wildcard tb/sram/*.v))
+POPPY_SIM = $(POPPY) sim --seed $(SIM_SEED) -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+.PHONY: scan-sim scan-sim-faults xcheck xcheck-rtl xcheck-netlist
+
+# kit cell models
+# The kit ships models of its RVT cells only. The netlist's LVT and SLVT cells are renamed to
+# their RVT twins, which have the same function, and the RTL's few LVT cells get a
+# renamed copy of the models.
+$(SIM_DIR)/netlist.v: $(SIM_NETLIST)
+	mkdir -p $(@D)
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $< > $@
+
+$(SIM_DIR)/cells/stamp: $(SIM_CELLS)
+	mkdir -p $(@D)
+	for file in $(SIM_CELLS); do sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$file > $(@D)/$$(basename $$file); done
+	touch $@
+
+# $(1) run folder, $(2) top, $(3) sources, $(4) line that a passing run prints
+define poppy_run
+	mkdir -p $(1)
+	printf '%s\n' $(3) > $(1)/files.f
+	start=$$(date +%s); \
+	$(POPPY_SIM) -f $(1)/files.f --top $(2) > $(1)/run.log 2>&1; status=$$?; \
+	echo "run time $$(( $$(date +%s) - start )) s" >> $(1)/run.log; \
+	grep -E "^(ERROR|chain |scan shift|four-state|resets|core_ready|run time)" $(1)/run.log | grep -v "Time:"; \
+	if [ $$status -ne 0 ]; then echo "simulation failed with exit $$status, see $(1)/run.log"; exit 1; fi; \
+	if ! grep -Eq "$(4)" $(1)/run.log; then echo "no passing summary in $(1)/run.log"; exit 1; fi
+endef
+
+# scan shift through every chain
+SCAN_SOURCES = $(abspath $(SIM_CELLS) $(SIM_MEMORIES) tb/scan/scan_tb.sv)
+SCAN_PASSED := ^scan shift: 16 chains, [0-9]+ shifts, 0 failed$$
+$(SIM_DIR)/scan/chains.svh: $(SIM_DIR)/netlist.v tb/scan/scan_chains.py
+	mkdir -p $(@D)
+	$(PYTHON) tb/scan/scan_chains.py $< --include $@ --report $(SIM_DIR)/scan/chains.txt
+
+scan-sim: $(SIM_DIR)/scan/chains.svh
+	$(call poppy_run,$(SIM_DIR)/scan,scan_tb,$(SCAN_SOURCES) $(abspath $(SIM_DIR)/netlist.v) +incdir+$(abspath $(SIM_DIR)/scan),$(SCAN_PASSED))
+
+# each spoiled netlist must fail the chain trace or the simulation
+SCAN_FAULTS := bypass scan-enable
+
+scan-sim-faults: $(SIM_DIR)/netlist.v
+	@for fault in $(SCAN_FAULTS); do \
+		dir=$(SIM_DIR)/fault-$$fault; mkdir -p $$dir; \
+		$(PYTHON) tb/scan/spoil_netlist.py $< $$dir/netlist.v --fault $$fault > $$dir/fault.txt || exit 1; \
+		if ! $(PYTHON) tb/scan/scan_chains.py $$dir/netlist.v --include $$dir/chains.svh --report $$dir/chains.txt > /dev/null; then \
+			echo "scan-sim fails with fault $$fault in the chain trace: $$(grep -m1 FAIL $$dir/chains.txt)"; continue; fi; \
+		printf '%s\n' $(SCAN_SOURCES) $(CURDIR)/$$dir/netlist.v +incdir+$(CURDIR)/$$dir > $$dir/files.f; \
+		if $(POPPY_SIM) -f $$dir/files.f --top scan_tb > $$dir/run.log 2>&1; then \
+			echo "scan-sim passed with fault $$fault"; exit 1; fi; \
+		echo "scan-sim fails with fault $$fault in the simulation: $$(grep -m1 ERROR $$dir/run.log)"; \
+	done
+
+# no control output unknown after reset
+XCHECK_PASSED := ^four-state check: .*, 0 errors$$
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl: $(SIM_DIR)/cells/stamp
+	$(call poppy_run,$(SIM_DIR)/xcheck-rtl,xcheck_tb,$(abspath $(wildcard $(SIM_DIR)/cells/*.v) $(SIM_MEMORIES) $(RTL_FILES) tb/xcheck/xcheck_tb.sv),$(XCHECK_PASSED))
+
+xcheck-netlist: $(SIM_DIR)/netlist.v
+	$(call poppy_run,$(SIM_DIR)/xcheck-netlist,xcheck_tb,$(abspath $(SIM_CELLS) $(SIM_MEMORIES) $(SIM_DIR)/netlist.v tb/xcheck/xcheck_tb.sv),$(XCHECK_PASSED))
