@@ -5,6 +5,7 @@ PYTHON ?= python3
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FUNC := constraints/pwfr_func.sdc
+SDC_SHIFT := constraints/pwfr_shift.sdc
 
 BUILD ?= build
 SYNTH_DIR := $(BUILD)/synth
@@ -13,6 +14,9 @@ ORFS_DIR := $(FLOW_DIR)/orfs
 STAMPS := $(FLOW_DIR)/stamps
 RESULTS := $(ORFS_DIR)/results/asap7/$(TOP)/base
 PLACE_DIR := $(BUILD)/place
+CTS_DIR := $(BUILD)/cts
+GRT_DIR := $(BUILD)/global_route
+ROUTE_DIR := $(BUILD)/route
 
 # kit files
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -30,13 +34,23 @@ MACRO_LEFS := $(MACROS:%=$(PLATFORM)/lef/%.lef)
 # scan flops and clock gates are placed by the flow, not by synthesis.
 BARRED := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*
 SYNTH_DONT_USE := $(BARRED)
-FLOW_DONT_USE := $(BARRED)
+
+# SLVT only in the clock trees
+# The flow reads the SLVT library for the tree's buffers alone, so every other SLVT cell is
+# barred by name.
+SLVT_LEF := $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SLVT_CLOCK_BUFFERS := BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+SLVT_BARRED := $(filter-out $(SLVT_CLOCK_BUFFERS),$(shell sed -n 's/^MACRO \(.*_SL\) *$$/\1/p' $(SLVT_LEF)))
+FLOW_DONT_USE := $(BARRED) $(SLVT_BARRED)
 
 -include model/murphi/model.mk
 comma := ,
 empty :=
 space := $(empty) $(empty)
 include tools/tools.mk
+include tools/sim.mk
+POWER_SPEF := $(ROUTE_DIR)/$(TOP).spef
+include tools/power.mk
 
 .PHONY: ci ci-bench all synth floorplan place equivalence equivalence-synth picture early check-floorplan check-floorplan-faults check-sdc ci-flow clean-flow FORCE
 all: place
@@ -44,22 +58,23 @@ all: place
 # content stamps
 # A stamp is rewritten only when the hash of its inputs and settings changes, so a step
 # reruns after a real edit and not after a checkout or a touch.
-stamp = mkdir -p $(@D); { sha256sum $(1) | sed 's/ .*//'; echo '$(2)'; } > $@.new; \
+squote := '
+stamp = mkdir -p $(@D); { sha256sum $(1) | sed 's/ .*//'; echo '$(subst $(squote),$(squote)\$(squote)$(squote),$(2))'; } > $@.new; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "changed: $(@F)"; fi
 
 $(STAMPS)/synth.stamp: FORCE
-	@$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(TOOL_FILES),$(SYNTH_SETTINGS) $(RTL_FILES))
+	@$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FILES),$(SYNTH_SETTINGS) $(RTL_FILES))
 
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.cfg $(wildcard flow/pins/*.txt) flow/settings.tcl \
 	flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/scan_exclude.txt flow/macros.tcl flow/pdn.tcl \
-	$(SDC_FUNC) $(TOOL_FILES)
-PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl $(TOOL_FILES)
+	$(SDC_FUNC)
+PLACE_INPUTS := flow/config.mk flow/clock_roots.tcl flow/scan_stitch.tcl
 
 $(STAMPS)/floorplan.stamp: FORCE
-	@$(call stamp,$(FLOORPLAN_INPUTS),$(FLOW_DONT_USE) $(THREADS))
+	@$(call stamp,$(FLOORPLAN_INPUTS),$(FLOW_TOOL_SETTINGS))
 
 $(STAMPS)/place.stamp: FORCE
-	@$(call stamp,$(PLACE_INPUTS),$(FLOW_DONT_USE) $(THREADS))
+	@$(call stamp,$(PLACE_INPUTS),$(FLOW_TOOL_SETTINGS))
 
 synth: $(SYNTH_DIR)/$(TOP).v
 floorplan: $(FLOW_DIR)/floorplan/figures.txt
@@ -85,20 +100,20 @@ check-floorplan-faults: $(PLACE_DIR)/$(TOP).def $(FLOW_DIR)/floorplan/figures.tx
 	done
 
 # layout picture
-# `make picture` draws the placed layout and copies it to doc/layout.png, the one generated
-# file that is committed. OpenROAD leaves out cells narrower than a few pixels, so the
-# picture is drawn three times as large and averaged down.
-PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+# `make picture` draws the routed layout (cells, macros and pins, without wires) and copies
+# it to doc/layout.png, the one generated file that is committed. OpenROAD leaves out cells
+# narrower than a few pixels, so the picture is drawn three times as large and averaged down.
+PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SLVT_LEF) $(MACRO_LEFS)
 OPENROAD ?= openroad
 
-$(PLACE_DIR)/layout.png: $(PLACE_DIR)/$(TOP).def flow/picture.tcl scripts/shrink_picture.py
-	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(abspath $(PLACE_DIR))/layout.ppm PICTURE_WIDTH=2700 \
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
-		|| { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
-	$(PYTHON) scripts/shrink_picture.py --factor 3 $(PLACE_DIR)/layout.ppm $@
-	rm -f $(PLACE_DIR)/layout.ppm
+$(ROUTE_DIR)/layout.png: $(ROUTE_DIR)/figures.txt flow/picture.tcl scripts/shrink_picture.py
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(ROUTE_DIR)/$(TOP).def PICTURE_PNG=$(abspath $(ROUTE_DIR))/layout.ppm PICTURE_WIDTH=2100 \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(ROUTE_DIR)/picture.log; exit 1; }
+	$(PYTHON) scripts/shrink_picture.py --factor 3 $(ROUTE_DIR)/layout.ppm $@
+	rm -f $(ROUTE_DIR)/layout.ppm
 
-doc/layout.png: $(PLACE_DIR)/layout.png
+doc/layout.png: $(ROUTE_DIR)/layout.png
 	cp $< $@
 
 picture: doc/layout.png
@@ -114,28 +129,30 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/orfs $(STAMPS) $(SYNTH_DIR) $(PLACE_DIR)
 
 # continuous integration
-# The sign-off command's lock, design, bench and mutant checks, then the flow through
+# The sign-off command's lock, design, bench, coverage and mutant checks, then the flow through
 # placement with its own checks and the early sign-off run on the placed layout.
 ci: ci-bench ci-flow
 
 ci-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 # back end
 # Clock tree, global route, detailed route and the GDS. Each stage's figures and reports are
 # copied out of the flow, and the routed layout goes where the sign-off configuration reads it.
-BACKEND_INPUTS := flow/backend.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/stage_figures.tcl $(SDC_FUNC) $(TOOL_FILES)
-ROUTE_INPUTS := flow/backend.mk flow/route_setup.tcl flow/route_figures.tcl flow/stage_figures.tcl $(TOOL_FILES)
+BACKEND_INPUTS := flow/backend.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/stage_figures.tcl $(SDC_FUNC) $(SDC_SHIFT)
+ROUTE_INPUTS := flow/backend.mk flow/route_setup.tcl flow/route_figures.tcl flow/stage_figures.tcl
 
 $(STAMPS)/cts.stamp: FORCE
-	@$(call stamp,$(BACKEND_INPUTS),$(FLOW_DONT_USE) $(THREADS))
+	@$(call stamp,$(BACKEND_INPUTS),$(BACKEND_TOOL_SETTINGS))
 
 $(STAMPS)/global_route.stamp: FORCE
-	@$(call stamp,$(ROUTE_INPUTS),$(FLOW_DONT_USE) $(THREADS))
+	@$(call stamp,$(ROUTE_INPUTS),$(BACKEND_TOOL_SETTINGS))
 
-CTS_DIR := $(BUILD)/cts
-GRT_DIR := $(BUILD)/global_route
-ROUTE_DIR := $(BUILD)/route
+ECO_INPUTS := flow/backend.mk flow/route_eco.tcl flow/layer_rc.tcl $(SDC_FUNC) $(SDC_SHIFT)
+
+$(STAMPS)/route_eco.stamp: FORCE
+	@$(call stamp,$(ECO_INPUTS),$(BACKEND_TOOL_SETTINGS))
+
 
 .PHONY: cts global-route route
 cts: $(CTS_DIR)/figures.txt
@@ -164,5 +181,56 @@ $(ROUTE_DIR)/figures.txt: $(ORFS_REPORTS)/6_final_figures.txt
 	cp $(ORFS_REPORTS)/6_final_clocks.txt $(ORFS_REPORTS)/6_final_paths.txt $(ORFS_REPORTS)/5_route_drc.rpt $(@D)/
 	cp $(RESULTS)/6_final.def $(@D)/$(TOP).def
 	cp $(RESULTS)/6_final.gds $(@D)/$(TOP).gds
+	cp $(RESULTS)/6_final.v $(@D)/$(TOP).v
+	cp $(RESULTS)/6_final.spef $(@D)/$(TOP).spef
 	{ cat $<; echo "router_violations $$(grep -c violation $(ORFS_REPORTS)/5_route_drc.rpt)"; } > $@
 	cat $@
+
+# own checks of the routed layout
+# Vt mix, outline, utilization and scan chains, and the clock trees' insertion and skew at
+# each corner, which the sign-off command does not measure. Each spoiled input must fail.
+LAYOUT_FAULTS := slvt outline utilization chain-broken chain-unbalanced chain-orphan chain-sync-end
+CLOCK_TREE_FAULTS := late-leaf no-spef
+LAYOUT_TARGETS = $(PYTHON) scripts/layout_targets.py --def $(ROUTE_DIR)/$(TOP).def --netlist $(ROUTE_DIR)/$(TOP).v
+CLOCK_TREE = $(PYTHON) scripts/clock_tree.py --def $(ROUTE_DIR)/$(TOP).def --spef $(ROUTE_DIR)/$(TOP).spef
+
+.PHONY: layout-targets layout-targets-faults clock-tree clock-tree-faults
+layout-targets: $(ROUTE_DIR)/figures.txt
+	$(LAYOUT_TARGETS)
+
+layout-targets-faults: $(ROUTE_DIR)/figures.txt
+	@for fault in $(LAYOUT_FAULTS); do \
+		if $(LAYOUT_TARGETS) --fault $$fault > $(BUILD)/layout-fault-$$fault.txt; then \
+			echo "layout-targets passed with fault $$fault"; exit 1; \
+		else echo "layout-targets fails with fault $$fault: $$(grep -m1 FAIL $(BUILD)/layout-fault-$$fault.txt)"; fi; \
+	done
+
+clock-tree: $(ROUTE_DIR)/figures.txt
+	$(CLOCK_TREE) --work $(BUILD)/clock_tree --threads $(THREADS)
+
+clock-tree-faults: $(ROUTE_DIR)/figures.txt
+	@for fault in $(CLOCK_TREE_FAULTS); do \
+		if $(CLOCK_TREE) --work $(BUILD)/clock_tree_$$fault --corners SS --threads $(THREADS) --fault $$fault > $(BUILD)/clock-fault-$$fault.txt; then \
+			echo "clock-tree passed with fault $$fault"; exit 1; \
+		else echo "clock-tree fails with fault $$fault: $$(grep -m1 FAIL $(BUILD)/clock-fault-$$fault.txt)"; fi; \
+	done
+
+# sign-off
+# Rebuilds the layout from the sources, runs the whole sign-off and the project's own checks
+# of the targets that the command does not measure, and fails if any of them fails. Only
+# SIGNOFF PASS counts: an open item on the pending list fails it too.
+SIGNOFF_THREADS ?= 4
+OWN_CHECKS := layout-targets layout-targets-faults clock-tree clock-tree-faults scan-sim scan-sim-faults xcheck \
+	idle-power idle-power-faults
+
+.PHONY: signoff
+signoff: route
+	@failed=""; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) | tee $(BUILD)/signoff.log; \
+	tail -1 $(BUILD)/signoff.log | grep -q "^SIGNOFF PASS" || failed="signoff"; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check > $(BUILD)/own-$$check.log 2>&1 || failed="$$failed $$check"; \
+		echo "own check $$check: $$(tail -1 $(BUILD)/own-$$check.log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed: $$failed"; exit 1; fi
+

@@ -13,6 +13,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SOURCE)/cts_repair.tcl
 export BACKEND_SDC_FILE = $(PROJECT)/constraints/pwfr_func.sdc
 export HOLD_SLACK_MARGIN = 5
+export SHIFT_SDC_FILE = $(PROJECT)/constraints/pwfr_shift.sdc
+export SHIFT_HOLD_MARGIN = 15
+export ROUTED_HOLD_MARGIN = 3
 export SETUP_SLACK_MARGIN = 0
 
 # global route

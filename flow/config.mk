@@ -9,8 +9,9 @@ export SDC_FILE = $(PROJECT)/constraints/pwfr_func.sdc
 export FLOW_SETTINGS = $(FLOW_SOURCE)/floorplan.cfg
 
 # cells
-# LVT first: it gives the flops and the clock buffers; SLVT only if timing needs it.
-export ASAP7_USE_VT = LVT RVT
+# LVT first: it gives the flops. SLVT is read for the clock trees' buffers only (the
+# Makefile bars its other cells).
+export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 
 # memories
@@ -44,6 +45,7 @@ export MAX_ROUTING_LAYER = M7
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.20
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SOURCE)/clock_roots.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SOURCE)/scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1
 

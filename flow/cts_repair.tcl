@@ -101,6 +101,11 @@ close $report
 # constraints against the built tree
 set ::clock_tree_built 1
 source $::env(BACKEND_SDC_FILE)
+# scan enable switching
+# Under its case analysis the scan enable's tree carries no slew, so no repair would see its
+# weak drivers; the flow times it as a switching net in mode func, which times the chains'
+# shift paths against the functional clocks as well.
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::figures_stage 4_cts_built
@@ -108,7 +113,44 @@ source [file join [file dirname [info script]] stage_figures.tcl]
 
 repair_timing_helper
 detailed_placement
+
+# hold in mode shift
+# In shift one clock reaches every flop, so the reset inputs, the hclk crossings and the
+# chains themselves need hold of their own. The shift constraints replace those of mode func
+# for the repair, and mode func is read again after it.
+set_mode shift
+read_sdc $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -min
+
+# both modes together
+# The shift mode keeps the corners' scenes, and mode func gets a scene at each corner, so
+# the last repair sees setup and hold in both modes. The scenes must stand before the
+# constraints are read, since the port budgets are taken from the clock arrivals.
+set_mode func
+define_scene func_slow -mode func -liberty $::env(SLOW_LIB_FILES)
+define_scene func_fast -mode func -liberty $::env(FAST_LIB_FILES)
+set ::func_scenes {slow func_slow fast func_fast}
+estimate_parasitics -placement
+source $::env(BACKEND_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach scene [get_scenes *] {
+    puts "scene [get_name $scene]: setup [worst_slack -max -scene $scene], hold [worst_slack -min -scene $scene]"
+}
+repair_timing_helper
+detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+foreach scene [get_scenes *] {
+    puts "scene [get_name $scene]: setup [worst_slack -max -scene $scene], hold [worst_slack -min -scene $scene]"
+}
 
 estimate_parasitics -placement
 set ::figures_stage 4_cts

@@ -24,11 +24,16 @@ proc size_of {inst} {
 }
 
 # nearest source port
-# Walks the fan-in of the memory's inputs, cell by cell, and gives the depth at which each
-# port prefix is first met.
+# Walks the fan-in of the memory's data inputs, cell by cell, and gives the depth at which
+# each port prefix is first met. Clock pins are left out: through the idle gates' enables
+# every clock reaches the rx valid ports.
+proc data_input {iterm} {
+    return [expr {[$iterm isInputSignal] && ![string match -nocase *clk [[$iterm getMTerm] getName]]}]
+}
+
 proc source_depths {inst prefixes limit} {
     set depths {}
-    set frontier [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set frontier [lmap iterm [$inst getITerms] { expr {[data_input $iterm] ? $iterm : [continue]} }]
     set seen([$inst getName]) 1
     for {set depth 1} {$depth <= $limit && [llength $frontier]} {incr depth} {
         set next {}
@@ -49,7 +54,7 @@ proc source_depths {inst prefixes limit} {
                 if {[info exists seen([$cell getName])]} continue
                 set seen([$cell getName]) 1
                 foreach input [$cell getITerms] {
-                    if {[$input isInputSignal]} { lappend next $input }
+                    if {[data_input $input]} { lappend next $input }
                 }
             }
         }

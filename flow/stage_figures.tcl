@@ -18,8 +18,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+# corners and their scenes
+# After the shift-mode repair the corners' own scenes time mode shift, and mode func has
+# scenes of its own (cts_repair.tcl sets ::func_scenes).
+if {[info exists ::func_scenes]} {
+    set ::figure_scenes $::func_scenes
+} else {
+    set ::figure_scenes {slow slow fast fast}
+}
+
 proc stage_slack {side corner {clock ""}} {
-    set options [list -path_delay $side -corner $corner]
+    set options [list -path_delay $side -corner [dict get $::figure_scenes $corner]]
     if {$clock ne ""} { lappend options -path_group $clock }
     set worst ""
     foreach path [find_timing_paths {*}$options -group_path_count 1 -endpoint_path_count 1] {
@@ -53,6 +62,13 @@ foreach corner {slow fast} {
     puts $figures "hold_tns_$corner $total"
     puts $figures "hold_failing_$corner $failing"
 }
+if {[info exists ::func_scenes]} {
+    foreach corner {slow fast} {
+        set options [list -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1]
+        set worst [lmap path [find_timing_paths {*}$options] { get_property $path slack }]
+        puts $figures "shift_hold_wns_$corner [format %.1f [tcl::mathfunc::min {*}$worst]]"
+    }
+}
 close $figures
 
 # clock reports, one corner at a time
@@ -61,9 +77,10 @@ set handle [open $clock_report w]
 foreach corner {slow fast} {
     foreach clock $clocks {
         puts $handle "== $clock $corner"
-        with_output_to_variable latency { report_clock_latency -clock $clock -scenes $corner -digits 1 }
-        with_output_to_variable setup_skew { report_clock_skew -clock $clock -scenes $corner -digits 1 }
-        with_output_to_variable hold_skew { report_clock_skew -hold -clock $clock -scenes $corner -digits 1 }
+        set scene [dict get $::figure_scenes $corner]
+        with_output_to_variable latency { report_clock_latency -clock $clock -scenes $scene -digits 1 }
+        with_output_to_variable setup_skew { report_clock_skew -clock $clock -scenes $scene -digits 1 }
+        with_output_to_variable hold_skew { report_clock_skew -hold -clock $clock -scenes $scene -digits 1 }
         puts $handle $latency
         puts $handle $setup_skew
         puts $handle $hold_skew
@@ -74,8 +91,9 @@ close $handle
 # worst paths
 set handle [open $::env(REPORTS_DIR)/${stage}_paths.txt w]
 foreach {side corner} {max slow min fast min slow} {
-    with_output_to_variable ends { report_checks -path_delay $side -corner $corner -group_path_count 3 -endpoint_path_count 1 -format end }
-    with_output_to_variable worst { report_checks -path_delay $side -corner $corner -group_path_count 1 }
+    set scene [dict get $::figure_scenes $corner]
+    with_output_to_variable ends { report_checks -path_delay $side -corner $scene -group_path_count 3 -endpoint_path_count 1 -format end }
+    with_output_to_variable worst { report_checks -path_delay $side -corner $scene -group_path_count 1 }
     puts $handle $ends
     puts $handle $worst
 }

@@ -1,10 +1,14 @@
 include = "signoff/pwfr.limits.toml"
 design = "design.json"
+patience = 4                   # a flat block of about 108,000 cells: every tool time-out four times the default
+
+[vars]
+build = "build"                # another build folder: -D build=build/NAME
 
 [files]
-synth = "build/synth/pwfr.v"
-def = "build/route/pwfr.def"
-gds = "build/route/pwfr.gds"
+synth = "$build/synth/pwfr.v"
+def = "$build/route/pwfr.def"
+gds = "$build/route/pwfr.gds"
 
 [[mode]]
 name = "func"
@@ -39,6 +43,43 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement; the RTL ties scan_out low"
+
+[[extra_bench]]                # the idle gates, seen at the ports
+top = "idle_gates_tb"
+files = ["tb/unit/idle_gates_tb.sv"]
+plusargs = [""]
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave answers every access OKAY, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hsize", "ahb_hburst", "ahb_hprot"]
+reason = "registers are 32-bit words taken one transfer at a time; byte address, size, burst and protection carry nothing the slave uses"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.req_q", "u_registers.ack_q", "u_registers.busy_q"]
+reason = "AHB request, acknowledge and busy handshake between hclk and clk_core, two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.write_q", "u_ahb_slave.addr_q", "u_ahb_slave.wdata_q"]
+to = ["u_registers.write_q", "u_registers.addr_q", "u_registers.wdata_q"]
+reason = "held by the AHB slave from the request until the acknowledge returns, and taken on clk_core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.rdata_q"]
+to = ["u_ahb_slave.rdata_q"]
+reason = "held on clk_core from the acknowledge until the next request, and taken on hclk only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_psn_n", "rst_ac_n", "hresetn"]
+reason = "asynchronous reset inputs, each into the first stage of its reset synchronizers"
 
 [[timing.port]]                # the neighbours' port buffer and about 20 um of wire
 name = "*"
