@@ -52,7 +52,7 @@ $(PLACE_DIR)/$(TOP).def $(PLACE_DIR)/figures.txt &: $(RESULTS)/3_place.odb flow/
 # equivalence with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so each job runs in
 # the real build folder with its inputs one level down.
-EQ_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
+EQ_LIBS = $(SLOW_LIBS) $(SLVT_SLOW_LIBS) $(MACRO_LIBS)
 EQ_BUDGET ?= 600
 EQ_RESET_CYCLES ?= 32
 EQ_RESET := {rst_core_n: 0, rst_psn_n: 0, rst_ac_n: 0, hresetn: 0}
