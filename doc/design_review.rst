@@ -90,8 +90,11 @@ and the clock tree, routing and IR-drop analysis have not been run.
        closed while the logic behind it is in reset.
      - +test=resets (each reset alone and together, in mid-traffic, at the
        minimum length, checking that no port transfers in reset or within
-       five edges of its release): pass. The four-state simulation: not
-       written
+       five edges of its release): pass on the RTL and, in the sign-off
+       gate-level simulation, on the routed netlist of ``751c5b8``. The
+       four-state simulation (``make xcheck``): the PSN and AC port flags and
+       the divider history now settle, but it fails on ``ahb_hreadyout``
+       (see I15)
    * - R6
      - Three pseudowires each lose packet n and receive n + 1 to n + 8 as
        24-cell frames, which fill 192 + 192 + 128 = 512 cells. Packet n then
@@ -114,7 +117,8 @@ and the clock tree, routing and IR-drop analysis have not been run.
      - +test=resets with ``rst_core_n`` alone at each divider phase, a
        ``div_sync`` after it, and a ``div_sync`` that moves the phase in
        mid-traffic, checking that port outputs change only on their clock's
-       edges: pass
+       edges: pass on the RTL and, in the sign-off gate-level simulation, on
+       the routed netlist of ``751c5b8``
    * - R8
      - The table walk after reset set fragment size 0 and timeout 0 for all
        pseudowires, which stalled the splitter and aged all contexts at once.
@@ -147,10 +151,13 @@ and the clock tree, routing and IR-drop analysis have not been run.
        gate deeper than the clk_core side of each crossing.
      - high
      - Each register branch sits behind two clock gates of the same cell, the
-       always-open ones enabled from a register. As built, there are no idle
-       gates, so every branch is free and the idle-power target is open.
-     - Not run: the clock tree has not been built, and the skew and insertion
-       measurement and the sign-off clock checks wait for it
+       always-open ones enabled from a register and the idle ones from the
+       awake registers. The gates stand together at the core's centre.
+     - ``make clock-tree`` on the routed layout of ``751c5b8``: spread within
+       clk_core, clk_psn and clk_ac 42.6, 30.1 and 31.5 ps at SS, skew at
+       crossing registers 36.9 and 29.5 ps, insertion 326.3 ps on clk_core:
+       pass at SS, TT and FF; sign-off clocks check: see the second whole
+       sign-off run
    * - R11
      - The cell estimate left out about 10,400 hold buffers at macro inputs,
        3,290 port buffers and the clock tree. A bank count chosen by cell
@@ -356,7 +363,25 @@ and the clock tree, routing and IR-drop analysis have not been run.
        the AHB slave's handshake flip-flops issues a spurious access to the
        core side when the reset ends.
      - low
-     - Open. No fix has been designed yet.
+     - Open. The fix is that of I15.
      - No test, because the testbench starts from one power-up state
+   * - I15
+     - The four-state simulation found three control outputs unknown after
+       reset: the transmit port flags (no reset), the divider's record of
+       the last AC pulse (a count that an unknown value never leaves), and
+       ``ahb_hreadyout``. Reading the AHB slave showed a power-up state with
+       the early-transfer mark set and nothing pending that held
+       ``ahb_hreadyout`` low for good. In the netlist the unknown AHB request
+       reaches the register block's busy flag and, through the idle-gate
+       enables, every port control output.
+     - high
+     - Port flags cleared with the port reset, the divider's record kept as
+       a three-bit history, and the mark dropped when nothing is pending.
+       Open: the slave needs a reset window in which no transfer can start,
+       which the minimum ``hresetn`` of 4 hclk cycles does not give (its
+       synchronizer delays the reset by 4 edges); 8 cycles and a clear of the
+       handshake after 4 quiet reset cycles would give one.
+     - ``make xcheck``: fails on the RTL (``ahb_hreadyout``, 7 errors) and the
+       routed netlist of ``751c5b8`` (13 errors)
 
 The runs of the flow are recorded in runs/.

@@ -877,11 +877,12 @@ Outline
 
 The flow derives the outline from the synthesized netlist on every run. The
 cell area is increased by the growth of each flip-flop to its scan twin and by
-an allowance of 25% for hold, port and tree buffers, the macros are added,
-and the sum is divided by the utilization of 54%. The core is a rectangle
-1.25 times as tall as it is wide, rounded to whole sites and rows, with a
-margin of 1.08 um to the die edge on each side. The outline will be frozen
-at RTL freeze.
+an allowance of 12% for hold, port, tree and repair buffers, the macros are
+added, and the sum is divided by the utilization of 54%. The core is a
+rectangle 1.25 times as tall as it is wide, rounded to whole sites and rows,
+with a margin of 1.08 um to the die edge on each side. The allowance is the
+growth measured from the scan netlist to the routed layout (11.7% on the first
+routed layout), so the routed utilization lands on the target.
 
 ================================================ ==========================
 item                                             value
@@ -892,20 +893,19 @@ item                                             value
 1 fakeram7_64x28, 14.63 x 6.00 um                87.8 um2
 4 fakeregfile_64x64, 8.36 x 28.00 um             936.3 um2
 macros                                           15,771.1 um2
-standard cells after synthesis                   13,625.8 um2
-growth to scan flip-flops                        1,711.5 um2
-expected cells, (13,625.8 + 1,711.5) x 1.25      19,171.7 um2
-core area, (19,171.7 + 15,771.1) / 0.54          64,709 um2
-core width, sqrt(64,709 / 1.25), on sites        227.50 um
-core height, 1.25 x width, on rows               284.31 um
-die, with the margins                            229.66 x 286.47 um
+standard cells after synthesis                   13,162.7 um2
+growth to scan flip-flops                        1,638.5 um2
+expected cells, (13,162.7 + 1,638.5) x 1.12      16,577.3 um2
+core area, (16,577.3 + 15,771.1) / 0.54          59,905 um2
+core width, sqrt(59,905 / 1.25), on sites        218.92 um
+core height, 1.25 x width, on rows               273.51 um
+die, with the margins                            221.08 x 275.67 um
 ================================================ ==========================
 
-These figures are from the latest synthesis. The first synthesis gave a core
-of 226.6 by 283.2 um. The plan expected 5,702 um2 of cells and a core of
-178.4 by 223.0 um. After placement the cells take 50.2% of the core with the
-macros, below the 54% planned, because the clock tree and hold repair have
-not been run yet.
+These figures are from the synthesis of the RTL with idle gates (commit
+``2a3484a``). The routed layout has 16,673.7 um2 of cells, which with the
+macros take 54.2% of the core. The plan expected 5,702 um2 of cells and a core
+of 178.4 by 223.0 um.
 
 Size
 ----

@@ -14,3 +14,8 @@ first-route,global_route-m6-0.15,107717,51.02,18.9,0.0,7.0,4,,16579.0
 first-route,global_route,107755,51.02,21.5,0.0,6.4,12,,16581.8
 first-route,route,107755,51.02,39.5,0.0,1.0,,0,16581.8
 first-signoff-checks,route,107755,51.02,45.7,0.0,6.1,,0,16581.8
+first-whole-signoff,signoff,107755,51.58,45.7,0.0,-63.1,,0,16581.8
+clock-roots-and-shift-hold,roots-slvt-shift-hold,107887,50.89,58.4,0.0,10.5,,0,16499.2
+clock-roots-and-shift-hold,allowance-12-wire-80,108006,53.84,30.8,0.0,10.5,,0,16447.1
+clock-roots-and-shift-hold,wire-50,110925,54.07,68.2,0.0,10.0,,0,16588.2
+clock-roots-and-shift-hold,idle-gates-scan-en,111196,54.19,32.3,0.0,11.8,,0,16673.7
