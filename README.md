@@ -8,76 +8,91 @@ are checked, reordered within a window of eight and joined into frames for the t
 manager. The block is one flat level, `pwfr`, in ASAP7 at 1.0625 GHz with 19 SRAM macros
 and a 256-bit core datapath that carries one beat per cycle in each direction.
 
-![placed layout](doc/layout.png)
+![routed layout: memories in columns on the south and west, TX tables at the north-east, cells around them](doc/layout.png)
 
 ## Targets and results
 
-The layout of commit `f7e7431` (RTL of `390d21c`) has been routed and merged into a GDS with
-the flow's first back-end settings (records in [runs/first-route.rst](runs/first-route.rst)
-and [runs/clock-tree.rst](runs/clock-tree.rst)). The sign-off command's slack, electrical,
-placement and routing checks were run on it alone (`--only`); the whole sign-off run has
-not been made, so nothing below is signed off. Rates and latency come from the bench check.
+The figures below are from the routed layout of commit `751c5b8` (RTL of `2a3484a`, built by
+`make route`) and from the whole sign-off run on it ([runs/second-whole-signoff.rst](runs/second-whole-signoff.rst)),
+except where the last column names another source. That run passed 27 checks and failed
+the gate-level simulation, on a bench fault that was fixed in `5ff70c5`; the function
+checks then passed again on the same netlists. The project's own checks are the make
+targets named in the last column. The design is not signed off: the four-state simulation
+fails (see Status).
 
 | target | requirement | measured | from |
 |---|---|---|---|
 | PSN ingress rate | at least 272 Gb/s | 272.05 Gb/s | bench `+test=workload` |
 | PSN egress rate | at least 272 Gb/s | 272.05 Gb/s | bench `+test=workload` |
 | first-beat latency | at most 26 core cycles | 24 cycles | bench `+test=latency` |
-| setup, mode func | no negative slack at SS | +45.7 ps worst (all clocks) | sign-off slack, routed |
-| hold, mode func | no negative slack at SS and FF | +26.8 ps at SS, +6.1 ps at FF | sign-off slack, routed |
-| hold, mode shift | no negative slack | -63.1 ps (SS), -48.4 ps (TT), -42.2 ps (FF), reset inputs into their synchronizers | sign-off slack, routed |
-| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, routed |
-| routing | no open, short or rule marker | met, 0 router violations | sign-off routing, routed |
-| insertion delay | clk_core 350 ps, divided clocks 420 ps | 364, 359, 354 ps at SS | flow's clock report, routed |
-| skew within a domain | 80 ps | 81.4, 60.8, 62.4 ps at SS | flow's clock report, routed |
-| utilization, outline | 54%, 1.25 tall to 1 wide | 54.0% planned, 51.0% routed; core 225.2 x 281.6 um | floorplan check |
-| scan | 16 chains within 5% | 16 chains of 1,457 to 1,458 flops | floorplan check |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | synthesis settings |
-| size | about 50,000 placed cells | 107,755 routed, 86,604 synthesized | flow |
-| static IR drop | 3% per rail | not run | |
-| idle power | at most 15% of full load | not measured | |
-| equivalence | netlist equal to RTL | placed netlist proved | `make equivalence` |
-| mutants | 26 of 30, 14 of 20 caught | 27 of 30, 18 of 20 | sign-off mutant check |
-| early sign-off | constraints and taps | all run checks pass | `make early` |
+| setup, both modes | no negative slack at SS, TT, FF | +32.3 ps worst (func, SS) | sign-off slack |
+| hold, both modes | no negative slack at SS, TT, FF | +11.8 ps worst | sign-off slack |
+| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical |
+| insertion delay | clk_core 350 ps, divided clocks 420 ps | 326.3, 314.7, 316.1 ps at SS | `make clock-tree` (no derates) |
+| skew within a domain | 80 ps | 42.6, 30.1, 31.5 ps at SS | `make clock-tree` |
+| skew at crossing registers | 80 ps | 36.9 ps (clk_psn), 29.5 ps (clk_ac) at SS | `make clock-tree` |
+| idle power | at most 15% of full load, standard cells at TT | 1.2% (0.70 of 59.90 mW) | `make idle-power` |
+| SLVT share | at most 25% of cells | 1.1% (1,207 of 111,196) | `make layout-targets` |
+| utilization, outline | 54%, 1.25 tall to 1 wide | 54.2%; core 218.9 x 273.5 um (1.249) | `make layout-targets` |
+| scan | 16 chains within 5% | 1,403 to 1,404 flops, 0.07% apart; shift passes | `make layout-targets`, `make scan-sim` |
+| static IR drop | 3% per rail | 2.80% (19.6 mV) | sign-off ir |
+| DRC, LVS, routing | clean | clean; 0 router violations | sign-off drc, lvs, routing |
+| coverage | 90% of lines and branches | 99.6% lines, 99.7% branches | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 caught | 27 of 30, 18 of 20 | sign-off mutants |
+| gate-level simulation | bench on both netlists from random starts | 24 of 24 | sign-off gatesim, after the bench fix of `5ff70c5` |
+| no unknown control output after reset | four-state simulation | fails: `ahb_hreadyout` | `make xcheck` |
+| size | about 50,000 placed cells | 111,196 routed | flow |
 
 ## Status
 
 The design is not signed off. What is closed and what is open, as of the commit that last
 changed this file:
 
-- Closed: the RTL of every unit at full size with 19 macros; the specification, interface
-  specification and design review table; the two Murphi protocol models (`make model`);
-  the reference model and the self-checking bench, whose eleven runs pass on the RTL; the
-  mutant bars; the constraints for both modes; the flow through placement with scan
-  stitching, the floorplan check, the equivalence check and the sign-off command's early
-  checks, all in CI; a first clock tree, route and GDS.
-- Open: the whole `signoff run` in both modes (only slack, electrical, placement and routing
-  were run on the routed layout), with hold in mode shift from the reset inputs into
-  their synchronizers; clk_core insertion (364 ps against 350) and spread (81.4 ps against
-  80); the idle gates near the root of the three synchronous trees, which are not built,
-  so the idle-power target is open; IR drop, DRC, LVS, coverage, gate-level simulation,
-  and the scan shift and four-state simulations, none run yet; the placed cell count,
-  about twice the plan's estimate; the two holes found by the protocol models and the
-  other open rows of the design review table. The open-item list `signoff/pending` is
-  empty because CI runs no check that fails.
+- Closed: the RTL of every unit at full size with 19 macros, now with idle gates on the
+  three synchronous trees; the specification, interface specification and design review
+  table; the Murphi protocol models; the reference model and the self-checking bench with
+  twelve runs; scan with 16 chains; the clock trees, route, routed ECO and GDS with both
+  modes closed at every corner; the whole sign-off run on that layout; the project's own
+  checks of the targets that the sign-off command does not measure (`make signoff` runs
+  them all); coverage and mutants in CI.
+- Open: the four-state simulation (`make xcheck`) fails. The AHB slave clears its
+  early-transfer state only in the first cycle of its synchronized reset, so from an
+  unknown start `ahb_hreadyout` stays unknown, and in the netlist that unknown request
+  reaches the idle-gate enables and every port control output. The same state is the
+  power-up hazard that the interface specification states (a spurious access in about one
+  power-up in 128). The fix needs a longer minimum `hresetn` (8 hclk cycles) so that the
+  slave sees a reset window in which no transfer can start, and with it the RTL freeze is
+  not recorded yet. Also open: five mutant survivors (listed in the run record), the
+  protocol-model holes M1 and M2, which have no bench run, the throughput's dependence on
+  the core reset's phase to the divided clocks (a release one or three core cycles later
+  than the bench's gives 268.54 Gb/s), and the cell count, about twice the plan's estimate.
+  `signoff/pending` lists the open item of the project's own checks.
+- Not applicable: flat timing across a hierarchy, since the block is one flat level.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the sign-off command's lock, design and bench
-checks, then the flow through placement with its own checks (constraints that match
-nothing, the floorplan check and its spoiled inputs, the equivalence check of the placed
-netlist with the RTL) and the sign-off command's early checks on the placed layout.
+The test command is `make ci`. It runs the sign-off command's lock, design, bench,
+coverage and mutant checks, then the flow through placement with its own checks
+(constraints that match nothing, the floorplan check and its spoiled inputs, the
+equivalence check of the placed netlist with the RTL) and the sign-off command's early
+checks on the placed layout.
 
 | target | what it does |
 |---|---|
 | `make synth` | synthesis of `rtl/*.v` to `build/synth/pwfr.v` |
 | `make floorplan`, `make place` | floorplan and placement, with a database after each stage |
+| `make cts`, `make global-route`, `make route` | clock tree, global route, detailed route with the routed ECO, fill and GDS in `build/route/` |
 | `make equivalence` | the placed netlist proved equal to the RTL |
 | `make early` | the sign-off command's early checks on the placed DEF |
 | `make check-floorplan` | floorplan, pin, macro, scan and layer targets on the placed design |
+| `make layout-targets`, `make clock-tree` | Vt mix, outline, utilization, chains; insertion and skew at SS, TT and FF |
+| `make scan-sim`, `make xcheck`, `make idle-power` | scan shift, four-state simulation, idle-power ratio |
+| `make signoff` | everything above from a clean checkout to GDS, the whole sign-off run and the own checks with their spoiled inputs; fails unless all pass |
+| `make picture` | `doc/layout.png` from the routed layout |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 
-Each stage is redone when the content of its inputs changes, not their dates.
+Each stage is redone when the content of its inputs or its flow command line changes, not
+their dates. The thread count is part of that command line (`THREADS`, 8 by default).
 
 ## Required tools
 
