@@ -710,23 +710,30 @@ Plain flip-flops are replaced by scan flip-flops after the floorplan, and 16
 chains are stitched by location after global placement, from ``scan_in[i]``
 to ``scan_out[i]``. These flip-flops stay out of the chains:
 
-* the four reset synchronizers (five flip-flops each), which must keep
-  releasing the logic while the chains shift,
+* the four reset synchronizers (five flip-flops each in the RTL; synthesis
+  removes the unused port flip-flop of the core and hclk ones), which must
+  keep releasing the logic while the chains shift,
 * the enable register of the always-open gates, which would stop its clock if
   a 0 were shifted into it.
 
-The first placement had 23,342 registers, and the 16 chains held 1,457 or
-1,458 flip-flops each, well within the 5% balance. A pattern load then takes
-1,458 shift cycles, 14.6 us. Scan shift overwrites the divider phase counter,
-which is in the chains. A ``div_sync`` pulse is required after test mode
-before ``rst_core_n`` is released. The scan outputs are tied low in the RTL
-and driven by the chains only in the placed netlist.
+The routed layout of commit ``751c5b8`` has 22,456 scan flip-flops in chains
+of 1,403 or 1,404, 0.07% apart, so a pattern load takes 1,404 shift cycles,
+14.0 us. The scan shift simulation (``make scan-sim``) shifts a pseudo-random
+pattern through all 16 chains of the routed netlist and checks each scan
+output against its input delayed by the traced chain length: it passes. Scan
+shift overwrites the divider phase counter, which is in the chains. A
+``div_sync`` pulse is required after test mode before ``rst_core_n`` is
+released. The scan outputs are tied low in the RTL and driven by the chains
+only in the placed netlist.
 
 The divider phase counter, the synchronizers and the always-open enable
-register have no reset. A short four-state simulation, with a ``div_sync``
-pulse during reset, is to check that no control output is unknown after
-reset. It has not been run yet, and neither has the scan shift simulation.
-
+register have no reset. The four-state simulation (``make xcheck``) starts
+from unknown values, holds every reset for its minimum length with a
+``div_sync`` pulse during reset, and checks that no control output is unknown
+afterwards. It fails: the AHB slave's early-transfer state has no reset
+anchor (design review I15), so ``ahb_hreadyout`` stays unknown, and in the
+netlist the unknown request reaches every port control output through the
+idle-gate enables.
 
 Model checking
 ==============
