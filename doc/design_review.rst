@@ -92,9 +92,8 @@ and the clock tree, routing and IR-drop analysis have not been run.
        minimum length, checking that no port transfers in reset or within
        five edges of its release): pass on the RTL and, in the sign-off
        gate-level simulation, on the routed netlist of ``751c5b8``. The
-       four-state simulation (``make xcheck``): the PSN and AC port flags and
-       the divider history now settle, but it fails on ``ahb_hreadyout``
-       (see I15)
+       four-state simulation (``make xcheck``): pass on the RTL and the
+       routed netlist after the fixes of I15
    * - R6
      - Three pseudowires each lose packet n and receive n + 1 to n + 8 as
        24-cell frames, which fill 192 + 192 + 128 = 512 cells. Packet n then
@@ -363,8 +362,9 @@ and the clock tree, routing and IR-drop analysis have not been run.
        the AHB slave's handshake flip-flops issues a spurious access to the
        core side when the reset ends.
      - low
-     - Open. The fix is that of I15.
-     - No test, because the testbench starts from one power-up state
+     - Fixed with I15.
+     - ``make xcheck`` from unknown values, and the sign-off gate-level
+       simulation from three random starts and all ones
    * - I15
      - The four-state simulation found three control outputs unknown after
        reset: the transmit port flags (no reset), the divider's record of
@@ -377,11 +377,12 @@ and the clock tree, routing and IR-drop analysis have not been run.
      - high
      - Port flags cleared with the port reset, the divider's record kept as
        a three-bit history, and the mark dropped when nothing is pending.
-       Open: the slave needs a reset window in which no transfer can start,
-       which the minimum ``hresetn`` of 4 hclk cycles does not give (its
-       synchronizer delays the reset by 4 edges); 8 cycles and a clear of the
-       handshake after 4 quiet reset cycles would give one.
-     - ``make xcheck``: fails on the RTL (``ahb_hreadyout``, 7 errors) and the
-       routed netlist of ``751c5b8`` (13 errors)
+       The slave clears its handshake after three reset cycles in a row with
+       no transfer. Its reset outlasts ``hresetn`` by four edges, so a
+       transfer that starts in that tail is never followed by three more
+       reset cycles and is kept.
+     - ``make xcheck``: failed on the RTL (7 errors) and the routed netlist
+       of ``751c5b8`` (13 errors); with the clear it passes on both, 0
+       errors
 
 The runs of the flow are recorded in runs/.

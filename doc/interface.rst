@@ -1059,9 +1059,9 @@ transfer may start in the first hclk cycle after the rise. It waits with
 ``ahb_hreadyout`` low until the slave's reset has ended, and is then carried
 out. A write whose address phase is sampled at the first edge after
 ``hresetn`` rises takes its data from ``ahb_hwdata`` in the next cycle, as
-any write does. At power-up, about one state in 128 of
-the slave's reset synchronizer and handshake flip-flops can issue a spurious
-access when the reset ends.
+any write does. At power-up the slave's handshake state is cleared once three
+cycles of its reset pass with no transfer, or replaced by the first transfer,
+so no spurious access follows power-up.
 
 An access in progress when ``rst_core_n`` is asserted is carried out before
 the reset, after it, or both. An access that the core side acknowledged

@@ -730,10 +730,10 @@ The divider phase counter, the synchronizers and the always-open enable
 register have no reset. The four-state simulation (``make xcheck``) starts
 from unknown values, holds every reset for its minimum length with a
 ``div_sync`` pulse during reset, and checks that no control output is unknown
-afterwards. It fails: the AHB slave's early-transfer state has no reset
-anchor (design review I15), so ``ahb_hreadyout`` stays unknown, and in the
-netlist the unknown request reaches every port control output through the
-idle-gate enables.
+afterwards. It passes on the RTL and the routed netlist. It first failed on
+the AHB slave's early-transfer state, which had no reset anchor (design
+review I15): the slave now clears its handshake after three reset cycles in
+a row with no transfer.
 
 Model checking
 ==============
