@@ -20,3 +20,4 @@ clock-roots-and-shift-hold,allowance-12-wire-80,108006,53.84,30.8,0.0,10.5,,0,16
 clock-roots-and-shift-hold,wire-50,110925,54.07,68.2,0.0,10.0,,0,16588.2
 clock-roots-and-shift-hold,idle-gates-scan-en,111196,54.19,32.3,0.0,11.8,,0,16673.7
 second-whole-signoff,signoff,111196,54.75,32.3,0.0,11.8,,0,16673.7
+third-whole-signoff,signoff,111196,54.75,32.3,0.0,11.8,,0,16673.7

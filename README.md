@@ -13,12 +13,13 @@ and a 256-bit core datapath that carries one beat per cycle in each direction.
 ## Targets and results
 
 The figures below are from the routed layout of commit `751c5b8` (RTL of `2a3484a`, built by
-`make route`) and from the whole sign-off run on it ([runs/second-whole-signoff.rst](runs/second-whole-signoff.rst)),
-except where the last column names another source. That run passed 27 checks and failed
-the gate-level simulation, on a bench fault that was fixed in `5ff70c5`; the function
-checks then passed again on the same netlists. The project's own checks are the make
-targets named in the last column. The design is not signed off: the four-state simulation
-fails (see Status).
+`make route`) and from the whole sign-off runs on it ([runs/second-whole-signoff.rst](runs/second-whole-signoff.rst),
+[runs/third-whole-signoff.rst](runs/third-whole-signoff.rst)), except where the last
+column names another source. The second run failed only the gate-level simulation, on a
+bench fault fixed in `5ff70c5`; the third, with that bench, ended SIGNOFF PASS.
+Commit `e77cd66` then changed the AHB slave, after the four-state simulation had failed on
+this layout; a layout built from it passes that simulation, but has not had a whole
+sign-off run yet, so the design is not signed off.
 
 | target | requirement | measured | from |
 |---|---|---|---|
@@ -39,8 +40,8 @@ fails (see Status).
 | DRC, LVS, routing | clean | clean; 0 router violations | sign-off drc, lvs, routing |
 | coverage | 90% of lines and branches | 99.6% lines, 99.7% branches | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 caught | 27 of 30, 18 of 20 | sign-off mutants |
-| gate-level simulation | bench on both netlists from random starts | 24 of 24 | sign-off gatesim, after the bench fix of `5ff70c5` |
-| no unknown control output after reset | four-state simulation | fails: `ahb_hreadyout` | `make xcheck` |
+| gate-level simulation | bench on both netlists from random starts | 24 of 24 | sign-off gatesim, third run |
+| no unknown control output after reset | four-state simulation | fails on `751c5b8` (`ahb_hreadyout`); 0 errors on the RTL and a routed netlist of `e77cd66` | `make xcheck` |
 | size | about 50,000 placed cells | 111,196 routed | flow |
 
 ## Status
@@ -52,21 +53,24 @@ changed this file:
   three synchronous trees; the specification, interface specification and design review
   table; the Murphi protocol models; the reference model and the self-checking bench with
   twelve runs; scan with 16 chains; the clock trees, route, routed ECO and GDS with both
-  modes closed at every corner; the whole sign-off run on that layout; the project's own
+  modes closed at every corner; the whole sign-off run on that layout, which ended SIGNOFF
+  PASS with the bench of `5ff70c5`; the project's own
   checks of the targets that the sign-off command does not measure (`make signoff` runs
   them all); coverage and mutants in CI.
-- Open: the four-state simulation (`make xcheck`) fails. The AHB slave clears its
-  early-transfer state only in the first cycle of its synchronized reset, so from an
-  unknown start `ahb_hreadyout` stays unknown, and in the netlist that unknown request
-  reaches the idle-gate enables and every port control output. The same state is the
-  power-up hazard that the interface specification states (a spurious access in about one
-  power-up in 128). The fix needs a longer minimum `hresetn` (8 hclk cycles) so that the
-  slave sees a reset window in which no transfer can start, and with it the RTL freeze is
-  not recorded yet. Also open: five mutant survivors (listed in the run record), the
-  protocol-model holes M1 and M2, which have no bench run, the throughput's dependence on
-  the core reset's phase to the divided clocks (a release one or three core cycles later
-  than the bench's gives 268.54 Gb/s), and the cell count, about twice the plan's estimate.
-  `signoff/pending` lists the open item of the project's own checks.
+- Open: the whole sign-off run on a layout of the current RTL. The AHB slave change of
+  `e77cd66` (it now clears its handshake after three reset cycles with no transfer, which
+  the four-state simulation called for) came after the runs above; a layout built from it
+  closed in the flow's own report (setup +34.3 ps, hold +11.0 ps) and passed the four-state
+  and scan shift simulations, the sign-off command's function checks and CI, but has had no
+  whole sign-off run. With it the
+  RTL freeze is not recorded yet, and `make signoff` has not yet been run as one command
+  from a clean checkout (its parts were run one by one). Also open: five mutant survivors
+  (listed in the second run's record), the protocol-model holes M1 and M2, which have no
+  bench run, the throughput's dependence on the core reset's phase to the divided clocks (a
+  release one or three core cycles later than the bench's gives 268.54 Gb/s), and the cell
+  count, about twice the plan's estimate. No open item of the sign-off command or of the
+  project's own checks is known on the current RTL, so `signoff/pending` is empty and
+  absent.
 - Not applicable: flat timing across a hierarchy, since the block is one flat level.
 
 ## Building and testing
