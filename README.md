@@ -59,11 +59,11 @@ changed this file:
   them all); coverage and mutants in CI.
 - Open: the whole sign-off run on a layout of the current RTL. The AHB slave change of
   `e77cd66` (it now clears its handshake after three reset cycles with no transfer, which
-  the four-state simulation called for) came after the runs above; a layout built from it
-  closed in the flow's own report (setup +34.3 ps, hold +11.0 ps) and passed the four-state
-  and scan shift simulations, the sign-off command's function checks and CI, but has had no
-  whole sign-off run. With it the
-  RTL freeze is not recorded yet, and `make signoff` has not yet been run as one command
+  the four-state simulation called for) came after the runs above. Its layout (`make route` at `d5f8e83`,
+  112,049 cells, 54.4%) passed the sign-off command's slack and electrical checks in both
+  modes at every corner (+44.2 ps setup, +10.4 ps hold), its function checks, the
+  four-state and scan shift simulations, the layout targets and CI, but has had no whole
+  sign-off run. With it the RTL freeze is not recorded yet, and `make signoff` has not yet been run as one command
   from a clean checkout (its parts were run one by one). Also open: five mutant survivors
   (listed in the second run's record), the protocol-model holes M1 and M2, which have no
   bench run, the throughput's dependence on the core reset's phase to the divided clocks (a
