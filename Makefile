@@ -222,13 +222,14 @@ clock-tree-faults: $(ROUTE_DIR)/figures.txt
 # of the targets that the command does not measure, and fails if any of them fails. Only
 # SIGNOFF PASS counts: an open item on the pending list fails it too.
 SIGNOFF_THREADS ?= 4
+SIGNOFF_ARGS ?=
 OWN_CHECKS := layout-targets layout-targets-faults clock-tree clock-tree-faults scan-sim scan-sim-faults xcheck \
 	idle-power idle-power-faults
 
 .PHONY: signoff
 signoff: route
 	@failed=""; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) | tee $(BUILD)/signoff.log; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log; \
 	tail -1 $(BUILD)/signoff.log | grep -q "^SIGNOFF PASS" || failed="signoff"; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check > $(BUILD)/own-$$check.log 2>&1 || failed="$$failed $$check"; \

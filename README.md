@@ -91,7 +91,7 @@ checks on the placed layout.
 | `make check-floorplan` | floorplan, pin, macro, scan and layer targets on the placed design |
 | `make layout-targets`, `make clock-tree` | Vt mix, outline, utilization, chains; insertion and skew at SS, TT and FF |
 | `make scan-sim`, `make xcheck`, `make idle-power` | scan shift, four-state simulation, idle-power ratio |
-| `make signoff` | everything above from a clean checkout to GDS, the whole sign-off run and the own checks with their spoiled inputs; fails unless all pass |
+| `make signoff` | everything above from a clean checkout to GDS, the whole sign-off run and the own checks with their spoiled inputs; fails unless all pass (`SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`) |
 | `make picture` | `doc/layout.png` from the routed layout |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 
