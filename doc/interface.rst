@@ -670,7 +670,9 @@ NONSEQ or SEQ. IDLE and BUSY transfers complete with no wait state.
 * ``ahb_hresp`` is always 0 (OKAY).
 * ``ahb_hreadyout`` is low from the first cycle of the data phase until the
   access completes. Read data is valid on ``ahb_hrdata`` in the cycle in which
-  ``ahb_hreadyout`` returns high. Write data is taken from ``ahb_hwdata`` in the
+  ``ahb_hreadyout`` returns high. ``ahb_hrdata`` changes only at an edge at
+  which ``ahb_hreadyout`` returns high, and holds its value between accesses.
+  After a write it holds a value that has no meaning. Write data is taken from ``ahb_hwdata`` in the
   data phase.
 * Reads of unmapped addresses return 0. Writes to unmapped addresses and
   read-only registers are ignored. Neither gives an error response.

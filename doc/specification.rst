@@ -603,7 +603,9 @@ Test clock
 
 In ``test_mode`` the test enables of all gates are high and the gates pass
 clk_core, and a clock mux (pwfr_clock_mux) puts clk_core on the hclk tree.
-One clock then reaches all flip-flops in shift mode.
+One clock then reaches all flip-flops in shift mode. The ``hclk`` port is not
+used in ``test_mode``. The testbench's tables run reads two registers in
+``test_mode`` with ``hclk`` held high and the AHB inputs driven on clk_core.
 
 Clock tree targets
 ------------------

@@ -38,6 +38,7 @@ LAYOUT = {
     "quiet_check": (0x48, [("cycles", 32)]),
     "mark": (0x49, [("which", 8)]),
     "ahb_pipeline": (0x4A, [("on", 1)]),
+    "test_clock_read": (0x4B, [("value", 32), ("addr", 16), ("mask", 32)]),
     "end": (0xFF, []),
 }
 

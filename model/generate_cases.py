@@ -774,6 +774,11 @@ def gen_tables(case):
     case.read(RESERVE, 0x345)
     case.write(RESERVE, 24)
     case.read(RESERVE, 24)
+
+    # in test_mode clk_core clocks the slave, and hclk is held high
+    case.cmd("test_clock_read", addr=0x0000, value=ID_VALUE, mask=0xFFFFFFFF)
+    case.cmd("test_clock_read", addr=RESERVE, value=24, mask=0xFFFFFFFF)
+    case.read(RESERVE, 24)
     for i in range(32):
         case.read(counter_addr(i), 0)
     for addr in (0x000C, 0x0080, 0x0180, 0x3000, 0x3FFC, 0x6000, 0xFFFC):
