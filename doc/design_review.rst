@@ -10,15 +10,17 @@ the protocol models found. I1 to I14 are faults that showed when the units
 were integrated and run on the testbench and through the flow. The
 specification and the interface specification include every fix.
 
-Bench runs are named by their ``+test`` argument. The ten runs
+Bench runs are named by their ``+test`` argument. The twelve runs
 (``workload``, ``latency``, ``idle``, ``fragments``, ``reorder``, ``gaps``,
-``resets``, ``ahb_resets``, ``tables``, and ``stress`` with ``+seed=1`` and
-``+seed=2``) all pass on the RTL with the latest fixes, and the results below
-are theirs unless a row says otherwise. Unit testbenches are named by their
-file. The protocol models are run by ``make model``, and their
-configurations are listed in the protocol models document, section Results.
-Neither the four-state simulation nor the scan shift simulation exists yet,
-and the clock tree, routing and IR-drop analysis have not been run.
+``resets``, ``ahb_resets``, ``tables``, ``stress`` with ``+seed=1`` and
+``+seed=2``, and ``corners``) all pass on the RTL with the latest fixes, and
+the results below are theirs unless a row says otherwise. Unit testbenches
+are named by their file. The protocol models are run by ``make model``, and
+their configurations are listed in the protocol models document, section
+Results. The four-state simulation (``make xcheck``), the scan shift
+simulation (``make scan-sim``) and the clock tree measurement
+(``make clock-tree``) run on the routed layout, and the runs of the flow and
+of the sign-off command are recorded in runs/.
 
 .. list-table::
    :header-rows: 1

@@ -587,9 +587,11 @@ Buffer rules
 The buffer holds 512 cells of 64 bytes. Each packet starts in a new cell. An
 in-order packet may use any free cell, the reserve included. When a packet
 needs a cell and none is free, the writer waits while a frame remains to be
-read or cells remain to be freed, and ``psn_rx_ready`` falls. When the writer
-has found no free cell for 32 cycles with nothing to read and nothing to
-free, the packet being written is given up and its cells are freed. If it
+read or cells remain to be freed, and ``psn_rx_ready`` falls. The writer also
+waits while a packet, a timeout or a chain operation is still being processed
+behind it, because a timeout can deliver a frame and so free cells. When the
+writer has found no free cell for 32 cycles with nothing to read, nothing to
+free and nothing being processed, the packet being written is given up and its cells are freed. If it
 was in order, it is counted in ``rx_drop_nobuf``, the partial frame of its
 context is freed without a count of its own, and the expected number
 advances past the packet.

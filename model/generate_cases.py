@@ -596,8 +596,10 @@ def gen_reorder(case):
     case.note(7)
     for pw in many + [800, 801, 802]:
         case.config_rx(pw, 1, 0, 10)
+    case.config_rx(many[0], 1, 0, 40000)
+    case.config_rx(803, 1, 0, 5000)
     case.drain(idle=16)
-    frames = {pw: case.frame_packets(pw, 10, 200, [100, 100]) for pw in many}
+    frames = {pw: case.frame_packets(pw, next_rx_seq(case, pw), 200, [100, 100]) for pw in many}
     for pw in many:
         case.psn(frames[pw][0])
     case.psn(case.frame_packets(800, 11, 300)[0], outcome="drop_nobuf_held")
@@ -607,7 +609,13 @@ def gen_reorder(case):
     case.engine.reassembly.set_expected(801, 11)
     send_frame(case, 802, 300)
     send_frame(case, 802, 300)
-    for pw in many:
+
+    # The first context closes while a packet of its own pseudowire waits behind one that
+    # finds no context. It must stay allocated until that waiting packet has used it.
+    case.psn(frames[many[0]][1])
+    send_frame(case, 803, 64)
+    send_frame(case, many[0], 1400)
+    for pw in many[1:]:
         case.psn(frames[pw][1])
     send_frame(case, 800, 200)
     send_frame(case, 800, 200)
@@ -677,6 +685,43 @@ def gen_reorder(case):
     case.cmd("wait", cycles=4500)
     for pw in every:
         send_frame(case, pw, 100)
+    case.drain()
+    case.cmd("order", **{"global": 1})
+    case.check_counters()
+
+    # A full buffer waits while expiries are pending, although none frees a cell until the
+    # last delivers a frame. The marker's expiry ties the bench to the ager's tick, and the
+    # wait places the target's last free cell early in the next tick's run of about 200 cycles
+    # (23 contexts, each skipping seven numbers before it joins its first fragment).
+    case.note(11)
+    fillers, marker, target, last = (200, 203), 201, 202, 233
+    skipping = list(range(210, 233))
+    for pw in fillers + (target,):
+        case.config_rx(pw, 1, 0, 0)
+    for pw in [marker] + skipping + [last]:
+        case.config_rx(pw, 1, 1, 0)
+    case.drain(idle=16)
+    for pw, sizes in zip(fillers, ([1472] * 9, [1472] * 8 + [512])):
+        for p in case.frame_packets(pw, 0, sum(sizes) + 100, sizes + [100])[:-1]:
+            case.psn(p)
+    case.cmd("order", **{"global": 0})
+    case.psn(case.frame_packets(marker, 1, 100)[0])
+    case.expect_frames(case.engine.reassembly.timeout(marker))
+    case.drain(idle=16)
+    case.cmd("wait", cycles=750)
+    for pw in skipping:
+        case.psn(case.frame_packets(pw, 8, 128, [64, 64])[0])
+    case.psn(case.frame_packets(last, 8, 1472)[0])
+    send_frame(case, target, 3 * 1472 + 640, [1472, 1472, 1472, 640])
+    for pw in skipping + [last]:
+        case.expect_frames(case.engine.reassembly.timeout(pw))
+
+    # the joined first fragments expire once more
+    for pw in skipping:
+        case.engine.reassembly.timeout(pw)
+    case.cmd("wait", cycles=1600)
+    for pw in fillers:
+        send_frame(case, pw, 300)
     case.drain()
     case.cmd("order", **{"global": 1})
     case.check_counters()
