@@ -17,6 +17,7 @@ PLACE_DIR := $(BUILD)/place
 CTS_DIR := $(BUILD)/cts
 GRT_DIR := $(BUILD)/global_route
 ROUTE_DIR := $(BUILD)/route
+VIEWS_DIR := $(BUILD)/views
 
 # kit files
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -217,6 +218,47 @@ clock-tree-faults: $(ROUTE_DIR)/figures.txt
 		else echo "clock-tree fails with fault $$fault: $$(grep -m1 FAIL $(BUILD)/clock-fault-$$fault.txt)"; fi; \
 	done
 
+# hand-off views
+# The routed layout with its abstract, both corners' timing models of mode func, the
+# constraints of both modes and the pin order, for the chip top that places it as a block.
+VIEW_COPIES := $(addprefix $(VIEWS_DIR)/,$(TOP).gds $(TOP).def $(TOP).v $(TOP).spef)
+VIEW_SDCS := $(VIEWS_DIR)/$(notdir $(SDC_FUNC)) $(VIEWS_DIR)/$(notdir $(SDC_SHIFT))
+PIN_FILES := $(sort $(wildcard flow/pins/*.txt))
+VIEW_PINS := $(PIN_FILES:flow/pins/%=$(VIEWS_DIR)/pins/%)
+VIEWS := $(VIEW_COPIES) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib $(VIEW_SDCS) $(VIEW_PINS)
+
+$(VIEW_COPIES): $(VIEWS_DIR)/%: $(ROUTE_DIR)/figures.txt
+	mkdir -p $(@D)
+	cp $(ROUTE_DIR)/$* $@
+
+$(VIEW_SDCS): $(VIEWS_DIR)/%: constraints/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_PINS): $(VIEWS_DIR)/pins/%: flow/pins/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# own check of the views
+# Ports of the abstract, both models and the netlist, clock arcs, and the corners' delays.
+# Each spoiled input must fail.
+VIEW_FAULTS := lef-missing-bit lef-direction lib-width netlist-extra-port no-hclk-arcs slow-delays-in-ff \
+	slow-period-in-ff library-name missing-file garbled-lib
+VIEWS_CHECK = $(PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --top $(TOP) --constraints constraints --pins flow/pins
+
+.PHONY: views views-check views-check-faults
+views: $(VIEWS)
+
+views-check: $(VIEWS)
+	$(VIEWS_CHECK)
+
+views-check-faults: $(VIEWS)
+	@for fault in $(VIEW_FAULTS); do \
+		if $(VIEWS_CHECK) --fault $$fault > $(BUILD)/views-fault-$$fault.txt; then \
+			echo "views-check passed with fault $$fault"; exit 1; \
+		else echo "views-check fails with fault $$fault: $$(grep -m1 FAIL $(BUILD)/views-fault-$$fault.txt)"; fi; \
+	done
+
 # sign-off
 # Rebuilds the layout from the sources, runs the whole sign-off and the project's own checks
 # of the targets that the command does not measure, and fails if any of them fails. Only
@@ -224,7 +266,7 @@ clock-tree-faults: $(ROUTE_DIR)/figures.txt
 SIGNOFF_THREADS ?= 4
 SIGNOFF_ARGS ?=
 OWN_CHECKS := layout-targets layout-targets-faults clock-tree clock-tree-faults scan-sim scan-sim-faults xcheck \
-	idle-power idle-power-faults
+	idle-power idle-power-faults views-check views-check-faults
 
 .PHONY: signoff
 signoff: route

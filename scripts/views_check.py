@@ -1,0 +1,387 @@
+#!/usr/bin/env python3
+"""Checks the hand-off views: their ports, clock arcs and the two corners' delays."""
+
+import argparse
+import bisect
+import filecmp
+import os
+import re
+import sys
+
+CLOCKS = ("clk_core", "hclk")
+CORNERS = ("ss", "ff")
+FAST_RATIO = 0.95
+FAULTS = ("lef-missing-bit", "lef-direction", "lib-width", "netlist-extra-port", "no-hclk-arcs",
+          "slow-delays-in-ff", "slow-period-in-ff", "library-name", "missing-file", "garbled-lib")
+
+
+class Unreadable(Exception):
+    pass
+
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attributes = {}
+        self.children = []
+
+    def name(self):
+        return self.args[0] if self.args else ""
+
+    def find(self, kind):
+        return [child for child in self.children if child.kind == kind]
+
+
+# liberty
+TOKEN = re.compile(r'(?P<skip>\s+|/\*.*?\*/|\\\n)|(?P<string>"(?:[^"\\\n]|\\.)*")|(?P<mark>[(){}:;,])'
+                   r'|(?P<word>[^\s(){}:;,"\\]+)|(?P<bad>.)', re.DOTALL)
+
+
+def read_liberty(text, path):
+    lines = [match.start() for match in re.finditer("\n", text)]
+    tokens = []
+    for match in TOKEN.finditer(text):
+        kind = match.lastgroup
+        if kind == "skip":
+            continue
+        value = match.group(kind)
+        if kind == "bad":
+            raise Unreadable("%s line %d: cannot read %r" % (path, bisect.bisect(lines, match.start()) + 1, value))
+        tokens.append((kind, value.strip('"') if kind == "string" else value, match.start()))
+
+    def line_of(index):
+        return bisect.bisect(lines, tokens[min(index, len(tokens) - 1)][2]) + 1
+
+    def expect(index, mark):
+        if index >= len(tokens) or tokens[index][1] != mark or tokens[index][0] != "mark":
+            raise Unreadable("%s line %d: %r expected" % (path, line_of(index), mark))
+
+    def statements(index, group):
+        while index < len(tokens) and tokens[index][1] != "}":
+            kind, name, _ = tokens[index]
+            if kind != "word":
+                raise Unreadable("%s line %d: a name expected, not %r" % (path, line_of(index), name))
+            if index + 1 >= len(tokens):
+                raise Unreadable("%s line %d: the file ends inside a group" % (path, line_of(index)))
+            following = tokens[index + 1][1]
+            if following == ":":
+                if index + 3 >= len(tokens) or tokens[index + 2][0] == "mark":
+                    raise Unreadable("%s line %d: no value for %s" % (path, line_of(index), name))
+                expect(index + 3, ";")
+                group.attributes[name] = tokens[index + 2][1]
+                index += 4
+            elif following == "(":
+                args = []
+                index += 2
+                while index < len(tokens) and tokens[index][1] != ")":
+                    if tokens[index][1] != ",":
+                        args.append(tokens[index][1])
+                    index += 1
+                expect(index, ")")
+                index += 1
+                if index < len(tokens) and tokens[index][1] == "{":
+                    child = Group(name, args)
+                    group.children.append(child)
+                    index = statements(index + 1, child)
+                    expect(index, "}")
+                    index += 1
+                else:
+                    expect(index, ";")
+                    group.attributes[name] = args
+                    index += 1
+            else:
+                raise Unreadable("%s line %d: %s is followed by %r" % (path, line_of(index), name, following))
+        return index
+
+    top = Group("file", [])
+    position = statements(0, top)
+    if position != len(tokens):
+        raise Unreadable("%s line %d: unmatched '}'" % (path, line_of(position)))
+    libraries = top.find("library")
+    if len(libraries) != 1:
+        raise Unreadable("%s holds %d library groups" % (path, len(libraries)))
+    return libraries[0]
+
+
+def liberty_ports(library, top):
+    cells = [cell for cell in library.find("cell") if cell.name() == top]
+    if len(cells) != 1:
+        raise Unreadable("library %s has %d cells named %s" % (library.name(), len(cells), top))
+    types = {}
+    for bus_type in library.find("type"):
+        first, last = int(bus_type.attributes["bit_from"]), int(bus_type.attributes["bit_to"])
+        types[bus_type.name()] = frozenset(range(min(first, last), max(first, last) + 1))
+    ports = {}
+    pins = {}
+    for pin in cells[0].find("pin"):
+        ports[pin.name()] = (pin.attributes["direction"], None)
+        pins[pin.name()] = pin
+    for bus in cells[0].find("bus"):
+        if bus.attributes.get("bus_type") not in types:
+            raise Unreadable("bus %s has no known bus_type" % bus.name())
+        ports[bus.name()] = (bus.attributes["direction"], types[bus.attributes["bus_type"]])
+        for pin in bus.find("pin"):
+            pins[pin.name()] = pin
+    return ports, pins
+
+
+def arcs(pins):
+    found = []
+    for name, pin in pins.items():
+        for timing in pin.find("timing"):
+            for related in timing.attributes.get("related_pin", "").split():
+                found.append((name, related, timing.attributes.get("timing_type", "combinational"), timing))
+    return found
+
+
+def first_value(group, table):
+    tables = group.find(table)
+    if not tables or "values" not in tables[0].attributes:
+        return None
+    return float(tables[0].attributes["values"][0].split(",")[0])
+
+
+# lef
+def lef_ports(text, path, top):
+    ports = {}
+    macro = pin = None
+    direction = use = None
+    ended = False
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split()
+        if words[:1] == ["MACRO"]:
+            macro = words[1]
+        elif macro != top:
+            continue
+        elif words == ["END", top] and not pin:
+            ended = True
+        elif words[:1] == ["PIN"]:
+            if pin:
+                raise Unreadable("%s line %d: PIN %s inside PIN %s" % (path, number, words[1], pin))
+            pin, direction, use = words[1], None, "SIGNAL"
+        elif pin and words[:1] == ["DIRECTION"]:
+            direction = words[1].lower()
+        elif pin and words[:1] == ["USE"]:
+            use = words[1]
+        elif pin and words == ["END", pin]:
+            if direction is None:
+                raise Unreadable("%s line %d: PIN %s has no DIRECTION" % (path, number, pin))
+            if use not in ("POWER", "GROUND"):
+                add_bit(ports, pin, direction, path)
+            pin = None
+    if not ended or pin:
+        raise Unreadable("%s: no MACRO %s, or a PIN or the MACRO without END" % (path, top))
+    return {name: (direction, frozenset(bits) if bits is not None else None) for name, (direction, bits) in ports.items()}
+
+
+def add_bit(ports, pin, direction, path):
+    match = re.fullmatch(r"(.+)\[(\d+)\]", pin)
+    name, bit = (match.group(1), int(match.group(2))) if match else (pin, None)
+    if name in ports and (ports[name][0] != direction or (ports[name][1] is None) != (bit is None)):
+        raise Unreadable("%s: the bits of %s disagree" % (path, name))
+    ports.setdefault(name, (direction, None if bit is None else set()))
+    if bit is not None:
+        ports[name][1].add(bit)
+
+
+# netlist
+def netlist_ports(text, path, top):
+    start = re.search(r"^module\s+%s\s*\(" % re.escape(top), text, re.MULTILINE)
+    if not start:
+        raise Unreadable("%s has no module %s" % (path, top))
+    end = text.find("endmodule", start.end())
+    if end < 0:
+        raise Unreadable("%s: module %s has no endmodule" % (path, top))
+    statements = text[start.end():end].split(";")
+    header = {name.strip() for name in statements[0].rstrip().rstrip(")").split(",")}
+    ports = {}
+    for statement in statements[1:]:
+        match = re.match(r"\s*(input|output|inout)\s+(?:wire\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(.+)$", statement, re.DOTALL)
+        if not match:
+            continue
+        direction, first, last, names = match.groups()
+        bits = None if first is None else frozenset(range(min(int(first), int(last)), max(int(first), int(last)) + 1))
+        for name in names.split(","):
+            if not re.fullmatch(r"[A-Za-z_]\w*", name.strip()):
+                raise Unreadable("%s: cannot read the port declaration %r" % (path, statement.strip()[:80]))
+            ports[name.strip()] = (direction, bits)
+    if set(ports) != header:
+        raise Unreadable("%s: the port list of %s and its declarations differ (%s)"
+                         % (path, top, " ".join(sorted(set(ports) ^ header)[:4])))
+    return ports
+
+
+def describe(port):
+    direction, bits = port
+    return direction if bits is None else "%s [%d:%d]" % (direction, max(bits), min(bits)) + ("" if len(bits) == max(bits) - min(bits) + 1 else " with gaps")
+
+
+def compare_ports(reference, other):
+    differences = []
+    for name in sorted(set(reference) | set(other)):
+        if name not in other:
+            differences.append("%s missing" % name)
+        elif name not in reference:
+            differences.append("%s extra (%s)" % (name, describe(other[name])))
+        elif reference[name] != other[name]:
+            differences.append("%s %s, not %s" % (name, describe(other[name]), describe(reference[name])))
+    return differences
+
+
+def read_text(path):
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        raise Unreadable("no file %s, or it is empty" % path)
+    with open(path, errors="replace") as handle:
+        return handle.read()
+
+
+def check_files(args, paths, results):
+    missing = [path for path in paths.values() if not os.path.isfile(path) or os.path.getsize(path) == 0]
+    copies = [(os.path.join(args.constraints, name), os.path.join(args.views, name)) for name in sorted(os.listdir(args.constraints))
+              if name.endswith(".sdc")]
+    copies += [(os.path.join(args.pins, name), os.path.join(args.views, "pins", name)) for name in sorted(os.listdir(args.pins))
+               if name.endswith(".txt")]
+    if len(copies) < 2:
+        raise Unreadable("no constraints or pin files under %s and %s" % (args.constraints, args.pins))
+    stale = [copy for source, copy in copies if not os.path.isfile(copy) or not filecmp.cmp(source, copy, shallow=False)]
+    extra = sorted(set(os.listdir(os.path.join(args.views, "pins"))) - set(os.listdir(args.pins))) \
+        if os.path.isdir(os.path.join(args.views, "pins")) else []
+    problems = ["missing or empty: %s" % path for path in missing] + ["missing, or not a copy of its source: %s" % path for path in stale] \
+        + ["no source for pins/%s" % name for name in extra]
+    results.append(("files", "%d views and %d copies of constraints and pin order" % (len(paths), len(copies)), problems))
+
+
+def apply_text_fault(fault, texts, top):
+    if fault == "garbled-lib":
+        texts["ff"] = texts["ff"].replace("direction : input;", "direction input;", 1)
+    elif fault == "slow-delays-in-ff":
+        texts["ff"] = texts["ss"].replace("library (%s_ss)" % top, "library (%s_ff)" % top, 1)
+    elif fault == "library-name":
+        texts["ff"] = re.sub(r"library \(\w+\)", "library (%s_ss)" % top, texts["ff"], count=1)
+
+
+def apply_fault(fault, views):
+    if fault == "lef-missing-bit":
+        direction, bits = views["lef"]["ahb_hrdata"]
+        views["lef"]["ahb_hrdata"] = (direction, bits - {max(bits)})
+    elif fault == "lef-direction":
+        views["lef"]["div_sync"] = ("output", None)
+    elif fault == "lib-width":
+        direction, bits = views["ss"]["ports"]["psn_rx_empty"]
+        views["ss"]["ports"]["psn_rx_empty"] = (direction, bits | {max(bits) + 1})
+    elif fault == "netlist-extra-port":
+        views["netlist"]["spare_in"] = ("input", None)
+    elif fault == "no-hclk-arcs":
+        for pin in views["ff"]["pins"].values():
+            pin.children = [child for child in pin.children
+                            if not (child.kind == "timing" and "hclk" in child.attributes.get("related_pin", "").split())]
+    elif fault == "slow-period-in-ff":
+        views["ff"]["pins"]["clk_core"] = views["ss"]["pins"]["clk_core"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", default="build/views")
+    parser.add_argument("--top", default="pwfr")
+    parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--pins", default="flow/pins")
+    parser.add_argument("--fault", choices=FAULTS, help="spoil one input on purpose; the check must then fail")
+    args = parser.parse_args()
+
+    results = []
+    try:
+        paths = {key: os.path.join(args.views, args.top + suffix) for key, suffix in
+                 (("gds", ".gds"), ("def", ".def"), ("spef", ".spef"), ("netlist", ".v"), ("lef", ".lef"), ("ss", "_ss.lib"), ("ff", "_ff.lib"))}
+        if args.fault == "missing-file":
+            paths["spef"] += ".gone"
+        check_files(args, paths, results)
+        texts = {key: read_text(paths[key]) for key in ("lef", "netlist", "ss", "ff")}
+        if args.fault:
+            apply_text_fault(args.fault, texts, args.top)
+
+        views = {"lef": lef_ports(texts["lef"], paths["lef"], args.top),
+                 "netlist": netlist_ports(texts["netlist"], paths["netlist"], args.top)}
+        for tag in CORNERS:
+            library = read_liberty(texts[tag], paths[tag])
+            ports, pins = liberty_ports(library, args.top)
+            views[tag] = {"library": library, "ports": ports, "pins": pins}
+        if args.fault:
+            apply_fault(args.fault, views)
+
+        # names
+        problems = []
+        for tag in CORNERS:
+            name = views[tag]["library"].name()
+            if name != "%s_%s" % (args.top, tag):
+                problems.append("%s names its library %s" % (paths[tag], name))
+        units = {views[tag]["library"].attributes.get("time_unit") for tag in CORNERS}
+        if len(units) != 1:
+            problems.append("the time units differ: %s" % " ".join(sorted(map(str, units))))
+        results.append(("names", "libraries %s_ss and %s_ff, cell %s, time unit %s"
+                        % (args.top, args.top, args.top, " ".join(sorted(map(str, units)))), problems))
+
+        # ports
+        reference = views["netlist"]
+        bits = sum(1 if port[1] is None else len(port[1]) for port in reference.values())
+        for key, ports in (("lef", views["lef"]), ("ss", views["ss"]["ports"]), ("ff", views["ff"]["ports"])):
+            differences = compare_ports(reference, ports)
+            results.append(("ports_" + key, "%s against the netlist's %d ports (%d bits)"
+                            % (os.path.basename(paths[key]), len(reference), bits), differences))
+
+        # clock arcs
+        for tag in CORNERS:
+            found = arcs(views[tag]["pins"])
+            counts = []
+            missing = []
+            for clock in CLOCKS:
+                outputs = sum(1 for _, related, kind, _ in found if related == clock and kind in ("rising_edge", "falling_edge"))
+                checks = sum(1 for _, related, kind, _ in found if related == clock and kind.startswith(("setup", "hold")))
+                into = sum(1 for pin, _, _, _ in found if pin == clock)
+                counts.append("%s %d to outputs, %d checks, %d into it" % (clock, outputs, checks, into))
+                if clock not in views[tag]["ports"] or not (outputs or checks or into):
+                    missing.append(clock)
+            results.append(("arcs_" + tag, ", ".join(counts), ["no arc to or from %s" % clock for clock in missing]))
+
+        # corners
+        late = {}
+        for tag in CORNERS:
+            for pin, related, kind, timing in arcs(views[tag]["pins"]):
+                if related == "clk_core" and kind == "rising_edge" and "sdf_cond" not in timing.attributes \
+                        and views[tag]["pins"][pin].attributes.get("direction") == "output":
+                    late.setdefault(pin, {}).setdefault(tag, first_value(timing, "cell_rise"))
+        common = sorted(pin for pin, values in late.items() if None not in values.values() and len(values) == 2)
+        compared = []
+        if common:
+            pin = common[0]
+            compared.append(("clock to %s rise" % pin, late[pin]["ss"], late[pin]["ff"]))
+        else:
+            compared.append(("clock-to-output arc from clk_core", None, None))
+        periods = {}
+        for tag in CORNERS:
+            clock = views[tag]["pins"].get("clk_core")
+            timing = [t for t in clock.find("timing") if t.attributes.get("timing_type") == "minimum_period"] if clock else []
+            periods[tag] = first_value(timing[0], "rise_constraint") if timing else None
+        compared.append(("clk_core minimum period", periods["ss"], periods["ff"]))
+        unit = views["ss"]["library"].attributes.get("time_unit")
+        for label, slow, fast in compared:
+            passed = slow is not None and fast is not None and fast < FAST_RATIO * slow
+            results.append(("corners", "%s SS %s, FF %s (%s)" % (label, slow, fast, unit),
+                            [] if passed else ["FF is not under %.0f%% of SS" % (100 * FAST_RATIO)]))
+    except Unreadable as error:
+        results.append(("run", "cannot run", [str(error)]))
+    except (OSError, ValueError, KeyError, IndexError, AttributeError) as error:
+        results.append(("run", "cannot run", ["%s %s" % (type(error).__name__, error)]))
+    for target, message, problems in results:
+        print("%-6s %-10s %s" % ("FAIL" if problems else "PASS", target, message + (": " + problems[0] if problems else "")))
+        for problem in problems[1:6]:
+            print("%18s%s" % ("", problem))
+        if len(problems) > 6:
+            print("%18sand %d more" % ("", len(problems) - 6))
+    failed = not results or any(problems for _, _, problems in results)
+    print("VIEWS_CHECK %s%s" % ("FAIL" if failed else "PASS", " (fault %s)" % args.fault if args.fault else ""))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
