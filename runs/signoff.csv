@@ -7,16 +7,16 @@ pwfr,bench_psn_rx_gbps,272.05
 pwfr,bench_psn_tx_gbps,272.05
 pwfr,bench_steady_from_ns,1514.5
 pwfr,bench_steady_to_ns,6030.5
-pwfr,cell_area_um2,16673.7
-pwfr,core_area_um2,59875.7
-pwfr,die_area_um2,60944
-pwfr,excepted_endpoints,260
+pwfr,cell_area_um2,16797.5
+pwfr,core_area_um2,59860.9
+pwfr,die_area_um2,60929.1
+pwfr,excepted_endpoints,232
 pwfr,exceptions,10
-pwfr,hold_slack_ns,0.011827
+pwfr,hold_slack_ns,0.010397
 pwfr,max_delays_ns,0.941
 pwfr,period_ns,0.941
-pwfr,power_mw,174.707
-pwfr,setup_slack_ns,0.03232
-pwfr,synth_cells,86938
-pwfr,timed_endpoints,96764
-pwfr,wire_length_um,980241
+pwfr,power_mw,174.944
+pwfr,setup_slack_ns,0.044171
+pwfr,synth_cells,86466
+pwfr,timed_endpoints,96776
+pwfr,wire_length_um,978631
