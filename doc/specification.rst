@@ -718,8 +718,8 @@ to ``scan_out[i]``. These flip-flops stay out of the chains:
 * the enable register of the always-open gates, which would stop its clock if
   a 0 were shifted into it.
 
-The routed layout of commit ``751c5b8`` has 22,456 scan flip-flops in chains
-of 1,403 or 1,404, 0.07% apart, so a pattern load takes 1,404 shift cycles,
+The routed layout of the frozen RTL (commit ``e77cd66``) has 22,459 scan
+flip-flops in chains of 1,403 or 1,404, 0.07% apart, so a pattern load takes 1,404 shift cycles,
 14.0 us. The scan shift simulation (``make scan-sim``) shifts a pseudo-random
 pattern through all 16 chains of the routed netlist and checks each scan
 output against its input delayed by the traced chain length: it passes. Scan
@@ -1082,6 +1082,8 @@ worst path                                          about 5 mV
 
 The built grid has straps on M5 to M7 that the plan did not have, which
 shorten the rail segments, and sparser M8 and M9 straps, which lengthen the
-mesh paths. The estimate has not been redone for it, and no IR-drop analysis
-has been run. The standard-cell power of the built design has not been
-estimated either.
+mesh paths. The estimate has not been redone for it. The sign-off command's
+analysis of the routed layout, fed at the M9 straps, gives 2.80% (19.6 mV)
+at 174.9 mW, of which the macros take 125.7 mW, in the run of record Sign-off
+from a clean checkout. That is four times the estimate above, because the
+standard cells take about 49 mW rather than 20.

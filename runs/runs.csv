@@ -21,3 +21,4 @@ clock-roots-and-shift-hold,wire-50,110925,54.07,68.2,0.0,10.0,,0,16588.2
 clock-roots-and-shift-hold,idle-gates-scan-en,111196,54.19,32.3,0.0,11.8,,0,16673.7
 second-whole-signoff,signoff,111196,54.75,32.3,0.0,11.8,,0,16673.7
 third-whole-signoff,signoff,111196,54.75,32.3,0.0,11.8,,0,16673.7
+clean-checkout-signoff,signoff,112049,54.97,44.2,0.0,10.4,,0,16797.5
