@@ -78,6 +78,20 @@ spoiled inputs               every layout, clock-tree and idle-power fault fails
                              failed to run (above)
 ============================ =======================================================================
 
+Second run, as a whole
+----------------------
+
+``make signoff SIGNOFF_THREADS=5`` was run again in a fresh clone of ``9772a83``, with the
+mended fault injection and the views check among the own checks, and without
+``--record``, so that the record check compared the figures with ``runs/signoff.csv``. It
+rebuilt the same layout, the sign-off run ended SIGNOFF PASS with the record check passing,
+every own check passed and every spoiled input failed, and ``make signoff`` exited 0::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS pwfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own check scan-sim-faults: scan-sim fails with fault scan-enable in the simulation: ...
+    own check views-check: VIEWS_CHECK PASS
+
 RTL freeze
 ----------
 

@@ -55,10 +55,9 @@ What is closed and what is open, as of the commit that last changed this file:
   both modes closed at every corner; `make signoff` from a clean checkout, whose sign-off
   run ended SIGNOFF PASS; the project's own checks of the targets that the sign-off command
   does not measure, each with spoiled inputs that fail; the hand-off views (`make views`);
-  coverage and mutants in CI.
-- Open: `make signoff` has not yet passed as a whole, since its first run failed the scan
-  fault injection (mended since, and seen to fail both spoiled netlists on the same
-  layout), and the views check joined it after that run. Mutant 14 (`core_rst_q` holding
+  coverage and mutants in CI. A second `make signoff` from a clean checkout of `9772a83`
+  passed as a whole (exit 0, SIGNOFF PASS with the record check).
+- Open: Mutant 14 (`core_rst_q` holding
   itself) survives without a test, for the reason in
   [runs/mutant-survivors.rst](runs/mutant-survivors.rst). The protocol-model holes M1 and M2
   of the design review table have no fix in the RTL and no bench run; M1 is held by a limit
