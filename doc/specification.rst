@@ -884,8 +884,12 @@ Floorplan
 Outline
 -------
 
-The flow derives the outline from the synthesized netlist on every run. The
-cell area is increased by the growth of each flip-flop to its scan twin and by
+The outline was derived from the synthesized netlist up to the RTL freeze and
+is fixed since then: the flow is given the core of 218.862 by 273.51 um, so
+that a later RTL change moves the utilization and not the die. The die, with
+its margins, is 221.022 by 275.67 um (60,929 um2, within the specification's
+limit of 61,400 um2). The derivation below is how the frozen size was found,
+and the flow still applies it when no frozen size is given. The cell area is increased by the growth of each flip-flop to its scan twin and by
 an allowance of 12% for hold, port, tree and repair buffers, the macros are
 added, and the sum is divided by the utilization of 54%. The core is a
 rectangle 1.25 times as tall as it is wide, rounded to whole sites and rows,
@@ -902,18 +906,17 @@ item                                             value
 1 fakeram7_64x28, 14.63 x 6.00 um                87.8 um2
 4 fakeregfile_64x64, 8.36 x 28.00 um             936.3 um2
 macros                                           15,771.1 um2
-standard cells after synthesis                   13,162.7 um2
-growth to scan flip-flops                        1,638.5 um2
-expected cells, (13,162.7 + 1,638.5) x 1.12      16,577.3 um2
-core area, (16,577.3 + 15,771.1) / 0.54          59,905 um2
-core width, sqrt(59,905 / 1.25), on sites        218.92 um
-core height, 1.25 x width, on rows               273.51 um
-die, with the margins                            221.08 x 275.67 um
+standard cells after synthesis                   13,150.6 um2
+growth to scan flip-flops                        1,638.7 um2
+expected cells, (13,150.6 + 1,638.7) x 1.12      16,564.0 um2
+core area, (16,564.0 + 15,771.1) / 0.54          59,880 um2
+core width, sqrt(59,880 / 1.25), on sites        218.862 um
+core height, 1.25 x width, on rows               273.510 um
+die, with the margins                            221.022 x 275.670 um
 ================================================ ==========================
 
-These figures are from the synthesis of the RTL with idle gates (commit
-``2a3484a``). The routed layout has 16,673.7 um2 of cells, which with the
-macros take 54.2% of the core. The plan expected 5,702 um2 of cells and a core
+These figures are from the synthesis of the frozen RTL (commit ``e77cd66``).
+The routed layout of that RTL took 54.41% of the core with its macros. The plan expected 5,702 um2 of cells and a core
 of 178.4 by 223.0 um.
 
 Size

@@ -26,8 +26,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-# The outline comes from the netlist unless FROZEN_CORE gives the core's width and height.
-export FROZEN_CORE ?=
+# The core's width and height were frozen with the RTL at e77cd66, so that an RTL change
+# moves the utilization and not the die. An empty FROZEN_CORE derives them from the netlist.
+export FROZEN_CORE ?= 218.862 273.51
 export PRE_FLOORPLAN_TCL = $(FLOW_SOURCE)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_SOURCE)/pins.tcl
 export PIN_ORDER_DIR = $(FLOW_SOURCE)/pins
