@@ -55,7 +55,7 @@ include tools/sim.mk
 POWER_SPEF := $(ROUTE_DIR)/$(TOP).spef
 include tools/power.mk
 
-.PHONY: ci ci-bench all synth floorplan place equivalence equivalence-synth picture early check-floorplan check-floorplan-faults check-sdc ci-flow clean-flow FORCE
+.PHONY: ci ci-bench all synth floorplan place equivalence equivalence-synth picture maps early check-floorplan check-floorplan-faults check-sdc ci-flow clean-flow FORCE
 all: place
 
 # content stamps
@@ -120,6 +120,20 @@ doc/layout.png: $(ROUTE_DIR)/layout.png
 	cp $< $@
 
 picture: doc/layout.png
+
+# density and routing-demand maps
+# `make maps` draws the routed layout's placement density, its routing demand estimated from
+# the placed nets, and the registers of each unit in its own colour (in the order of
+# MAPS_UNITS), into build/route/maps-*.png.
+MAPS_UNITS := u_ac_rx.* u_ac_tx.* u_fragmenter.* u_buffer_manager.* u_reassembly.* u_psn_rx.* u_psn_tx.*
+$(ROUTE_DIR)/maps-units.png: $(ROUTE_DIR)/figures.txt flow/maps.tcl
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(ROUTE_DIR)/$(TOP).def MAPS_PREFIX=$(abspath $(ROUTE_DIR))/maps- \
+	PICTURE_WIDTH=900 MAPS_UNITS="$(MAPS_UNITS)" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/maps.tcl > $(ROUTE_DIR)/maps.log 2>&1 \
+		|| { tail -20 $(ROUTE_DIR)/maps.log; exit 1; }
+	@for map in density rudy units; do test -s $(ROUTE_DIR)/maps-$$map.png || { echo "no $$map map"; exit 1; }; done
+
+maps: $(ROUTE_DIR)/maps-units.png
 
 ci-flow: place check-sdc check-floorplan check-floorplan-faults equivalence early
 	@cat $(FLOW_DIR)/floorplan/figures.txt $(PLACE_DIR)/figures.txt
