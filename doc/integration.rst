@@ -55,7 +55,10 @@ the height of the block at 21.6 um per net. The top connects its grid to
 them. The block's static drop was analysed with its M9 straps as ideal
 sources and used 2.80% of the 3% per rail of the requirements, so the top's
 grid down to these straps has 0.2% left unless the budget is shared out
-again.
+again. That figure is an upper bound: the analysis adds each macro's stated
+power to the power of its Liberty view, so the macros draw 125.7 mW in it
+against the 58.5 mW that the requirements state (specification, section
+Power grid).
 
 Clocks and resets
 =================

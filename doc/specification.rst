@@ -1089,4 +1089,9 @@ mesh paths. The estimate has not been redone for it. The sign-off command's
 analysis of the routed layout, fed at the M9 straps, gives 2.80% (19.6 mV)
 at 174.9 mW, of which the macros take 125.7 mW, in the run of record Sign-off
 from a clean checkout. That is four times the estimate above, because the
-standard cells take about 49 mW rather than 20.
+standard cells take about 49 mW rather than 20, and because the analysis
+counts the macros twice. For each macro it adds the stated figure (4 or
+1.5 mW, 58.5 mW in all) to the power that the macro's Liberty view gives at
+the workload's activity, so the macros draw 125.7 mW in the analysis against
+the 58.5 mW stated. The analysed drop is therefore an upper bound, and the
+grid is not changed for it.
