@@ -150,16 +150,25 @@ $(ORFS_DIR)/reports/asap7/$(TOP)/base/6_final_figures.txt: $(RESULTS)/6_final.gd
 	$(call backend_step,run RUN_SCRIPT=$(CURDIR)/flow/routed_figures.tcl RUN_LOG_NAME_STEM=routed_figures,routed_figures)
 
 # hand-off timing models and abstract
-# Each corner's model is written in a laypnr session of its own. With both corners loaded,
-# the fast model took the slow corner's minimum period of clk_core (907 ps for 566).
+# Each corner's model of each mode is written in a laypnr session of its own. With both
+# corners loaded, the fast model took the slow corner's minimum period of clk_core (907 ps
+# for 566).
 VIEWS_THREADS ?= 4
 ORFS_VIEWS = $(subst NUM_CORES=$(THREADS),NUM_CORES=$(VIEWS_THREADS),$(ORFS)) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
-	VIEW_SDC=$(abspath $(SDC_FUNC)) VIEW_WORK=$(abspath $(FLOW_DIR)/views)
-views_step = mkdir -p $(ORFS_LOG) $(@D); $(ORFS_VIEWS) VIEW_CORNER=$(1) RUN_LOG_NAME_STEM=views_$(1) $(2) > $(ORFS_LOG)/views_$(1).log 2>&1 \
-	|| { tail -40 $(ORFS_LOG)/views_$(1).log; exit 1; }
+	VIEW_WORK=$(abspath $(FLOW_DIR)/views)
+# $(1) corner, $(2) mode, $(3) SDC, $(4) outputs
+views_step = mkdir -p $(ORFS_LOG) $(@D); $(ORFS_VIEWS) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(abspath $(3)) \
+	RUN_LOG_NAME_STEM=views_$(2)_$(1) $(4) > $(ORFS_LOG)/views_$(2)_$(1).log 2>&1 \
+	|| { tail -40 $(ORFS_LOG)/views_$(2)_$(1).log; exit 1; }
 
 $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP).lef &: $(ROUTE_DIR)/figures.txt flow/views.tcl $(SDC_FUNC)
-	$(call views_step,slow,VIEW_LIB=$(abspath $(VIEWS_DIR)/$(TOP)_ss.lib) VIEW_LEF=$(abspath $(VIEWS_DIR)/$(TOP).lef))
+	$(call views_step,slow,func,$(SDC_FUNC),VIEW_LIB=$(abspath $(VIEWS_DIR)/$(TOP)_ss.lib) VIEW_LEF=$(abspath $(VIEWS_DIR)/$(TOP).lef))
 
 $(VIEWS_DIR)/$(TOP)_ff.lib: $(ROUTE_DIR)/figures.txt flow/views.tcl $(SDC_FUNC)
-	$(call views_step,fast,VIEW_LIB=$(abspath $@))
+	$(call views_step,fast,func,$(SDC_FUNC),VIEW_LIB=$(abspath $@))
+
+$(VIEWS_DIR)/$(TOP)_shift_ss.lib: $(ROUTE_DIR)/figures.txt flow/views.tcl $(SDC_SHIFT)
+	$(call views_step,slow,shift,$(SDC_SHIFT),VIEW_LIB=$(abspath $@))
+
+$(VIEWS_DIR)/$(TOP)_shift_ff.lib: $(ROUTE_DIR)/figures.txt flow/views.tcl $(SDC_SHIFT)
+	$(call views_step,fast,shift,$(SDC_SHIFT),VIEW_LIB=$(abspath $@))
