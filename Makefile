@@ -233,13 +233,14 @@ clock-tree-faults: $(ROUTE_DIR)/figures.txt
 	done
 
 # hand-off views
-# The routed layout with its abstract, both corners' timing models of mode func, the
+# The routed layout with its abstract, both corners' timing models of each mode, the
 # constraints of both modes and the pin order, for the chip top that places it as a block.
 VIEW_COPIES := $(addprefix $(VIEWS_DIR)/,$(TOP).gds $(TOP).def $(TOP).v $(TOP).spef)
 VIEW_SDCS := $(VIEWS_DIR)/$(notdir $(SDC_FUNC)) $(VIEWS_DIR)/$(notdir $(SDC_SHIFT))
 PIN_FILES := $(sort $(wildcard flow/pins/*.txt))
 VIEW_PINS := $(PIN_FILES:flow/pins/%=$(VIEWS_DIR)/pins/%)
-VIEWS := $(VIEW_COPIES) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib $(VIEW_SDCS) $(VIEW_PINS)
+VIEW_MODELS := $(addprefix $(VIEWS_DIR)/$(TOP)_,ss.lib ff.lib shift_ss.lib shift_ff.lib)
+VIEWS := $(VIEW_COPIES) $(VIEWS_DIR)/$(TOP).lef $(VIEW_MODELS) $(VIEW_SDCS) $(VIEW_PINS)
 
 $(VIEW_COPIES): $(VIEWS_DIR)/%: $(ROUTE_DIR)/figures.txt
 	mkdir -p $(@D)
@@ -254,10 +255,10 @@ $(VIEW_PINS): $(VIEWS_DIR)/pins/%: flow/pins/%
 	cp $< $@
 
 # own check of the views
-# Ports of the abstract, both models and the netlist, clock arcs, and the corners' delays.
+# Ports of the abstract, the four models and the netlist, clock arcs, and the corners' delays.
 # Each spoiled input must fail.
 VIEW_FAULTS := lef-missing-bit lef-direction lib-width netlist-extra-port no-hclk-arcs slow-delays-in-ff \
-	slow-period-in-ff library-name missing-file garbled-lib
+	slow-period-in-ff library-name missing-file garbled-lib shift-lib-width shift-slow-delays-in-ff shift-missing
 VIEWS_CHECK = $(PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --top $(TOP) --constraints constraints --pins flow/pins
 
 .PHONY: views views-check views-check-faults

@@ -10,11 +10,11 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 
-# constraints of mode func without the port drivers
+# constraints of the mode without the port drivers
 # The set_driving_cell lines are left out, so that no arc of the model can hold a driver
 # that the chip top replaces with its own.
 set source [open $::env(VIEW_SDC)]
-set constraints [open $work/$::env(DESIGN_NAME)_$corner.sdc w]
+set constraints [open $work/$::env(DESIGN_NAME)_$::env(VIEW_MODE)_$corner.sdc w]
 foreach line [split [read $source] "\n"] {
     if {![regexp {^\s*set_driving_cell\s} $line]} { puts $constraints $line }
 }
@@ -23,7 +23,7 @@ close $constraints
 
 # port budgets from the tree's mean arrival
 set ::clock_tree_built 1
-read_sdc $work/$::env(DESIGN_NAME)_$corner.sdc
+read_sdc $work/$::env(DESIGN_NAME)_$::env(VIEW_MODE)_$corner.sdc
 set_propagated_clock [all_clocks]
 
 # timing model

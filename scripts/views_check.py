@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks the hand-off views: their ports, clock arcs and the two corners' delays."""
+"""Checks the hand-off views: their ports, clock arcs and the two corners' delays in each mode."""
 
 import argparse
 import bisect
@@ -8,11 +8,14 @@ import os
 import re
 import sys
 
-CLOCKS = ("clk_core", "hclk")
-CORNERS = ("ss", "ff")
+# timing models: file suffix and the clocks that each must have arcs of
+MODELS = {"ss": ("_ss.lib", ("clk_core", "hclk")), "ff": ("_ff.lib", ("clk_core", "hclk")),
+          "shift_ss": ("_shift_ss.lib", ("clk_core",)), "shift_ff": ("_shift_ff.lib", ("clk_core",))}
+MODES = (("func", "ss", "ff"), ("shift", "shift_ss", "shift_ff"))
 FAST_RATIO = 0.95
 FAULTS = ("lef-missing-bit", "lef-direction", "lib-width", "netlist-extra-port", "no-hclk-arcs",
-          "slow-delays-in-ff", "slow-period-in-ff", "library-name", "missing-file", "garbled-lib")
+          "slow-delays-in-ff", "slow-period-in-ff", "library-name", "missing-file", "garbled-lib",
+          "shift-lib-width", "shift-slow-delays-in-ff", "shift-missing")
 
 
 class Unreadable(Exception):
@@ -259,6 +262,8 @@ def apply_text_fault(fault, texts, top):
         texts["ff"] = texts["ss"].replace("library (%s_ss)" % top, "library (%s_ff)" % top, 1)
     elif fault == "library-name":
         texts["ff"] = re.sub(r"library \(\w+\)", "library (%s_ss)" % top, texts["ff"], count=1)
+    elif fault == "shift-slow-delays-in-ff":
+        texts["shift_ff"] = texts["shift_ss"].replace("library (%s_shift_ss)" % top, "library (%s_shift_ff)" % top, 1)
 
 
 def apply_fault(fault, views):
@@ -276,6 +281,9 @@ def apply_fault(fault, views):
         for pin in views["ff"]["pins"].values():
             pin.children = [child for child in pin.children
                             if not (child.kind == "timing" and "hclk" in child.attributes.get("related_pin", "").split())]
+    elif fault == "shift-lib-width":
+        direction, bits = views["shift_ff"]["ports"]["ac_tx_data"]
+        views["shift_ff"]["ports"]["ac_tx_data"] = (direction, bits - {min(bits)})
     elif fault == "slow-period-in-ff":
         views["ff"]["pins"]["clk_core"] = views["ss"]["pins"]["clk_core"]
 
@@ -292,17 +300,20 @@ def main():
     results = []
     try:
         paths = {key: os.path.join(args.views, args.top + suffix) for key, suffix in
-                 (("gds", ".gds"), ("def", ".def"), ("spef", ".spef"), ("netlist", ".v"), ("lef", ".lef"), ("ss", "_ss.lib"), ("ff", "_ff.lib"))}
+                 (("gds", ".gds"), ("def", ".def"), ("spef", ".spef"), ("netlist", ".v"), ("lef", ".lef"))}
+        paths.update({tag: os.path.join(args.views, args.top + suffix) for tag, (suffix, _) in MODELS.items()})
         if args.fault == "missing-file":
             paths["spef"] += ".gone"
+        if args.fault == "shift-missing":
+            paths["shift_ss"] += ".gone"
         check_files(args, paths, results)
-        texts = {key: read_text(paths[key]) for key in ("lef", "netlist", "ss", "ff")}
+        texts = {key: read_text(paths[key]) for key in ("lef", "netlist") + tuple(MODELS)}
         if args.fault:
             apply_text_fault(args.fault, texts, args.top)
 
         views = {"lef": lef_ports(texts["lef"], paths["lef"], args.top),
                  "netlist": netlist_ports(texts["netlist"], paths["netlist"], args.top)}
-        for tag in CORNERS:
+        for tag in MODELS:
             library = read_liberty(texts[tag], paths[tag])
             ports, pins = liberty_ports(library, args.top)
             views[tag] = {"library": library, "ports": ports, "pins": pins}
@@ -311,30 +322,30 @@ def main():
 
         # names
         problems = []
-        for tag in CORNERS:
+        for tag in MODELS:
             name = views[tag]["library"].name()
             if name != "%s_%s" % (args.top, tag):
                 problems.append("%s names its library %s" % (paths[tag], name))
-        units = {views[tag]["library"].attributes.get("time_unit") for tag in CORNERS}
+        units = {views[tag]["library"].attributes.get("time_unit") for tag in MODELS}
         if len(units) != 1:
             problems.append("the time units differ: %s" % " ".join(sorted(map(str, units))))
-        results.append(("names", "libraries %s_ss and %s_ff, cell %s, time unit %s"
-                        % (args.top, args.top, args.top, " ".join(sorted(map(str, units)))), problems))
+        results.append(("names", "libraries %s, cell %s, time unit %s"
+                        % (" ".join(args.top + "_" + tag for tag in MODELS), args.top, " ".join(sorted(map(str, units)))), problems))
 
         # ports
         reference = views["netlist"]
         bits = sum(1 if port[1] is None else len(port[1]) for port in reference.values())
-        for key, ports in (("lef", views["lef"]), ("ss", views["ss"]["ports"]), ("ff", views["ff"]["ports"])):
+        for key, ports in [("lef", views["lef"])] + [(tag, views[tag]["ports"]) for tag in MODELS]:
             differences = compare_ports(reference, ports)
             results.append(("ports_" + key, "%s against the netlist's %d ports (%d bits)"
                             % (os.path.basename(paths[key]), len(reference), bits), differences))
 
         # clock arcs
-        for tag in CORNERS:
+        for tag, (_, clocks) in MODELS.items():
             found = arcs(views[tag]["pins"])
             counts = []
             missing = []
-            for clock in CLOCKS:
+            for clock in clocks:
                 outputs = sum(1 for _, related, kind, _ in found if related == clock and kind in ("rising_edge", "falling_edge"))
                 checks = sum(1 for _, related, kind, _ in found if related == clock and kind.startswith(("setup", "hold")))
                 into = sum(1 for pin, _, _, _ in found if pin == clock)
@@ -343,31 +354,32 @@ def main():
                     missing.append(clock)
             results.append(("arcs_" + tag, ", ".join(counts), ["no arc to or from %s" % clock for clock in missing]))
 
-        # corners
-        late = {}
-        for tag in CORNERS:
-            for pin, related, kind, timing in arcs(views[tag]["pins"]):
-                if related == "clk_core" and kind == "rising_edge" and "sdf_cond" not in timing.attributes \
-                        and views[tag]["pins"][pin].attributes.get("direction") == "output":
-                    late.setdefault(pin, {}).setdefault(tag, first_value(timing, "cell_rise"))
-        common = sorted(pin for pin, values in late.items() if None not in values.values() and len(values) == 2)
-        compared = []
-        if common:
-            pin = common[0]
-            compared.append(("clock to %s rise" % pin, late[pin]["ss"], late[pin]["ff"]))
-        else:
-            compared.append(("clock-to-output arc from clk_core", None, None))
-        periods = {}
-        for tag in CORNERS:
-            clock = views[tag]["pins"].get("clk_core")
-            timing = [t for t in clock.find("timing") if t.attributes.get("timing_type") == "minimum_period"] if clock else []
-            periods[tag] = first_value(timing[0], "rise_constraint") if timing else None
-        compared.append(("clk_core minimum period", periods["ss"], periods["ff"]))
-        unit = views["ss"]["library"].attributes.get("time_unit")
-        for label, slow, fast in compared:
-            passed = slow is not None and fast is not None and fast < FAST_RATIO * slow
-            results.append(("corners", "%s SS %s, FF %s (%s)" % (label, slow, fast, unit),
-                            [] if passed else ["FF is not under %.0f%% of SS" % (100 * FAST_RATIO)]))
+        # corners, in each mode
+        for mode, slow_tag, fast_tag in MODES:
+            late = {}
+            for tag in (slow_tag, fast_tag):
+                for pin, related, kind, timing in arcs(views[tag]["pins"]):
+                    if related == "clk_core" and kind == "rising_edge" and "sdf_cond" not in timing.attributes \
+                            and views[tag]["pins"][pin].attributes.get("direction") == "output":
+                        late.setdefault(pin, {}).setdefault(tag, first_value(timing, "cell_rise"))
+            common = sorted(pin for pin, values in late.items() if None not in values.values() and len(values) == 2)
+            compared = []
+            if common:
+                pin = common[0]
+                compared.append(("clock to %s rise" % pin, late[pin][slow_tag], late[pin][fast_tag]))
+            else:
+                compared.append(("clock-to-output arc from clk_core", None, None))
+            periods = {}
+            for tag in (slow_tag, fast_tag):
+                clock = views[tag]["pins"].get("clk_core")
+                timing = [t for t in clock.find("timing") if t.attributes.get("timing_type") == "minimum_period"] if clock else []
+                periods[tag] = first_value(timing[0], "rise_constraint") if timing else None
+            compared.append(("clk_core minimum period", periods[slow_tag], periods[fast_tag]))
+            unit = views[slow_tag]["library"].attributes.get("time_unit")
+            for label, slow, fast in compared:
+                passed = slow is not None and fast is not None and fast < FAST_RATIO * slow
+                results.append(("corners", "%s, %s SS %s, FF %s (%s)" % (mode, label, slow, fast, unit),
+                                [] if passed else ["FF is not under %.0f%% of SS" % (100 * FAST_RATIO)]))
     except Unreadable as error:
         results.append(("run", "cannot run", [str(error)]))
     except (OSError, ValueError, KeyError, IndexError, AttributeError) as error:
