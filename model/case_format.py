@@ -27,7 +27,7 @@ LAYOUT = {
     "wait": (0x30, [("cycles", 32)]),
     "drain": (0x31, [("idle", 16), ("limit", 32)]),
     "reset": (0x40, [("mask", 4), ("phase", 4), ("ahb_cycle", 8), ("core_cycles", 16),
-                     ("hclk_cycles", 16), ("flags", 8)]),
+                     ("hclk_cycles", 16), ("flags", 8), ("data", 32)]),
     "gaps": (0x41, [("psn_rx", 10), ("ac_rx", 10), ("psn_tx", 10), ("ac_tx", 10)]),
     "div_sync": (0x42, [("shift", 2)]),
     "measure": (0x43, [("on", 1), ("window", 16)]),
@@ -49,6 +49,7 @@ RESET_PSN = 2
 RESET_AC = 4
 RESET_AHB = 8
 RESET_DIV_SYNC_AFTER = 1
+RESET_WINDOW = 2
 ANY_PHASE = 0xF
 NO_AHB_CYCLE = 0xFF
 NO_FRAME = 0xFFFF

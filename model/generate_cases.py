@@ -956,7 +956,7 @@ def gen_resets(case, bus=False):
     case.cmd("gaps", psn_rx=100, ac_rx=100, psn_tx=100, ac_tx=100)
     spare = [900]
 
-    def after_reset(core):
+    def after_reset(core, reserve=24):
         # an access in the first hclk cycle after the reset ends, then used by traffic
         pw = spare[0]
         spare[0] += 1
@@ -967,7 +967,7 @@ def gen_resets(case, bus=False):
         if core:
             case.wait_ready()
             # rst_core_n clears the counters, RESERVE and both tables
-            case.read(RESERVE, 24)
+            case.read(RESERVE, reserve)
             for i in range(len(COUNTERS)):
                 case.read(counter_addr(i), 0)
             for pw in pws_rx[:2]:
@@ -1023,6 +1023,22 @@ def gen_resets(case, bus=False):
             traffic(case, pws_tx, pws_rx, 8, 10)
             case.cmd("wait", cycles=rng.randint(10, 800))
             reset(rng.choice([8, 9, 15]), phase=rng.randrange(4))
+
+        # a RESERVE write that reaches the core side inside its reset, while the release
+        # of rst_ac_n just before rst_core_n still opens the AC port
+        for value in (100, 311, 7):
+            case.note(note)
+            note += 1
+            case.cmd("wait", cycles=rng.randint(10, 200))
+            case.cmd("reset", mask=cf.RESET_CORE | cf.RESET_PSN | cf.RESET_AC, phase=cf.ANY_PHASE,
+                     ahb_cycle=cf.NO_AHB_CYCLE, core_cycles=32, hclk_cycles=4,
+                     flags=cf.RESET_WINDOW, data=value)
+            case.engine.core_reset()
+            case.engine.write(RESERVE, value)
+            after_reset(True, reserve=value)
+            case.drain()
+            case.write(RESERVE, 24)
+            case.taint_all()
         return
 
     # rst_core_n at each divider phase, with a div_sync after it
