@@ -14,7 +14,7 @@ mutant       change                                           bench with the mut
 96 (control) AHB read data loaded in every cycle but ``done`` every run fails
 27 (all)     admission ``back_idle`` stuck at 1               reorder fails
 90 (control) RX table ``wb_done`` also for a spare write-back reorder fails
-14 (all)     ``core_rst_q`` no longer holds itself            no test (see below)
+14 (all)     ``core_rst_q`` no longer holds itself            ahb_resets fails
 ============ ================================================ ==================================
 
 Bench changes
@@ -64,19 +64,41 @@ Mutant 14
 
 ``core_rst_q <= core_sync_rst & (core_rst_q | (~psn_port_open & ~ac_port_open))`` holds
 the core reset once both divided port sides have closed. The mutant drops the hold term,
-so it differs only where a port is open while ``core_sync_rst`` and ``core_rst_q`` are both
-1. A port's synchronizer also takes ``rst_core_n``, so after a core reset has begun a port
-can open only where its own reset (``rst_psn_n`` or ``rst_ac_n``) was released within about
-one clk_ac cycle before ``rst_core_n`` fell, so that the port's synchronizer sees the
-release before the core reset. The mutant then lets the core logic out of reset for up to
-two clk_ac cycles inside the core reset. The port stays closed in that window, because the
-gearbox's ready also waits for the core's ready, which the table initialisation holds low,
-and the core reset then starts again with the same end state.
+so it differs only where a port opens while ``core_sync_rst`` and ``core_rst_q`` are both
+1. A port's synchronizer also takes ``rst_core_n``, and it opens its port after the fourth
+edge of its clock that follows the first sample of a released input. The AC port can
+therefore open inside the core reset only where ``rst_ac_n`` rises before the first of three
+clk_ac edges that sample it high, ``rst_core_n`` falls after the third and before the
+fourth, and ``rst_psn_n`` is low. The core reset rises 5 clk_core cycles after the fall, at
+the latest with the fourth edge, and the port opens after that edge. It is open for one
+clk_ac cycle and the core stays in reset through it. The PSN port opens 4 clk_core cycles
+after its third sample, before the core reset rises, unless a ``div_sync`` lengthens one of
+those two clk_psn periods. The mutant lets the core logic out of reset for
+that cycle and then resets it again. The port stays closed at its ready and valid outputs
+in both, because the gearbox's ready also waits for ``core_ready``.
 
-What could show it is an AHB register access that completes in that window, while the
-specification makes it wait for the end of the core reset. The bench does not time such
-an access against that window, and no test for it was written. The mutant stays a
-survivor.
+Commit ``4c450af`` adds notes 15 to 17 of the ahb_resets run, which build this window with
+a reset record flag. A ``div_sync`` sampled 7 clk_core cycles after the fall stretches the
+open clk_ac cycle to 7 clk_core cycles. Without it the core is out of reset for 4 cycles,
+its acknowledge lasts 2, and hclk sees it only at some phases. A RESERVE write is issued 6
+clk_core cycles before the fall, so that its request reaches the core side 3 to 8 cycles
+after the fall for any hclk phase. The real design leaves the write waiting until
+``rst_core_n`` has been released and then carries it out. The mutant acknowledges it in
+the window and the second reset clears RESERVE::
+
+    ERROR at 15266.3 ns (core edge 16224): the RESERVE write inside the core reset finished before rst_core_n rose
+    ERROR at 15613.3 ns (core edge 16592): AHB read 0x0008 gave 0x00000018, expected 0x00000064 under mask 0xffffffff
+
+All three notes fail in this way with the mutant. In a run of 40 such notes, outside the
+project, the request arrived 3 to 8 cycles after the fall, the real design passed every
+note and the mutant failed every one.
+
+Note that the check is stricter than the interface specification, which lets an access in
+progress when ``rst_core_n`` falls be carried out before the reset, and lets the core
+logic enter reset up to 21 clk_core cycles after the fall. It follows the specification,
+section Resets, where the core reset falls only with the core synchronizer's reset and the
+core side acknowledges nothing while in reset. A design that entered the core reset later
+could fail these notes and still meet the interface specification.
 
 Results
 -------
@@ -86,8 +108,14 @@ run                             all modules         control logic      survivors
 =============================== =================== ================== =====================
 third whole run (bench 5ff70c5) 27 of 30            18 of 20           14, 21, 27, 90, 96
 ``fn_a121`` (bench a1210ac)     28 of 30            19 of 20           14, 27, 90
+bench 4c450af                   29 of 30            20 of 20           none
 =============================== =================== ================== =====================
 
 ``fn_a121`` was ``signoff run signoff/pwfr.toml --only bench,coverage,mutants,gatesim -j 4
 --out build/signoff/fn_a121``. Its gate-level simulation passed 24 of 24 and coverage stayed
 at 99.6% of lines and 99.7% of branches.
+
+The run on bench ``4c450af`` was ``signoff run signoff/pwfr.toml --only
+bench,coverage,mutants -j 4`` on the RTL of ``6270816``. The remaining mutant of all
+modules, 9, is one that the command proves equivalent. The bench passed 16 of 16 items, and
+coverage stayed at 99.6% of lines and 99.7% of branches.
