@@ -67,9 +67,12 @@ counter has no reset and starts in an unknown state at power-up. One
 ``div_sync`` pulse is required before the first release of ``rst_core_n``, at
 least 8 clk_core cycles before the release. After that the phase is kept
 through all resets, and ``div_sync`` is not required again. A pulse in
-mid-traffic is allowed and moves the phase by the rule above. Scan shift
-overwrites the phase, so after test mode a ``div_sync`` pulse is required again
-before ``rst_core_n`` is released, as at power-up.
+mid-traffic is allowed and moves the phase by the rule above. A pulse that
+moves the phase by one or three clk_core cycles lowers the PSN ingress rate
+below one beat per clk_psn cycle until the next release of ``rst_core_n``
+(specification, section Slots). Scan shift overwrites the phase, so after test
+mode a ``div_sync`` pulse is required again before ``rst_core_n`` is released,
+as at power-up.
 
 
 Ports

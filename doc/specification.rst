@@ -281,7 +281,7 @@ Slots
 -----
 
 Access to the banks and pointer memories is divided into slots of two clk_core
-cycles, counted by a two-bit slot counter that the core reset clears. With
+cycles, counted by a two-bit slot counter on the free clk_core branch. With
 four banks, bit 1 of the counter gives the writer one pair and the reader the
 other, and they swap at the end of each slot. The writer puts the first cell
 of a packet in the pair that it owns and the following cells in alternate
@@ -291,6 +291,24 @@ the same cycle, whatever the pauses on either side. A cell takes one slot,
 one row in each bank of its pair. A reader in cut-through follows the writer
 by one slot. A chain that does not alternate, which happens where a held
 packet has been joined, costs the reader at most one slot.
+
+The core reset loads the slot counter from the divider phase counter rather
+than clearing it. A slot therefore starts at every clk_psn edge, and slot 0,
+in which the writer owns pair 0, at every clk_ac edge, whatever the clk_core
+cycle in which the reset is released. At full rate the writer then takes both
+halves of each cell in one slot. A counter cleared by the reset is one cycle
+off for a release in every other clk_core cycle. The second half of each cell
+then falls into the next slot, in which the reader owns that pair, and waits
+in the writer's stash, and PSN ingress loses up to 1.3% of its beats in the
+sustained workload.
+
+A ``div_sync`` pulse that moves the divider phase by one or three clk_core
+cycles without a core reset leaves the slots one cycle off in the same way,
+until the next core reset. The counter is not reloaded at ``div_sync``,
+because a jump of the slot phase in traffic would shorten or lengthen one slot,
+which the Murphi pipeline model does not cover (protocol models document,
+section Pipeline model). A move by two cycles only exchanges the pairs and
+costs nothing.
 
 The parameter ``NUM_BANKS`` takes 4 or 2. With two banks the writer and
 reader share the one pair in alternate slots, and the reader's rate halves.
@@ -867,8 +885,9 @@ and end in the third PSN beat. The frame passes these registers in order:
    clk_ac edge that completes it, and the transfer at the next clk_ac edge.
 
 The testbench's latency run (``+test=latency``) sends 11 frames of 60 to
-1,528 bytes with the first PSN beat at each of two clk_ac phases, and
-measured 24 cycles at worst, against the limit of 26. A frame that reaches a
+1,528 bytes with the first PSN beat at each of two clk_ac phases, after a
+core reset released at each of the four clk_core phases of a clk_ac period,
+and measured 24 cycles at worst, against the limit of 26. A frame that reaches a
 sleeping port waits one clk_psn cycle for its first beat to be taken, which
 is before time 0 and is not counted. The figure is 24 with and without idle
 gates. Frames of 60 and 64
