@@ -242,23 +242,29 @@ def send_frame(case, pw, total, sizes=None, order=None, err_at=None, start_phase
     return packets
 
 
+def release_core(case, phase):
+    # 32 cycles are whole clk_ac periods, so the release falls at the phase of the assertion
+    case.cmd("reset", mask=cf.RESET_CORE, phase=phase, ahb_cycle=cf.NO_AHB_CYCLE,
+             core_cycles=32, hclk_cycles=4, flags=0)
+    case.engine.core_reset()
+    case.wait_ready()
+
+
 # workload: both directions at once, PSN ports at full rate
-def gen_workload(case):
-    prologue(case)
+def workload_traffic(case, rng, beats):
     tx_sizes = [0, 56, 120, 248, 504, 1016, 184, 96, 1000, 0, 376, 632]
     tx_pws = list(range(16, 16 + len(tx_sizes)))
     for pw, size in zip(tx_pws, tx_sizes):
-        case.config_tx(pw, 1, size // 8, case.rng.randrange(65536))
+        case.config_tx(pw, 1, size // 8, rng.randrange(65536))
     rx_pws = list(range(40, 52))
     for pw in rx_pws:
-        case.config_rx(pw, 1, 0, case.rng.randrange(65536))
-    case.cmd("gaps", psn_rx=0, ac_rx=0, psn_tx=0, ac_tx=0)
+        case.config_rx(pw, 1, 0, rng.randrange(65536))
 
     # AC ingress
     psn_tx_beats = 0
-    while psn_tx_beats < 3400:
-        pw = case.rng.choice(tx_pws)
-        k = case.rng.randint(1, 12)
+    while psn_tx_beats < beats:
+        pw = rng.choice(tx_pws)
+        k = rng.randint(1, 12)
         for f in case.ac_frame(pw, 128 * k - 8):
             psn_tx_beats += (f.plen + 8 + 63) // 64
 
@@ -266,21 +272,21 @@ def gen_workload(case):
     rx_sizes = [56, 120, 248, 504, 1016, 200, 96, 440]
     psn_rx_beats = 0
     open_frames = []
-    while psn_rx_beats < 3400:
-        if len(open_frames) < 3 and case.rng.random() < 0.6:
-            pw = case.rng.choice([p for p in rx_pws if p not in [o[0] for o in open_frames]])
-            k = case.rng.randint(1, 12)
+    while psn_rx_beats < beats:
+        if len(open_frames) < 3 and rng.random() < 0.6:
+            pw = rng.choice([p for p in rx_pws if p not in [o[0] for o in open_frames]])
+            k = rng.randint(1, 12)
             total = 128 * k - 8
-            if case.rng.random() < 0.35:
+            if rng.random() < 0.35:
                 packets = case.frame_packets(pw, next_rx_seq(case, pw), total)
             else:
-                size = case.rng.choice(rx_sizes)
+                size = rng.choice(rx_sizes)
                 packets = case.frame_packets(pw, next_rx_seq(case, pw), total,
                                              case.split(total, size))
             open_frames.append([pw, packets])
         if not open_frames:
             continue
-        index = case.rng.randrange(len(open_frames))
+        index = rng.randrange(len(open_frames))
         pw, packets = open_frames[index]
         p = packets.pop(0)
         if not packets:
@@ -291,25 +297,38 @@ def gen_workload(case):
         for p in packets:
             case.psn(p)
 
-    case.cmd("wait", cycles=400)
-    case.cmd("measure", on=1, window=2400)
-    case.drain()
-    case.check_counters()
+
+def gen_workload(case):
+    prologue(case)
+    case.cmd("gaps", psn_rx=0, ac_rx=0, psn_tx=0, ac_tx=0)
+
+    # the same traffic after a core release at each clk_core phase of a clk_ac period
+    for phase in range(4):
+        release_core(case, phase)
+        workload_traffic(case, random.Random("workload"), 1700)
+        case.cmd("wait", cycles=400)
+        case.cmd("measure", on=1, window=1200)
+        if phase == 3:
+            case.cmd("measure", on=0)
+        case.drain()
+        case.check_counters()
 
 
 def gen_latency(case):
     prologue(case)
     pw = 77
-    case.config_rx(pw, 1, 0, 0)
     case.cmd("gaps", psn_rx=0, ac_rx=0, psn_tx=0, ac_tx=0)
-    case.drain(idle=32)
     case.cmd("latency", report=0)
-    for phase in (1, 2):
-        for total in (60, 64, 100, 120, 128, 248, 504, 1016, 1400, 1528, 128 * 12 - 8):
-            send_frame(case, pw, total, start_phase=phase)
-            case.drain(idle=48)
+    for release in range(4):
+        release_core(case, release)
+        case.config_rx(pw, 1, 0, 0)
+        case.drain(idle=32)
+        for phase in (1, 2):
+            for total in (60, 64, 100, 120, 128, 248, 504, 1016, 1400, 1528, 128 * 12 - 8):
+                send_frame(case, pw, total, start_phase=phase)
+                case.drain(idle=48)
+        case.check_counters()
     case.cmd("latency", report=1)
-    case.check_counters()
 
 
 def gen_idle(case):
