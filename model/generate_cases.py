@@ -726,6 +726,51 @@ def gen_reorder(case):
     case.cmd("order", **{"global": 1})
     case.check_counters()
 
+    reorder_far_packets(case)
+
+
+def middle_packet(case, pw, seq, length):
+    return Packet(pw, FRG_MIDDLE, seq % 65536, case.new_seed(), 8, length)
+
+
+def reorder_far_packets(case):
+    # M1: the gap packet is lost behind eight held frames, and the far end goes round the
+    # sequence space with packets beyond the window; the next lap's packet 0 comes last
+    case.note(12)
+    pw = 5
+    case.config_rx(pw, 1, 0, 0)
+    for seq in range(1, 9):
+        case.psn(case.frame_packets(pw, seq, 64)[0])
+    for seq in (9, 20000, 40000, 60000, 65535):
+        case.psn(middle_packet(case, pw, seq, 8))
+    case.psn(case.frame_packets(pw, 0, 64)[0])
+    case.drain()
+    case.check_counters()
+
+    # far packets that end contexts with two gaps, a partial frame at the gap, a partial
+    # frame alone, and a packet that ends in error
+    case.note(13)
+    for pw in (6, 7, 8, 9):
+        case.config_rx(pw, 1, 0, 0)
+    pair = case.frame_packets(6, 1, 200, [100, 100])
+    case.psn(pair[1])
+    case.psn(pair[0])
+    case.psn(case.frame_packets(6, 4, 200, [100, 100])[0])
+    case.psn(case.frame_packets(6, 6, 100)[0])
+    send_frame(case, 7, 200, [100, 100], order=[0])
+    case.psn(case.frame_packets(7, 2, 100)[0])
+    send_frame(case, 8, 200, [100, 100], order=[0])
+    case.psn(case.frame_packets(9, 1, 100)[0])
+    for packet in case.frame_packets(6, 20, 200, [100, 100]):
+        case.psn(packet)
+    case.psn(case.frame_packets(7, 15, 100)[0])
+    case.psn(case.frame_packets(8, 30, 100)[0])
+    case.psn(case.frame_packets(9, 40, 100, err_at=0)[0])
+    case.drain()
+    send_frame(case, 9, 100)
+    case.drain()
+    case.check_counters()
+
 
 def raw_packet(case, p):
     """A packet sent without passing through the model, for outcomes it cannot time."""

@@ -271,6 +271,18 @@ class Reassembly:
             ctx = self.contexts.get(pw)
         self._close_if_empty(pw)
 
+    def _give_up(self, pw, out):
+        """Ends the context of pw as repeated expiries would, until it holds nothing."""
+        ctx = self.contexts.get(pw)
+        while ctx is not None and ctx.held:
+            ctx.partial = None
+            exp = self.expected(pw)
+            nxt = min(ctx.held, key=lambda s: (s - exp) % SEQ_MOD)
+            self.set_expected(pw, nxt)
+            self._join(pw, out)
+            ctx = self.contexts.get(pw)
+        self.contexts.pop(pw, None)
+
     def packet(self, p):
         out = self._packet(p)
         self.recent.add(p.pw)
@@ -296,7 +308,7 @@ class Reassembly:
             return out
         if d > WINDOW and ctx is not None:
             self.counters.add("rx_drop_window")
-            return out
+            self._give_up(p.pw, out)
         if d > WINDOW:
             self.counters.add("rx_resync")
             self.set_expected(p.pw, p.seq)
