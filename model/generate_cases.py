@@ -142,7 +142,7 @@ class Case:
             self.engine.counters.add("rx_drop_nobuf")
             frames = []
         else:
-            frames = self.engine.reassembly.packet(p)
+            frames = self.engine.reassembly.packet(p, outcome == "drop_nobuf_reserve")
         self.expect_frames(frames)
         return frames
 
@@ -727,6 +727,7 @@ def gen_reorder(case):
     case.check_counters()
 
     reorder_far_packets(case)
+    reorder_gap_closer(case)
 
 
 def middle_packet(case, pw, seq, length):
@@ -768,6 +769,30 @@ def reorder_far_packets(case):
     case.psn(case.frame_packets(9, 40, 100, err_at=0)[0])
     case.drain()
     send_frame(case, 9, 100)
+    case.drain()
+    case.check_counters()
+
+
+def reorder_gap_closer(case):
+    # M2: six pseudowires hold 472 cells behind their gaps, and an in-order first fragment of
+    # another would take the cells that the first gap packet needs while the reader is idle
+    case.note(14)
+    holders = [1, 2, 3, 4, 10, 11]
+    other = 12
+    for pw in holders + [other]:
+        case.config_rx(pw, 1, 0, 100)
+    case.drain(idle=16)
+    for pw in holders[:5]:
+        for k in range(4):
+            case.psn(case.frame_packets(pw, 101 + k, 1472)[0])
+    case.psn(case.frame_packets(holders[5], 101, 768)[0])
+    assert case.engine.reassembly.held_cells() == 472
+    first = case.frame_packets(other, 100, 1572, [1472, 100])
+    case.psn(first[0], outcome="drop_nobuf_reserve")
+    for pw in holders:
+        case.psn(case.frame_packets(pw, 100, 1472)[0])
+    case.psn(first[1])
+    send_frame(case, other, 300)
     case.drain()
     case.check_counters()
 

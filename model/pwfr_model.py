@@ -283,12 +283,22 @@ class Reassembly:
             ctx = self.contexts.get(pw)
         self.contexts.pop(pw, None)
 
-    def packet(self, p):
-        out = self._packet(p)
+    def _starved(self, p, out):
+        """An in-order packet dropped for lack of cells: its number is consumed."""
+        self.counters.add("rx_drop_nobuf")
+        ctx = self.contexts.get(p.pw)
+        if ctx is not None:
+            ctx.partial = None
+        self.set_expected(p.pw, p.seq + 1)
+        self._join(p.pw, out)
+
+    def packet(self, p, reserve_drop=False):
+        """reserve_drop: the packet met the reserve while it was written (the caller times it)."""
+        out = self._packet(p, reserve_drop)
         self.recent.add(p.pw)
         return out
 
-    def _packet(self, p):
+    def _packet(self, p, reserve_drop=False):
         out = []
         if p.plen < 1 or p.nibble != 0:
             self.counters.add("rx_drop_hdr")
@@ -343,6 +353,12 @@ class Reassembly:
                     self.counters.add("ac_tx_frames")
                 out.append(Frame(p.pw, merge_segments([p]), True, flags, [p]))
                 self.set_expected(p.pw, p.seq + 1)
+            return out
+        if reserve_drop:
+            # first and middle fragments stay out of the reserve while packets are held
+            assert p.frg in (FRG_FIRST, FRG_MIDDLE), p
+            assert any(c.held for c in self.contexts.values()), p
+            self._starved(p, out)
             return out
         self._in_order(p, out)
         if candidate and out:
