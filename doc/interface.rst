@@ -471,7 +471,8 @@ open here when it holds a partial frame or a held packet.
      - dropped, ``rx_drop_late``
    * - 4
      - 9 <= d <= 32,767 with an open context
-     - dropped, ``rx_drop_window``
+     - the context is given up (see `Timeout`_) and counted in
+       ``rx_drop_window``, then the packet continues as in step 5
    * - 5
      - 9 <= d <= 32,767 with no open context
      - resynchronisation: expected := seq, ``rx_resync`` counted, and the
@@ -500,7 +501,7 @@ enable bit and the timeout come from the context, and the RX entry is not
 read. The entry's enable bit is checked only for packets of a pseudowire
 with no context.
 
-A packet taken in order (step 5 or 10) that ends with ``psn_rx_err`` = 1 is
+A packet taken in order (step 4, 5 or 10) that ends with ``psn_rx_err`` = 1 is
 dropped and counted in ``rx_drop_err``. Its cells are freed and its sequence
 number stays missing, as if the packet had been lost, so the partial frame
 and the held packets wait for the timeout. A frame in cut-through is the
@@ -571,10 +572,14 @@ its sequence number, and is then handled as an in-order packet.
   writer holds for its next write and cells being reclaimed. A packet at
   whose beats the count was ever below RESERVE + 4 is not held. It is dropped,
   its cells are freed, and it is counted in ``rx_drop_nobuf``. The 4 cells
-  cover the writer's latency behind the check. The reserve is kept for
-  in-order packets, so held packets never block the packet that closes their
-  gap. In-order packets of other pseudowires can take it, however (see the
-  design review table, M2).
+  cover the writer's latency behind the check.
+* The reserve is kept for in-order packets whose cells leave the buffer once
+  they are taken: whole frames and last fragments. An in-order first or middle
+  fragment stays in the buffer until its frame ends, so while any context
+  holds a packet it meets the reserve as a held packet does (see
+  `Buffer rules`_). A whole frame or last fragment that closes a gap
+  therefore finds its cells once the reader has given back those of the
+  frames already delivered.
 * When a context is needed and all 64 are open or closing, a held packet is
   dropped, counted in ``rx_drop_nobuf``, and leaves the expected number
   unchanged.
@@ -595,6 +600,16 @@ free and nothing being processed, the packet being written is given up and its c
 was in order, it is counted in ``rx_drop_nobuf``, the partial frame of its
 context is freed without a count of its own, and the expected number
 advances past the packet.
+
+An in-order first or middle fragment (frg 01 or 11) at whose beats the free
+cells fell below RESERVE + 4, taken while any context holds a packet, is
+dropped in the same way. It is counted in ``rx_drop_nobuf``, its cells and the
+partial frame of its context are freed, and the expected number advances past
+it, so the rest of its frame is dropped by the rules of `In-order packets`_.
+A fragment that ends with ``psn_rx_err`` = 1 is dropped as an errored packet
+instead. While no context holds a packet, fragments wait for cells like any
+in-order packet, so a stalled AC port still holds the PSN port back rather
+than dropping packets.
 
 Timeout
 -------
@@ -619,11 +634,21 @@ another expiry. A context that holds nothing after the expiry closes with its
 expected number unchanged. A context closes whenever it holds nothing, and
 its expected number is then written back to the RX entry.
 
-The timeout must end before the far end can send half the sequence space on
-one pseudowire, because window drops do not restart the timer. At one packet
-per PSN beat, 32,768 packets take 61.7 us, 64 ticks. With a longer timeout a
-context can stay open across a lap of 65,536 numbers and join packets held
-in the previous lap (see the design review table, M1).
+A packet 9 to 32,767 ahead of an open context's expected number (step 4 of
+`Checks and classification`_) gives the context up at once. The steps of an
+expiry are repeated until the context holds nothing: every gap is skipped,
+the complete frames behind the gaps are delivered in order, and partial
+frames are freed without a count of their own. The context is counted once
+in ``rx_drop_window``, not in ``rx_timeout``. The packet is then taken as a
+resynchronisation of a pseudowire with no open context, so it is counted in
+``rx_resync`` and is never sent in cut-through. Packets of the pseudowire that
+follow it wait until it has been taken. A lost packet therefore holds a
+pseudowire up only until the ninth number after it arrives, whatever T8 is.
+
+A context can live across a lap of 65,536 numbers only if none of the 32,759
+numbers beyond its window arrives while it is open, every one being lost or
+arriving more than half the sequence space late. Its held packets would then
+be joined behind the next lap's packet at the expected number.
 
 Cut-through
 -----------
@@ -839,7 +864,7 @@ value clears it. ``rst_core_n`` clears all counters. Counters 20 to 31 read 0.
      - a PSN packet with d >= 32,768
    * - 5
      - rx_drop_window
-     - a PSN packet with 9 <= d <= 32,767 and an open context
+     - an open context given up for a PSN packet with 9 <= d <= 32,767
    * - 6
      - rx_drop_dup
      - a PSN packet with 1 <= d <= 8 whose slot already holds a packet

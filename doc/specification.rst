@@ -186,9 +186,19 @@ written context when the next event is for the same context. The
 same-context select is registered and the increments are computed ahead of
 the window decision, which keeps the loop within the clk_core period.
 
+An update that makes a held packet due, or gives up a gap, continues on the
+same context in the following cycles (join, skip), and the event pipeline
+stalls meanwhile. A packet beyond the window of an open context starts such
+a run that skips every gap. The packet waits in a register beside the update
+stage and is taken as a resynchronisation in the last cycle of the run, when
+the context holds nothing. The packet fields pass a select on that register
+ahead of the window decision, and the added terms of the next-step choice
+come after it, beside those of the join.
+
 Next to each lookup entry the reassembly keeps in flip-flops the valid and
-closing flags, the pseudowire index, T8, the enable bit and the partial-frame
-flag. The ager (pwfr_ager) keeps a 9-bit timer for each context. Once in each
+closing flags, the pseudowire index, T8, the enable bit, the partial-frame
+flag and a flag for held packets. The OR of the held-packet flags decides
+whether an in-order first or middle fragment meets the reserve. The ager (pwfr_ager) keeps a 9-bit timer for each context. Once in each
 tick of 1,024 clk_core cycles it walks the 64 timers, one a cycle, and
 reports an expired context to the event pipeline, which gives it priority
 over packets at its read stage. The ager does not read the context files.
