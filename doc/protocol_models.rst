@@ -42,10 +42,14 @@ d and state                   action in the model
                               with its abort mark
 0, too few free cells         waits while the reader has cells to give back,
                               else dropped with the partial frame
+0, frg 01 or 11, reserve      while any context holds a packet, dropped with
+                              the partial frame if it would cut into the
+                              reserve; number consumed
 1 to WINDOW                   held in slot d; dropped if a duplicate, a runt,
                               errored, or if it would cut into the reserve
 WINDOW+1 to HALF-1, closed    resynchronisation, then as d = 0
-WINDOW+1 to HALF-1, open      window drop
+WINDOW+1 to HALF-1, open      the context is given up by timeouts until it
+                              holds nothing, then as closed
 HALF and above                late drop
 timeout                       partial frame freed, expected number moved to
                               the first held packet, held packets joined
@@ -124,8 +128,15 @@ sends fragments there, and pseudowire 1 sends whole frames.
 The far end obeys two assumptions that the engine gets from its 16-bit
 numbers. No packet stays in the network or the buffer while half the number
 space is sent after it, and a number is reused only when every copy of the
-earlier packet with that number has left the network and the buffer. The
-first assumption is a requirement on the timeout, given under decisions.
+earlier packet with that number has left the network and the buffer. For
+packets held in a context the first assumption stands for a timeout shorter
+than half a lap. The configuration ``messages_lap`` drops it for them
+(``LAP_BOUND`` false): a context may then stay open while the far end sends
+any number of packets, and the ager never expires it, as with a timeout
+longer than a lap. In its place, a packet beyond the window of its
+pseudowire's expected number is never lost. With SEQMOD = 8 that is one
+number, which stands for the engine's 32,759 numbers beyond the window, of
+which at least one must arrive.
 
 To keep equal situations in one state, each pseudowire's numbers are turned
 after every step so that its expected number is 0 (the rules only compare
@@ -269,23 +280,27 @@ while writing the models. The specification must record them.
 #. The context read-modify-write forwards the stage-3 value to stage 2, and
    captures the stage-3 write data in the cycle of the stage-1 read, because
    the regfile returns old data on a read during a write.
-#. The gap timeout must be shorter than the time the far end needs to send
-   half the sequence space on one pseudowire. While a context is open, the
-   packets that follow a gap are window drops and do not restart the timer.
-   Once the far end has sent 65,536 numbers, its next packet carries the
-   expected number again and is taken in order, and the held packets of the
-   previous lap are joined behind it. At one packet per PSN beat (1.882 ns),
-   32,768 packets take 61.7 us, or 64 ticks of 1,024 cycles. T8 = 0 gives
-   256 ticks, which is too long for this traffic. Either T8 is limited to 60
-   ticks (and 0 no longer means 256), or a window drop on an open context
-   counts toward the timeout. The models assume the limit holds.
-#. The reserve rule as written lets any in-order packet take the reserve,
-   which the gap-packet case below exploits. The specification must choose
-   between keeping this (a gap packet can then be dropped, and its held
-   frames follow at once) and holding the reserve for in-order packets of
-   contexts that hold out-of-order packets, with other in-order packets
-   treated like out-of-order ones for the reserve. The models check the
-   rule as written.
+#. A packet beyond the window of an open context gives the context up as
+   repeated timeouts would, until it holds nothing, and is then taken as a
+   resynchronisation. With window drops instead, the packets that follow a
+   lost gap packet were dropped until the timeout, and a context could stay
+   open across a lap of 65,536 numbers and join the previous lap's held
+   packets behind the next lap's packet at the expected number. The rule
+   needs no limit on the timeout. It leaves one case open: a context whose
+   32,759 numbers beyond the window are all lost or more than half a lap
+   late while it is open.
+#. The reserve is kept for packets that close a gap. An in-order first or
+   middle fragment keeps its cells until its frame ends, so while any context
+   holds a packet it is dropped, number consumed, if it would cut into the
+   reserve. Whole frames and last fragments give their cells back through
+   the reader and may take the reserve. Keeping the reserve for in-order
+   packets of contexts that hold packets, with every other in-order packet
+   treated as a held one, was also considered. It would drop whole frames of
+   other pseudowires as well, for instance while the AC port is stalled, and
+   it lets a gap-closing first fragment keep reserve cells after its context
+   has joined its last held packet. That variant passes the two-pseudowire
+   configuration, whose network holds too few packets to reach the second
+   case.
 
 Counterexamples and directed bench cases
 ----------------------------------------
@@ -309,11 +324,14 @@ lap of numbers, and the new packet at the expected number joined it.
    each, which takes about 123 us (128 ticks). Each is a window drop.
 #. (1, 0, 00, 64) is sent with a payload marked B.
 
-With the contract as written, frame B is delivered and the eight held frames
-of the previous lap, A first, follow it. With the timeout limit of the decisions above, the context
-times out before the lap ends and delivers the eight held frames, the
-fragments after them are dropped by the frg or window rules, and B is
-delivered last. The bench must expect the fixed behaviour.
+With window drops, frame B is delivered and the eight held frames of the
+previous lap, A first, follow it. With decision 12, packet 9 gives the
+context up: the eight held frames are delivered, the fragments are taken as
+resynchronisations and dropped by the frg rules, and B is delivered last.
+The bench sends (5, 9, 11, 8), (5, 20000, 11, 8), (5, 40000, 11, 8),
+(5, 60000, 11, 8) and (5, 65535, 11, 8) as the far end's lap, with the
+numbers in between lost (``+test=reorder``, note 12). The frozen RTL delivers
+B first.
 
 Stall of an in-order packet with no reserve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -339,9 +357,10 @@ is delivered, followed by its held frames, with no timeout.
 Gap packet dropped because another pseudowire took the reserve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This is a hole in the rules, found with the contract's rules in the
-two-pseudowire configuration (``gap_closer_drop``, with GAP_CLOSER_CHECK
-set). Pseudowire 1 holds two packets behind a gap, which leaves exactly the
+This was a hole in the rules, found with the contract's rules in the
+two-pseudowire configuration with GAP_CLOSER_CHECK set. That check now runs in
+``messages_two_pw``, and the variant ``gap_closer_drop`` keeps the old rule
+(``FRAGMENT_RESERVE`` false). Pseudowire 1 holds two packets behind a gap, which leaves exactly the
 reserve free. Pseudowire 0 then takes the reserve with an in-order first
 fragment, which is allowed because the reserve is shared by every in-order
 packet. The packet that closes pseudowire 1's gap finds no cell while the
@@ -349,21 +368,21 @@ reader is idle, and is dropped (rx_drop_nobuf). The reserve protects the gap
 packet against held packets, but not against in-order partial frames of
 other pseudowires.
 
-Bench case, with RESERVE = 24:
+Bench case (``+test=reorder``, note 14), with RESERVE = 24 and every
+pseudowire expecting 100:
 
-#. (1, 0, 00, 1514) is held back by the bench.
-#. (1, 1, 00, 1514) to (1, 8, 00, 1514), then the same for pseudowire 2 and
-   for pseudowire 3 with seq 1 to 4 and a last (3, 5, 00, 512), held behind
-   their own lost seq 0. They hold 192 + 192 + 104 = 488 cells and leave 24
-   free.
-#. (4, 0, 01, 1514), an in-order first fragment, takes the 24 cells.
-#. (1, 0, 00, 1514) is sent.
+#. Pseudowires 1, 2, 3, 4 and 10 each send (p, 101, 00, 1472) to
+   (p, 104, 00, 1472), and pseudowire 11 sends (11, 101, 00, 768). They hold
+   472 cells behind their lost packet 100.
+#. (12, 100, 01, 1472), an in-order first fragment, takes 23 of the 40 free
+   cells.
+#. (p, 100, 00, 1472) is sent for the six pseudowires, then (12, 101, 10, 100).
 
-With the contract as written, the last packet is dropped with
-rx_drop_nobuf, and pseudowire 1's held frames are delivered after it. If the
-specification keeps the reserve for packets that close a gap (decision 13
-below), the first fragment of pseudowire 4 is dropped instead, and every
-frame of pseudowire 1 is delivered without a timeout.
+With every in-order packet free to take the reserve, the first gap packet
+finds no cell and is dropped with rx_drop_nobuf, and pseudowire 1's held
+frames are delivered after it. With decision 13, the first fragment of
+pseudowire 12 is dropped instead, its last fragment is dropped by the frg
+rules, and every gap packet is delivered with its held frames.
 
 Lost context update without write forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -404,38 +423,55 @@ The runs were made with Rumur v2025.02.02 on two threads. The generated
 verifiers were compiled with ``cc -O2 -mcx16 -o X X.c -lpthread``. Every
 run uses ``rumur --threads 2 --deadlock-detection stuck``.
 
-``make model`` runs the four configurations below and stops at the first
-that reports an error. ``make model-naive`` runs the four variants after them,
+``make model`` runs the five configurations below and stops at the first
+that reports an error. ``make model-naive`` runs the five variants after them,
 each of which must report the error shown. The verifiers and their logs are
-placed in ``build/murphi/``. Times are the verifiers' own figures for the
+placed in ``murphi/`` of the build folder (``BUILD``, by default ``build``). Times are the verifiers' own figures for the
 search and the liveness proof on two threads, without the generation and
 compilation (about half a minute each).
 
 ================== ====================== ========== ============ ====== ===========================================
 configuration      constants set          states     rules fired  time   result
 ================== ====================== ========== ============ ====== ===========================================
-messages_one_pw    NPW=1 NCTX=1           442,369    2,324,476    33 s   no error
-messages_two_pw    MAXFRAG=2 MAXLEN=1     2,058,793  11,030,428   144 s  no error
+messages_one_pw    NPW=1 NCTX=1           448,497    2,358,578    37 s   no error
+messages_two_pw    MAXFRAG=2 MAXLEN=1     2,074,263  11,024,000   154 s  no error
                    NCELL=3 RESERVE=1
                    ERRORS=false
                    RUNTS=false FRAG_PWS=1
-pipeline_context   BUFFER_PART=false      720        2,160        1 s    no error
-pipeline_buffer    CONTEXT_PART=false     719,665    6,757,844    111 s  no error
+                   GAP_CLOSER_CHECK=true
+messages_lap       as messages_one_pw,    651,659    3,138,288    48 s   no error
+                   LAP_BOUND=false
+pipeline_context   BUFFER_PART=false      720        2,160        0 s    no error
+pipeline_buffer    CONTEXT_PART=false     719,665    6,757,844    113 s  no error
                    NCTX=1
-naive_nobuf_wait   as messages_one_pw,    2,024      3,414        0 s    in-order packet stalls until the timeout
+naive_nobuf_wait   as messages_one_pw,    9,745      24,561       0 s    in-order packet stalls until the timeout
                    RESERVE=0
                    NOBUF_DROP=false
-gap_closer_drop    as messages_two_pw,    7,933      19,610       0 s    gap-closing packet dropped for lack of
-                   GAP_CLOSER_CHECK=true                                 cells
-naive_context\_    as pipeline_context,   112        111          0 s    context update lost
+gap_closer_drop    as messages_two_pw,    9,815      24,600       0 s    gap-closing packet dropped for lack of
+                   FRAGMENT_RESERVE=false                                cells
+naive_window\_     as messages_lap,       391,936    1,603,103    13 s   deadlock
+drop               FAR_ENDS_CONTEXT=false
+naive_context\_    as pipeline_context,   109        108          0 s    context update lost
 forward            FORWARD_WRITE_AT_READ
                    =false
-naive_row1_slot    as pipeline_buffer,    1,783      7,599        1 s    two users on one bank in a cycle
+naive_row1_slot    as pipeline_buffer,    251        691          0 s    two users on one bank in a cycle
                    ROW1_IN_OWN_SLOT=false
 ================== ====================== ========== ============ ====== ===========================================
 
-The messages model takes about 3 minutes in its two configurations and the
-pipeline model about 2 minutes, each under the limit of five minutes. A first
+The naive variants stop at their first error, and the number of states they
+reach before it changes from run to run with the two threads. Without
+timeouts and with window drops, ``naive_window_drop`` stops with held packets
+that nothing can release, so the pseudowire stays blocked. The delivery of a
+previous lap's frames, which needs a timeout longer than a lap rather than
+none, is the counterexample of section Stale held packet after a sequence lap.
+A first version of ``messages_lap`` that let the ager expire contexts and
+protected a packet beyond the window from loss only while its context was
+open failed with that delivery: a packet beyond the window was lost before
+the context opened, and an expiry then brought the expected number close
+enough for it to count.
+
+The messages model takes about 4 minutes in its three configurations and the
+pipeline model about 2 minutes, each run under the limit of five minutes. A first
 two-pseudowire run with fragments on both pseudowires, two-cell packets,
 errored packets and runts passed 10 million states without finishing in five
 minutes, which is why the second configuration is cut down. With one context

@@ -1,16 +1,20 @@
 MODEL_SRC := model/murphi
-MODEL_OUT := build/murphi
+MODEL_OUT := $(BUILD)/murphi
 MODEL_THREADS := 2
 MODEL_CC := cc -O2 -mcx16
 
 # configuration: model file and constants set for the run
-MODEL_RUNS := messages_one_pw messages_two_pw pipeline_context pipeline_buffer
-MODEL_NAIVE := naive_nobuf_wait gap_closer_drop naive_context_forward naive_row1_slot
+MODEL_RUNS := messages_one_pw messages_two_pw messages_lap pipeline_context pipeline_buffer
+MODEL_NAIVE := naive_nobuf_wait gap_closer_drop naive_window_drop naive_context_forward \
+               naive_row1_slot
 
 messages_one_pw_FILE := reassembly_messages
 messages_one_pw_SET := NPW=1 NCTX=1
 messages_two_pw_FILE := reassembly_messages
-messages_two_pw_SET := MAXFRAG=2 MAXLEN=1 NCELL=3 RESERVE=1 ERRORS=false RUNTS=false FRAG_PWS=1
+messages_two_pw_SET := MAXFRAG=2 MAXLEN=1 NCELL=3 RESERVE=1 ERRORS=false RUNTS=false FRAG_PWS=1 \
+                       GAP_CLOSER_CHECK=true
+messages_lap_FILE := reassembly_messages
+messages_lap_SET := $(messages_one_pw_SET) LAP_BOUND=false
 pipeline_context_FILE := buffer_pipeline
 pipeline_context_SET := BUFFER_PART=false
 pipeline_buffer_FILE := buffer_pipeline
@@ -19,7 +23,9 @@ pipeline_buffer_SET := CONTEXT_PART=false NCTX=1
 naive_nobuf_wait_FILE := reassembly_messages
 naive_nobuf_wait_SET := $(messages_one_pw_SET) RESERVE=0 NOBUF_DROP=false
 gap_closer_drop_FILE := reassembly_messages
-gap_closer_drop_SET := $(messages_two_pw_SET) GAP_CLOSER_CHECK=true
+gap_closer_drop_SET := $(messages_two_pw_SET) FRAGMENT_RESERVE=false
+naive_window_drop_FILE := reassembly_messages
+naive_window_drop_SET := $(messages_lap_SET) FAR_ENDS_CONTEXT=false
 naive_context_forward_FILE := buffer_pipeline
 naive_context_forward_SET := $(pipeline_context_SET) FORWARD_WRITE_AT_READ=false
 naive_row1_slot_FILE := buffer_pipeline

@@ -1,6 +1,7 @@
 -- ERRORS, RUNTS and FRAG_PWS (pseudowires that send fragments) cut the far
--- end down for larger runs; the switches after them select the deliberately
--- naive variants.
+-- end down for larger runs. LAP_BOUND false lets a context stay open while the
+-- far end sends any number of packets, as a timeout of any length allows. The
+-- switches after them select the deliberately naive variants.
 const
   NPW: 2;
   NCTX: 2;
@@ -16,10 +17,16 @@ const
   ERRORS: true;
   RUNTS: true;
   FRAG_PWS: NPW;
+  LAP_BOUND: true;
 
   -- naive variants, and the gap-packet check
   NOBUF_DROP: true;
   GAP_CLOSER_CHECK: false;
+  -- a packet beyond the window ends an open context (false: window drop)
+  FAR_ENDS_CONTEXT: true;
+  -- in-order first and middle fragments keep out of the reserve while any
+  -- context holds a packet (false: every in-order packet may take it)
+  FRAGMENT_RESERVE: true;
 
 type
   pw_t: 0..NPW-1;
@@ -150,6 +157,20 @@ begin
     if ctx[p].slot[s].used then return true; endif;
   endfor;
   return false;
+end;
+
+function any_held(): boolean;
+begin
+  for p: pw_t do
+    if has_held(p) then return true; endif;
+  endfor;
+  return false;
+end;
+
+-- the packet stays in the buffer after it is taken, and must leave the reserve
+function keeps_reserve(pk: packet_t): boolean;
+begin
+  return FRAGMENT_RESERVE & (pk.frg = FIRST | pk.frg = MIDDLE) & any_held();
 end;
 
 function packet_key(pk: packet_t): 0..1023;
@@ -324,6 +345,45 @@ end;
 
 -- far-end bookkeeping
 
+-- the cell is held in a slot or a partial frame of its pseudowire's context
+function in_context(p: pw_t; c: cell_t): boolean;
+var x: cell_t;
+var stop: boolean;
+var steps: 0..NCELL+1;
+begin
+  if ctx[p].partial.used then
+    x := ctx[p].partial.head;
+    stop := false;
+    steps := 0;
+    while !stop & steps <= NCELL do
+      if x = c then return true; endif;
+      if x = ctx[p].partial.tail | isundefined(next[x]) then
+        stop := true;
+      else
+        x := next[x];
+      endif;
+      steps := steps + 1;
+    endwhile;
+  endif;
+  for s: slotnum_t do
+    if ctx[p].slot[s].used then
+      x := ctx[p].slot[s].chain.head;
+      stop := false;
+      steps := 0;
+      while !stop & steps <= NCELL do
+        if x = c then return true; endif;
+        if x = ctx[p].slot[s].chain.tail | isundefined(next[x]) then
+          stop := true;
+        else
+          x := next[x];
+        endif;
+        steps := steps + 1;
+      endwhile;
+    endif;
+  endfor;
+  return false;
+end;
+
 -- a copy of (p, s) is still in the network or the buffer
 function copy_alive(p: pw_t; s: seq_t): boolean;
 begin
@@ -348,6 +408,31 @@ begin
     endif;
   endfor;
   return false;
+end;
+
+-- a copy of (p, s) keeps the far end from sending s + HALF; without the lap
+-- bound, copies held by a context do not
+function half_alive(p: pw_t; s: seq_t): boolean;
+begin
+  if net_alive(p, s) then return true; endif;
+  for c: cell_t do
+    if !free[c] then
+      if tag[c].pw = p & tag[c].seq = s & (LAP_BOUND | !in_context(p, c)) then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- Without the lap bound, a packet beyond the window is not lost. In the engine
+-- this stands for the 32,759 numbers beyond the window, of which one must
+-- arrive, while here it is one number.
+function must_arrive(pk: packet_t): boolean;
+var d: dist_t;
+begin
+  d := dist(pk.seq, expected[pk.pw]);
+  return !LAP_BOUND & d > WINDOW & d < HALF;
 end;
 
 -- numbers only ever meet as differences, so each pw's numbers are turned to
@@ -432,10 +517,37 @@ var d: dist_t;
 begin
   p := pk.pw;
   d := dist(pk.seq, expected[p]);
-  if d > WINDOW & d < HALF & !ctx[p].open then d := 0; endif;
+  if d > WINDOW & d < HALF & (!ctx[p].open | FAR_ENDS_CONTEXT) then d := 0; endif;
   if d != 0 | pk.len = 0 then return false; endif;
   if pk.err & !(pk.frg = WHOLE & !ctx[p].open) then return false; endif;
   return free_count() < pk.len & reader_has_work();
+end;
+
+-- gives up the gap at the expected number: the partial frame is freed, the
+-- expected number moves to the first held packet and held packets are joined
+procedure skip_gap(p: pw_t);
+var n: dist_t;
+begin
+  if ctx[p].partial.used then free_chain(ctx[p].partial); endif;
+  n := 0;
+  for s: slotnum_t do
+    if n = 0 & ctx[p].slot[s].used then n := s; endif;
+  endfor;
+  if n > 0 then
+    shift_slots(p, n - 1);
+    expected[p] := seq_plus(expected[p], n - 1);
+    advance(p);
+  endif;
+  close_if_empty(p);
+end;
+
+-- ends the context as expiries would, one gap after another
+procedure give_up(p: pw_t);
+begin
+  for k: 1..WINDOW + 1 do
+    if ctx[p].open then skip_gap(p); endif;
+  endfor;
+  assert !ctx[p].open "context left open after it was given up";
 end;
 
 procedure arrive(pk: packet_t);
@@ -443,23 +555,26 @@ var p: pw_t;
 var d: dist_t;
 var ch: chain_t;
 var nfree: count_t;
+var was_open: boolean;
 begin
   p := pk.pw;
   d := dist(pk.seq, expected[p]);
-  nfree := free_count();
+  was_open := ctx[p].open;
   undefine ch;
   ch.used := false;
 
-  -- resynchronise
-  if d > WINDOW & d < HALF & !ctx[p].open then
+  -- resynchronise, after giving up an open context
+  if d > WINDOW & d < HALF & (!was_open | FAR_ENDS_CONTEXT) then
+    if was_open then give_up(p); endif;
     expected[p] := pk.seq;
     d := 0;
   endif;
+  nfree := free_count();
 
   if d = 0 then
     if pk.err then
       -- cut-through frame already on its way: finish it aborted
-      if pk.frg = WHOLE & pk.len > 0 & !ctx[p].open then
+      if pk.frg = WHOLE & pk.len > 0 & !was_open then
         if nfree >= pk.len then
           alloc_chain(pk, ch);
           push_cq(p, ch, true);
@@ -473,6 +588,13 @@ begin
     if pk.len = 0 then
       if pk.frg != WHOLE then error "runt fragment"; endif;
       place(p, WHOLE, ch);
+      advance(p);
+      return;
+    endif;
+
+    -- kept out of the reserve: dropped as if it found no cell
+    if keeps_reserve(pk) & nfree < pk.len + RESERVE then
+      if ctx[p].partial.used then free_chain(ctx[p].partial); endif;
       advance(p);
       return;
     endif;
@@ -675,7 +797,7 @@ ruleset p: pw_t; frg: frg_t; len: len_t; err: boolean do
   rule "send"
     net_count < NETSIZE
     & !copy_alive(p, send_next[p])
-    & !copy_alive(p, seq_plus(send_next[p], HALF))
+    & !half_alive(p, seq_plus(send_next[p], HALF))
     & (send_frag[p] = 0 -> (frg = WHOLE | frg = FIRST))
     & (send_frag[p] != 0 -> (frg = LAST | (frg = MIDDLE & send_frag[p] < MAXFRAG - 1)))
     & (len = 0 -> (frg = WHOLE & RUNTS))
@@ -705,7 +827,7 @@ endruleset;
 -- network
 ruleset i: netnum_t do
   rule "lose"
-    i < net_count
+    i < net_count & !must_arrive(net[i])
   ==>
   begin
     net_remove(i);
@@ -733,24 +855,14 @@ ruleset i: netnum_t do
   end;
 endruleset;
 
--- ager: a context may expire at any time
+-- ager: a context may expire at any time; without the lap bound it never
+-- does, as with a timeout longer than a lap
 ruleset p: pw_t do
   rule "timeout"
-    ctx[p].open
+    ctx[p].open & LAP_BOUND
   ==>
-  var n: dist_t;
   begin
-    if ctx[p].partial.used then free_chain(ctx[p].partial); endif;
-    n := 0;
-    for s: slotnum_t do
-      if n = 0 & ctx[p].slot[s].used then n := s; endif;
-    endfor;
-    if n > 0 then
-      shift_slots(p, n - 1);
-      expected[p] := seq_plus(expected[p], n - 1);
-      advance(p);
-    endif;
-    close_if_empty(p);
+    skip_gap(p);
     normalise();
   end;
 endruleset;
