@@ -271,12 +271,34 @@ class Reassembly:
             ctx = self.contexts.get(pw)
         self._close_if_empty(pw)
 
-    def packet(self, p):
-        out = self._packet(p)
+    def _give_up(self, pw, out):
+        """Ends the context of pw as repeated expiries would, until it holds nothing."""
+        ctx = self.contexts.get(pw)
+        while ctx is not None and ctx.held:
+            ctx.partial = None
+            exp = self.expected(pw)
+            nxt = min(ctx.held, key=lambda s: (s - exp) % SEQ_MOD)
+            self.set_expected(pw, nxt)
+            self._join(pw, out)
+            ctx = self.contexts.get(pw)
+        self.contexts.pop(pw, None)
+
+    def _starved(self, p, out):
+        """An in-order packet dropped for lack of cells: its number is consumed."""
+        self.counters.add("rx_drop_nobuf")
+        ctx = self.contexts.get(p.pw)
+        if ctx is not None:
+            ctx.partial = None
+        self.set_expected(p.pw, p.seq + 1)
+        self._join(p.pw, out)
+
+    def packet(self, p, reserve_drop=False):
+        """reserve_drop: the packet met the reserve while it was written (the caller times it)."""
+        out = self._packet(p, reserve_drop)
         self.recent.add(p.pw)
         return out
 
-    def _packet(self, p):
+    def _packet(self, p, reserve_drop=False):
         out = []
         if p.plen < 1 or p.nibble != 0:
             self.counters.add("rx_drop_hdr")
@@ -296,7 +318,7 @@ class Reassembly:
             return out
         if d > WINDOW and ctx is not None:
             self.counters.add("rx_drop_window")
-            return out
+            self._give_up(p.pw, out)
         if d > WINDOW:
             self.counters.add("rx_resync")
             self.set_expected(p.pw, p.seq)
@@ -331,6 +353,12 @@ class Reassembly:
                     self.counters.add("ac_tx_frames")
                 out.append(Frame(p.pw, merge_segments([p]), True, flags, [p]))
                 self.set_expected(p.pw, p.seq + 1)
+            return out
+        if reserve_drop:
+            # first and middle fragments stay out of the reserve while packets are held
+            assert p.frg in (FRG_FIRST, FRG_MIDDLE), p
+            assert any(c.held for c in self.contexts.values()), p
+            self._starved(p, out)
             return out
         self._in_order(p, out)
         if candidate and out:
