@@ -7,7 +7,11 @@ Each finding is a fault shown with a concrete failing case. Findings R1 to R11
 come from the review of the first plan, and S1 to S5 from a second review of
 the plan with those fixes. M1 and M2 are holes in the reassembly rules that
 the protocol models found. I1 to I14 are faults that showed when the units
-were integrated and run on the testbench and through the flow. The
+were integrated and run on the testbench and through the flow. F1 to F7
+came out of a reading of the first signed-off hand-off (README, documents,
+run records, constraints, flow scripts and layout picture), after the RTL
+freeze at ``e77cd66``. Each RTL change after the freeze names its finding,
+and its test was run on the RTL before the change as well as after it. The
 specification and the interface specification include every fix.
 
 Bench runs are named by their ``+test`` argument. The twelve runs
@@ -229,22 +233,16 @@ of the sign-off command are recorded in runs/.
        the next packet 0 arrives, and the eight frames of the previous lap
        are delivered behind it.
      - high
-     - Open. Either T8 is limited to 60 ticks and 0 no longer means 256, or a
-       window drop on an open context counts toward its timeout. The
-       interface specification states the limit on the timeout.
-     - Messages model, before its far end was bound by the limit. No bench
-       case yet
+     - Fixed after the RTL freeze, see F2.
+     - See F2
    * - M2
      - Pseudowires 1 to 3 hold packets behind their gaps and leave exactly
        the reserve free. An in-order first fragment of pseudowire 4 takes
        the reserve, and pseudowire 1's gap packet then finds no cell with
        the reader idle and is dropped as ``rx_drop_nobuf``.
      - medium
-     - Open. The reserve would be kept for in-order packets of contexts that
-       hold out-of-order packets, with other in-order packets treated like
-       held ones for the reserve.
-     - Messages model configuration gap_closer_drop shows it. No bench case
-       yet
+     - Fixed after the RTL freeze, see F3.
+     - See F3
    * - I1
      - The clk_ac synchronizer takes up to four clk_ac cycles to close the
        AC ports, and the core entered reset from its own synchronizer after a
@@ -386,5 +384,106 @@ of the sign-off command are recorded in runs/.
      - ``make xcheck``: failed on the RTL (7 errors) and the routed netlist
        of ``751c5b8`` (13 errors); with the clear it passes on both, 0
        errors
+
+   * - F1
+     - The rate depended on the core reset's release phase. The core reset
+       cleared the buffer manager's two-bit slot counter, while no reset
+       moves the divider phase. A release of ``rst_core_n`` one or three
+       clk_core cycles later than the bench's left every slot one cycle off
+       the clk_psn edges, the second half of each cell fell into the
+       reader's slot, PSN ingress fell to 268.54 Gb/s and the first-beat
+       latency rose to 26 cycles. The goal figures came from one release
+       phase only.
+     - high
+     - The core reset loads the slot counter from the divider phase instead
+       of clearing it, so a slot starts at every clk_psn edge whatever the
+       release phase (specification, section Slots). A ``div_sync`` that
+       moves the phase by one or three cycles without a core reset still
+       leaves the slots one cycle off until the next core reset.
+     - ``+test=workload`` measures 1,200 clk_psn cycles after a core release
+       at each of the four clk_core phases of a clk_ac period and reports the
+       worst; ``+test=latency`` repeats its frames after each. On
+       ``e77cd66``: 270.46 Gb/s ingress at phases 1 and 3 (fail), latency
+       26. After the change: 272.05 Gb/s both ways at every phase and 24
+       cycles, pass
+   * - F2
+     - Protocol hole M1 was closed only by a limit on the timeout. While a
+       context was open with its gap packet lost, every later packet 9 to
+       32,767 ahead was a window drop until the timeout, up to 247 us of
+       the pseudowire's traffic, and with T8 = 0 the context could outlive
+       a lap and deliver the previous lap's held frames behind the next
+       lap's packet.
+     - high
+     - A packet 9 to 32,767 ahead of an open context gives the context up as
+       repeated expiries would: every gap is skipped, complete frames behind
+       them are delivered in order and partial frames are freed. The context
+       counts once in ``rx_drop_window``, and the packet is then taken as a
+       resynchronisation (``rx_resync``). The packet waits in one register
+       while the context drains. The limit on the timeout is lifted. A lap
+       is still possible if all 32,759 numbers beyond the window are lost,
+       or arrive more than half a lap late, while the context is open
+       (interface specification, section Timeout).
+     - ``+test=reorder`` notes 12 (the lap: far packets 9, 20000, 40000,
+       60000 and 65535, then 0) and 13 (two gaps, a partial frame at the
+       gap, an errored far packet); reassembly_tb.sv drops test; messages
+       model configuration ``messages_lap``, whose variant
+       ``naive_window_drop`` with the old rule fails. On ``e77cd66`` note
+       12 delivers the next lap's frame ahead of eight stale frames (fail).
+       After the change: pass
+   * - F3
+     - Protocol hole M2. Pseudowires hold 472 cells behind their lost
+       packets, an in-order first fragment of another pseudowire takes 23
+       of the 40 free cells, and the gap packet of the first pseudowire then
+       finds no cell with the reader idle and is dropped as
+       ``rx_drop_nobuf``.
+     - medium
+     - While any context holds out-of-order packets, an in-order first or
+       middle fragment at whose beats the free count falls below RESERVE + 4
+       is dropped as ``rx_drop_nobuf``, its number consumed and its partial
+       frame freed. Whole frames, last fragments and frames in cut-through
+       may still use the reserve, because the reader returns their cells.
+       With nothing held, fragments wait for cells as before, so a stalled
+       AC port still gives back-pressure.
+     - ``+test=reorder`` note 14; rx_buffer_tb.sv; messages model
+       configuration ``messages_two_pw`` with GAP_CLOSER_CHECK, whose
+       variant ``gap_closer_drop`` with the shared reserve fails. On
+       ``e77cd66`` note 14 loses the gap packet (fail). After the change:
+       pass
+   * - F4
+     - Mutant 14 (``core_rst_q`` no longer holds itself in pwfr_clock_reset)
+       survived, because no run timed a register access into the only
+       window where a port opens inside the core reset: ``rst_ac_n``
+       released so that ``rst_core_n`` falls after the third clk_ac edge
+       that samples the release, with ``rst_psn_n`` low.
+     - low
+     - No RTL change: the design keeps the core in reset through that window.
+       The bench gained notes 15 to 17 of ``+test=ahb_resets``, which build
+       the window, stretch the open clk_ac cycle with ``div_sync``, and issue
+       a RESERVE write whose request reaches the core side 3 to 8 cycles
+       after the fall. The write must wait for the release and then read back.
+     - +test=ahb_resets: pass on the RTL; mutant 14 fails all three notes.
+       The sign-off command's mutants after F1 to F3: 30 of 30 and 20 of 20
+   * - F5
+     - One quantity had three figures: clk_core insertion was 339.2 ps in the
+       README, 319.5 ps in the sign-off record and about 326 ps in the
+       integration notes, from different runs and methods.
+     - low
+     - The integration notes give each insertion figure with its run and
+       method, and say what the timing models carry.
+     - Integration notes, section Clocks and resets, from the run RUN_F5
+   * - F6
+     - The layout picture has an empty region of about 40 by 60 um east of
+       the payload array at mid-height.
+     - low
+     - RESULT_F6
+     - RUN_F6
+   * - F7
+     - The static IR figure is an upper bound. The analysis adds each macro's
+       stated power to its Liberty power at the workload's activity, which
+       gives 125.7 mW of macros where the requirements state 58.5 mW.
+     - low
+     - Stated in the specification, section Power grid, and in the
+       integration notes. The grid is not changed.
+     - RESULT_F7
 
 The runs of the flow are recorded in runs/.
