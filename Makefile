@@ -124,14 +124,17 @@ picture: doc/layout.png
 # density and routing-demand maps
 # `make maps` draws the routed layout's placement density, its routing demand estimated from
 # the placed nets, and the registers of each unit in its own colour (in the order of
-# MAPS_UNITS), into build/route/maps-*.png.
+# MAPS_UNITS), into build/route/maps-*.png, a third of the drawing's size to keep them small.
 MAPS_UNITS := u_ac_rx.* u_ac_tx.* u_fragmenter.* u_buffer_manager.* u_reassembly.* u_psn_rx.* u_psn_tx.*
-$(ROUTE_DIR)/maps-units.png: $(ROUTE_DIR)/figures.txt flow/maps.tcl
+$(ROUTE_DIR)/maps-units.png: $(ROUTE_DIR)/figures.txt flow/maps.tcl scripts/shrink_picture.py
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(ROUTE_DIR)/$(TOP).def MAPS_PREFIX=$(abspath $(ROUTE_DIR))/maps- \
-	PICTURE_WIDTH=900 MAPS_UNITS="$(MAPS_UNITS)" \
+	PICTURE_WIDTH=1200 MAPS_UNITS="$(MAPS_UNITS)" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/maps.tcl > $(ROUTE_DIR)/maps.log 2>&1 \
 		|| { tail -20 $(ROUTE_DIR)/maps.log; exit 1; }
-	@for map in density rudy units; do test -s $(ROUTE_DIR)/maps-$$map.png || { echo "no $$map map"; exit 1; }; done
+	for map in density rudy units; do \
+		$(PYTHON) scripts/shrink_picture.py --factor 3 $(ROUTE_DIR)/maps-$$map.ppm $(ROUTE_DIR)/maps-$$map.png || exit 1; \
+		rm -f $(ROUTE_DIR)/maps-$$map.ppm; \
+	done
 
 maps: $(ROUTE_DIR)/maps-units.png
 

@@ -22,13 +22,13 @@ proc draw_maps {} {
     plain_view
     gui::set_heatmap Placement ShowLegend 1
     gui::set_display_controls "Heat Maps/Placement Density" visible true
-    save_image -width $width ${prefix}density.png
+    save_image -width $width ${prefix}density.ppm
     gui::set_display_controls "Heat Maps/Placement Density" visible false
 
     # routing demand estimated from the placed nets
     gui::set_heatmap RUDY ShowLegend 1
     gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
-    save_image -width $width ${prefix}rudy.png
+    save_image -width $width ${prefix}rudy.ppm
     gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible false
 
     # registers by unit, one colour a group
@@ -38,7 +38,7 @@ proc draw_maps {} {
         select -type Inst -name $pattern -highlight $group
         incr group
     }
-    save_image -width $width ${prefix}units.png
+    save_image -width $width ${prefix}units.ppm
 }
 
 gui::show draw_maps false
