@@ -746,9 +746,9 @@ to ``scan_out[i]``. These flip-flops stay out of the chains:
 * the enable register of the always-open gates, which would stop its clock if
   a 0 were shifted into it.
 
-The routed layout of the frozen RTL (commit ``e77cd66``) has 22,459 scan
-flip-flops in chains of 1,403 or 1,404, 0.07% apart, so a pattern load takes 1,404 shift cycles,
-14.0 us. The scan shift simulation (``make scan-sim``) shifts a pseudo-random
+The routed layout of the RTL with the findings F1 to F3 of the design review
+fixed has 22,573 scan flip-flops in chains of 1,410 or 1,411, 0.07% apart, so
+a pattern load takes 1,411 shift cycles, 14.1 us. The scan shift simulation (``make scan-sim``) shifts a pseudo-random
 pattern through all 16 chains of the routed netlist and checks each scan
 output against its input delayed by the traced chain length: it passes. Scan
 shift overwrites the divider phase counter, which is in the chains. A
@@ -916,9 +916,10 @@ Outline
 The outline was derived from the synthesized netlist up to the RTL freeze and
 is fixed since then: the flow is given the core of 218.862 by 273.51 um, so
 that a later RTL change moves the utilization and not the die. The die, with
-its margins, is 221.022 by 275.67 um (60,929 um2, within the specification's
-limit of 61,400 um2). The derivation below is how the frozen size was found,
-and the flow still applies it when no frozen size is given. The cell area is increased by the growth of each flip-flop to its scan twin and by
+its margins, is 221.022 by 275.67 um (60,929 um2, within the limit of
+61,400 um2). The derivation below is how the frozen size was found,
+and the flow still applies it when no frozen size is given. The cell area
+is increased by the growth of each flip-flop to its scan twin and by
 an allowance of 12% for hold, port, tree and repair buffers, the macros are
 added, and the sum is divided by the utilization of 54%. The core is a
 rectangle 1.25 times as tall as it is wide, rounded to whole sites and rows,
@@ -1115,12 +1116,12 @@ worst path                                          about 5 mV
 The built grid has straps on M5 to M7 that the plan did not have, which
 shorten the rail segments, and sparser M8 and M9 straps, which lengthen the
 mesh paths. The estimate has not been redone for it. The sign-off command's
-analysis of the routed layout, fed at the M9 straps, gives 2.80% (19.6 mV)
-at 174.9 mW, of which the macros take 125.7 mW, in the run of record Sign-off
-from a clean checkout. That is four times the estimate above, because the
-standard cells take about 49 mW rather than 20, and because the analysis
+analysis of the routed layout, fed at the M9 straps, gives 2.78% (19.5 mV)
+at 169.9 mW, of which the macros take 124.9 mW, in the run of record Closure of
+the review findings. That is four times the estimate above, because the
+standard cells take about 45 mW rather than 20, and because the analysis
 counts the macros twice. For each macro it adds the stated figure (4 or
 1.5 mW, 58.5 mW in all) to the power that the macro's Liberty view gives at
-the workload's activity, so the macros draw 125.7 mW in the analysis against
+the workload's activity, so the macros draw 124.9 mW in the analysis against
 the 58.5 mW stated. The analysed drop is therefore an upper bound, and the
 grid is not changed for it.
