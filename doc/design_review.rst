@@ -470,20 +470,32 @@ of the sign-off command are recorded in runs/.
      - low
      - The integration notes give each insertion figure with its run and
        method, and say what the timing models carry.
-     - Integration notes, section Clocks and resets, from the run RUN_F5
+     - Integration notes, section Clocks and resets: the latest clock pin
+       (``make clock-tree``, no derates), the spread, and the mean at the
+       port registers (sign-off clocks check), all from the run of record
+       Closure of the review findings
    * - F6
      - The layout picture has an empty region of about 40 by 60 um east of
        the payload array at mid-height.
      - low
-     - RESULT_F6
-     - RUN_F6
+     - The region is the free area of the 54% utilization where no unit's
+       connections pull cells: the AC transmit logic goes to the south half
+       of the east edge, where its pins are, the AC receive logic and
+       fragmenter to the north half, and the reader stays beside the array.
+       No blockage, halo or macro of the floorplan lies there, so the outline
+       is kept.
+     - ``make maps`` (density, estimated routing demand and registers by
+       unit) and cell counts in 10 um squares, run of record Closure of the
+       review findings
    * - F7
      - The static IR figure is an upper bound. The analysis adds each macro's
        stated power to its Liberty power at the workload's activity, which
-       gives 125.7 mW of macros where the requirements state 58.5 mW.
+       gave 125.7 mW of macros where the requirements state 58.5 mW.
      - low
      - Stated in the specification, section Power grid, and in the
        integration notes. The grid is not changed.
-     - RESULT_F7
+     - Specification, section Power grid, and integration notes, section
+       Placement and supply, from the run of record Closure of the review
+       findings (2.78%, macros 124.9 mW)
 
 The runs of the flow are recorded in runs/.

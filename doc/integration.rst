@@ -5,8 +5,8 @@ Azha-PWFR integration notes
 The block ``pwfr`` is one flat level, placed on the chip as a hard macro of
 221.022 by 275.67 um. ``make views`` writes its hand-off views into
 ``build/views/`` from the routed layout. The figures in this document are from
-the views of the layout that ``make route`` builds from commit ``e77cd66``'s
-RTL (112,049 cells).
+the layout that ``make route`` builds at commit ``1bbc03c`` (113,359 cells) and
+its views, in the run of record Closure of the review findings.
 
 Views
 =====
@@ -18,6 +18,8 @@ pwfr.gds           the routed layout, merged with the cells and macros
 pwfr.lef           abstract with pins, supply straps and obstructions
 pwfr_ss.lib        timing model of mode func at SS, library ``pwfr_ss``
 pwfr_ff.lib        timing model of mode func at FF, library ``pwfr_ff``
+pwfr_shift_ss.lib  timing model of mode shift at SS, library ``pwfr_shift_ss``
+pwfr_shift_ff.lib  timing model of mode shift at FF, library ``pwfr_shift_ff``
 pwfr.v             routed netlist, with the scan chains
 pwfr.spef          parasitics of the routed layout
 pwfr.def           the routed layout in DEF
@@ -26,20 +28,32 @@ pwfr_shift.sdc     constraints of mode shift
 pins/\*.txt        pin order of the west, north, east and south edges
 ================== =========================================================
 
-Each timing model is written with only its own corner's libraries loaded,
-with propagated clocks and the extracted wires, from the func constraints
-without their ``set_driving_cell`` lines, so the top applies its own drivers.
+Each timing model is written in a session of its own, with only its own
+corner's libraries loaded, with propagated clocks and the extracted wires,
+from its mode's constraints without their ``set_driving_cell`` lines, so the
+top applies its own drivers.
 With both corners loaded, the FF model took the SS minimum period of clk_core
 (907 ps for 566 ps). The model writer leaves out exceptions given with
 ``-through`` or ``-to``. These are the hclk crossings' maximum delays and
 false hold paths, which lie between registers inside the block. There is no
-model of mode shift and none at TT.
+model at TT. The models of mode shift hold ``test_mode`` and ``scan_en`` at 1
+and time every port on the 100 MHz scan clock at ``clk_core``, as the shift
+constraints do.
 
-``make views-check`` compares the ports of the abstract, both models and the
-netlist's top module (54 ports, 3,290 bits), looks for arcs of clk_core and
-hclk in both models, and checks that the FF model is faster than the SS one.
-Clock to ``ac_rx_ready`` takes 627.8 ps at SS and 355.7 ps at FF, and the
-minimum period of clk_core is 906.7 ps at SS and 566.5 ps at FF.
+The reset inputs carry setup checks against clk_core only. The constraints
+bound each reset input to the first stage of its synchronizers with a maximum
+delay of one clk_core period and set no hold check, so the models hold no
+hold arc and no minimum pulse width for them. The minimum asserted times are
+those of the interface specification, section Resets, and the top must meet
+them itself.
+
+``make views-check`` compares the ports of the abstract, the four models and
+the netlist's top module (54 ports, 3,290 bits), looks for arcs of clk_core
+and hclk in the func models and of clk_core in the shift models, and checks
+that each FF model is faster than its SS twin. Clock to ``ac_rx_ready`` takes
+563.4 ps at SS and 326.7 ps at FF in both modes. The minimum period of
+clk_core is 919.9 ps at SS and 548.1 ps at FF in mode func, and 1,540.3 ps
+and 926.6 ps in mode shift.
 
 Placement and supply
 ====================
@@ -53,10 +67,10 @@ to M9 over the whole block, so the top routes nothing across it.
 The supply pins are ten VDD and ten VSS straps on M9, 1.6 um wide, running
 the height of the block at 21.6 um per net. The top connects its grid to
 them. The block's static drop was analysed with its M9 straps as ideal
-sources and used 2.80% of the 3% per rail of the requirements, so the top's
-grid down to these straps has 0.2% left unless the budget is shared out
+sources and used 2.78% of the 3% per rail of the requirements, so the top's
+grid down to these straps has 0.22% left unless the budget is shared out
 again. That figure is an upper bound: the analysis adds each macro's stated
-power to the power of its Liberty view, so the macros draw 125.7 mW in it
+power to the power of its Liberty view, so the macros draw 124.9 mW in it
 against the 58.5 mW that the requirements state (specification, section
 Power grid).
 
@@ -76,9 +90,35 @@ div_sync     pulse       from the chip clock controller, sets the phase of the
 The PSN ports are timed on clk_psn (531.25 MHz) and the AC ports on clk_ac
 (265.625 MHz), each from the divider inside the block. A neighbour that
 clocks these ports on its own divided clock must start its divider from the
-same ``div_sync`` pulse. The insertion delay inside the block is about 326 ps
-on clk_core and 315 ps on the divided clocks at SS, and the timing models
-carry it, so the top balances its clock tree to the models' clock pins.
+same ``div_sync`` pulse.
+
+The insertion delay inside the block is given in three ways, which measure
+different things. All figures below are at SS, from ``make signoff`` on the
+layout of commit ``1bbc03c``.
+
+======================================== ========================= ==========================================
+figure                                   clk_core, clk_psn, clk_ac method
+======================================== ========================= ==========================================
+latest clock pin                         324.6, 320.5, 313.8 ps    ``make clock-tree``: propagated clocks,
+                                                                   extracted wires, OCV derates taken off,
+                                                                   late arrival at every register and memory
+                                                                   clock pin. The clk_core figure is a
+                                                                   context register file's clock pin
+earliest to latest (skew in a domain)    43.2, 25.2, 27.5 ps       ``make clock-tree``, as above
+mean at the port registers               303.6, 311.2, 302.1 ps    sign-off clocks check: mean arrival at the
+                                                                   registers that ports reach. At each pin
+                                                                   it names, its arrival lies between the
+                                                                   early and late arrivals of
+                                                                   ``make clock-tree`` (293.6 ps against
+                                                                   283.0 and 301.6 ps), so it carries no
+                                                                   derate either
+======================================== ========================= ==========================================
+
+The timing models carry no separate latency figure. Each arc from clk_core
+holds the propagated arrival at the register that it starts or ends at,
+computed with the 5% OCV derates of the mode's constraints, so the top
+balances its tree to the models' ``clk_core`` pin and adds nothing for the
+block's own tree.
 
 The four resets ``rst_core_n``, ``rst_psn_n``, ``rst_ac_n`` and ``hresetn``
 are asynchronous and active low, and are synchronized inside the block. Their
@@ -91,9 +131,28 @@ Test
 In mode shift ``test_mode`` and ``scan_en`` are 1, and the scan clock
 (100 MHz) enters on ``clk_core``. It reaches every flip-flop through the open
 clock gates and the hclk mux, so ``hclk`` is not used in test. The 16 chains
-run from ``scan_in[i]`` to ``scan_out[i]`` and hold 1,403 or 1,404 scan
+run from ``scan_in[i]`` to ``scan_out[i]`` and hold 1,410 or 1,411 scan
 flip-flops each. ``make scan-sim`` flushes a pattern through every chain of
 the routed netlist. Scan shift overwrites the divider phase, so a
 ``div_sync`` pulse is required after test mode before ``rst_core_n`` is
 released, as at power-up (interface specification, section Divider
 alignment).
+
+Known limitations
+=================
+
+* A ``div_sync`` pulse that moves the divider phase by one or three clk_core
+  cycles without a following release of ``rst_core_n`` leaves the buffer's
+  slots one cycle off the clk_psn edges, and PSN ingress stays below
+  272 Gb/s until the next release (interface specification, section Divider
+  alignment). The chip clock controller should send ``div_sync`` before
+  releasing ``rst_core_n``.
+* A context can outlive a sequence lap only if every one of the 32,759
+  numbers beyond its window is lost while it is open (interface
+  specification, section Timeout).
+* The memories have typical timing views only. Their paths are timed with
+  twice the cell derate at SS and FF, and the sign-off command marks them as
+  estimates. The power and IR figures of the macros are estimates as well.
+* The timing models leave out exceptions given with ``-through`` or ``-to``,
+  hold no hold arcs or pulse widths for the reset inputs, and exist at SS and
+  FF only.

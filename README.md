@@ -12,59 +12,63 @@ and a 256-bit core datapath that carries one beat per cycle in each direction.
 
 ## Targets and results
 
-The figures below are from `make signoff` run as one command in a clean checkout of commit
-`ad195f2` (RTL frozen at `e77cd66`), which rebuilt the layout and ended SIGNOFF PASS
-([runs/clean-checkout-signoff.rst](runs/clean-checkout-signoff.rst)), except where the last
-column names another source. The same run's own checks all passed except the scan fault
-injection, which could not spoil this layout's netlist and was mended in `978918f`. The picture
-is drawn by `make picture` from the same layout.
+The figures below are from `make signoff` run in the working build at commit `1bbc03c`
+(RTL with the design review's findings F1 to F3 fixed, on the outline frozen with the RTL
+at `e77cd66`), which rebuilt the layout and ended SIGNOFF PASS with every own check passing
+([runs/review-closure.rst](runs/review-closure.rst)), except where the last column names
+another source. The same command from a clean checkout of `5af79d3`, whose design sources are the same, is
+reported in the status below. The picture is drawn by `make picture` from the same
+layout.
 
 | target | requirement | measured | from |
 |---|---|---|---|
-| PSN ingress rate | at least 272 Gb/s | 272.05 Gb/s | bench `+test=workload` |
-| PSN egress rate | at least 272 Gb/s | 272.05 Gb/s | bench `+test=workload` |
-| first-beat latency | at most 26 core cycles | 24 cycles | bench `+test=latency` |
-| setup, both modes | no negative slack at SS, TT, FF | +44.2 ps worst (func, SS) | sign-off slack |
-| hold, both modes | no negative slack at SS, TT, FF | +10.4 ps worst (FF) | sign-off slack |
+| PSN ingress rate | at least 272 Gb/s | 272.05 Gb/s, worst of four core release phases | bench `+test=workload` |
+| PSN egress rate | at least 272 Gb/s | 272.05 Gb/s, worst of four core release phases | bench `+test=workload` |
+| first-beat latency | at most 26 core cycles | 24 cycles, worst over release and clk_ac phases | bench `+test=latency` |
+| setup, both modes | no negative slack at SS, TT, FF | +30.2 ps worst (func, SS) | sign-off slack |
+| hold, both modes | no negative slack at SS, TT, FF | +12.0 ps worst (FF) | sign-off slack |
 | slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical |
-| insertion delay | clk_core 350 ps, divided clocks 420 ps | 339.2, 332.1, 339.3 ps at SS | `make clock-tree` (no derates) |
-| skew within a domain | 80 ps | 46.5, 26.5, 38.2 ps at SS | `make clock-tree` |
-| skew at crossing registers | 80 ps | 31.3 ps (clk_psn), 38.9 ps (clk_ac) at SS | `make clock-tree` |
-| idle power | at most 15% of full load, standard cells at TT | 1.2% (0.718 of 60.121 mW) | `make idle-power` |
-| SLVT share | at most 25% of cells | 1.04% (1,167 of 112,049) | `make layout-targets` |
-| utilization, outline | 54%, 1.25 tall to 1 wide | 54.41%; core 218.862 x 273.510 um (1.2497) | `make layout-targets` |
-| scan | 16 chains within 5% | 1,403 to 1,404 flops, 0.07% apart; shift passes | `make layout-targets`, `make scan-sim` |
-| static IR drop | 3% per rail | 2.80% (19.6 mV) | sign-off ir |
-| power | none | 174.9 mW at TT, macros 125.7 mW | sign-off power |
+| insertion delay | clk_core 350 ps, divided clocks 420 ps | latest pin 324.6, 320.5, 313.8 ps at SS | `make clock-tree` (no derates; other measures in the integration notes) |
+| skew within a domain | 80 ps | 43.2, 25.2, 27.5 ps at SS | `make clock-tree` |
+| skew at crossing registers | 80 ps | 38.3 ps (clk_psn), 28.9 ps (clk_ac) at SS | `make clock-tree` |
+| idle power | at most 15% of full load, standard cells at TT | 1.2% (0.713 of 60.219 mW) | `make idle-power` |
+| SLVT share | at most 25% of cells | 1.12% (1,273 of 113,359) | `make layout-targets` |
+| utilization, outline | 54%, 1.25 tall to 1 wide | 54.56%; core 218.862 x 273.510 um (1.2497), frozen | `make layout-targets` |
+| die area | at most 61,400 um2 | 60,929 um2 | sign-off goals |
+| scan | 16 chains within 5% | 1,410 to 1,411 flops, 0.07% apart; shift passes | `make layout-targets`, `make scan-sim` |
+| static IR drop | 3% per rail | 2.78% (19.5 mV), an upper bound (integration notes) | sign-off ir |
+| power | none | 169.9 mW at TT, macros 124.9 mW | sign-off power |
 | DRC, LVS, routing | clean | clean; 0 router violations | sign-off drc, lvs, routing |
 | coverage | 90% of lines and branches | 99.6% lines, 99.7% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 caught | 29 of 30, 20 of 20 | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 caught | 30 of 30, 20 of 20 | sign-off mutants |
 | gate-level simulation | bench on both netlists from random starts | 24 of 24 | sign-off gatesim |
-| no unknown control output after reset | four-state simulation | 0 errors on the routed netlist | `make xcheck` |
-| hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC, pin order | written; 54 ports (3,290 bits) agree in all | `make views-check`, on the layout of `d5f8e83` |
-| size | about 50,000 placed cells | 112,049 routed | flow |
+| no unknown control output after reset | four-state simulation | 0 errors on the RTL and the routed netlist | `make xcheck` |
+| hand-off views | GDS, LEF, SS and FF Liberty of both modes, netlist, SPEF, SDC, pin order | written; 54 ports (3,290 bits) agree in all | `make views-check` |
+| size | about 50,000 placed cells | 113,359 routed | flow |
 
 ## Status
 
 What is closed and what is open, as of the commit that last changed this file:
 
 - Closed: the RTL of every unit at full size with 19 macros and idle gates, frozen at
-  `e77cd66`; the specification, interface specification, integration notes and design
-  review table; the Murphi protocol models; the reference model and the self-checking bench
-  with twelve runs; scan with 16 chains; the clock trees, route, routed ECO and GDS with
-  both modes closed at every corner; `make signoff` from a clean checkout, whose sign-off
-  run ended SIGNOFF PASS; the project's own checks of the targets that the sign-off command
-  does not measure, each with spoiled inputs that fail; the hand-off views (`make views`);
-  coverage and mutants in CI. A second `make signoff` from a clean checkout of `9772a83`
-  passed as a whole (exit 0, SIGNOFF PASS with the record check).
-- Open: Mutant 14 (`core_rst_q` holding
-  itself) survives without a test, for the reason in
-  [runs/mutant-survivors.rst](runs/mutant-survivors.rst). The protocol-model holes M1 and M2
-  of the design review table have no fix in the RTL and no bench run; M1 is held by a limit
-  on the timeout in the interface specification. The throughput depends on the core
-  reset's phase to the divided clocks (a release one or three core cycles later than the
-  bench's gives 268.54 Gb/s). The cell count is about twice the plan's estimate. No open
-  item of the sign-off command is known, so `signoff/pending` is absent.
+  `e77cd66` and changed since only for the design review's findings F1 to F3 (rate at
+  every core release phase, the protocol holes M1 and M2); the specification, interface
+  specification, integration notes and design review table with F1 to F7; the Murphi
+  protocol models, now with the lap configuration; the reference model and the
+  self-checking bench with twelve runs, which catches every drawn mutant; scan with 16
+  chains; the clock trees, route, routed ECO and GDS on the frozen outline, with both modes
+  closed at every corner; the project's own checks of the targets that the sign-off command
+  does not measure, each with spoiled inputs that fail; the hand-off views with timing
+  models of both modes; coverage and mutants in CI.
+- Open: a `div_sync` that moves the divider phase by one or three core cycles without a
+  core reset lowers PSN ingress below 272 Gb/s (270.46 Gb/s in a trial run that is not part of
+  the bench) until the next release of `rst_core_n`
+  (interface specification, section Divider alignment). A context can still outlive a
+  sequence lap if every one of the 32,759 numbers beyond its window is lost while it is
+  open (interface specification, section Timeout). The cell count is about twice the
+  requirements' estimate of 50,000. The timing models leave out the exceptions given with
+  `-through` or `-to`, and there is none at TT. No open item of the sign-off command is
+  known, so `signoff/pending` is absent.
 - Not applicable: flat timing across a hierarchy, since the block is one flat level.
 
 ## Building and testing
@@ -88,6 +92,7 @@ checks on the placed layout.
 | `make signoff` | everything above from a clean checkout to GDS, the whole sign-off run and the own checks with their spoiled inputs; fails unless all pass (`SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`) |
 | `make views`, `make views-check` | hand-off views in `build/views/`, and their ports, clock arcs and corners compared |
 | `make picture` | `doc/layout.png` from the routed layout |
+| `make maps` | placement density, estimated routing demand and each unit's registers of the routed layout |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 
 Each stage is redone when the content of its inputs or its flow command line changes, not
