@@ -124,7 +124,19 @@ demand there is among the lowest of the core. The region is the free area of a 5
 left where no unit's connections pull cells. The floorplan has no blockage, halo or macro
 there, so the floorplan is not its cause, and the outline is kept.
 
-Not run
--------
+Clean checkout
+--------------
 
-``make signoff`` from a clean checkout of the landed commit is recorded in the README.
+``make signoff SIGNOFF_THREADS=5`` in a fresh clone of ``5af79d3`` rebuilt the same layout
+(its DEF identical to the working build's) and passed as a whole::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS pwfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own check layout-targets: LAYOUT_TARGETS PASS
+    own check clock-tree: CLOCK_TREE PASS
+    own check idle-power: PASS: idle standard-cell power is 1.2% of full load (limit 15%)
+    own check views-check: VIEWS_CHECK PASS
+
+The rebuild took 4 minutes, the whole sign-off run 74 and the own checks another 46, most
+of them in the idle-power runs on the routed netlist, since the workload now holds four
+release phases (28,231 core cycles).

@@ -14,10 +14,10 @@ and a 256-bit core datapath that carries one beat per cycle in each direction.
 
 The figures below are from `make signoff` run in the working build at commit `1bbc03c`
 (RTL with the design review's findings F1 to F3 fixed, on the outline frozen with the RTL
-at `e77cd66`), which rebuilt the layout and ended SIGNOFF PASS with every own check passing
+at `e77cd66`), which ended SIGNOFF PASS with every own check passing
 ([runs/review-closure.rst](runs/review-closure.rst)), except where the last column names
-another source. The same command from a clean checkout of `5af79d3`, whose design sources are the same, is
-reported in the status below. The picture is drawn by `make picture` from the same
+another source. The same command from a clean checkout of `5af79d3`, whose design
+sources are the same, is reported in the status below. The picture is drawn by `make picture` from the same
 layout.
 
 | target | requirement | measured | from |
@@ -61,14 +61,21 @@ What is closed and what is open, as of the commit that last changed this file:
   does not measure, each with spoiled inputs that fail; the hand-off views with timing
   models of both modes; coverage and mutants in CI.
 - Open: a `div_sync` that moves the divider phase by one or three core cycles without a
-  core reset lowers PSN ingress below 272 Gb/s (270.46 Gb/s in a trial run that is not part of
-  the bench) until the next release of `rst_core_n`
-  (interface specification, section Divider alignment). A context can still outlive a
+  core reset lowers PSN ingress below 272 Gb/s (270.46 Gb/s in a trial run that is not
+  part of the bench) until the next release of `rst_core_n` (interface specification,
+  section Divider alignment). A context can still outlive a
   sequence lap if every one of the 32,759 numbers beyond its window is lost while it is
   open (interface specification, section Timeout). The cell count is about twice the
   requirements' estimate of 50,000. The timing models leave out the exceptions given with
-  `-through` or `-to`, and there is none at TT. No open item of the sign-off command is
+  `-through` or `-to`, and there is none at TT. Notes 15 to 17 of the ahb_resets run
+  depend on the core reset's timing and reorder note 11 on the writer's and ager's, so both
+  must be rechecked after a change there. No open item of the sign-off command is
   known, so `signoff/pending` is absent.
+- Sign-off from a clean checkout: `make signoff` in a fresh clone of `5af79d3` rebuilt the
+  same layout (an identical DEF) and passed as a whole, with SIGNOFF PASS on 29 checks, the
+  record check against `runs/signoff.csv` included, and every own check and spoiled input
+  as expected (exit 0). CI (`bash .ci/run` with an empty HOME) passed on a clean clone of
+  `5af79d3`. The commits after it change only documents and run records.
 - Not applicable: flat timing across a hierarchy, since the block is one flat level.
 
 ## Building and testing
