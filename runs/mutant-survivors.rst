@@ -119,3 +119,32 @@ The run on bench ``4c450af`` was ``signoff run signoff/pwfr.toml --only
 bench,coverage,mutants -j 4`` on the RTL of ``6270816``. The remaining mutant of all
 modules, 9, is one that the command proves equivalent. The bench passed 16 of 16 items, and
 coverage stayed at 99.6% of lines and 99.7% of branches.
+
+Release bars
+------------
+
+At a release the idle-gate testbench no longer counts, and the top-level bench alone must
+catch the mutants. The trial of the release bars on the RTL of ``1bbc03c`` (record Release
+1.0 sign-off) passed with one survivor among all modules::
+
+    PASS  mutants      2 of 2 items passed, 2385 s
+            note: survivor 24 (all): rtl/pwfr_reset_sync.v:32: u_clock_reset.u_ac_reset.resetting inverted
+
+Mutant 24 keeps the AC side's awake register set whenever the AC reset is not in progress,
+so the AC branch never sleeps. Only power changes, which the idle-gate testbench saw at the
+ports and the top-level bench did not check. The interface specification states that a
+receive port holds ready low while its side sleeps, and that the engine sleeps at most 16
+clk_core cycles after it holds nothing. The idle run now checks, in its quiet window, that
+both receive ports hold ready low from 64 clk_core cycles on, which leaves room for the
+hold-off, the tail of the last register access and the port clocks (commit ``9a1ae42``).
+
+With mutant 24 applied by hand to the connection of ``u_ac_reset`` in a copy of the RTL,
+``signoff run signoff/pwfr.toml --only bench`` fails the idle run alone::
+
+    fail run/test=idle: BENCH FAIL: too many errors, after: ERROR at 873.7 ns (core edge 929): a receive port is ready 65 cycles into the idle time
+
+With the idle-gate testbench taken out of a scratch copy of the configuration,
+``signoff run signoff/pwfr.toml --only bench,coverage,mutants`` then gave 30 of 30 (mutant
+9 proved equivalent) and 20 of 20, with mutant 24 caught by the idle run. The bench passed
+16 of 16 items with unchanged figures, and coverage stayed at 99.6% of lines and 99.7% of
+branches.
