@@ -282,7 +282,7 @@ views-check-faults: $(VIEWS)
 # of the targets that the command does not measure, and fails if any of them fails. Only
 # SIGNOFF PASS counts: an open item on the pending list fails it too.
 SIGNOFF_THREADS ?= 4
-SIGNOFF_ARGS ?=
+SIGNOFF_ARGS ?= --release
 OWN_CHECKS := layout-targets layout-targets-faults clock-tree clock-tree-faults scan-sim scan-sim-faults xcheck \
 	idle-power idle-power-faults views-check views-check-faults
 

@@ -4,9 +4,10 @@ Azha-PWFR integration notes
 
 The block ``pwfr`` is one flat level, placed on the chip as a hard macro of
 221.022 by 275.67 um. ``make views`` writes its hand-off views into
-``build/views/`` from the routed layout. The figures in this document are from
-the layout that ``make route`` builds at commit ``1bbc03c`` (113,359 cells) and
-its views, in the run of record Closure of the review findings.
+``build/views/`` from the routed layout. This document describes release 1.0
+(tag ``v1.0``). Its figures are from the layout that ``make route`` builds from
+the release's sources (113,359 cells) and from its views, in the run of record
+Release 1.0 sign-off.
 
 Views
 =====
@@ -58,10 +59,26 @@ and 926.6 ps in mode shift.
 Placement and supply
 ====================
 
-Signal pins are on M4 and M6 along the west (PSN) and east (AC) edges, and on
-M5 and M7 along the north edge (AHB, clocks, resets, div_sync and test). The
-south edge has no pins. The pin-order files give the order along each edge,
-and the specification, section Pins, the pitches. The abstract obstructs M1
+Signal pins are spread evenly along three edges, alternating between two
+layers. The south edge has no pins. The pin-order files
+(``build/views/pins/``) list the ports along each edge from its first corner,
+and each bus is placed in bit order.
+
+====== ==================================== ====== ======= ==========
+edge   ports, from the first corner         pins   layers  pitch
+====== ==================================== ====== ======= ==========
+west   ``psn_rx_*``, then ``psn_tx_*``,     1,046  M4, M6  0.272 um
+       from the south
+east   ``ac_tx_*``, then ``ac_rx_*``,       2,106  M4, M6  0.135 um
+       from the south
+north  ``rst_psn_n``, ``hresetn``, AHB,     138    M5, M7  1.649 um
+       ``hclk``, ``clk_core``,
+       ``div_sync``, ``rst_core_n``,
+       ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``,
+       ``rst_ac_n``, from the west
+====== ==================================== ====== ======= ==========
+ The abstract obstructs M1
 to M9 over the whole block, so the top routes nothing across it.
 
 The supply pins are ten VDD and ten VSS straps on M9, 1.6 um wide, running
@@ -90,11 +107,18 @@ div_sync     pulse       from the chip clock controller, sets the phase of the
 The PSN ports are timed on clk_psn (531.25 MHz) and the AC ports on clk_ac
 (265.625 MHz), each from the divider inside the block. A neighbour that
 clocks these ports on its own divided clock must start its divider from the
-same ``div_sync`` pulse.
+same ``div_sync`` pulse. When ``div_sync`` is sampled high at clk_core edge
+*n*, clk_psn rises at edges *n* + 4 + 2\ *k* and clk_ac at edges
+*n* + 4 + 4\ *k*, and a neighbour's dividers must follow the same rule
+(interface specification, section Divider alignment). ``div_sync`` arrives
+with an input delay of 420 ps on clk_core. It is required once before the
+first release of ``rst_core_n`` and again after scan test. Later pulses must
+keep the phase, because a pulse that moves it by one or three clk_core cycles
+lowers PSN ingress until the next core reset (see Known limitations).
 
 The insertion delay inside the block is given in three ways, which measure
-different things. All figures below are at SS, from ``make signoff`` on the
-layout of commit ``1bbc03c``.
+different things. All figures below are at SS, from ``make signoff`` in the run
+of record Release 1.0 sign-off.
 
 ======================================== ========================= ==========================================
 figure                                   clk_core, clk_psn, clk_ac method
@@ -120,10 +144,22 @@ computed with the 5% OCV derates of the mode's constraints, so the top
 balances its tree to the models' ``clk_core`` pin and adds nothing for the
 block's own tree.
 
-The four resets ``rst_core_n``, ``rst_psn_n``, ``rst_ac_n`` and ``hresetn``
-are asynchronous and active low, and are synchronized inside the block. Their
-minimum lengths and what each one clears are given in the interface
-specification, section Resets.
+The four resets are asynchronous and active low, and are synchronized inside
+the block, assertion and release alike. What each one clears is given in the
+interface specification, section Resets, and its minimum asserted time is
+below.
+
+============ ============================== ==================================
+reset        clears                         minimum asserted time
+============ ============================== ==================================
+rst_core_n   core, ports, tables, counters  32 clk_core cycles
+rst_psn_n    PSN port logic                 32 clk_core cycles
+rst_ac_n     AC port logic                  32 clk_core cycles
+hresetn      AHB slave                      4 hclk cycles
+============ ============================== ==================================
+
+At power-up ``rst_core_n`` is asserted with clk_core running, and a
+``div_sync`` pulse must come at least 8 clk_core cycles before its release.
 
 Test
 ====

@@ -12,13 +12,12 @@ and a 256-bit core datapath that carries one beat per cycle in each direction.
 
 ## Targets and results
 
-The figures below are from `make signoff` run in the working build at commit `1bbc03c`
-(RTL with the design review's findings F1 to F3 fixed, on the outline frozen with the RTL
-at `e77cd66`), which ended SIGNOFF PASS with every own check passing
-([runs/review-closure.rst](runs/review-closure.rst)), except where the last column names
-another source. The same command from a clean checkout of `5af79d3`, whose design
-sources are the same, is reported in the status below. The picture is drawn by `make picture` from the same
-layout.
+Release 1.0 is the commit tagged `v1.0`. Every figure below is from the run Release 1.0
+sign-off ([runs/release-1.0.rst](runs/release-1.0.rst)): the sign-off command with its
+release bars and the project's own checks, on the layout that `make route` builds from the
+release's sources. `make signoff` from a clean checkout of `v1.0` repeats that run, and
+its record check holds the figures to `runs/signoff.csv`. The last column names the check
+that gave each figure. The picture is drawn by `make picture` from the same layout.
 
 | target | requirement | measured | from |
 |---|---|---|---|
@@ -33,13 +32,13 @@ layout.
 | skew at crossing registers | 80 ps | 38.3 ps (clk_psn), 28.9 ps (clk_ac) at SS | `make clock-tree` |
 | idle power | at most 15% of full load, standard cells at TT | 1.2% (0.713 of 60.219 mW) | `make idle-power` |
 | SLVT share | at most 25% of cells | 1.12% (1,273 of 113,359) | `make layout-targets` |
-| utilization, outline | 54%, 1.25 tall to 1 wide | 54.56%; core 218.862 x 273.510 um (1.2497), frozen | `make layout-targets` |
+| utilization, outline | 54%, 1.25 tall to 1 wide | 54.56%; core 218.862 x 273.510 um (1.2497) | `make layout-targets` |
 | die area | at most 61,400 um2 | 60,929 um2 | sign-off goals |
 | scan | 16 chains within 5% | 1,410 to 1,411 flops, 0.07% apart; shift passes | `make layout-targets`, `make scan-sim` |
 | static IR drop | 3% per rail | 2.78% (19.5 mV), an upper bound (integration notes) | sign-off ir |
 | power | none | 169.9 mW at TT, macros 124.9 mW | sign-off power |
 | DRC, LVS, routing | clean | clean; 0 router violations | sign-off drc, lvs, routing |
-| coverage | 90% of lines and branches | 99.6% lines, 99.7% branches | sign-off coverage |
+| coverage | 90% of lines and branches | 99.6% lines, 99.7% branches, top-level bench alone | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 caught | 30 of 30, 20 of 20 | sign-off mutants |
 | gate-level simulation | bench on both netlists from random starts | 24 of 24 | sign-off gatesim |
 | no unknown control output after reset | four-state simulation | 0 errors on the RTL and the routed netlist | `make xcheck` |
@@ -48,35 +47,39 @@ layout.
 
 ## Status
 
-What is closed and what is open, as of the commit that last changed this file:
+Release 1.0 (`v1.0`) is signed off: the sign-off command ended SIGNOFF PASS with
+`--release` and every own check passed, with nothing on a pending list. The release notes
+([doc/release_notes.rst](doc/release_notes.rst)) list what the release contains and its
+known limitations.
 
 - Closed: the RTL of every unit at full size with 19 macros and idle gates, frozen at
-  `e77cd66` and changed since only for the design review's findings F1 to F3 (rate at
-  every core release phase, the protocol holes M1 and M2); the specification, interface
-  specification, integration notes and design review table with F1 to F7; the Murphi
-  protocol models, now with the lap configuration; the reference model and the
-  self-checking bench with twelve runs, which catches every drawn mutant; scan with 16
-  chains; the clock trees, route, routed ECO and GDS on the frozen outline, with both modes
-  closed at every corner; the project's own checks of the targets that the sign-off command
-  does not measure, each with spoiled inputs that fail; the hand-off views with timing
-  models of both modes; coverage and mutants in CI.
-- Open: a `div_sync` that moves the divider phase by one or three core cycles without a
-  core reset lowers PSN ingress below 272 Gb/s (270.46 Gb/s in a trial run that is not
-  part of the bench) until the next release of `rst_core_n` (interface specification,
-  section Divider alignment). A context can still outlive a
-  sequence lap if every one of the 32,759 numbers beyond its window is lost while it is
-  open (interface specification, section Timeout). The cell count is about twice the
-  requirements' estimate of 50,000. The timing models leave out the exceptions given with
-  `-through` or `-to`, and there is none at TT. Notes 15 to 17 of the ahb_resets run
-  depend on the core reset's timing and reorder note 11 on the writer's and ager's, so both
-  must be rechecked after a change there. No open item of the sign-off command is
-  known, so `signoff/pending` is absent.
-- Sign-off from a clean checkout: `make signoff` in a fresh clone of `5af79d3` rebuilt the
-  same layout (an identical DEF) and passed as a whole, with SIGNOFF PASS on 29 checks, the
-  record check against `runs/signoff.csv` included, and every own check and spoiled input
-  as expected (exit 0). CI (`bash .ci/run` with an empty HOME) passed on a clean clone of
-  `5af79d3`. The commits after it change only documents and run records.
+  `e77cd66` and changed since only for the design review's findings F1 to F3; the
+  specification, interface specification, integration notes and design review; the Murphi
+  protocol models; the reference model and the self-checking bench with twelve runs, which
+  catches every drawn mutant; scan with 16 chains; the clock trees, route, routed ECO and
+  GDS on the frozen outline, with both modes closed at every corner; the project's own
+  checks of the targets that the sign-off command does not measure, each with spoiled
+  inputs that fail; the hand-off views with timing models of both modes at SS and FF.
+- Open, as known limitations of 1.0: a `div_sync` that moves the divider phase by one or
+  three core cycles without a core reset lowers PSN ingress below 272 Gb/s until the next
+  release of `rst_core_n` (interface specification, section Divider alignment). A context
+  can still outlive a sequence lap if every one of the 32,759 numbers beyond its window is
+  lost while it is open (interface specification, section Timeout). The cell count is
+  about twice the requirements' estimate of 50,000. The timing models leave out the
+  exceptions given with `-through` or `-to`, and there is none at TT. Notes 15 to 17 of
+  the ahb_resets run depend on the core reset's timing and reorder note 11 on the writer's
+  and ager's, so both must be rechecked after a change there.
 - Not applicable: flat timing across a hierarchy, since the block is one flat level.
+
+## Required tools
+
+- `signoff`, the sign-off command, which judges the design; only its SIGNOFF PASS is a
+  sign-off.
+- OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD and OpenSTA, Yosys, Verilator and
+  KLayout.
+- The team's synthesis, place-and-route, simulation and equivalence tools. Everything that
+  names them is in [tools/](tools/README.rst), which lists their versions and the step each
+  one runs.
 
 ## Building and testing
 
@@ -96,7 +99,7 @@ checks on the placed layout.
 | `make check-floorplan` | floorplan, pin, macro, scan and layer targets on the placed design |
 | `make layout-targets`, `make clock-tree` | Vt mix, outline, utilization, chains; insertion and skew at SS, TT and FF |
 | `make scan-sim`, `make xcheck`, `make idle-power` | scan shift, four-state simulation, idle-power ratio |
-| `make signoff` | everything above from a clean checkout to GDS, the whole sign-off run and the own checks with their spoiled inputs; fails unless all pass (`SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`) |
+| `make signoff` | everything above from a clean checkout to GDS, the whole sign-off run with the release bars and the own checks with their spoiled inputs; fails unless all pass (`SIGNOFF_ARGS="--release --record"` also writes the run's figures to `runs/signoff.csv`) |
 | `make views`, `make views-check` | hand-off views in `build/views/`, and their ports, clock arcs and corners compared |
 | `make picture` | `doc/layout.png` from the routed layout |
 | `make maps` | placement density, estimated routing demand and each unit's registers of the routed layout |
@@ -104,16 +107,6 @@ checks on the placed layout.
 
 Each stage is redone when the content of its inputs or its flow command line changes, not
 their dates. The thread count is part of that command line (`THREADS`, 8 by default).
-
-## Required tools
-
-- `signoff`, the sign-off command, which judges the design; only its SIGNOFF PASS is a
-  sign-off.
-- OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD and OpenSTA, Yosys, Verilator and
-  KLayout.
-- The team's synthesis, place-and-route, simulation and equivalence tools. Everything that
-  names them is in [tools/](tools/README.rst), which lists their versions and the step each
-  one runs.
 
 ## Documents
 
@@ -125,4 +118,6 @@ their dates. The thread count is part of that command line (`THREADS`, 8 by defa
 - [Protocol models](doc/protocol_models.rst): the Murphi models and their results.
 - [Integration notes](doc/integration.rst): the hand-off views, pins, supply, clocks and
   test for the chip top.
+- [Release notes](doc/release_notes.rst): what release 1.0 contains, how it was signed off,
+  and its known limitations.
 - [Runs](runs/): the table of layout runs and a record of each run that decided something.
