@@ -78,8 +78,9 @@ north  ``rst_psn_n``, ``hresetn``, AHB,     138    M5, M7  1.649 um
        ``scan_in``, ``scan_out``,
        ``rst_ac_n``, from the west
 ====== ==================================== ====== ======= ==========
- The abstract obstructs M1
-to M9 over the whole block, so the top routes nothing across it.
+
+The abstract obstructs M1 to M9 over the whole block, so the top routes
+nothing across it.
 
 The supply pins are ten VDD and ten VSS straps on M9, 1.6 um wide, running
 the height of the block at 21.6 um per net. The top connects its grid to
