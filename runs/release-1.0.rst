@@ -80,3 +80,38 @@ views-check                  54 ports (3,290 bits) agree in the abstract, the ne
                              models; clock to ``ac_rx_ready`` 563.4 ps SS, 326.7 ps FF in both modes
 spoiled inputs               every layout-targets, clock-tree and scan-sim fault fails
 ============================ =======================================================================
+
+Clean checkout of v1.0
+----------------------
+
+``make signoff SIGNOFF_THREADS=6`` was run as one command in a fresh clone of ``v1.0``
+(``51a1680``), beside the locked limits so that the lock check compared them. It rebuilt the
+same layout, its DEF identical to the working build's, and the sign-off command with
+``--release`` ended SIGNOFF PASS in 97 minutes, with no mutant surviving the top-level
+bench::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  coverage     3 of 3 items passed, 177 s
+    PASS  bench        16 of 16 items passed, 438 s
+    PASS  slack        36 of 36 items passed, 714 s
+    PASS  ir           2 of 2 items passed, 1384 s
+    PASS  gatesim      24 of 24 items passed, 2153 s
+    PASS  drc          3 of 3 items passed, 2748 s
+    PASS  mutants      2 of 2 items passed, 2837 s
+    PASS  sdc          21 of 21 items passed, 5809 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS pwfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own check layout-targets: LAYOUT_TARGETS PASS
+    own check clock-tree: CLOCK_TREE PASS
+    own check scan-sim: run time 3 s
+    own check xcheck: run time 2 s
+    own check idle-power: PASS: idle standard-cell power is 1.2% of full load (limit 15%)
+    own check views-check: VIEWS_CHECK PASS
+
+Mutants were 30 of 30 (mutant 9 proved equivalent) and 20 of 20, coverage 99.6% of lines
+and 99.7% of branches. The own checks gave the figures of the table above: scan shift
+through 16 chains in 2,822 shifts with 0 failures, 0 four-state errors on 12 control
+outputs, an idle-power ratio of 1.2% (0.713 of 60.219 mW, 100.0% of pins annotated), and
+the views of the same ports and corner figures. Every spoiled input of layout-targets (7),
+clock-tree (2), scan-sim (2), idle-power (3) and views-check (12) failed. ``make signoff``
+took 165 minutes in all and exited 0.

@@ -47,8 +47,11 @@ that gave each figure. The picture is drawn by `make picture` from the same layo
 
 ## Status
 
-Release 1.0 (`v1.0`) is signed off: the sign-off command ended SIGNOFF PASS with
-`--release` and every own check passed, with nothing on a pending list. The release notes
+Release 1.0 (`v1.0`, commit `51a1680`) is signed off: `make signoff` from a clean checkout
+of it ran the sign-off command with `--release`, which ended SIGNOFF PASS on 29 checks, and
+every own check passed and every spoiled input failed, with nothing on a pending list
+([runs/release-1.0.rst](runs/release-1.0.rst), section Clean checkout of v1.0). The commits
+after the tag add only that record. The release notes
 ([doc/release_notes.rst](doc/release_notes.rst)) list what the release contains and its
 known limitations.
 
