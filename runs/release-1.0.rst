@@ -113,5 +113,5 @@ and 99.7% of branches. The own checks gave the figures of the table above: scan 
 through 16 chains in 2,822 shifts with 0 failures, 0 four-state errors on 12 control
 outputs, an idle-power ratio of 1.2% (0.713 of 60.219 mW, 100.0% of pins annotated), and
 the views of the same ports and corner figures. Every spoiled input of layout-targets (7),
-clock-tree (2), scan-sim (2), idle-power (3) and views-check (12) failed. ``make signoff``
+clock-tree (2), scan-sim (2), idle-power (3) and views-check (13) failed. ``make signoff``
 took 165 minutes in all and exited 0.
