@@ -297,3 +297,25 @@ signoff: route
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed: $$failed"; exit 1; fi
 
+
+# release 1.1: ECO 1
+# The released RTL and testbench stay as they are. The ECO's changes stand as patches in
+# eco/, which are applied to a copy of rtl/ and tb/ under build/eco1/src.
+ECO1_DIR := $(BUILD)/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
+ECO1_ORIGINALS := $(sort $(wildcard rtl/*.v) $(shell find tb -type f))
+
+$(ECO1_DIR)/stamps/sources.stamp: FORCE
+	@$(call stamp,$(ECO1_ORIGINALS) $(ECO1_PATCHES),$(ECO1_PATCHES))
+
+$(ECO1_SRC)/patched: $(ECO1_DIR)/stamps/sources.stamp
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+		patch -d $(ECO1_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cd $(ECO1_SRC) && find rtl tb -type f | sort | xargs sha256sum > patched
+
+.PHONY: eco1-sources
+eco1-sources: $(ECO1_SRC)/patched
