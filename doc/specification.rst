@@ -1125,3 +1125,41 @@ counts the macros twice. For each macro it adds the stated figure (4 or
 the workload's activity, so the macros draw 124.9 mW in the analysis against
 the 58.5 mW stated. The analysed drop is therefore an upper bound, and the
 grid is not changed for it.
+
+
+Release 1.1: slot realignment (ECO 1)
+=====================================
+
+Release 1.0 is commit ``51a1680``. Release 1.1 changes only the next state of
+the buffer manager's slot counter (see `Slots`_), as a functional ECO on the
+routed release 1.0 layout. The released RTL and its scripts stay as they are,
+so that make still builds release 1.0. The RTL and testbench changes stand as
+patches in ``eco/``, which make applies to a copy under ``build/eco1/src``.
+
+Layout change
+-------------
+
+The counter's two flip-flops, the divider phase register and the core reset
+register stay where they are. Only the logic between them and the counter's
+D inputs changes. The synthesized patched RTL gives each bit's next-state
+cone, which replaces the old cone in the routed database. The new cells are
+placed in free sites beside the counter, the cells that no longer drive
+anything are removed, and the changed nets are routed incrementally. No
+register is added, so the clock tree and the scan chains are untouched. The
+plan counts two to four new logic cells, two or three removed ones and about
+ten changed nets, and the bounds below leave room for hold buffers, for the
+fillers that give way to the new cells and for neighbouring wires that the
+router moves.
+
+============================= ======= =============================================
+ECO figure                    bound   covers
+============================= ======= =============================================
+cells added                   40      the new cone, hold buffers, fillers put back
+cells removed                 30      the old cone and the fillers that give way
+cells moved                   0       every released cell keeps its place
+nets re-routed                200     the counter's nets and the wires moved for them
+============================= ======= =============================================
+
+The sign-off configuration of the ECO level takes the routed release 1.0
+layout as its frozen start, and holds the ports, pins, pin order, outline
+and clock tree to it.
