@@ -501,3 +501,148 @@ port that joins the packets of a fragmented frame, the cut-through reader
 that follows the writer, the reassembly rules themselves, and the AHB and ager
 accesses to the context file. The context part and the buffer part are checked
 separately.
+
+Buffer timing outside the pipeline model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline model follows the slot plan, in which the writer finishes a cell
+inside its own slot of two cycles. The buffer manager's RTL differs from it in
+the points below, and the sequences that they allow are out of the model's
+reach.
+
+================= ============================ ===============================================
+item              pipeline model               RTL
+================= ============================ ===============================================
+ownership         the writer owns pair           ownership is decoded in each cycle from the
+                  ``slot`` for a whole slot      slot register, so the two halves of a cell can
+                                                 fall in two slots
+stash             none                           one beat for a pair that the writer does not
+                                                 own is held and written in the first owned
+                                                 cycle. A direct write of the same half waits
+                                                 for it (bank check), and so does a second
+                                                 commit in the same cycle (order check)
+reads             two cycles a cell              both halves and the pointer entry in one cycle
+free cells        one spare cell and one         a cache of up to four cells in front of each
+                  hand-over register a pair      free list
+slot length       always two cycles              from release 1.1, one slot lasts three cycles
+                                                 after a ``div_sync`` move of the divider phase
+                                                 by one or three cycles
+================= ============================ ===============================================
+
+In release 1.1 these sequences are directed cases of the buffer unit testbench
+(``+test=moves``) and are not added to the model. The cases come with the
+release 1.1 patches of the testbench, which also give it a file list of its
+own (``tb/unit/buffer_bench.f``, with paths relative to the list). The RTL is
+read from a folder given to the simulator as a library (``-y`` and
+``+libext+.v``), so the same cases run on the released and the patched RTL.
+
+Cases
+^^^^^
+
+The testbench drives the buffer manager's divider phase from a counter of its
+own. The counter advances by one in each cycle and by 1 + *m* in the cycle of
+a move by *m*. The release 1.0 testbench tied the phase to 0, which holds the
+patched slot counter at slot 0 for good. Each case begins with a core reset, which leaves the slot one
+cycle behind the phase. A cut-through frame of 12 cells is then written at full
+rate while the reader follows it, and three frames of 8 cells come after it.
+The writer's input follows the clk_psn edges decoded from the phase, as the
+clock block decodes them. A packet opens only at an edge, and a beat reaches
+the writer's head in each of the first two cycles of a clk_psn period, a lag
+of 0, 2 or 4 cycles later. The move falls in the first or second cycle of the frame's
+seventh cell, at slot 0, 1, 2 or 3. In the four pause cases the even half of
+the seventh cell reaches the writer one cycle late, and the frame ends with
+that cell. In the traces, *t* is the cycle whose next phase is moved.
+
+====================== ==========================================================
+check                  expected
+====================== ==========================================================
+premises               the move falls at the chosen slot, the reader follows the
+                       frame, the writer's input keeps its cadence, and no half
+                       is stashed before the move
+slot                   one held cycle after a move by one or three and none
+                       after a move by two. From *t* + 3 to the end of the case
+                       the slot's low bit differs from the phase's. The phase
+                       ends one cycle ahead of the slot after a move by three
+                       and three cycles ahead after a move by one or two
+split cells            at most lag / 2 halves stashed in the moved frame after
+                       the move, one more in a pause case, and none in the
+                       frames after it
+sequence (pause cases) an even half written directly at slot cycle 1, the next
+                       cycle held with no beat at the writer's head, the odd
+                       half stashed, the reader held back on that cell, and then
+                       the stash committed
+data and cells         every frame and byte leaves as it was written, and every
+                       cell is back in a cache or a free list before the next
+                       reset
+port use               no bank and no pointer memory gets two requests in a
+                       cycle, and the reader never reads a cell before the
+                       writer has committed it
+====================== ==========================================================
+
+The port and cell checks of the testbench stay on in every cycle of every
+case. The commit check was added to them in release 1.1 and runs in every
+test. After the 40 cases, ``+test=moves`` runs random traffic with a move of
+random size every 200 to 800 cycles and applies the slot check after each.
+
+Results
+^^^^^^^
+
+The cases were run with four banks on the released RTL and on the patched RTL
+that make writes under ``build/eco1/src``, for seeds 1 to 4. Every case gave
+the same figures for each seed.
+
+============== ======= =================================== ===================================
+cases          count   patched RTL                         released RTL
+============== ======= =================================== ===================================
+move by one    12      pass. One hold, and the slot is     miss. No hold, and the slot stays
+                       level with the phase at *t* + 1     level with the phase to the end of
+                       only and ends three cycles behind   the case. The moved frame has 3 to
+                       it. The moved frame has 0 halves    5 halves stashed after the move,
+                       stashed at lag 0, 0 or 1 at lag 2   and the frames after it have 24,
+                       and 1 or 2 at lag 4, and the frames one for every cell
+                       after it have none
+move by two    12      pass. No hold, nothing stashed      pass, with the same figures
+move by three  12      pass, as a move by one, and the     miss, as a move by one
+                       slot ends in step
+pause          4       pass. Even half direct at *t* + 1,  miss. No hold, one half stashed in
+                       held cycle at *t* + 2, odd half     the moved frame and 24 in the
+                       stashed at *t* + 3, reader held     frames after it
+                       back for 2 cycles, commit at
+                       *t* + 5, read at *t* + 7
+random moves   16 to   pass                                miss. The slot stayed level with
+               25                                          the phase after 9 to 15 moves
+============== ======= =================================== ===================================
+
+The pause cases make a move by one or three at slot 0 or 2.
+
+On the released RTL the data stay intact. The stash takes the second half of
+every cell, and the writer does not stall. A move by one leaves the slot
+three cycles behind the phase on the patched RTL, two cycles away from its
+reset alignment, which exchanges the pairs as a move by two does.
+
+With two banks the cases are not run, and ``+test=moves`` fails on that
+account. Its random traffic with moves ran for seeds 1 to 3. On the patched RTL
+the testbench's window check failed 3 to 6 times in each run, with the reader
+making two pointer reads between two cycles of slot 0. In each of them the
+reader's slot was held and lasted three cycles, and no cycle had two requests.
+The released RTL showed only slot misses in the same runs. With four banks the
+window check did not fail in 8 runs of 34 to 67 moves each.
+
+Each new check failed on at least one spoiled input. The spoiled RTL and
+testbench copies were made under the build folder for these runs only, and the
+reader was forced onto the writer's pair with ``+inject=conflict``.
+
+================================================ ================================================
+spoiled input                                    checks that failed
+================================================ ================================================
+released RTL                                     slot, split cells, sequence
+hold also after a move by two                    slot, split cells
+reader without its wait for the writer's commit  port use (commit), data and cells, sequence
+stash written without ownership                  port use (commit), data and cells
+frame opened two slots late                      premises (slot at the move)
+stored frame instead of cut-through              premises (reader), split cells
+pause eight cycles before the move               premises (cadence, stash), split cells
+writer's input one cycle off its cadence         premises (the moved frame never opens)
+expected byte count one frame short              data and cells
+reader forced onto the writer's pair             port use (requests)
+================================================ ================================================
