@@ -14,9 +14,9 @@ SDC_FUNC ?= constraints/pwfr_func.sdc
 POPPY ?= poppy
 STA ?= sta
 
-POWER_NETLIST ?= $(BUILD)/route/$(TOP).v
-POWER_SPEF ?= $(BUILD)/route/$(TOP)_tt.spef
-POWER_DIR := $(BUILD)/power
+POWER_NETLIST ?= $(ROUTE_DIR)/$(TOP).v
+POWER_SPEF ?= $(ROUTE_DIR)/$(TOP)_tt.spef
+POWER_DIR := $(OUT)/power
 POWER_SEED ?= 1
 POWER_LIMIT ?= 0.15
 POWER_MIN_ANNOTATED ?= 0.9
@@ -41,7 +41,7 @@ $(POWER_COPIES) &: $(KIT_MODELS)
 # bench runs
 # Both runs start the design from a random two-state power-up. From X, the RTL stalled
 # before its first command and the netlist offered unknown beats during reset.
-POWER_BENCH := tb/power/pwfr_power_tb.sv tb/pwfr_tb.sv $(sort $(wildcard tb/sram/*.v))
+POWER_BENCH := $(TB)/power/pwfr_power_tb.sv $(TB)/pwfr_tb.sv $(sort $(wildcard $(TB)/sram/*.v))
 POWER_SIM = $(POPPY) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) \
 	--two-state=random:$(POWER_SEED) --two-state-module $(TOP) --top pwfr_power_tb
 

@@ -1,12 +1,12 @@
 # simulation: poppy
 
 POPPY ?= poppy
-SIM_DIR := $(BUILD)/sims
-SIM_NETLIST ?= $(BUILD)/route/$(TOP).v
+SIM_DIR := $(OUT)/sims
+SIM_NETLIST ?= $(ROUTE_DIR)/$(TOP).v
 SIM_THREADS ?= 2
 SIM_SEED ?= 1
 SIM_CELLS := $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v))
-SIM_MEMORIES := $(sort $(wildcard tb/sram/*.v))
+SIM_MEMORIES := $(sort $(wildcard $(TB)/sram/*.v))
 POPPY_SIM = $(POPPY) sim --seed $(SIM_SEED) -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 .PHONY: scan-sim scan-sim-faults xcheck xcheck-rtl xcheck-netlist
@@ -37,11 +37,11 @@ define poppy_run
 endef
 
 # scan shift through every chain
-SCAN_SOURCES = $(abspath $(SIM_CELLS) $(SIM_MEMORIES) tb/scan/scan_tb.sv)
+SCAN_SOURCES = $(abspath $(SIM_CELLS) $(SIM_MEMORIES) $(TB)/scan/scan_tb.sv)
 SCAN_PASSED := ^scan shift: 16 chains, [0-9]+ shifts, 0 failed$$
-$(SIM_DIR)/scan/chains.svh: $(SIM_DIR)/netlist.v tb/scan/scan_chains.py
+$(SIM_DIR)/scan/chains.svh: $(SIM_DIR)/netlist.v $(TB)/scan/scan_chains.py
 	mkdir -p $(@D)
-	$(PYTHON) tb/scan/scan_chains.py $< --include $@ --report $(SIM_DIR)/scan/chains.txt
+	$(PYTHON) $(TB)/scan/scan_chains.py $< --include $@ --report $(SIM_DIR)/scan/chains.txt
 
 scan-sim: $(SIM_DIR)/scan/chains.svh
 	$(call poppy_run,$(SIM_DIR)/scan,scan_tb,$(SCAN_SOURCES) $(abspath $(SIM_DIR)/netlist.v) +incdir+$(abspath $(SIM_DIR)/scan),$(SCAN_PASSED))
@@ -52,8 +52,8 @@ SCAN_FAULTS := bypass scan-enable
 scan-sim-faults: $(SIM_DIR)/netlist.v
 	@for fault in $(SCAN_FAULTS); do \
 		dir=$(SIM_DIR)/fault-$$fault; mkdir -p $$dir; \
-		$(PYTHON) tb/scan/spoil_netlist.py $< $$dir/netlist.v --fault $$fault > $$dir/fault.txt || exit 1; \
-		if ! $(PYTHON) tb/scan/scan_chains.py $$dir/netlist.v --include $$dir/chains.svh --report $$dir/chains.txt > /dev/null; then \
+		$(PYTHON) $(TB)/scan/spoil_netlist.py $< $$dir/netlist.v --fault $$fault > $$dir/fault.txt || exit 1; \
+		if ! $(PYTHON) $(TB)/scan/scan_chains.py $$dir/netlist.v --include $$dir/chains.svh --report $$dir/chains.txt > /dev/null; then \
 			echo "scan-sim fails with fault $$fault in the chain trace: $$(grep -m1 FAIL $$dir/chains.txt)"; continue; fi; \
 		printf '%s\n' $(SCAN_SOURCES) $(CURDIR)/$$dir/netlist.v +incdir+$(CURDIR)/$$dir > $$dir/files.f; \
 		if $(POPPY_SIM) -f $$dir/files.f --top scan_tb > $$dir/run.log 2>&1; then \
@@ -66,7 +66,7 @@ XCHECK_PASSED := ^four-state check: .*, 0 errors$$
 xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl: $(SIM_DIR)/cells/stamp
-	$(call poppy_run,$(SIM_DIR)/xcheck-rtl,xcheck_tb,$(abspath $(wildcard $(SIM_DIR)/cells/*.v) $(SIM_MEMORIES) $(RTL_FILES) tb/xcheck/xcheck_tb.sv),$(XCHECK_PASSED))
+	$(call poppy_run,$(SIM_DIR)/xcheck-rtl,xcheck_tb,$(abspath $(wildcard $(SIM_DIR)/cells/*.v) $(SIM_MEMORIES) $(RTL_FILES) $(TB)/xcheck/xcheck_tb.sv),$(XCHECK_PASSED))
 
 xcheck-netlist: $(SIM_DIR)/netlist.v
-	$(call poppy_run,$(SIM_DIR)/xcheck-netlist,xcheck_tb,$(abspath $(SIM_CELLS) $(SIM_MEMORIES) $(SIM_DIR)/netlist.v tb/xcheck/xcheck_tb.sv),$(XCHECK_PASSED))
+	$(call poppy_run,$(SIM_DIR)/xcheck-netlist,xcheck_tb,$(abspath $(SIM_CELLS) $(SIM_MEMORIES) $(SIM_DIR)/netlist.v $(TB)/xcheck/xcheck_tb.sv),$(XCHECK_PASSED))

@@ -130,6 +130,7 @@ CTS_ARGS = -buf_list {$(SLVT_CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL -max_
 ORFS_BACKEND = $(subst $(CURDIR)/flow/config.mk,$(CURDIR)/flow/backend.mk,$(ORFS)) CTS_ARGS='$(CTS_ARGS)'
 backend_step = mkdir -p $(ORFS_LOG); $(ORFS_BACKEND) $(1) > $(ORFS_LOG)/$(2).log 2>&1 || { tail -40 $(ORFS_LOG)/$(2).log; exit 1; }
 
+ifeq ($(ECO),)
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.stamp
 	$(call backend_step,do-cts,cts)
 
@@ -148,6 +149,32 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 
 $(ORFS_DIR)/reports/asap7/$(TOP)/base/6_final_figures.txt: $(RESULTS)/6_final.gds flow/routed_figures.tcl flow/stage_figures.tcl
 	$(call backend_step,run RUN_SCRIPT=$(CURDIR)/flow/routed_figures.tcl RUN_LOG_NAME_STEM=routed_figures,routed_figures)
+else
+# ECO stages on the routed release 1.0 database, in the flow variant of the ECO
+# The edit, placement and routing run in one session, because the router's incremental
+# update follows the edits it has seen; each step still leaves its database.
+BASE_RESULTS := $(ORFS_DIR)/results/asap7/$(TOP)/base
+ECO_ORFS = $(ORFS_BACKEND) FLOW_VARIANT=$(ECO)
+eco_step = mkdir -p $(ORFS_LOG); $(ECO_ORFS) $(1) > $(ORFS_LOG)/$(ECO)_$(2).log 2>&1 || { tail -40 $(ORFS_LOG)/$(ECO)_$(2).log; exit 1; }
+
+$(RESULTS)/7_4_route.odb: $(STAMPS)/eco_edit.stamp
+	mkdir -p $(RESULTS)
+	cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/7_0_start.odb
+	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/7_0_start.sdc
+	$(call eco_step,run RUN_SCRIPT=$(CURDIR)/flow/$(ECO)_edit.tcl RUN_LOG_NAME_STEM=7_edit ECO_CONE=$(abspath $(OUT)/cone.tcl),edit)
+
+# the finish writes the filled database under the name that the flow's final stage takes
+$(RESULTS)/5_route.odb: $(RESULTS)/7_4_route.odb $(STAMPS)/eco_finish.stamp
+	$(call eco_step,run RUN_SCRIPT=$(CURDIR)/flow/$(ECO)_finish.tcl RUN_LOG_NAME_STEM=7_finish,finish)
+	cp $(RESULTS)/7_6_fill.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/7_0_start.sdc $(RESULTS)/5_route.sdc
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(call eco_step,do-finish do-gds,final)
+
+$(ORFS_DIR)/reports/asap7/$(TOP)/$(ECO)/6_final_figures.txt: $(RESULTS)/6_final.gds flow/routed_figures.tcl flow/stage_figures.tcl
+	$(call eco_step,run RUN_SCRIPT=$(CURDIR)/flow/routed_figures.tcl RUN_LOG_NAME_STEM=routed_figures,routed_figures)
+endif
 
 # hand-off timing models and abstract
 # Each corner's model of each mode is written in a laypnr session of its own. With both
