@@ -3,21 +3,40 @@ THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
-RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FUNC := constraints/pwfr_func.sdc
 SDC_SHIFT := constraints/pwfr_shift.sdc
 
+# release level
+# Empty ECO builds release 1.0 from rtl/ and tb/. ECO=eco1 takes the patched copy of both,
+# synthesizes it and builds the ECO on the routed release 1.0 layout, in build/eco1.
+ECO ?=
 BUILD ?= build
-SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 ORFS_DIR := $(FLOW_DIR)/orfs
+ifeq ($(ECO),)
+LEVEL := $(TOP)
+OUT := $(BUILD)
+TB := tb
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 STAMPS := $(FLOW_DIR)/stamps
-RESULTS := $(ORFS_DIR)/results/asap7/$(TOP)/base
+FLOW_VARIANT := base
+else
+LEVEL := $(TOP)_$(ECO)
+OUT := $(BUILD)/$(ECO)
+TB := $(OUT)/src/tb
+RTL_FILES := $(patsubst rtl/%,$(OUT)/src/rtl/%,$(sort $(wildcard rtl/*.v)))
+STAMPS := $(OUT)/stamps
+FLOW_VARIANT := $(ECO)
+endif
+ECO1_DIR := $(BUILD)/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+SYNTH_DIR := $(OUT)/synth
+RESULTS := $(ORFS_DIR)/results/asap7/$(TOP)/$(FLOW_VARIANT)
 PLACE_DIR := $(BUILD)/place
 CTS_DIR := $(BUILD)/cts
 GRT_DIR := $(BUILD)/global_route
-ROUTE_DIR := $(BUILD)/route
-VIEWS_DIR := $(BUILD)/views
+ROUTE_DIR := $(OUT)/route
+VIEWS_DIR := $(OUT)/views
 
 # kit files
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -65,7 +84,7 @@ squote := '
 stamp = mkdir -p $(@D); { sha256sum $(1) | sed 's/ .*//'; echo '$(subst $(squote),$(squote)\$(squote)$(squote),$(2))'; } > $@.new; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "changed: $(@F)"; fi
 
-$(STAMPS)/synth.stamp: FORCE
+$(STAMPS)/synth.stamp: FORCE $(if $(ECO),$(ECO1_SRC)/patched)
 	@$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FILES),$(SYNTH_SETTINGS) $(RTL_FILES))
 
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.cfg $(wildcard flow/pins/*.txt) flow/settings.tcl \
@@ -86,7 +105,7 @@ place: $(PLACE_DIR)/$(TOP).def
 equivalence: $(FLOW_DIR)/eq/pass
 equivalence-synth: $(SYNTH_DIR)/eq/pass
 
-ORFS_REPORTS := $(ORFS_DIR)/reports/asap7/$(TOP)/base
+ORFS_REPORTS := $(ORFS_DIR)/reports/asap7/$(TOP)/$(FLOW_VARIANT)
 FAULTS := pin-south macro-turned macro-west-edge macro-overlap chain-short outline layers cell-in-halo
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/$(TOP).def \
 	--outline $(ORFS_REPORTS)/outline.txt --floorplan-figures $(FLOW_DIR)/floorplan/figures.txt
@@ -220,19 +239,19 @@ layout-targets: $(ROUTE_DIR)/figures.txt
 
 layout-targets-faults: $(ROUTE_DIR)/figures.txt
 	@for fault in $(LAYOUT_FAULTS); do \
-		if $(LAYOUT_TARGETS) --fault $$fault > $(BUILD)/layout-fault-$$fault.txt; then \
+		if $(LAYOUT_TARGETS) --fault $$fault > $(OUT)/layout-fault-$$fault.txt; then \
 			echo "layout-targets passed with fault $$fault"; exit 1; \
-		else echo "layout-targets fails with fault $$fault: $$(grep -m1 FAIL $(BUILD)/layout-fault-$$fault.txt)"; fi; \
+		else echo "layout-targets fails with fault $$fault: $$(grep -m1 FAIL $(OUT)/layout-fault-$$fault.txt)"; fi; \
 	done
 
 clock-tree: $(ROUTE_DIR)/figures.txt
-	$(CLOCK_TREE) --work $(BUILD)/clock_tree --threads $(THREADS)
+	$(CLOCK_TREE) --work $(OUT)/clock_tree --threads $(THREADS)
 
 clock-tree-faults: $(ROUTE_DIR)/figures.txt
 	@for fault in $(CLOCK_TREE_FAULTS); do \
-		if $(CLOCK_TREE) --work $(BUILD)/clock_tree_$$fault --corners SS --threads $(THREADS) --fault $$fault > $(BUILD)/clock-fault-$$fault.txt; then \
+		if $(CLOCK_TREE) --work $(OUT)/clock_tree_$$fault --corners SS --threads $(THREADS) --fault $$fault > $(OUT)/clock-fault-$$fault.txt; then \
 			echo "clock-tree passed with fault $$fault"; exit 1; \
-		else echo "clock-tree fails with fault $$fault: $$(grep -m1 FAIL $(BUILD)/clock-fault-$$fault.txt)"; fi; \
+		else echo "clock-tree fails with fault $$fault: $$(grep -m1 FAIL $(OUT)/clock-fault-$$fault.txt)"; fi; \
 	done
 
 # hand-off views
@@ -272,9 +291,9 @@ views-check: $(VIEWS)
 
 views-check-faults: $(VIEWS)
 	@for fault in $(VIEW_FAULTS); do \
-		if $(VIEWS_CHECK) --fault $$fault > $(BUILD)/views-fault-$$fault.txt; then \
+		if $(VIEWS_CHECK) --fault $$fault > $(OUT)/views-fault-$$fault.txt; then \
 			echo "views-check passed with fault $$fault"; exit 1; \
-		else echo "views-check fails with fault $$fault: $$(grep -m1 FAIL $(BUILD)/views-fault-$$fault.txt)"; fi; \
+		else echo "views-check fails with fault $$fault: $$(grep -m1 FAIL $(OUT)/views-fault-$$fault.txt)"; fi; \
 	done
 
 # sign-off
@@ -301,8 +320,6 @@ signoff: route
 # release 1.1: ECO 1
 # The released RTL and testbench stay as they are. The ECO's changes stand as patches in
 # eco/, which are applied to a copy of rtl/ and tb/ under build/eco1/src.
-ECO1_DIR := $(BUILD)/eco1
-ECO1_SRC := $(ECO1_DIR)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
 ECO1_ORIGINALS := $(sort $(wildcard rtl/*.v) $(shell find tb -type f))
 
@@ -319,3 +336,19 @@ $(ECO1_SRC)/patched: $(ECO1_DIR)/stamps/sources.stamp
 
 .PHONY: eco1-sources
 eco1-sources: $(ECO1_SRC)/patched
+
+# ECO stage
+# The registers whose next state the patch changes. Their cones in the synthesized
+# patched RTL replace the old ones in the routed release 1.0 database.
+ECO1_REGISTERS := u_buffer_manager.slot[0] u_buffer_manager.slot[1]
+
+ifneq ($(ECO),)
+$(OUT)/cone.tcl: $(SYNTH_DIR)/$(TOP).v scripts/eco_cone.py
+	$(PYTHON) scripts/eco_cone.py $< --registers $(foreach register,$(ECO1_REGISTERS),'$(register)') --out $@
+
+$(STAMPS)/eco_edit.stamp: FORCE $(OUT)/cone.tcl
+	@$(call stamp,$(ORFS_DIR)/results/asap7/$(TOP)/base/6_final.odb $(OUT)/cone.tcl flow/$(ECO)_edit.tcl flow/backend.mk flow/config.mk,$(BACKEND_TOOL_SETTINGS))
+
+$(STAMPS)/eco_finish.stamp: FORCE
+	@$(call stamp,flow/$(ECO)_finish.tcl flow/layer_rc.tcl flow/backend.mk $(SDC_FUNC) $(SDC_SHIFT),$(BACKEND_TOOL_SETTINGS))
+endif
