@@ -10,9 +10,13 @@ the protocol models found. I1 to I14 are faults that showed when the units
 were integrated and run on the testbench and through the flow. F1 to F7
 came out of a reading of the first signed-off hand-off (README, documents,
 run records, constraints, flow scripts and layout picture), after the RTL
-freeze at ``e77cd66``. Each RTL change after the freeze names its finding,
-and its test was run on the RTL before the change as well as after it. The
-specification and the interface specification include every fix.
+freeze at ``e77cd66``. E1 to E5 come from the review of the plan for
+release 1.1, and H1 and H2 from a review of the release 1.0 hand-off. Each RTL
+change after the freeze names its finding, and its test is run on the RTL
+before the change as well as after it. For release 1.1 that is the released
+RTL and the patched copy (specification, section Release 1.1: slot
+realignment (ECO 1)). The specification and the interface specification
+include every fix.
 
 Bench runs are named by their ``+test`` argument. The twelve runs
 (``workload``, ``latency``, ``idle``, ``fragments``, ``reorder``, ``gaps``,
@@ -497,5 +501,89 @@ of the sign-off command are recorded in runs/.
      - Specification, section Power grid, and integration notes, section
        Placement and supply, from the run of record Closure of the review
        findings (2.78%, macros 124.9 mW)
+
+   * - E1
+     - A first plan realigned the slot counter fully at every move, which costs
+       PSN beats that the rate goal cannot spare. A move by two (the phase
+       counter at 2 when ``div_sync`` loads it with 1) lengthens no clk_psn
+       period, yet that plan held the counter for two idle cycles. The writer's
+       queue and the skid register filled, one 512-bit PSN beat was refused, and
+       the steady window gave 1,199 beats, 271.82 Gb/s. A move by one needed a
+       hold of three cycles.
+     - high
+     - Only the low bit of the slot is realigned, by a hold of one cycle that
+       the clk_psn period lengthened by the same move repays. A move by two is
+       left alone (specification, section Slots).
+     - ``+test=workload`` across moves by one, two and three cycles at every
+       cycle of a slot, counting every refused PSN beat: not yet run
+   * - E2
+     - The plan stated the in-step relation of the slot counter against the
+       wrong reference. At the last edge of the core reset the slot is loaded
+       with P while the phase becomes P + 1, so in step means the slot is one
+       less than the phase. A check for equality sees a move after every core
+       reset, holds three times and splits every cell, which gives about 270.5
+       Gb/s after each reset.
+     - medium
+     - In step is the relation that the reset gives, stated in the
+       specification, section Slots, and carried into the model.
+     - ``+test=workload`` after a core release at each of the four clk_core
+       phases with no ``div_sync``, on the patched RTL: not yet run
+   * - E3
+     - A rule that forbade new cells in a lengthened slot protects nothing and
+       puts logic on the macro enables. Ownership is decoded in each cycle from
+       the slot bits, so the writer and the reader never select one pair in a
+       cycle whatever the counter does. The rule would block the released
+       behaviour of writing a cell's even half in the second cycle of a slot (a
+       70-byte frame followed by the next), and its gating would sit on the CE,
+       WE and address selects of all eight payload macros, which have about +30
+       ps of setup slack.
+     - medium
+     - The rule is dropped. Only the next state of the slot counter changes.
+     - Timing of the ECO in every mode and corner, and the bank-conflict
+       assertions of buffer_tb.sv on the patched RTL: not yet run
+   * - E4
+     - New registers would break the frozen clock tree and the scan chains. A
+       realignment register on the free clk_core branch is a new sink of the
+       tree, and the scan stitch would change.
+     - medium
+     - The hold is decoded from the existing slot and phase registers.
+     - The sign-off command on the ECO layout, with the clock tree held to the
+       release 1.0 layout by its configuration, and ``make scan-sim`` on the ECO
+       layout: not yet run
+   * - E5
+     - The buffer part of the Murphi pipeline model differs from the RTL. In the
+       model the writer finishes a cell inside one slot and the reader takes two
+       cycles. The RTL has ownership decoded in each cycle, a one-beat stash
+       with order and bank checks, one-cycle reads and four-entry caches. A
+       sequence of an even half written directly at slot cycle 1, a hold, the
+       odd half stashed and committed later, and a reader in cut-through waiting
+       on the commit is out of the model's reach.
+     - medium
+     - Those sequences are directed cases of buffer_tb.sv, and the protocol
+       models document, section What the models leave out, says what the model
+       does not cover.
+     - The directed cases of buffer_tb.sv on the patched and on the released
+       RTL: not yet run
+   * - H1
+     - The hand-off SDC of each mode was a copy of the file in constraints/,
+       which sources the sign-off command's helper file from the machine's
+       installation and takes its port references from the source tree through
+       it. Chip integration has no such file.
+     - medium
+     - For each mode the views carry the constraints written out by the timing
+       session that read them on the routed layout. They read in a plain timing
+       session with only the views and the PDK's libraries. ``make views-check``
+       reads them that way and fails on a spoiled copy that sources a missing
+       file. The fix applies to both releases.
+     - ``make views-check`` and its spoiled inputs, on the release 1.0 and the
+       ECO layouts: not yet run
+   * - H2
+     - Tags do not reach the landed repository, so a clone of main holds no
+       ``v1.0``, which the README and the release notes use to name the release.
+     - low
+     - The README and the release notes name each release by its commit (release
+       1.0 is ``51a1680``). A tag, where present, marks the same commit, and
+       each sign-off record names the commit that it ran on.
+     - The README, the release notes and the run records: not yet checked
 
 The runs of the flow are recorded in runs/.

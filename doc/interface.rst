@@ -67,12 +67,17 @@ counter has no reset and starts in an unknown state at power-up. One
 ``div_sync`` pulse is required before the first release of ``rst_core_n``, at
 least 8 clk_core cycles before the release. After that the phase is kept
 through all resets, and ``div_sync`` is not required again. A pulse in
-mid-traffic is allowed and moves the phase by the rule above. A pulse that
-moves the phase by one or three clk_core cycles lowers the PSN ingress rate
-below one beat per clk_psn cycle until the next release of ``rst_core_n``
-(specification, section Slots). Scan shift overwrites the phase, so after test
-mode a ``div_sync`` pulse is required again before ``rst_core_n`` is released,
-as at power-up.
+mid-traffic is allowed and moves the phase by the rule above. Scan shift
+overwrites the phase, so after test mode a ``div_sync`` pulse is required
+again before ``rst_core_n`` is released, as at power-up.
+
+In release 1.1 a pulse in mid-traffic costs no lasting rate. With packets
+offered at full rate, the PSN receive port takes a beat at every clk_psn edge
+that occurs, across the move and after it. The buffer slots are realigned to
+the new phase inside the block, which has no other effect at the ports
+(specification, section Slots). In release 1.0 a pulse that moves the
+phase by one or three clk_core cycles lowers the PSN ingress rate below one
+beat per clk_psn cycle until the next release of ``rst_core_n``.
 
 
 Ports

@@ -303,22 +303,55 @@ by one slot. A chain that does not alternate, which happens where a held
 packet has been joined, costs the reader at most one slot.
 
 The core reset loads the slot counter from the divider phase counter rather
-than clearing it. A slot therefore starts at every clk_psn edge, and slot 0,
-in which the writer owns pair 0, at every clk_ac edge, whatever the clk_core
-cycle in which the reset is released. At full rate the writer then takes both
-halves of each cell in one slot. A counter cleared by the reset is one cycle
-off for a release in every other clk_core cycle. The second half of each cell
-then falls into the next slot, in which the reader owns that pair, and waits
-in the writer's stash, and PSN ingress loses up to 1.3% of its beats in the
+than clearing it. In each cycle of the reset the slot counter takes the phase
+P while the phase advances to P + 1, so at the release the slot is one less
+than the phase, modulo 4. This is the in-step relation. Both counters then
+advance together, and every slot keeps one position against the clk_psn edges
+and the pairs against the clk_ac edges, whatever the clk_core cycle in which
+the reset is released. At full rate the writer then takes both halves of each
+cell in one slot. A counter cleared by the reset is one cycle off for a
+release in every other clk_core cycle. The second half of each cell then
+falls into the next slot, in which the reader owns that pair, and waits in the
+writer's stash, and PSN ingress loses up to 1.3% of its beats in the
 sustained workload.
 
-A ``div_sync`` pulse that moves the divider phase by one or three clk_core
-cycles without a core reset leaves the slots one cycle off in the same way,
-until the next core reset. The counter is not reloaded at ``div_sync``,
-because a jump of the slot phase in traffic would shorten or lengthen one slot,
-which the Murphi pipeline model does not cover (protocol models document,
-section Pipeline model). A move by two cycles only exchanges the pairs and
-costs nothing.
+A ``div_sync`` pulse loads the phase with 1. The move is the loaded phase
+minus the phase that the counter would have reached, modulo 4. A counter that
+holds 3 at the loading edge is therefore moved by one, 2 by two and 1 by
+three. A move by one or three makes the low bit of the slot equal to that of
+the phase, which puts every slot one cycle off the clk_psn edges. A move by
+two keeps the low bits apart and only exchanges the pairs, which costs
+nothing.
+
+In release 1.1 the slot counter holds its value for one cycle whenever its
+low bit equals the low bit of the phase, and advances otherwise. After a move
+by one or three the hold falls at the edge after the loading edge and
+lengthens that slot to three cycles. The same move lengthens the clk_psn
+period around it by one clk_core cycle (interface specification, section
+Divider alignment), and that period repays the held cycle. After a move by
+three the slot is back in step. After a move by one it ends two apart, with
+its low bit in step, as after a move by two, which is left alone. The hold is
+decoded from the slot and phase registers and adds no register. Outside the
+reset it can fall only at the edge after a load of the phase, so a later pulse
+starts it again and a single pulse holds the counter for one cycle at most.
+The core reset still loads the counter from the phase, and scan shift is
+unchanged.
+
+The writer and the reader still take their pairs from bit 1 of the slot
+counter in each cycle, so they never select one pair in a cycle, during a
+hold as at any other time. The stash, the free-cell caches and the idle cycle
+of the pointer memories keep their rules, and no gate on the path from the
+ownership bits to the macros changes. After any single move the low bit of
+the slot is back in step within one cycle. Across the move the PSN receive
+port takes a beat at every clk_psn edge that occurs, and afterwards it loses
+no beat in steady traffic. The Murphi pipeline model has slots of two cycles
+only and does not cover a hold (protocol models document, section What the
+models leave out).
+
+Release 1.0 has no hold. Its counter advances in every cycle outside the
+reset. After a move by one or three its slots stay one cycle off until the
+next core reset, and PSN ingress stays below 272 Gb/s in the way described
+above.
 
 The parameter ``NUM_BANKS`` takes 4 or 2. With two banks the writer and
 reader share the one pair in alternate slots, and the reader's rate halves.
