@@ -108,7 +108,7 @@ $(FLOW_DIR)/eq/pass: $(PLACE_DIR)/$(TOP).def $(SYNTH_DIR)/$(TOP).v
 	$(call eq_job,$(realpath $(BUILD))/flow/eq,$(PLACE_DIR)/$(TOP)_functional.v,--remove-port scan_out)
 
 $(SYNTH_DIR)/eq/pass: $(SYNTH_DIR)/$(TOP).v
-	$(call eq_job,$(realpath $(BUILD))/synth/eq,$(SYNTH_DIR)/$(TOP).v,)
+	$(call eq_job,$(realpath $(BUILD))$(if $(ECO),/$(ECO))/synth/eq,$(SYNTH_DIR)/$(TOP).v,)
 
 # constraints that match nothing
 # gatesyn (SDC-002) and the timer of the flow (STA warnings) both name an SDC object that
