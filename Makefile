@@ -74,7 +74,7 @@ include tools/sim.mk
 POWER_SPEF := $(ROUTE_DIR)/$(TOP).spef
 include tools/power.mk
 
-.PHONY: ci ci-bench all synth floorplan place equivalence equivalence-synth picture maps early check-floorplan check-floorplan-faults check-sdc ci-flow clean-flow FORCE
+.PHONY: ci ci-bench ci-eco1 all synth floorplan place equivalence equivalence-synth picture maps early check-floorplan check-floorplan-faults check-sdc ci-flow clean-flow FORCE
 all: place
 
 # content stamps
@@ -170,10 +170,17 @@ clean-flow:
 # continuous integration
 # The sign-off command's lock, design, bench, coverage and mutant checks, then the flow through
 # placement with its own checks and the early sign-off run on the placed layout.
-ci: ci-bench ci-flow
+ci: ci-bench ci-flow ci-eco1
 
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+
+# the ECO level: its patched copy through the same checks, and its synthesized netlist
+# proved equal to the patched RTL and held to the constraints' limits
+ci-eco1: eco1-sources
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	$(MAKE) --no-print-directory ECO=eco1 equivalence-synth
+	signoff run signoff/$(TOP)_eco1.toml --early $(ECO1_DIR)/synth/$(TOP).v -j $(THREADS)
 
 # back end
 # Clock tree, global route, detailed route and the GDS. Each stage's figures and reports are
@@ -297,24 +304,31 @@ views-check-faults: $(VIEWS)
 	done
 
 # sign-off
-# Rebuilds the layout from the sources, runs the whole sign-off and the project's own checks
-# of the targets that the command does not measure, and fails if any of them fails. Only
-# SIGNOFF PASS counts: an open item on the pending list fails it too.
+# Rebuilds both levels from the sources, release 1.0 and the ECO on its routed database,
+# runs the whole sign-off and the project's own checks of the targets that the command does
+# not measure on each, and fails if any of them fails. Only SIGNOFF PASS counts: an open
+# item on the pending list fails it too.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_ARGS ?= --release
 OWN_CHECKS := layout-targets layout-targets-faults clock-tree clock-tree-faults scan-sim scan-sim-faults xcheck \
 	idle-power idle-power-faults views-check views-check-faults
 
-.PHONY: signoff
-signoff: route
+.PHONY: signoff signoff-level
+signoff:
 	@failed=""; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log; \
-	tail -1 $(BUILD)/signoff.log | grep -q "^SIGNOFF PASS" || failed="signoff"; \
+	$(MAKE) --no-print-directory signoff-level ECO= || failed="$(TOP)"; \
+	$(MAKE) --no-print-directory signoff-level ECO=eco1 || failed="$$failed $(TOP)_eco1"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed at: $$failed"; exit 1; fi
+
+signoff-level: route
+	@failed=""; \
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(OUT)/signoff.log; \
+	tail -1 $(OUT)/signoff.log | grep -q "^SIGNOFF PASS" || failed="signoff"; \
 	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check > $(BUILD)/own-$$check.log 2>&1 || failed="$$failed $$check"; \
-		echo "own check $$check: $$(tail -1 $(BUILD)/own-$$check.log)"; \
+		$(MAKE) --no-print-directory ECO=$(ECO) $$check > $(OUT)/own-$$check.log 2>&1 || failed="$$failed $$check"; \
+		echo "own check $(LEVEL) $$check: $$(tail -1 $(OUT)/own-$$check.log)"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff failed: $$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "$(LEVEL) failed: $$failed"; exit 1; fi
 
 
 # release 1.1: ECO 1
@@ -346,8 +360,12 @@ ifneq ($(ECO),)
 $(OUT)/cone.tcl: $(SYNTH_DIR)/$(TOP).v scripts/eco_cone.py
 	$(PYTHON) scripts/eco_cone.py $< --registers $(foreach register,$(ECO1_REGISTERS),'$(register)') --out $@
 
-$(STAMPS)/eco_edit.stamp: FORCE $(OUT)/cone.tcl
+$(STAMPS)/eco_edit.stamp: FORCE $(OUT)/cone.tcl $(ORFS_DIR)/results/asap7/$(TOP)/base/6_final.odb
 	@$(call stamp,$(ORFS_DIR)/results/asap7/$(TOP)/base/6_final.odb $(OUT)/cone.tcl flow/$(ECO)_edit.tcl flow/backend.mk flow/config.mk,$(BACKEND_TOOL_SETTINGS))
+
+# the released layout is built first, at its own level
+$(ORFS_DIR)/results/asap7/$(TOP)/base/6_final.odb: FORCE
+	$(MAKE) --no-print-directory ECO= route
 
 $(STAMPS)/eco_finish.stamp: FORCE
 	@$(call stamp,flow/$(ECO)_finish.tcl flow/layer_rc.tcl flow/backend.mk $(SDC_FUNC) $(SDC_SHIFT),$(BACKEND_TOOL_SETTINGS))
