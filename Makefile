@@ -363,8 +363,10 @@ $(OUT)/cone.tcl: $(SYNTH_DIR)/$(TOP).v scripts/eco_cone.py
 $(STAMPS)/eco_edit.stamp: FORCE $(OUT)/cone.tcl $(ORFS_DIR)/results/asap7/$(TOP)/base/6_final.odb
 	@$(call stamp,$(ORFS_DIR)/results/asap7/$(TOP)/base/6_final.odb $(OUT)/cone.tcl flow/$(ECO)_edit.tcl flow/backend.mk flow/config.mk,$(BACKEND_TOOL_SETTINGS))
 
-# the released layout is built first, at its own level
-$(ORFS_DIR)/results/asap7/$(TOP)/base/6_final.odb: FORCE
+# the released layout, if it is missing, is built first at its own level
+# It is not remade from here when it exists: the thread count is part of its stages'
+# settings, so a call with other THREADS would rebuild it.
+$(ORFS_DIR)/results/asap7/$(TOP)/base/6_final.odb:
 	$(MAKE) --no-print-directory ECO= route
 
 $(STAMPS)/eco_finish.stamp: FORCE
