@@ -119,3 +119,7 @@ max = 0
 [[goal]]                       # the slot counter's nets and the neighbours that the router moves
 figure = "nets_rerouted"
 max = 200
+
+[[goal]]                       # PSN beats refused across the twelve phase moves of the workload
+figure = "bench_psn_rx_refused_across_moves"
+max = 0
