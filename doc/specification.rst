@@ -323,28 +323,41 @@ the phase, which puts every slot one cycle off the clk_psn edges. A move by
 two keeps the low bits apart and only exchanges the pairs, which costs
 nothing.
 
-In release 1.1 the slot counter holds its value for one cycle whenever its
-low bit equals the low bit of the phase, and advances otherwise. After a move
-by one or three the hold falls at the edge after the loading edge and
-lengthens that slot to three cycles. The same move lengthens the clk_psn
-period around it by one clk_core cycle (interface specification, section
-Divider alignment), and that period repays the held cycle. After a move by
-three the slot is back in step. After a move by one it ends two apart, with
-its low bit in step, as after a move by two, which is left alone. The hold is
-decoded from the slot and phase registers and adds no register. Outside the
-reset it can fall only at the edge after a load of the phase, so a later pulse
-starts it again and a single pulse holds the counter for one cycle at most.
-The core reset still loads the counter from the phase, and scan shift is
-unchanged.
+In release 1.1 the slot counter holds its value for one cycle when its low
+bit equals the low bit of the phase, the buffer writer holds no beat (its
+input queue and its stash are empty) and the writer's next half equals the
+slot's cycle bit. It advances otherwise. A held cycle therefore lengthens a
+slot only while the writer is between beats, so that no cell in flight is
+split by it, and the writer's next beat still falls in the cycle of the slot
+that matches its half. After a move by three the hold brings the slot back in
+step. After a move by one it ends two apart, with its low bit in step, as
+after a move by two, which is left alone. The hold is decoded from the slot,
+phase and writer registers and adds no register. It falls once after a move,
+at the first cycle in which the writer runs dry with its next half on the
+slot's cycle. In the sustained workload that came 8 or 9 cycles after each
+move, and with back-pressure on both sides it took up to 802 cycles (record
+ECO 1 slot hold). The random-move run checks every frame but not the rate, so
+what such a long wait costs is not measured. A later pulse starts the wait
+again. The core reset still loads the counter
+from the phase, and scan shift is unchanged.
+
+The plan first held the counter in the cycle after the move. At full rate the
+writer's queue still holds a beat then, because the clk_psn period that the
+move lengthens reaches the writer only after the receive gearbox and the
+header strip. The hold then put the first half of each later cell into the
+second cycle of a slot, the second half went to the stash, and the stash's
+flushes stalled the writer until its queue ran dry. The sustained workload
+refused up to six PSN beats after each move by one or three, 54 over its
+twelve moves, while the rate after the move held 272.05 Gb/s. With the writer
+terms in the hold it refuses none (design review, finding E6).
 
 The writer and the reader still take their pairs from bit 1 of the slot
 counter in each cycle, so they never select one pair in a cycle, during a
 hold as at any other time. The stash, the free-cell caches and the idle cycle
 of the pointer memories keep their rules, and no gate on the path from the
-ownership bits to the macros changes. After any single move the low bit of
-the slot is back in step within one cycle. Across the move the PSN receive
-port takes a beat at every clk_psn edge that occurs, and afterwards it loses
-no beat in steady traffic. The Murphi pipeline model has slots of two cycles
+ownership bits to the macros changes. Across a move the PSN receive port
+takes a beat at every clk_psn edge that occurs, and afterwards it loses no
+beat in steady traffic. The Murphi pipeline model has slots of two cycles
 only and does not cover a hold (protocol models document, section What the
 models leave out).
 
