@@ -17,7 +17,17 @@ PLACE_DIR := $(BUILD)/place
 CTS_DIR := $(BUILD)/cts
 GRT_DIR := $(BUILD)/global_route
 ROUTE_DIR := $(BUILD)/route
-VIEWS_DIR := $(BUILD)/views
+
+# views of a routed layout
+# VIEW_VARIANT names the ORFS flow variant whose 6_final.odb and 6_final.spef the view
+# sessions read, VIEW_ROUTE the folder with that layout's copies and figures.txt as the route
+# stage leaves them, and VIEWS_DIR the views. Another variant's views go beside its route
+# folder, for example build/eco1/views from build/eco1/route with VIEW_VARIANT=eco1.
+VIEW_VARIANT := base
+VIEW_STEM := $(if $(filter base,$(VIEW_VARIANT)),views,views_$(VIEW_VARIANT))
+VIEW_ROUTE := $(if $(filter base,$(VIEW_VARIANT)),$(ROUTE_DIR),$(BUILD)/$(VIEW_VARIANT)/route)
+VIEWS_DIR := $(if $(filter base,$(VIEW_VARIANT)),$(BUILD)/views,$(BUILD)/$(VIEW_VARIANT)/views)
+VIEW_WORK := $(FLOW_DIR)/$(VIEW_STEM)
 
 # kit files
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -237,7 +247,8 @@ clock-tree-faults: $(ROUTE_DIR)/figures.txt
 
 # hand-off views
 # The routed layout with its abstract, both corners' timing models of each mode, the
-# constraints of both modes and the pin order, for the chip top that places it as a block.
+# constraints of both modes as read on the layout, and the pin order, for the chip top that
+# places it as a block.
 VIEW_COPIES := $(addprefix $(VIEWS_DIR)/,$(TOP).gds $(TOP).def $(TOP).v $(TOP).spef)
 VIEW_SDCS := $(VIEWS_DIR)/$(notdir $(SDC_FUNC)) $(VIEWS_DIR)/$(notdir $(SDC_SHIFT))
 PIN_FILES := $(sort $(wildcard flow/pins/*.txt))
@@ -245,24 +256,24 @@ VIEW_PINS := $(PIN_FILES:flow/pins/%=$(VIEWS_DIR)/pins/%)
 VIEW_MODELS := $(addprefix $(VIEWS_DIR)/$(TOP)_,ss.lib ff.lib shift_ss.lib shift_ff.lib)
 VIEWS := $(VIEW_COPIES) $(VIEWS_DIR)/$(TOP).lef $(VIEW_MODELS) $(VIEW_SDCS) $(VIEW_PINS)
 
-$(VIEW_COPIES): $(VIEWS_DIR)/%: $(ROUTE_DIR)/figures.txt
+$(VIEW_COPIES): $(VIEWS_DIR)/%: $(VIEW_ROUTE)/figures.txt
 	mkdir -p $(@D)
-	cp $(ROUTE_DIR)/$* $@
-
-$(VIEW_SDCS): $(VIEWS_DIR)/%: constraints/%
-	mkdir -p $(@D)
-	cp $< $@
+	cp $(VIEW_ROUTE)/$* $@
 
 $(VIEW_PINS): $(VIEWS_DIR)/pins/%: flow/pins/%
 	mkdir -p $(@D)
 	cp $< $@
 
 # own check of the views
-# Ports of the abstract, the four models and the netlist, clock arcs, and the corners' delays.
-# Each spoiled input must fail.
+# Ports of the abstract, the four models and the netlist, clock arcs, the corners' delays,
+# and each mode's constraints read in OpenSTA with the view netlist, the view SPEF and the
+# SS libraries alone. Each spoiled input must fail.
+STA ?= sta
 VIEW_FAULTS := lef-missing-bit lef-direction lib-width netlist-extra-port no-hclk-arcs slow-delays-in-ff \
-	slow-period-in-ff library-name missing-file garbled-lib shift-lib-width shift-slow-delays-in-ff shift-missing
-VIEWS_CHECK = $(PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --top $(TOP) --constraints constraints --pins flow/pins
+	slow-period-in-ff library-name missing-file garbled-lib shift-lib-width shift-slow-delays-in-ff shift-missing \
+	sdc-missing-source sdc-unknown-proc sdc-unknown-pin sdc-constraints-copy
+VIEWS_CHECK = $(PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --top $(TOP) --constraints constraints --pins flow/pins \
+	--liberty "$(SLOW_LIBS) $(SLVT_SLOW_LIBS) $(MACRO_LIBS)" --sta $(STA) --threads $(VIEWS_THREADS) --work $(BUILD)/$(VIEW_STEM)_check
 
 .PHONY: views views-check views-check-faults
 views: $(VIEWS)
@@ -272,9 +283,9 @@ views-check: $(VIEWS)
 
 views-check-faults: $(VIEWS)
 	@for fault in $(VIEW_FAULTS); do \
-		if $(VIEWS_CHECK) --fault $$fault > $(BUILD)/views-fault-$$fault.txt; then \
+		if $(VIEWS_CHECK) --fault $$fault > $(BUILD)/$(VIEW_STEM)-fault-$$fault.txt; then \
 			echo "views-check passed with fault $$fault"; exit 1; \
-		else echo "views-check fails with fault $$fault: $$(grep -m1 FAIL $(BUILD)/views-fault-$$fault.txt)"; fi; \
+		else echo "views-check fails with fault $$fault: $$(grep -m1 FAIL $(BUILD)/$(VIEW_STEM)-fault-$$fault.txt)"; fi; \
 	done
 
 # sign-off

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Checks the hand-off views: their ports, clock arcs and the two corners' delays in each mode."""
+"""Checks the hand-off views: their ports, clock arcs, the two corners' delays in each mode, and each
+mode's constraints as a timing session reads them with the views alone."""
 
 import argparse
 import bisect
 import filecmp
 import os
 import re
+import subprocess
 import sys
 
 # timing models: file suffix and the clocks that each must have arcs of
@@ -13,9 +15,12 @@ MODELS = {"ss": ("_ss.lib", ("clk_core", "hclk")), "ff": ("_ff.lib", ("clk_core"
           "shift_ss": ("_shift_ss.lib", ("clk_core",)), "shift_ff": ("_shift_ff.lib", ("clk_core",))}
 MODES = (("func", "ss", "ff"), ("shift", "shift_ss", "shift_ff"))
 FAST_RATIO = 0.95
+SDC_FAULTS = ("sdc-missing-source", "sdc-unknown-proc", "sdc-unknown-pin", "sdc-constraints-copy")
 FAULTS = ("lef-missing-bit", "lef-direction", "lib-width", "netlist-extra-port", "no-hclk-arcs",
           "slow-delays-in-ff", "slow-period-in-ff", "library-name", "missing-file", "garbled-lib",
-          "shift-lib-width", "shift-slow-delays-in-ff", "shift-missing")
+          "shift-lib-width", "shift-slow-delays-in-ff", "shift-missing") + SDC_FAULTS
+EXCEPTIONS = ("set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path", "set_clock_groups",
+              "set_disable_timing")
 
 
 class Unreadable(Exception):
@@ -241,18 +246,162 @@ def read_text(path):
 
 def check_files(args, paths, results):
     missing = [path for path in paths.values() if not os.path.isfile(path) or os.path.getsize(path) == 0]
-    copies = [(os.path.join(args.constraints, name), os.path.join(args.views, name)) for name in sorted(os.listdir(args.constraints))
-              if name.endswith(".sdc")]
-    copies += [(os.path.join(args.pins, name), os.path.join(args.views, "pins", name)) for name in sorted(os.listdir(args.pins))
-               if name.endswith(".txt")]
-    if len(copies) < 2:
-        raise Unreadable("no constraints or pin files under %s and %s" % (args.constraints, args.pins))
+    copies = [(os.path.join(args.pins, name), os.path.join(args.views, "pins", name)) for name in sorted(os.listdir(args.pins))
+              if name.endswith(".txt")]
+    if not copies:
+        raise Unreadable("no pin files under %s" % args.pins)
     stale = [copy for source, copy in copies if not os.path.isfile(copy) or not filecmp.cmp(source, copy, shallow=False)]
     extra = sorted(set(os.listdir(os.path.join(args.views, "pins"))) - set(os.listdir(args.pins))) \
         if os.path.isdir(os.path.join(args.views, "pins")) else []
     problems = ["missing or empty: %s" % path for path in missing] + ["missing, or not a copy of its source: %s" % path for path in stale] \
         + ["no source for pins/%s" % name for name in extra]
-    results.append(("files", "%d views and %d copies of constraints and pin order" % (len(paths), len(copies)), problems))
+    results.append(("files", "%d views and %d copies of the pin order" % (len(paths), len(copies)), problems))
+
+
+# constraints
+def count(number, noun):
+    return "%s %s%s" % (format(number, ","), noun, "" if number == 1 else "s")
+
+
+def sdc_commands(text):
+    joined = re.sub(r"\\\n", " ", text)
+    return [line.strip() for line in joined.splitlines() if line.strip() and not line.lstrip().startswith("#")]
+
+
+def sdc_summary(text):
+    commands = sdc_commands(text)
+    words = [command.split()[0] for command in commands]
+    body = "\n".join(commands)
+    return {
+        "sources": re.findall(r"(?:^|[;\[{])\s*source\s+(\S+)", body, re.MULTILINE),
+        "clocks": sorted(re.findall(r"^create_(?:generated_)?clock\b.*?-name\s+\{?(\w+)", body, re.MULTILINE)),
+        "generated": words.count("create_generated_clock"),
+        "cases": sorted(re.findall(r"^set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\s}\]]+)", body, re.MULTILINE)),
+        "inputs": words.count("set_input_delay"),
+        "outputs": words.count("set_output_delay"),
+        "references": sorted(set(re.findall(r"-reference_pin\s+\[get_pins\s+\{([^}]+)\}\]", body))),
+        "exceptions": sum(words.count(word) for word in EXCEPTIONS),
+        "derates": words.count("set_timing_derate"),
+        "drivers": sorted(set(re.findall(r"^set_driving_cell\b.*?-lib_cell\s+(\S+)", body, re.MULTILINE))),
+        "driven": words.count("set_driving_cell"),
+        "loads": words.count("set_load"),
+    }
+
+
+def apply_sdc_fault(fault, texts, args):
+    if fault == "sdc-missing-source":
+        texts["func"] = "source %s\n" % os.path.join(os.path.abspath(args.views), "sdc.tcl") + texts["func"]
+    elif fault == "sdc-unknown-proc":
+        texts["func"] += "set_input_delay {*}[at_mean_arrival clk_core] -max 420 [get_ports {div_sync}]\n"
+    elif fault == "sdc-unknown-pin":
+        texts["shift"] = re.sub(r"(-reference_pin \[get_pins \{[^}/]+)/", r"\1_gone/", texts["shift"], count=1)
+    elif fault == "sdc-constraints-copy":
+        texts["shift"] = read_text(os.path.join(args.constraints, "%s_shift.sdc" % args.top))
+
+
+def run_sta(args, paths, mode, sdc, references):
+    """Reads one mode's constraints in a plain OpenSTA session and returns what it printed."""
+    os.makedirs(args.work, exist_ok=True)
+    listing = os.path.join(args.work, "references_%s.txt" % mode)
+    with open(listing, "w") as handle:
+        handle.writelines(pin + "\n" for pin in references)
+    environment = dict(os.environ, VIEWS_CHECK_LIBS=" ".join(args.liberty.split()), VIEWS_CHECK_NETLIST=paths["netlist"],
+                       VIEWS_CHECK_TOP=args.top, VIEWS_CHECK_SPEF=paths["spef"], VIEWS_CHECK_SDC=sdc,
+                       VIEWS_CHECK_REFERENCES=listing)
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "views_check.tcl")
+    log = os.path.join(args.work, "sta_%s%s.log" % (mode, "_" + args.fault if args.fault else ""))
+    with open(log, "w") as output:
+        subprocess.call([args.sta, "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", script],
+                        stdout=output, stderr=subprocess.STDOUT, env=environment, stdin=subprocess.DEVNULL)
+    with open(log, errors="replace") as handle:
+        return handle.read(), log
+
+
+def read_in_sta(args, paths, mode, sdc, summary):
+    output, log = run_sta(args, paths, mode, sdc, summary["references"])
+    problems = []
+    done = reading = False
+    clocks = None
+    registers = 0
+    for line in output.splitlines():
+        words = line.split()
+        if line.strip() == "views-check: read":
+            reading = True
+        elif line.startswith("views-check: done "):
+            done, reading = True, False
+            if words[2] != "0":
+                problems.append(" ".join(words[3:]))
+        elif line.startswith("views-check: clocks"):
+            clocks = sorted(words[2:])
+        elif line.startswith("views-check: reference "):
+            if words[-1] == "1":
+                registers += 1
+            else:
+                problems.append("reference pin %s is no register clock pin" % words[2])
+        elif reading and re.match(r"(Warning|Error)\b", line):
+            problems.append(line.strip())
+    if not done:
+        problems.append("the session ended before the constraints were read (%s)" % log)
+    elif clocks != summary["clocks"]:
+        problems.append("OpenSTA holds clocks %s" % " ".join(clocks or ["none"]))
+    return ("read_" + mode, "%s in OpenSTA with the view netlist and SPEF and %s: %s, %d of %s on register clocks"
+            % (os.path.basename(sdc), count(len(args.liberty.split()), "Liberty file"), count(len(clocks or []), "clock"),
+               registers, count(len(summary["references"]), "reference pin")), problems)
+
+
+def check_constraints(args, paths, results):
+    modes = {}
+    texts = {}
+    for name in sorted(os.listdir(args.constraints)):
+        match = re.fullmatch(r"%s_(\w+)\.sdc" % re.escape(args.top), name)
+        if match:
+            modes[match.group(1)] = os.path.join(args.views, name)
+            texts[match.group(1)] = read_text(modes[match.group(1)])
+    if not modes:
+        raise Unreadable("no constraints of any mode under %s" % args.constraints)
+    if args.fault in SDC_FAULTS:
+        apply_sdc_fault(args.fault, texts, args)
+        spoiled = os.path.join(args.work, args.fault)
+        os.makedirs(spoiled, exist_ok=True)
+        for mode in modes:
+            modes[mode] = os.path.join(spoiled, os.path.basename(modes[mode]))
+            with open(modes[mode], "w") as handle:
+                handle.write(texts[mode])
+
+    # the text of each mode against its source
+    summaries = {mode: sdc_summary(text) for mode, text in texts.items()}
+    for mode, text in texts.items():
+        summary = summaries[mode]
+        source = sdc_summary(read_text(os.path.join(args.constraints, "%s_%s.sdc" % (args.top, mode))))
+        problems = ["sources %s, which the views do not hold" % name for name in summary["sources"]]
+        if summary["clocks"] != source["clocks"]:
+            problems.append("clocks %s, not %s as in the constraints" % (" ".join(summary["clocks"]), " ".join(source["clocks"])))
+        if summary["cases"] != source["cases"]:
+            problems.append("case analysis %s, not %s as in the constraints"
+                            % (" ".join("=".join(reversed(case)) for case in summary["cases"]),
+                               " ".join("=".join(reversed(case)) for case in source["cases"])))
+        if not summary["inputs"] or not summary["outputs"]:
+            problems.append("no input or no output delays")
+        results.append(("sdc_" + mode, "%s: %s (%d generated), %s and %s on %s, case analysis %s, %s, %s, "
+                        "%s %s, %s"
+                        % (os.path.basename(modes[mode]), count(len(summary["clocks"]), "clock"), summary["generated"],
+                           count(summary["inputs"], "input delay"), count(summary["outputs"], "output delay"),
+                           count(len(summary["references"]), "reference pin"),
+                           " ".join("=".join(reversed(case)) for case in summary["cases"]) or "none",
+                           count(summary["exceptions"], "exception"), count(summary["derates"], "derate"),
+                           count(summary["driven"], "driver"), " ".join(summary["drivers"]) or "", count(summary["loads"], "load")),
+                        problems))
+
+    # each mode in a plain timing session of its own
+    for mode, sdc in modes.items():
+        inputs = [paths["netlist"], paths["spef"], sdc] + args.liberty.split()
+        missing = [path for path in inputs if not os.path.isfile(path)]
+        if not args.liberty.split():
+            results.append(("read_" + mode, "cannot run", ["no Liberty files given"]))
+        elif missing:
+            results.append(("read_" + mode, "cannot run", ["missing: %s" % path for path in missing]))
+        else:
+            results.append(read_in_sta(args, paths, mode, sdc, summaries[mode]))
 
 
 def apply_text_fault(fault, texts, top):
@@ -294,18 +443,22 @@ def main():
     parser.add_argument("--top", default="pwfr")
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--pins", default="flow/pins")
+    parser.add_argument("--liberty", default="", help="the Liberty files of one corner, cells and macros, as one string")
+    parser.add_argument("--sta", default="sta")
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--work", default="build/views_check")
     parser.add_argument("--fault", choices=FAULTS, help="spoil one input on purpose; the check must then fail")
     args = parser.parse_args()
 
     results = []
+    paths = {key: os.path.join(args.views, args.top + suffix) for key, suffix in
+             (("gds", ".gds"), ("def", ".def"), ("spef", ".spef"), ("netlist", ".v"), ("lef", ".lef"))}
+    paths.update({tag: os.path.join(args.views, args.top + suffix) for tag, (suffix, _) in MODELS.items()})
+    if args.fault == "missing-file":
+        paths["spef"] += ".gone"
+    if args.fault == "shift-missing":
+        paths["shift_ss"] += ".gone"
     try:
-        paths = {key: os.path.join(args.views, args.top + suffix) for key, suffix in
-                 (("gds", ".gds"), ("def", ".def"), ("spef", ".spef"), ("netlist", ".v"), ("lef", ".lef"))}
-        paths.update({tag: os.path.join(args.views, args.top + suffix) for tag, (suffix, _) in MODELS.items()})
-        if args.fault == "missing-file":
-            paths["spef"] += ".gone"
-        if args.fault == "shift-missing":
-            paths["shift_ss"] += ".gone"
         check_files(args, paths, results)
         texts = {key: read_text(paths[key]) for key in ("lef", "netlist") + tuple(MODELS)}
         if args.fault:
@@ -384,6 +537,14 @@ def main():
         results.append(("run", "cannot run", [str(error)]))
     except (OSError, ValueError, KeyError, IndexError, AttributeError) as error:
         results.append(("run", "cannot run", ["%s %s" % (type(error).__name__, error)]))
+
+    # constraints, whatever became of the other views
+    try:
+        check_constraints(args, paths, results)
+    except Unreadable as error:
+        results.append(("sdc", "cannot run", [str(error)]))
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        results.append(("sdc", "cannot run", ["%s %s" % (type(error).__name__, error)]))
     for target, message, problems in results:
         print("%-6s %-10s %s" % ("FAIL" if problems else "PASS", target, message + (": " + problems[0] if problems else "")))
         for problem in problems[1:6]:
