@@ -149,26 +149,34 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 $(ORFS_DIR)/reports/asap7/$(TOP)/base/6_final_figures.txt: $(RESULTS)/6_final.gds flow/routed_figures.tcl flow/stage_figures.tcl
 	$(call backend_step,run RUN_SCRIPT=$(CURDIR)/flow/routed_figures.tcl RUN_LOG_NAME_STEM=routed_figures,routed_figures)
 
-# hand-off timing models and abstract
+# hand-off timing models, abstract and constraints
 # Each corner's model of each mode is written in a laypnr session of its own. With both
 # corners loaded, the fast model took the slow corner's minimum period of clk_core (907 ps
-# for 566).
+# for 566). The constraints of each mode are written in one more session at the slow corner.
+# It reads them with their drivers, as sign-off does, because the model sessions leave the
+# drivers out.
 VIEWS_THREADS ?= 4
-ORFS_VIEWS = $(subst NUM_CORES=$(THREADS),NUM_CORES=$(VIEWS_THREADS),$(ORFS)) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
-	VIEW_WORK=$(abspath $(FLOW_DIR)/views)
-# $(1) corner, $(2) mode, $(3) SDC, $(4) outputs
+ORFS_VIEWS = $(subst NUM_CORES=$(THREADS),NUM_CORES=$(VIEWS_THREADS),$(ORFS)) FLOW_VARIANT=$(VIEW_VARIANT) \
+	run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_WORK=$(abspath $(VIEW_WORK))
+# $(1) corner, $(2) mode, $(3) SDC, $(4) session name, $(5) outputs
 views_step = mkdir -p $(ORFS_LOG) $(@D); $(ORFS_VIEWS) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(abspath $(3)) \
-	RUN_LOG_NAME_STEM=views_$(2)_$(1) $(4) > $(ORFS_LOG)/views_$(2)_$(1).log 2>&1 \
-	|| { tail -40 $(ORFS_LOG)/views_$(2)_$(1).log; exit 1; }
+	RUN_LOG_NAME_STEM=views_$(4) $(5) > $(ORFS_LOG)/$(VIEW_STEM)_$(4).log 2>&1 \
+	|| { tail -40 $(ORFS_LOG)/$(VIEW_STEM)_$(4).log; exit 1; }
 
-$(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP).lef &: $(ROUTE_DIR)/figures.txt flow/views.tcl $(SDC_FUNC)
-	$(call views_step,slow,func,$(SDC_FUNC),VIEW_LIB=$(abspath $(VIEWS_DIR)/$(TOP)_ss.lib) VIEW_LEF=$(abspath $(VIEWS_DIR)/$(TOP).lef))
+$(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP).lef &: $(VIEW_ROUTE)/figures.txt flow/views.tcl $(SDC_FUNC)
+	$(call views_step,slow,func,$(SDC_FUNC),func_slow,VIEW_LIB=$(abspath $(VIEWS_DIR)/$(TOP)_ss.lib) VIEW_LEF=$(abspath $(VIEWS_DIR)/$(TOP).lef))
 
-$(VIEWS_DIR)/$(TOP)_ff.lib: $(ROUTE_DIR)/figures.txt flow/views.tcl $(SDC_FUNC)
-	$(call views_step,fast,func,$(SDC_FUNC),VIEW_LIB=$(abspath $@))
+$(VIEWS_DIR)/$(TOP)_ff.lib: $(VIEW_ROUTE)/figures.txt flow/views.tcl $(SDC_FUNC)
+	$(call views_step,fast,func,$(SDC_FUNC),func_fast,VIEW_LIB=$(abspath $@))
 
-$(VIEWS_DIR)/$(TOP)_shift_ss.lib: $(ROUTE_DIR)/figures.txt flow/views.tcl $(SDC_SHIFT)
-	$(call views_step,slow,shift,$(SDC_SHIFT),VIEW_LIB=$(abspath $@))
+$(VIEWS_DIR)/$(TOP)_shift_ss.lib: $(VIEW_ROUTE)/figures.txt flow/views.tcl $(SDC_SHIFT)
+	$(call views_step,slow,shift,$(SDC_SHIFT),shift_slow,VIEW_LIB=$(abspath $@))
 
-$(VIEWS_DIR)/$(TOP)_shift_ff.lib: $(ROUTE_DIR)/figures.txt flow/views.tcl $(SDC_SHIFT)
-	$(call views_step,fast,shift,$(SDC_SHIFT),VIEW_LIB=$(abspath $@))
+$(VIEWS_DIR)/$(TOP)_shift_ff.lib: $(VIEW_ROUTE)/figures.txt flow/views.tcl $(SDC_SHIFT)
+	$(call views_step,fast,shift,$(SDC_SHIFT),shift_fast,VIEW_LIB=$(abspath $@))
+
+$(VIEWS_DIR)/$(notdir $(SDC_FUNC)): $(VIEW_ROUTE)/figures.txt flow/views.tcl $(SDC_FUNC)
+	$(call views_step,slow,func,$(SDC_FUNC),func_sdc,VIEW_CONSTRAINTS=$(abspath $@))
+
+$(VIEWS_DIR)/$(notdir $(SDC_SHIFT)): $(VIEW_ROUTE)/figures.txt flow/views.tcl $(SDC_SHIFT)
+	$(call views_step,slow,shift,$(SDC_SHIFT),shift_sdc,VIEW_CONSTRAINTS=$(abspath $@))
