@@ -24,8 +24,8 @@ pwfr_shift_ff.lib  timing model of mode shift at FF, library ``pwfr_shift_ff``
 pwfr.v             routed netlist, with the scan chains
 pwfr.spef          parasitics of the routed layout
 pwfr.def           the routed layout in DEF
-pwfr_func.sdc      constraints of mode func
-pwfr_shift.sdc     constraints of mode shift
+pwfr_func.sdc      constraints of mode func, resolved on the routed layout
+pwfr_shift.sdc     constraints of mode shift, resolved on the routed layout
 pins/\*.txt        pin order of the west, north, east and south edges
 ================== =========================================================
 
@@ -54,7 +54,127 @@ and hclk in the func models and of clk_core in the shift models, and checks
 that each FF model is faster than its SS twin. Clock to ``ac_rx_ready`` takes
 563.4 ps at SS and 326.7 ps at FF in both modes. The minimum period of
 clk_core is 919.9 ps at SS and 548.1 ps at FF in mode func, and 1,540.3 ps
-and 926.6 ps in mode shift.
+and 926.6 ps in mode shift. The same check reads the constraints of each mode
+with the views alone, as described under Constraints.
+
+The views of another layout of the flow are written by the same rules, with
+``VIEW_VARIANT`` set to its flow variant. For example,
+``make views views-check VIEW_VARIANT=eco1`` reads the routed database of the
+variant ``eco1`` and the layout in ``build/eco1/route/``, and writes
+``build/eco1/views/``. ``VIEW_ROUTE`` and ``VIEWS_DIR`` move either folder.
+
+Constraints
+===========
+
+The constraints of the repository take their port budgets from the mean
+clock arrival at the registers, through a procedure of the sign-off command
+that they source from its install. Chip integration has no such file, so
+the SDC of each mode in the views is written by the timer (``write_sdc``)
+instead. It is written in a session of its own, which reads the mode's
+constraints on the routed layout at SS, drivers included, with the tree
+built, propagated clocks and the extracted wires, as the sign-off timing
+reads them there. The written file sources nothing and calls no command
+beyond those of SDC. It is written for a session whose top is ``pwfr``.
+Times are in ps and capacitances in fF, the units of the kit's Liberty
+files, because the file sets no units of its own. Its first lines are
+comments of the writer, which list the SS libraries of that session. The
+figures of this section are from ``make views`` and ``make views-check`` on
+the release 1.0 layout.
+
+=================== =================================== ===================================
+item                mode func                           mode shift
+=================== =================================== ===================================
+clocks              clk_core (941 ps) on ``clk_core``,  scan_clk (10,000 ps) on
+                    hclk (4,000 ps) on ``hclk``         ``clk_core``
+generated clocks    clk_psn (edges 1 2 5) and clk_ac    none
+                    (edges 1 2 9) of clk_core, on pin
+                    ``GCLK`` of the divider gates
+                    ``u_clock_reset.u_psn_div.u_cell``,
+                    ``u_clock_reset.u_ac_div.u_cell``
+uncertainty         as in the repository's constraints  as in the repository's constraints
+port delays         1,663 inputs and 1,619 outputs,     1,670 inputs and 1,619 outputs,
+                    -min and -max each, on four         -min and -max each, on one
+                    reference pins                      reference pin
+case analysis       ``test_mode`` 0, ``scan_en`` 0      ``test_mode`` 1, ``scan_en`` 1
+exceptions          six, listed below                   none
+derates             5% early and late on cells and      as in mode func
+                    nets, 10% on the five memories
+drivers and loads   ``BUFx4_ASAP7_75t_L`` (pin Y) on    as in mode func
+                    every input, 5 fF on every output
+=================== =================================== ===================================
+
+Each port delay carries ``-reference_pin``. It counts from its clock's
+arrival at the clock pin of one register, the one whose arrival lies
+nearest the mean of its clock's registers at SS. A session that times the
+block with the view netlist and SPEF therefore takes the budgets from the
+block's own tree at every corner. At FF, a session of the flow that read
+the same constraints at that corner found the arrival at each of the five
+reference pins 0.2 to 0.8 ps from its clock's mean there. The reference pins
+are instance names of the routed netlist, so the SDC belongs to the views of
+one layout and is written again with them.
+
+=========== ====================================================================== ========================================
+clock       reference pin                                                          ports, maximum delay (minimum 0)
+=========== ====================================================================== ========================================
+clk_psn     ``u_psn_rx.u_gear.data_1[37]$_DFFE_PP_/CLK``                           PSN ports, 750 ps
+clk_ac      ``u_ac_rx.u_gear.data_0[635]$_DFFE_PP_/CLK``                           AC ports, 1,880 ps
+hclk        ``u_ahb_slave.rdata_q[2]$_DFFE_PP_/CLK``                               AHB ports, 1,800 ps
+clk_core    ``u_reassembly.u_context.cam_pw[40][8]$_DFFE_PP_/CLK``                 ``div_sync`` 420 ps, scan ports 282 ps
+scan_clk    ``u_buffer_manager.u_reader.u_realigner.partial[181]$_DFFE_PP_/CLK``   every port but ``clk_core``, 3,000 ps
+=========== ====================================================================== ========================================
+
+The writer drops the comments of the constraints, so the reasons for the
+exceptions and case analysis are given here.
+
+============================================== =====================================================
+constraint                                     reason
+============================================== =====================================================
+``set_max_delay 941 -ignore_clock_latency``    The AHB request and acknowledge pass two-flop
+from hclk to clk_core and from clk_core to     synchronizers, and the address, write data and read
+hclk, each with ``set_false_path -hold``       data are held until the far side has seen the
+                                               handshake. The bound keeps the skew among the held
+                                               bits within one clk_core period.
+``set_max_delay 941 -ignore_clock_latency``    Each reset input enters only the first stage of its
+from ``rst_core_n``, ``rst_psn_n``,            reset synchronizers. The bound keeps the input wire
+``rst_ac_n`` and ``hresetn``, with             within one clk_core period of every synchronizer it
+``set_false_path -hold``                       reaches.
+``test_mode`` 0 (func)                         selects hclk at the clock mux and closes the test
+                                               enables of the clock gates
+``scan_en`` 0 (func)                           selects the functional data input of every scan flop
+``test_mode`` 1 (shift)                        holds the clock gates open and puts clk_core on the
+                                               hclk tree at the clock mux
+``scan_en`` 1 (shift)                          selects the scan input of every scan flop
+============================================== =====================================================
+
+``make views-check`` reads each mode's SDC in a plain OpenSTA session of its
+own, with only the view netlist, the view SPEF and 20 Liberty files: the
+kit's SS libraries of LVT, RVT and SLVT cells and the five memories'. It
+fails on any error or warning while the SDC is read, such as a missing
+file, an unknown command or an object that matches nothing. It also fails
+on a ``source`` command of any file, on clocks or case analysis that differ
+from the repository's constraints, and on a reference pin that is no
+register clock pin. The ``source`` test is needed because the sign-off
+helper is installed on the build machines, where a plain copy of the
+repository's constraints reads without error. Both files pass.
+
+=========================================== =============== ===============
+figure of ``make views-check``               mode func       mode shift
+=========================================== =============== ===============
+clocks, of which generated                  4, 2            1, 0
+input and output delay commands             3,326, 3,238    3,340, 3,238
+reference pins, on register clock pins      4, 4            1, 1
+exceptions                                  6               0
+derates                                     12              12
+driver and load commands                    1,671, 1,619    1,671, 1,619
+errors and warnings while read in OpenSTA   0               0
+=========================================== =============== ===============
+
+``make views-check-faults`` spoils the SDC four ways, and each must fail: a
+copy of mode func that sources a missing file, one that calls
+``at_mean_arrival``, a copy of mode shift whose reference pin names no
+instance, and the repository's constraints of mode shift in place of the
+view's. Each run of the check takes about a minute, most of it in reading
+the libraries and the SPEF.
 
 Placement and supply
 ====================

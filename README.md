@@ -103,7 +103,7 @@ checks on the placed layout.
 | `make layout-targets`, `make clock-tree` | Vt mix, outline, utilization, chains; insertion and skew at SS, TT and FF |
 | `make scan-sim`, `make xcheck`, `make idle-power` | scan shift, four-state simulation, idle-power ratio |
 | `make signoff` | everything above from a clean checkout to GDS, the whole sign-off run with the release bars and the own checks with their spoiled inputs; fails unless all pass (`SIGNOFF_ARGS="--release --record"` also writes the run's figures to `runs/signoff.csv`) |
-| `make views`, `make views-check` | hand-off views in `build/views/`, and their ports, clock arcs and corners compared |
+| `make views`, `make views-check` | hand-off views in `build/views/` (another flow variant's with `VIEW_VARIANT`), their ports, clock arcs and corners compared, and each mode's SDC read in OpenSTA with the views alone |
 | `make picture` | `doc/layout.png` from the routed layout |
 | `make maps` | placement density, estimated routing demand and each unit's registers of the routed layout |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
