@@ -296,17 +296,24 @@ $(VIEW_PINS): $(VIEWS_DIR)/pins/%: flow/pins/%
 STA ?= sta
 VIEW_FAULTS := lef-missing-bit lef-direction lib-width netlist-extra-port no-hclk-arcs slow-delays-in-ff \
 	slow-period-in-ff library-name missing-file garbled-lib shift-lib-width shift-slow-delays-in-ff shift-missing \
-	sdc-missing-source sdc-unknown-proc sdc-unknown-pin sdc-constraints-copy
+	sdc-missing-source sdc-unknown-proc sdc-unknown-pin sdc-constraints-copy $(if $(ECO),abstract-moved-pin pin-order-swapped)
 VIEWS_CHECK = $(PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --top $(TOP) --constraints constraints --pins flow/pins \
-	--liberty "$(SLOW_LIBS) $(SLVT_SLOW_LIBS) $(MACRO_LIBS)" --sta $(STA) --threads $(VIEWS_THREADS) --work $(BUILD)/$(VIEW_STEM)_check
+	--liberty "$(SLOW_LIBS) $(SLVT_SLOW_LIBS) $(MACRO_LIBS)" --sta $(STA) --threads $(VIEWS_THREADS) --work $(BUILD)/$(VIEW_STEM)_check \
+	$(if $(ECO),--release-views $(BUILD)/views)
 
 .PHONY: views views-check views-check-faults
 views: $(VIEWS)
 
-views-check: $(VIEWS)
+views-check: $(VIEWS) $(if $(ECO),$(BUILD)/views/$(TOP).lef)
 	$(VIEWS_CHECK)
 
-views-check-faults: $(VIEWS)
+# an ECO level keeps the release's abstract and pin order, so its check reads the release's views
+ifneq ($(ECO),)
+$(BUILD)/views/$(TOP).lef:
+	$(MAKE) --no-print-directory ECO= views
+endif
+
+views-check-faults: $(VIEWS) $(if $(ECO),$(BUILD)/views/$(TOP).lef)
 	@for fault in $(VIEW_FAULTS); do \
 		if $(VIEWS_CHECK) --fault $$fault > $(OUT)/views-fault-$$fault.txt; then \
 			echo "views-check passed with fault $$fault"; exit 1; \

@@ -15,10 +15,11 @@ MODELS = {"ss": ("_ss.lib", ("clk_core", "hclk")), "ff": ("_ff.lib", ("clk_core"
           "shift_ss": ("_shift_ss.lib", ("clk_core",)), "shift_ff": ("_shift_ff.lib", ("clk_core",))}
 MODES = (("func", "ss", "ff"), ("shift", "shift_ss", "shift_ff"))
 FAST_RATIO = 0.95
+RELEASE_FAULTS = ("abstract-moved-pin", "pin-order-swapped")
 SDC_FAULTS = ("sdc-missing-source", "sdc-unknown-proc", "sdc-unknown-pin", "sdc-constraints-copy")
 FAULTS = ("lef-missing-bit", "lef-direction", "lib-width", "netlist-extra-port", "no-hclk-arcs",
           "slow-delays-in-ff", "slow-period-in-ff", "library-name", "missing-file", "garbled-lib",
-          "shift-lib-width", "shift-slow-delays-in-ff", "shift-missing") + SDC_FAULTS
+          "shift-lib-width", "shift-slow-delays-in-ff", "shift-missing") + SDC_FAULTS + RELEASE_FAULTS
 EXCEPTIONS = ("set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path", "set_clock_groups",
               "set_disable_timing")
 
@@ -437,6 +438,33 @@ def apply_fault(fault, views):
         views["ff"]["pins"]["clk_core"] = views["ss"]["pins"]["clk_core"]
 
 
+def lef_body(text):
+    return [line.rstrip() for line in text.splitlines() if line.strip() and not line.lstrip().startswith("#")]
+
+
+def check_release(args, paths, lef_text, results):
+    # the chip top swaps the views only if the abstract and the pin order stay those of the release
+    release_lef = os.path.join(args.release_views, args.top + ".lef")
+    ours = lef_body(lef_text)
+    theirs = lef_body(read_text(release_lef))
+    differences = ["line %d: %s / %s" % (number + 1, a.strip(), b.strip())
+                   for number, (a, b) in enumerate(zip(ours, theirs)) if a != b]
+    if len(ours) != len(theirs):
+        differences.append("%d lines against the release's %d" % (len(ours), len(theirs)))
+    results.append(("release", "abstract %s against %s, %d lines" % (paths["lef"], release_lef, len(ours)), differences))
+    problems = []
+    names = sorted(os.listdir(os.path.join(args.release_views, "pins")))
+    for name in names:
+        ours_text = read_text(os.path.join(args.views, "pins", name))
+        if args.fault == "pin-order-swapped":
+            lines = ours_text.splitlines()
+            lines[0], lines[1] = lines[1], lines[0]
+            ours_text = "\n".join(lines) + "\n"
+        if ours_text != read_text(os.path.join(args.release_views, "pins", name)):
+            problems.append("pins/%s differs from the release's" % name)
+    results.append(("release", "pin order %s against the release's" % " ".join(names), problems))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", default="build/views")
@@ -447,6 +475,7 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--work", default="build/views_check")
+    parser.add_argument("--release-views", help="views of the released layout, whose abstract and pin order must stay")
     parser.add_argument("--fault", choices=FAULTS, help="spoil one input on purpose; the check must then fail")
     args = parser.parse_args()
 
@@ -472,6 +501,13 @@ def main():
             views[tag] = {"library": library, "ports": ports, "pins": pins}
         if args.fault:
             apply_fault(args.fault, views)
+        if args.release_views:
+            lef_text = texts["lef"]
+            if args.fault == "abstract-moved-pin":
+                lef_text = re.sub(r"(RECT\s+)(\d+\.?\d*)", lambda match: match.group(1) + "%.3f" % (float(match.group(2)) + 0.054), lef_text, count=1)
+            check_release(args, paths, lef_text, results)
+        elif args.fault in RELEASE_FAULTS:
+            raise Unreadable("fault %s needs --release-views" % args.fault)
 
         # names
         problems = []
