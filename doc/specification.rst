@@ -325,17 +325,19 @@ nothing.
 
 In release 1.1 the slot counter holds its value for one cycle when its low
 bit equals the low bit of the phase, the buffer writer holds no beat (its
-input queue and its stash are empty) and the writer's next half equals the
-slot's cycle bit. It advances otherwise. A held cycle therefore lengthens a
-slot only while the writer is between beats, so that no cell in flight is
-split by it, and the writer's next beat still falls in the cycle of the slot
-that matches its half. After a move by three the hold brings the slot back in
+input queue and its stash are empty), a beat enters the writer's queue in
+that cycle, and the writer's next half equals the slot's cycle bit. It
+advances otherwise. A held cycle therefore lengthens a slot only while the
+writer is between beats, so that no cell in flight is split by it, and the
+beat that comes next, which may still be one accepted before the move, falls
+in the cycle of the slot that matches its half. After a move by three the hold brings the slot back in
 step. After a move by one it ends two apart, with its low bit in step, as
-after a move by two, which is left alone. The hold is decoded from the slot,
-phase and writer registers and adds no register. It falls once after a move,
+after a move by two, which is left alone. The hold is decoded from the slot
+and phase registers, the writer's queue, stash and half registers and the
+admission stage's output valid register, and adds no register. It falls once after a move,
 at the first cycle in which the writer runs dry with its next half on the
 slot's cycle. In the sustained workload that came 8 or 9 cycles after each
-move, and with back-pressure on both sides it took up to 802 cycles (record
+move, and with back-pressure on both sides it took up to 1,077 cycles (record
 ECO 1 slot hold). The random-move run checks every frame but not the rate, so
 what such a long wait costs is not measured. A later pulse starts the wait
 again. The core reset still loads the counter
@@ -349,7 +351,7 @@ second cycle of a slot, the second half went to the stash, and the stash's
 flushes stalled the writer until its queue ran dry. The sustained workload
 refused up to six PSN beats after each move by one or three, 54 over its
 twelve moves, while the rate after the move held 272.05 Gb/s. With the writer
-terms in the hold it refuses none (design review, finding E6).
+terms in the hold it refuses none (design review, findings E6 and E7).
 
 The writer and the reader still take their pairs from bit 1 of the slot
 counter in each cycle, so they never select one pair in a cycle, during a
