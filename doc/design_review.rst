@@ -11,7 +11,8 @@ were integrated and run on the testbench and through the flow. F1 to F7
 came out of a reading of the first signed-off hand-off (README, documents,
 run records, constraints, flow scripts and layout picture), after the RTL
 freeze at ``e77cd66``. E1 to E5 come from the review of the plan for
-release 1.1, and H1 and H2 from a review of the release 1.0 hand-off. Each RTL
+release 1.1, E6 from its testbench, E7 and E8 from a review of the rule that
+E6 led to, and H1 and H2 from a review of the release 1.0 hand-off. Each RTL
 change after the freeze names its finding, and its test is run on the RTL
 before the change as well as after it. For release 1.1 that is the released
 RTL and the patched copy (specification, section Release 1.1: slot
@@ -564,6 +565,46 @@ of the sign-off command are recorded in runs/.
        does not cover.
      - The directed cases of buffer_tb.sv on the patched and on the released
        RTL: not yet run
+   * - E6
+     - The plan's hold, taken in the cycle after the move, splits the cell in
+       flight. At full rate the writer's queue still holds a beat then,
+       because the lengthened clk_psn period reaches the writer only after the
+       receive gearbox and the header strip. The next cell's first half falls
+       into the second cycle of a slot, its second half goes to the stash, and
+       the stash's flushes stall the writer until its queue runs dry: six PSN
+       beats refused after a move by one or three, 54 over the workload's
+       twelve moves, found by the patched testbench.
+     - high
+     - The hold waits for a cycle in which the writer holds no beat and its
+       next half equals the slot's cycle bit (specification, section Slots).
+       No register is added.
+     - ``+test=workload`` with twelve moves: 54 refused beats with the plan's
+       hold, 0 with the qualified hold (record ECO 1 slot hold)
+   * - E7
+     - The hold of E6 can still come too early. When the writer runs dry after
+       the phase has changed but before beats accepted before the move have
+       reached it (a packet starting on one of the last three clk_psn edges
+       before the move into an idle writer, a frame whose last PSN beat carries
+       1 to 8 bytes, or a one-period gap on ``psn_rx`` just before the move),
+       the next cell lands on the second cycle of a slot and is split. Found by
+       a review of the hold's rule by traced cycles.
+     - medium
+     - The hold also needs a beat entering the writer's queue in its cycle, so
+       that it lines up the beat that actually comes next (the admission
+       stage's output valid, a register).
+     - Directed moves of those three kinds in the patched workload run,
+       counting refused beats, on both rules
+   * - E8
+     - Two moves by one or three within about four core cycles, in
+       back-to-back traffic, bring the phase back in step before the first
+       lengthened clk_psn period reaches the writer, so no hold is taken and
+       the writer ends one slot behind with cells split until its queue runs
+       dry. Found by the same review.
+     - low
+     - No fix in release 1.1. The interface specification, section Divider
+       alignment, states that two pulses closer than 8 clk_core cycles can cost
+       PSN beats for the packets in flight.
+     - Not run as a passing case; the bench's pulses are further apart
    * - H1
      - The hand-off SDC of each mode was a copy of the file in constraints/,
        which sources the sign-off command's helper file from the machine's
