@@ -11,8 +11,8 @@ were integrated and run on the testbench and through the flow. F1 to F7
 came out of a reading of the first signed-off hand-off (README, documents,
 run records, constraints, flow scripts and layout picture), after the RTL
 freeze at ``e77cd66``. E1 to E5 come from the review of the plan for
-release 1.1, E6 from its testbench, E7 and E8 from a review of the rule that
-E6 led to, and H1 and H2 from a review of the release 1.0 hand-off. Each RTL
+release 1.1, E6 and E9 from its testbench, E7 and E8 from a review of the
+rule that E6 led to, and H1 and H2 from a review of the release 1.0 hand-off. Each RTL
 change after the freeze names its finding, and its test is run on the RTL
 before the change as well as after it. For release 1.1 that is the released
 RTL and the patched copy (specification, section Release 1.1: slot
@@ -597,14 +597,27 @@ of the sign-off command are recorded in runs/.
    * - E8
      - Two moves by one or three within about four core cycles, in
        back-to-back traffic, bring the phase back in step before the first
-       lengthened clk_psn period reaches the writer, so no hold is taken and
-       the writer ends one slot behind with cells split until its queue runs
-       dry. Found by the same review.
+       lengthened clk_psn period reaches the writer. With the rule of E6 no
+       hold is taken then, and the writer ends one slot behind with its cells
+       split until its queue runs dry. Found by the same review.
      - low
-     - No fix in release 1.1. The interface specification, section Divider
-       alignment, states that two pulses closer than 8 clk_core cycles can cost
-       PSN beats for the packets in flight.
-     - Not run as a passing case; the bench's pulses are further apart
+     - Covered by the fix of E7: the hold follows the beat that enters the
+       writer's queue.
+     - Directed case in ``+test=workload`` of two moves three cycles apart,
+       the first by one or by three: one beat refused with the rule of E6 when
+       the first move is by three, none with the final rule
+   * - E9
+     - A gap of one clk_psn cycle on ``psn_rx`` in sustained traffic makes the
+       block refuse PSN beats afterwards, with or without a ``div_sync`` move:
+       up to six beats a gap. Release 1.0 behaves alike. Found by the baselines
+       of the directed gap cases of E7.
+     - low
+     - No fix in release 1.1, whose change is limited to the slot counter. The
+       gap cases count only the beats refused beyond their own baseline without
+       the move.
+     - ``+test=workload``, FIGURE ``psn_rx_refused_after_gaps`` (eight gaps):
+       26 on the patched RTL, 21 on the released RTL, whose gaps fall at other
+       clk_ac phases
    * - H1
      - The hand-off SDC of each mode was a copy of the file in constraints/,
        which sources the sign-off command's helper file from the machine's
