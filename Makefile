@@ -3,21 +3,49 @@ THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
-RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FUNC := constraints/pwfr_func.sdc
 SDC_SHIFT := constraints/pwfr_shift.sdc
 
+# release level
+# Empty ECO builds release 1.0 from rtl/ and tb/. ECO=eco1 takes the patched copy of both,
+# synthesizes it and builds the ECO on the routed release 1.0 layout, in build/eco1.
+ECO ?=
 BUILD ?= build
-SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 ORFS_DIR := $(FLOW_DIR)/orfs
+ifeq ($(ECO),)
+LEVEL := $(TOP)
+OUT := $(BUILD)
+TB := tb
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 STAMPS := $(FLOW_DIR)/stamps
-RESULTS := $(ORFS_DIR)/results/asap7/$(TOP)/base
+FLOW_VARIANT := base
+else
+LEVEL := $(TOP)_$(ECO)
+OUT := $(BUILD)/$(ECO)
+TB := $(OUT)/src/tb
+RTL_FILES := $(patsubst rtl/%,$(OUT)/src/rtl/%,$(sort $(wildcard rtl/*.v)))
+STAMPS := $(OUT)/stamps
+FLOW_VARIANT := $(ECO)
+endif
+ECO1_DIR := $(BUILD)/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+SYNTH_DIR := $(OUT)/synth
+RESULTS := $(ORFS_DIR)/results/asap7/$(TOP)/$(FLOW_VARIANT)
 PLACE_DIR := $(BUILD)/place
 CTS_DIR := $(BUILD)/cts
 GRT_DIR := $(BUILD)/global_route
-ROUTE_DIR := $(BUILD)/route
-VIEWS_DIR := $(BUILD)/views
+ROUTE_DIR := $(OUT)/route
+
+# views of a routed layout
+# VIEW_VARIANT names the ORFS flow variant whose 6_final.odb and 6_final.spef the view
+# sessions read, VIEW_ROUTE the folder with that layout's copies and figures.txt as the route
+# stage leaves them, and VIEWS_DIR the views. Each level's views go beside its route folder.
+VIEW_VARIANT := $(FLOW_VARIANT)
+VIEW_STEM := $(if $(filter base,$(VIEW_VARIANT)),views,views_$(VIEW_VARIANT))
+VIEW_ROUTE := $(ROUTE_DIR)
+VIEWS_DIR := $(OUT)/views
+VIEW_WORK := $(FLOW_DIR)/$(VIEW_STEM)
 
 # kit files
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -55,7 +83,7 @@ include tools/sim.mk
 POWER_SPEF := $(ROUTE_DIR)/$(TOP).spef
 include tools/power.mk
 
-.PHONY: ci ci-bench all synth floorplan place equivalence equivalence-synth picture maps early check-floorplan check-floorplan-faults check-sdc ci-flow clean-flow FORCE
+.PHONY: ci ci-bench ci-eco1 all synth floorplan place equivalence equivalence-synth picture maps early check-floorplan check-floorplan-faults check-sdc ci-flow clean-flow FORCE
 all: place
 
 # content stamps
@@ -65,7 +93,7 @@ squote := '
 stamp = mkdir -p $(@D); { sha256sum $(1) | sed 's/ .*//'; echo '$(subst $(squote),$(squote)\$(squote)$(squote),$(2))'; } > $@.new; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "changed: $(@F)"; fi
 
-$(STAMPS)/synth.stamp: FORCE
+$(STAMPS)/synth.stamp: FORCE $(if $(ECO),$(ECO1_SRC)/patched)
 	@$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FILES),$(SYNTH_SETTINGS) $(RTL_FILES))
 
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.cfg $(wildcard flow/pins/*.txt) flow/settings.tcl \
@@ -86,7 +114,7 @@ place: $(PLACE_DIR)/$(TOP).def
 equivalence: $(FLOW_DIR)/eq/pass
 equivalence-synth: $(SYNTH_DIR)/eq/pass
 
-ORFS_REPORTS := $(ORFS_DIR)/reports/asap7/$(TOP)/base
+ORFS_REPORTS := $(ORFS_DIR)/reports/asap7/$(TOP)/$(FLOW_VARIANT)
 FAULTS := pin-south macro-turned macro-west-edge macro-overlap chain-short outline layers cell-in-halo
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/$(TOP).def \
 	--outline $(ORFS_REPORTS)/outline.txt --floorplan-figures $(FLOW_DIR)/floorplan/figures.txt
@@ -151,10 +179,17 @@ clean-flow:
 # continuous integration
 # The sign-off command's lock, design, bench, coverage and mutant checks, then the flow through
 # placement with its own checks and the early sign-off run on the placed layout.
-ci: ci-bench ci-flow
+ci: ci-bench ci-flow ci-eco1
 
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+
+# the ECO level: its patched copy through the same checks, and its synthesized netlist
+# proved equal to the patched RTL and held to the constraints' limits
+ci-eco1: eco1-sources
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	$(MAKE) --no-print-directory ECO=eco1 equivalence-synth
+	signoff run signoff/$(TOP)_eco1.toml --early $(ECO1_DIR)/synth/$(TOP).v -j $(THREADS)
 
 # back end
 # Clock tree, global route, detailed route and the GDS. Each stage's figures and reports are
@@ -220,24 +255,25 @@ layout-targets: $(ROUTE_DIR)/figures.txt
 
 layout-targets-faults: $(ROUTE_DIR)/figures.txt
 	@for fault in $(LAYOUT_FAULTS); do \
-		if $(LAYOUT_TARGETS) --fault $$fault > $(BUILD)/layout-fault-$$fault.txt; then \
+		if $(LAYOUT_TARGETS) --fault $$fault > $(OUT)/layout-fault-$$fault.txt; then \
 			echo "layout-targets passed with fault $$fault"; exit 1; \
-		else echo "layout-targets fails with fault $$fault: $$(grep -m1 FAIL $(BUILD)/layout-fault-$$fault.txt)"; fi; \
+		else echo "layout-targets fails with fault $$fault: $$(grep -m1 FAIL $(OUT)/layout-fault-$$fault.txt)"; fi; \
 	done
 
 clock-tree: $(ROUTE_DIR)/figures.txt
-	$(CLOCK_TREE) --work $(BUILD)/clock_tree --threads $(THREADS)
+	$(CLOCK_TREE) --work $(OUT)/clock_tree --threads $(THREADS)
 
 clock-tree-faults: $(ROUTE_DIR)/figures.txt
 	@for fault in $(CLOCK_TREE_FAULTS); do \
-		if $(CLOCK_TREE) --work $(BUILD)/clock_tree_$$fault --corners SS --threads $(THREADS) --fault $$fault > $(BUILD)/clock-fault-$$fault.txt; then \
+		if $(CLOCK_TREE) --work $(OUT)/clock_tree_$$fault --corners SS --threads $(THREADS) --fault $$fault > $(OUT)/clock-fault-$$fault.txt; then \
 			echo "clock-tree passed with fault $$fault"; exit 1; \
-		else echo "clock-tree fails with fault $$fault: $$(grep -m1 FAIL $(BUILD)/clock-fault-$$fault.txt)"; fi; \
+		else echo "clock-tree fails with fault $$fault: $$(grep -m1 FAIL $(OUT)/clock-fault-$$fault.txt)"; fi; \
 	done
 
 # hand-off views
 # The routed layout with its abstract, both corners' timing models of each mode, the
-# constraints of both modes and the pin order, for the chip top that places it as a block.
+# constraints of both modes as read on the layout, and the pin order, for the chip top that
+# places it as a block.
 VIEW_COPIES := $(addprefix $(VIEWS_DIR)/,$(TOP).gds $(TOP).def $(TOP).v $(TOP).spef)
 VIEW_SDCS := $(VIEWS_DIR)/$(notdir $(SDC_FUNC)) $(VIEWS_DIR)/$(notdir $(SDC_SHIFT))
 PIN_FILES := $(sort $(wildcard flow/pins/*.txt))
@@ -245,64 +281,76 @@ VIEW_PINS := $(PIN_FILES:flow/pins/%=$(VIEWS_DIR)/pins/%)
 VIEW_MODELS := $(addprefix $(VIEWS_DIR)/$(TOP)_,ss.lib ff.lib shift_ss.lib shift_ff.lib)
 VIEWS := $(VIEW_COPIES) $(VIEWS_DIR)/$(TOP).lef $(VIEW_MODELS) $(VIEW_SDCS) $(VIEW_PINS)
 
-$(VIEW_COPIES): $(VIEWS_DIR)/%: $(ROUTE_DIR)/figures.txt
+$(VIEW_COPIES): $(VIEWS_DIR)/%: $(VIEW_ROUTE)/figures.txt
 	mkdir -p $(@D)
-	cp $(ROUTE_DIR)/$* $@
-
-$(VIEW_SDCS): $(VIEWS_DIR)/%: constraints/%
-	mkdir -p $(@D)
-	cp $< $@
+	cp $(VIEW_ROUTE)/$* $@
 
 $(VIEW_PINS): $(VIEWS_DIR)/pins/%: flow/pins/%
 	mkdir -p $(@D)
 	cp $< $@
 
 # own check of the views
-# Ports of the abstract, the four models and the netlist, clock arcs, and the corners' delays.
-# Each spoiled input must fail.
+# Ports of the abstract, the four models and the netlist, clock arcs, the corners' delays,
+# and each mode's constraints read in OpenSTA with the view netlist, the view SPEF and the
+# SS libraries alone. Each spoiled input must fail.
+STA ?= sta
 VIEW_FAULTS := lef-missing-bit lef-direction lib-width netlist-extra-port no-hclk-arcs slow-delays-in-ff \
-	slow-period-in-ff library-name missing-file garbled-lib shift-lib-width shift-slow-delays-in-ff shift-missing
-VIEWS_CHECK = $(PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --top $(TOP) --constraints constraints --pins flow/pins
+	slow-period-in-ff library-name missing-file garbled-lib shift-lib-width shift-slow-delays-in-ff shift-missing \
+	sdc-missing-source sdc-unknown-proc sdc-unknown-pin sdc-constraints-copy $(if $(ECO),abstract-moved-pin pin-order-swapped)
+VIEWS_CHECK = $(PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --top $(TOP) --constraints constraints --pins flow/pins \
+	--liberty "$(SLOW_LIBS) $(SLVT_SLOW_LIBS) $(MACRO_LIBS)" --sta $(STA) --threads $(VIEWS_THREADS) --work $(BUILD)/$(VIEW_STEM)_check \
+	$(if $(ECO),--release-views $(BUILD)/views)
 
 .PHONY: views views-check views-check-faults
 views: $(VIEWS)
 
-views-check: $(VIEWS)
+views-check: $(VIEWS) $(if $(ECO),$(BUILD)/views/$(TOP).lef)
 	$(VIEWS_CHECK)
 
-views-check-faults: $(VIEWS)
+# an ECO level keeps the release's abstract and pin order, so its check reads the release's views
+ifneq ($(ECO),)
+$(BUILD)/views/$(TOP).lef:
+	$(MAKE) --no-print-directory ECO= views
+endif
+
+views-check-faults: $(VIEWS) $(if $(ECO),$(BUILD)/views/$(TOP).lef)
 	@for fault in $(VIEW_FAULTS); do \
-		if $(VIEWS_CHECK) --fault $$fault > $(BUILD)/views-fault-$$fault.txt; then \
+		if $(VIEWS_CHECK) --fault $$fault > $(OUT)/views-fault-$$fault.txt; then \
 			echo "views-check passed with fault $$fault"; exit 1; \
-		else echo "views-check fails with fault $$fault: $$(grep -m1 FAIL $(BUILD)/views-fault-$$fault.txt)"; fi; \
+		else echo "views-check fails with fault $$fault: $$(grep -m1 FAIL $(OUT)/views-fault-$$fault.txt)"; fi; \
 	done
 
 # sign-off
-# Rebuilds the layout from the sources, runs the whole sign-off and the project's own checks
-# of the targets that the command does not measure, and fails if any of them fails. Only
-# SIGNOFF PASS counts: an open item on the pending list fails it too.
+# Rebuilds both levels from the sources, release 1.0 and the ECO on its routed database,
+# runs the whole sign-off and the project's own checks of the targets that the command does
+# not measure on each, and fails if any of them fails. Only SIGNOFF PASS counts: an open
+# item on the pending list fails it too.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_ARGS ?= --release
 OWN_CHECKS := layout-targets layout-targets-faults clock-tree clock-tree-faults scan-sim scan-sim-faults xcheck \
 	idle-power idle-power-faults views-check views-check-faults
 
-.PHONY: signoff
-signoff: route
+.PHONY: signoff signoff-level
+signoff:
 	@failed=""; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log; \
-	tail -1 $(BUILD)/signoff.log | grep -q "^SIGNOFF PASS" || failed="signoff"; \
+	$(MAKE) --no-print-directory signoff-level ECO= || failed="$(TOP)"; \
+	$(MAKE) --no-print-directory signoff-level ECO=eco1 || failed="$$failed $(TOP)_eco1"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed at: $$failed"; exit 1; fi
+
+signoff-level: route
+	@failed=""; \
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(OUT)/signoff.log; \
+	tail -1 $(OUT)/signoff.log | grep -q "^SIGNOFF PASS" || failed="signoff"; \
 	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check > $(BUILD)/own-$$check.log 2>&1 || failed="$$failed $$check"; \
-		echo "own check $$check: $$(tail -1 $(BUILD)/own-$$check.log)"; \
+		$(MAKE) --no-print-directory ECO=$(ECO) $$check > $(OUT)/own-$$check.log 2>&1 || failed="$$failed $$check"; \
+		echo "own check $(LEVEL) $$check: $$(tail -1 $(OUT)/own-$$check.log)"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff failed: $$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "$(LEVEL) failed: $$failed"; exit 1; fi
 
 
 # release 1.1: ECO 1
 # The released RTL and testbench stay as they are. The ECO's changes stand as patches in
 # eco/, which are applied to a copy of rtl/ and tb/ under build/eco1/src.
-ECO1_DIR := $(BUILD)/eco1
-ECO1_SRC := $(ECO1_DIR)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
 ECO1_ORIGINALS := $(sort $(wildcard rtl/*.v) $(shell find tb -type f))
 
@@ -319,3 +367,25 @@ $(ECO1_SRC)/patched: $(ECO1_DIR)/stamps/sources.stamp
 
 .PHONY: eco1-sources
 eco1-sources: $(ECO1_SRC)/patched
+
+# ECO stage
+# The registers whose next state the patch changes. Their cones in the synthesized
+# patched RTL replace the old ones in the routed release 1.0 database.
+ECO1_REGISTERS := u_buffer_manager.slot[0] u_buffer_manager.slot[1]
+
+ifneq ($(ECO),)
+$(OUT)/cone.tcl: $(SYNTH_DIR)/$(TOP).v scripts/eco_cone.py
+	$(PYTHON) scripts/eco_cone.py $< --registers $(foreach register,$(ECO1_REGISTERS),'$(register)') --out $@
+
+$(STAMPS)/eco_edit.stamp: FORCE $(OUT)/cone.tcl $(ORFS_DIR)/results/asap7/$(TOP)/base/6_final.odb
+	@$(call stamp,$(ORFS_DIR)/results/asap7/$(TOP)/base/6_final.odb $(OUT)/cone.tcl flow/$(ECO)_edit.tcl flow/backend.mk flow/config.mk,$(BACKEND_TOOL_SETTINGS))
+
+# the released layout, if it is missing, is built first at its own level
+# It is not remade from here when it exists: the thread count is part of its stages'
+# settings, so a call with other THREADS would rebuild it.
+$(ORFS_DIR)/results/asap7/$(TOP)/base/6_final.odb:
+	$(MAKE) --no-print-directory ECO= route
+
+$(STAMPS)/eco_finish.stamp: FORCE
+	@$(call stamp,flow/$(ECO)_finish.tcl flow/layer_rc.tcl flow/backend.mk $(SDC_FUNC) $(SDC_SHIFT),$(BACKEND_TOOL_SETTINGS))
+endif

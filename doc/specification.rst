@@ -303,22 +303,70 @@ by one slot. A chain that does not alternate, which happens where a held
 packet has been joined, costs the reader at most one slot.
 
 The core reset loads the slot counter from the divider phase counter rather
-than clearing it. A slot therefore starts at every clk_psn edge, and slot 0,
-in which the writer owns pair 0, at every clk_ac edge, whatever the clk_core
-cycle in which the reset is released. At full rate the writer then takes both
-halves of each cell in one slot. A counter cleared by the reset is one cycle
-off for a release in every other clk_core cycle. The second half of each cell
-then falls into the next slot, in which the reader owns that pair, and waits
-in the writer's stash, and PSN ingress loses up to 1.3% of its beats in the
+than clearing it. In each cycle of the reset the slot counter takes the phase
+P while the phase advances to P + 1, so at the release the slot is one less
+than the phase, modulo 4. This is the in-step relation. Both counters then
+advance together, and every slot keeps one position against the clk_psn edges
+and the pairs against the clk_ac edges, whatever the clk_core cycle in which
+the reset is released. At full rate the writer then takes both halves of each
+cell in one slot. A counter cleared by the reset is one cycle off for a
+release in every other clk_core cycle. The second half of each cell then
+falls into the next slot, in which the reader owns that pair, and waits in the
+writer's stash, and PSN ingress loses up to 1.3% of its beats in the
 sustained workload.
 
-A ``div_sync`` pulse that moves the divider phase by one or three clk_core
-cycles without a core reset leaves the slots one cycle off in the same way,
-until the next core reset. The counter is not reloaded at ``div_sync``,
-because a jump of the slot phase in traffic would shorten or lengthen one slot,
-which the Murphi pipeline model does not cover (protocol models document,
-section Pipeline model). A move by two cycles only exchanges the pairs and
-costs nothing.
+A ``div_sync`` pulse loads the phase with 1. The move is the loaded phase
+minus the phase that the counter would have reached, modulo 4. A counter that
+holds 3 at the loading edge is therefore moved by one, 2 by two and 1 by
+three. A move by one or three makes the low bit of the slot equal to that of
+the phase, which puts every slot one cycle off the clk_psn edges. A move by
+two keeps the low bits apart and only exchanges the pairs, which costs
+nothing.
+
+In release 1.1 the slot counter holds its value for one cycle when its low
+bit equals the low bit of the phase, the buffer writer holds no beat (its
+input queue and its stash are empty), a beat enters the writer's queue in
+that cycle, and the writer's next half equals the slot's cycle bit. It
+advances otherwise. A held cycle therefore lengthens a slot only while the
+writer is between beats, so that no cell in flight is split by it, and the
+beat that comes next, which may still be one accepted before the move, falls
+in the cycle of the slot that matches its half. After a move by three the hold brings the slot back in
+step. After a move by one it ends two apart, with its low bit in step, as
+after a move by two, which is left alone. The hold is decoded from the slot
+and phase registers, the writer's queue, stash and half registers and the
+admission stage's output valid register, and adds no register. It falls once after a move,
+at the first cycle in which the writer runs dry with its next half on the
+slot's cycle. In the sustained workload that came 8 or 9 cycles after each
+move, and with back-pressure on both sides it took up to 1,077 cycles (record
+ECO 1 slot hold). The random-move run checks every frame but not the rate, so
+what such a long wait costs is not measured. A later pulse starts the wait
+again. The core reset still loads the counter
+from the phase, and scan shift is unchanged.
+
+The plan first held the counter in the cycle after the move. At full rate the
+writer's queue still holds a beat then, because the clk_psn period that the
+move lengthens reaches the writer only after the receive gearbox and the
+header strip. The hold then put the first half of each later cell into the
+second cycle of a slot, the second half went to the stash, and the stash's
+flushes stalled the writer until its queue ran dry. The sustained workload
+refused up to six PSN beats after each move by one or three, 54 over its
+twelve moves, while the rate after the move held 272.05 Gb/s. With the writer
+terms in the hold it refuses none (design review, findings E6 and E7).
+
+The writer and the reader still take their pairs from bit 1 of the slot
+counter in each cycle, so they never select one pair in a cycle, during a
+hold as at any other time. The stash, the free-cell caches and the idle cycle
+of the pointer memories keep their rules, and no gate on the path from the
+ownership bits to the macros changes. Across a move the PSN receive port
+takes a beat at every clk_psn edge that occurs, and afterwards it loses no
+beat in steady traffic. The Murphi pipeline model has slots of two cycles
+only and does not cover a hold (protocol models document, section What the
+models leave out).
+
+Release 1.0 has no hold. Its counter advances in every cycle outside the
+reset. After a move by one or three its slots stay one cycle off until the
+next core reset, and PSN ingress stays below 272 Gb/s in the way described
+above.
 
 The parameter ``NUM_BANKS`` takes 4 or 2. With two banks the writer and
 reader share the one pair in alternate slots, and the reader's rate halves.

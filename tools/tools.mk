@@ -108,7 +108,7 @@ $(FLOW_DIR)/eq/pass: $(PLACE_DIR)/$(TOP).def $(SYNTH_DIR)/$(TOP).v
 	$(call eq_job,$(realpath $(BUILD))/flow/eq,$(PLACE_DIR)/$(TOP)_functional.v,--remove-port scan_out)
 
 $(SYNTH_DIR)/eq/pass: $(SYNTH_DIR)/$(TOP).v
-	$(call eq_job,$(realpath $(BUILD))/synth/eq,$(SYNTH_DIR)/$(TOP).v,)
+	$(call eq_job,$(realpath $(BUILD))$(if $(ECO),/$(ECO))/synth/eq,$(SYNTH_DIR)/$(TOP).v,)
 
 # constraints that match nothing
 # gatesyn (SDC-002) and the timer of the flow (STA warnings) both name an SDC object that
@@ -130,6 +130,7 @@ CTS_ARGS = -buf_list {$(SLVT_CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL -max_
 ORFS_BACKEND = $(subst $(CURDIR)/flow/config.mk,$(CURDIR)/flow/backend.mk,$(ORFS)) CTS_ARGS='$(CTS_ARGS)'
 backend_step = mkdir -p $(ORFS_LOG); $(ORFS_BACKEND) $(1) > $(ORFS_LOG)/$(2).log 2>&1 || { tail -40 $(ORFS_LOG)/$(2).log; exit 1; }
 
+ifeq ($(ECO),)
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.stamp
 	$(call backend_step,do-cts,cts)
 
@@ -148,27 +149,61 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 
 $(ORFS_DIR)/reports/asap7/$(TOP)/base/6_final_figures.txt: $(RESULTS)/6_final.gds flow/routed_figures.tcl flow/stage_figures.tcl
 	$(call backend_step,run RUN_SCRIPT=$(CURDIR)/flow/routed_figures.tcl RUN_LOG_NAME_STEM=routed_figures,routed_figures)
+else
+# ECO stages on the routed release 1.0 database, in the flow variant of the ECO
+# The edit, placement and routing run in one session, because the router's incremental
+# update follows the edits it has seen; each step still leaves its database.
+BASE_RESULTS := $(ORFS_DIR)/results/asap7/$(TOP)/base
+ECO_ORFS = $(ORFS_BACKEND) FLOW_VARIANT=$(ECO)
+eco_step = mkdir -p $(ORFS_LOG); $(ECO_ORFS) $(1) > $(ORFS_LOG)/$(ECO)_$(2).log 2>&1 || { tail -40 $(ORFS_LOG)/$(ECO)_$(2).log; exit 1; }
 
-# hand-off timing models and abstract
+$(RESULTS)/7_4_route.odb: $(STAMPS)/eco_edit.stamp
+	mkdir -p $(RESULTS)
+	cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/7_0_start.odb
+	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/7_0_start.sdc
+	$(call eco_step,run RUN_SCRIPT=$(CURDIR)/flow/$(ECO)_edit.tcl RUN_LOG_NAME_STEM=7_edit ECO_CONE=$(abspath $(OUT)/cone.tcl),edit)
+
+# the finish writes the filled database under the name that the flow's final stage takes
+$(RESULTS)/5_route.odb: $(RESULTS)/7_4_route.odb $(STAMPS)/eco_finish.stamp
+	$(call eco_step,run RUN_SCRIPT=$(CURDIR)/flow/$(ECO)_finish.tcl RUN_LOG_NAME_STEM=7_finish,finish)
+	cp $(RESULTS)/7_6_fill.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/7_0_start.sdc $(RESULTS)/5_route.sdc
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(call eco_step,do-finish do-gds,final)
+
+$(ORFS_DIR)/reports/asap7/$(TOP)/$(ECO)/6_final_figures.txt: $(RESULTS)/6_final.gds flow/routed_figures.tcl flow/stage_figures.tcl
+	$(call eco_step,run RUN_SCRIPT=$(CURDIR)/flow/routed_figures.tcl RUN_LOG_NAME_STEM=routed_figures,routed_figures)
+endif
+
+# hand-off timing models, abstract and constraints
 # Each corner's model of each mode is written in a laypnr session of its own. With both
 # corners loaded, the fast model took the slow corner's minimum period of clk_core (907 ps
-# for 566).
+# for 566). The constraints of each mode are written in one more session at the slow corner.
+# It reads them with their drivers, as sign-off does, because the model sessions leave the
+# drivers out.
 VIEWS_THREADS ?= 4
-ORFS_VIEWS = $(subst NUM_CORES=$(THREADS),NUM_CORES=$(VIEWS_THREADS),$(ORFS)) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
-	VIEW_WORK=$(abspath $(FLOW_DIR)/views)
-# $(1) corner, $(2) mode, $(3) SDC, $(4) outputs
+ORFS_VIEWS = $(subst NUM_CORES=$(THREADS),NUM_CORES=$(VIEWS_THREADS),$(ORFS)) FLOW_VARIANT=$(VIEW_VARIANT) \
+	run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_WORK=$(abspath $(VIEW_WORK))
+# $(1) corner, $(2) mode, $(3) SDC, $(4) session name, $(5) outputs
 views_step = mkdir -p $(ORFS_LOG) $(@D); $(ORFS_VIEWS) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(abspath $(3)) \
-	RUN_LOG_NAME_STEM=views_$(2)_$(1) $(4) > $(ORFS_LOG)/views_$(2)_$(1).log 2>&1 \
-	|| { tail -40 $(ORFS_LOG)/views_$(2)_$(1).log; exit 1; }
+	RUN_LOG_NAME_STEM=views_$(4) $(5) > $(ORFS_LOG)/$(VIEW_STEM)_$(4).log 2>&1 \
+	|| { tail -40 $(ORFS_LOG)/$(VIEW_STEM)_$(4).log; exit 1; }
 
-$(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP).lef &: $(ROUTE_DIR)/figures.txt flow/views.tcl $(SDC_FUNC)
-	$(call views_step,slow,func,$(SDC_FUNC),VIEW_LIB=$(abspath $(VIEWS_DIR)/$(TOP)_ss.lib) VIEW_LEF=$(abspath $(VIEWS_DIR)/$(TOP).lef))
+$(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP).lef &: $(VIEW_ROUTE)/figures.txt flow/views.tcl $(SDC_FUNC)
+	$(call views_step,slow,func,$(SDC_FUNC),func_slow,VIEW_LIB=$(abspath $(VIEWS_DIR)/$(TOP)_ss.lib) VIEW_LEF=$(abspath $(VIEWS_DIR)/$(TOP).lef))
 
-$(VIEWS_DIR)/$(TOP)_ff.lib: $(ROUTE_DIR)/figures.txt flow/views.tcl $(SDC_FUNC)
-	$(call views_step,fast,func,$(SDC_FUNC),VIEW_LIB=$(abspath $@))
+$(VIEWS_DIR)/$(TOP)_ff.lib: $(VIEW_ROUTE)/figures.txt flow/views.tcl $(SDC_FUNC)
+	$(call views_step,fast,func,$(SDC_FUNC),func_fast,VIEW_LIB=$(abspath $@))
 
-$(VIEWS_DIR)/$(TOP)_shift_ss.lib: $(ROUTE_DIR)/figures.txt flow/views.tcl $(SDC_SHIFT)
-	$(call views_step,slow,shift,$(SDC_SHIFT),VIEW_LIB=$(abspath $@))
+$(VIEWS_DIR)/$(TOP)_shift_ss.lib: $(VIEW_ROUTE)/figures.txt flow/views.tcl $(SDC_SHIFT)
+	$(call views_step,slow,shift,$(SDC_SHIFT),shift_slow,VIEW_LIB=$(abspath $@))
 
-$(VIEWS_DIR)/$(TOP)_shift_ff.lib: $(ROUTE_DIR)/figures.txt flow/views.tcl $(SDC_SHIFT)
-	$(call views_step,fast,shift,$(SDC_SHIFT),VIEW_LIB=$(abspath $@))
+$(VIEWS_DIR)/$(TOP)_shift_ff.lib: $(VIEW_ROUTE)/figures.txt flow/views.tcl $(SDC_SHIFT)
+	$(call views_step,fast,shift,$(SDC_SHIFT),shift_fast,VIEW_LIB=$(abspath $@))
+
+$(VIEWS_DIR)/$(notdir $(SDC_FUNC)): $(VIEW_ROUTE)/figures.txt flow/views.tcl $(SDC_FUNC)
+	$(call views_step,slow,func,$(SDC_FUNC),func_sdc,VIEW_CONSTRAINTS=$(abspath $@))
+
+$(VIEWS_DIR)/$(notdir $(SDC_SHIFT)): $(VIEW_ROUTE)/figures.txt flow/views.tcl $(SDC_SHIFT)
+	$(call views_step,slow,shift,$(SDC_SHIFT),shift_sdc,VIEW_CONSTRAINTS=$(abspath $@))
