@@ -70,3 +70,19 @@ xcheck-rtl: $(SIM_DIR)/cells/stamp
 
 xcheck-netlist: $(SIM_DIR)/netlist.v
 	$(call poppy_run,$(SIM_DIR)/xcheck-netlist,xcheck_tb,$(abspath $(SIM_CELLS) $(SIM_MEMORIES) $(SIM_DIR)/netlist.v $(TB)/xcheck/xcheck_tb.sv),$(XCHECK_PASSED))
+
+# buffer unit bench of the patched copy on a chosen RTL folder
+# The bench reads the RTL as a library, so BUFFER_RTL=rtl runs the same cases on the release.
+BUFFER_RTL ?= $(ECO1_SRC)/rtl
+BUFFER_TEST ?= moves
+BUFFER_BANKS ?= 4
+BUFFER_DIR = $(BUILD)/unit/$(BUFFER_TEST)-$(subst /,_,$(patsubst $(BUILD)/%,%,$(BUFFER_RTL)))-b$(BUFFER_BANKS)-s$(SIM_SEED)
+
+.PHONY: buffer-unit
+buffer-unit: $(ECO1_SRC)/patched
+	mkdir -p $(BUFFER_DIR)
+	cd $(BUFFER_DIR) && $(POPPY) sim --seed $(SIM_SEED) --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+		-F $(abspath $(ECO1_SRC)/tb/unit/buffer_bench.f) -y $(abspath $(BUFFER_RTL)) +libext+.v --top buffer_tb \
+		-GNUM_BANKS=$(BUFFER_BANKS) +test=$(BUFFER_TEST) +seed=$(SIM_SEED) > run.log 2>&1; \
+	status=$$?; grep -E "^(CASE|  miss|slot cases|random moves|port checks|PASS|FATAL)" run.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^PASS$$" run.log; then echo "buffer-unit failed, see $(BUFFER_DIR)/run.log"; exit 1; fi
