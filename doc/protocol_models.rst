@@ -559,18 +559,22 @@ check                  expected
 premises               the move falls at the chosen slot, the reader follows the
                        frame, the writer's input keeps its cadence, and no half
                        is stashed before the move
-slot                   one held cycle after a move by one or three and none
-                       after a move by two. From *t* + 3 to the end of the case
-                       the slot's low bit differs from the phase's. The phase
-                       ends one cycle ahead of the slot after a move by three
-                       and three cycles ahead after a move by one or two
+slot                   the slot holds in exactly the cycles that follow one in
+                       which the hold's four terms are met (specification,
+                       section Slots), taken from the phase and ``bw_valid``
+                       that the testbench drives and the slot and the writer's
+                       queue, stash and half registers. One hold falls after a
+                       move by one or three and none after a move by two. From
+                       the hold, or from a move by two, to the next move the
+                       slot's low bit differs from the phase's. The phase ends
+                       one cycle ahead of the slot after a move by three and
+                       three cycles ahead after a move by one or two
 split cells            at most lag / 2 halves stashed in the moved frame after
                        the move, one more in a pause case, and none in the
                        frames after it
-sequence (pause cases) an even half written directly at slot cycle 1, the next
-                       cycle held with no beat at the writer's head, the odd
-                       half stashed, the reader held back on that cell, and then
-                       the stash committed
+sequence (pause cases) an even half written directly at slot cycle 1, a hold
+                       before its odd half is stashed, the reader held back on
+                       that cell, and then the stash committed
 data and cells         every frame and byte leaves as it was written, and every
                        cell is back in a cache or a free list before the next
                        reset
@@ -587,56 +591,86 @@ random size every 200 to 800 cycles and applies the slot check after each.
 Results
 ^^^^^^^
 
-The cases were run with four banks on the released RTL and on the patched RTL
-that make writes under ``build/eco1/src``, for seeds 1 to 4. Every case gave
-the same figures for each seed.
+The cases were run on the final rule of release 1.1 (the patched RTL that
+``make eco1-sources`` writes under ``build/eco1/src``) and on the released
+RTL, with four banks, for seeds 1 to 4. Every case gave the same figures for
+each seed. *t* + *n* is the cycle in which the held slot is seen.
 
 ============== ======= =================================== ===================================
 cases          count   patched RTL                         released RTL
 ============== ======= =================================== ===================================
-move by one    12      pass. One hold, and the slot is     miss. No hold, and the slot stays
-                       level with the phase at *t* + 1     level with the phase to the end of
-                       only and ends three cycles behind   the case. The moved frame has 3 to
-                       it. The moved frame has 0 halves    5 halves stashed after the move,
-                       stashed at lag 0, 0 or 1 at lag 2   and the frames after it have 24,
-                       and 1 or 2 at lag 4, and the frames one for every cell
-                       after it have none
+move by one    12      pass. One hold, at *t* + 3, 5 or 7  miss. No hold where the rule gives
+                       at slot 0 or 2 and *t* + 2, 4 or 6  one, and the slot stays level with
+                       at slot 1 or 3 for a lag of 0, 2    the phase. The moved frame has 3 to
+                       or 4. The slot ends three cycles    5 halves stashed after the move,
+                       behind the phase. Nothing is        and the frames after it have 24
+                       stashed
 move by two    12      pass. No hold, nothing stashed      pass, with the same figures
 move by three  12      pass, as a move by one, and the     miss, as a move by one
                        slot ends in step
-pause          4       pass. Even half direct at *t* + 1,  miss. No hold, one half stashed in
-                       held cycle at *t* + 2, odd half     the moved frame and 24 in the
-                       stashed at *t* + 3, reader held     frames after it
-                       back for 2 cycles, commit at
-                       *t* + 5, read at *t* + 7
-random moves   16 to   pass                                miss. The slot stayed level with
-               25                                          the phase after 9 to 15 moves
+pause          4       miss. No cycle meets the hold's     miss. No hold, one half stashed in
+                       terms before the case ends, and     the moved frame and 24 in the
+                       the slot stays level with the       frames after it
+                       phase. One half is stashed in the
+                       moved frame and 24 in the frames
+                       after it, and the sequence does
+                       not occur
+random moves   16 to   pass                                miss. The slot check failed after
+               25                                          9 to 18 moves
 ============== ======= =================================== ===================================
 
-The pause cases make a move by one or three at slot 0 or 2.
+The pause cases make a move by one or three at slot 0 or 2, and their miss on
+the patched RTL is kept. The even half of the seventh cell is written directly
+at slot cycle 1 (*t* + 1), so the writer's next half is 1 in the following
+cycle, which is slot cycle 0, and the odd half then reaches the writer and is
+stashed. Every later frame opens on a clk_psn edge, so its first beat enters
+the writer's queue in slot cycle 1 with the writer's next half 0, and inside a
+frame the stash is never empty. The hold's terms are therefore met in no cycle
+while the traffic keeps the clk_psn cadence. The trace of the move by one at
+slot 0 shows the first cells:
 
-On the released RTL the data stay intact. The stash takes the second half of
-every cell, and the writer does not stall. A move by one leaves the slot
-three cycles behind the phase on the patched RTL, two cycles away from its
-reset alignment, which exchanges the pairs as a move by two does.
+.. code-block:: text
+
+   t+1 phase 3 slot 1 | head even half of cell 2 | writer direct | reader reads cell 256
+   t+2 phase 0 slot 2 | head empty | writer - | reader -
+   t+3 phase 1 slot 3 | head odd half of cell 2 | writer stashed | reader waits for cell 2
+   t+4 phase 2 slot 0 | head empty | writer -, stash to cell 2, commit 2 | reader -
+   t+5 phase 3 slot 1 | head even half of cell 1 | writer direct | reader -
+   t+6 phase 0 slot 2 | head odd half of cell 1 | writer stashed | reader reads cell 2
+
+The data stay intact on both RTLs, and no port, commit or cell check failed.
 
 With two banks the cases are not run, and ``+test=moves`` fails on that
-account. Its random traffic with moves ran for seeds 1 to 3. On the patched RTL
-the testbench's window check failed 3 to 6 times in each run, with the reader
-making two pointer reads between two cycles of slot 0. In each of them the
-reader's slot was held and lasted three cycles, and no cycle had two requests.
-The released RTL showed only slot misses in the same runs. With four banks the
-window check did not fail in 8 runs of 34 to 67 moves each.
+account. Its random traffic with moves ran for seeds 1 to 3 on both RTLs. On
+the patched RTL the testbench's four-cycle pointer check failed 3, 6 and 7
+times, with ``writer 2, reader 2`` or ``writer 1, reader 2`` accesses. Each
+failure came two cycles after a hold, 16 of the 40 holds in the three runs
+were followed by one, and all but one of those were holds of slot 2. The held
+slot lasts three cycles, so the window that the check counts from slot 0 to
+slot 0 holds five cycles and two reads. No cycle had two requests. The
+released RTL showed only slot misses in the same runs.
 
-Each new check failed on at least one spoiled input. The spoiled RTL and
-testbench copies were made under the build folder for these runs only, and the
-reader was forced onto the writer's pair with ``+inject=conflict``.
+Each changed check failed on a spoiled input. The spoiled RTL copies were made
+under the build folder for these runs only.
 
 ================================================ ================================================
 spoiled input                                    checks that failed
 ================================================ ================================================
-released RTL                                     slot, split cells, sequence
-hold also after a move by two                    slot, split cells
+released RTL                                     slot (rule cycles, hold count), split cells,
+                                                 sequence
+hold of the first rule, whenever the low bits    slot (rule cycles) in the 24 cases of a move
+are level                                        by one or three, and the random moves
+hold without its phase term                      slot (rule cycles, low bits apart, hold
+                                                 count) and sequence in the pause cases, and
+                                                 the random moves
+================================================ ================================================
+
+The premises, data, port and commit checks are unchanged. They failed on the
+inputs below when they were written.
+
+================================================ ================================================
+spoiled input                                    checks that failed
+================================================ ================================================
 reader without its wait for the writer's commit  port use (commit), data and cells, sequence
 stash written without ownership                  port use (commit), data and cells
 frame opened two slots late                      premises (slot at the move)
@@ -646,3 +680,6 @@ writer's input one cycle off its cadence         premises (the moved frame never
 expected byte count one frame short              data and cells
 reader forced onto the writer's pair             port use (requests)
 ================================================ ================================================
+
+``make buffer-unit`` runs the testbench on either RTL (``BUFFER_RTL``,
+``BUFFER_TEST``, ``BUFFER_BANKS`` and ``SIM_SEED``, see the tools notes).
