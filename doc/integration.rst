@@ -57,11 +57,11 @@ clk_core is 919.9 ps at SS and 548.1 ps at FF in mode func, and 1,540.3 ps
 and 926.6 ps in mode shift. The same check reads the constraints of each mode
 with the views alone, as described under Constraints.
 
-The views of another layout of the flow are written by the same rules, with
-``VIEW_VARIANT`` set to its flow variant. For example,
-``make views views-check VIEW_VARIANT=eco1`` reads the routed database of the
+The views of the ECO level are written by the same rules:
+``make views views-check ECO=eco1`` reads the routed database of the flow
 variant ``eco1`` and the layout in ``build/eco1/route/``, and writes
-``build/eco1/views/``. ``VIEW_ROUTE`` and ``VIEWS_DIR`` move either folder.
+``build/eco1/views/``. Its check also compares the abstract and the pin order
+with those of release 1.0 in ``build/views/``.
 
 Constraints
 ===========
