@@ -516,7 +516,10 @@ of the sign-off command are recorded in runs/.
        the clk_psn period lengthened by the same move repays. A move by two is
        left alone (specification, section Slots).
      - ``+test=workload`` across moves by one, two and three cycles at every
-       cycle of a slot, counting every refused PSN beat: not yet run
+       cycle of a slot, counting every refused PSN beat: none refused and
+       272.05 Gb/s after every move on the patched RTL (hold of E7), 24 refused
+       and 269.93 Gb/s on the released RTL, 54 refused with the plan's hold
+       (record ECO 1 slot hold)
    * - E2
      - The plan stated the in-step relation of the slot counter against the
        wrong reference. At the last edge of the core reset the slot is loaded
@@ -528,7 +531,8 @@ of the sign-off command are recorded in runs/.
      - In step is the relation that the reset gives, stated in the
        specification, section Slots, and carried into the model.
      - ``+test=workload`` after a core release at each of the four clk_core
-       phases with no ``div_sync``, on the patched RTL: not yet run
+       phases with no ``div_sync``, on the patched RTL: 272.05 Gb/s in and out
+       after each
    * - E3
      - A rule that forbade new cells in a lengthened slot protects nothing and
        puts logic on the macro enables. Ownership is decoded in each cycle from
@@ -549,8 +553,9 @@ of the sign-off command are recorded in runs/.
      - medium
      - The hold is decoded from the existing slot and phase registers.
      - The sign-off command on the ECO layout, with the clock tree held to the
-       release 1.0 layout by its configuration, and ``make scan-sim`` on the ECO
-       layout: not yet run
+       release 1.0 layout by its configuration: no change to ports, pins, pin
+       order, outline or clock tree. ``make scan-sim ECO=eco1``: 16 chains, 2,822
+       shifts, none failed
    * - E5
      - The buffer part of the Murphi pipeline model differs from the RTL. In the
        model the writer finishes a cell inside one slot and the reader takes two
@@ -563,8 +568,14 @@ of the sign-off command are recorded in runs/.
      - Those sequences are directed cases of buffer_tb.sv, and the protocol
        models document, section What the models leave out, says what the model
        does not cover.
-     - The directed cases of buffer_tb.sv on the patched and on the released
-       RTL: not yet run
+     - ``make buffer-unit`` (``+test=moves``, four banks, seeds 1 to 4): on the
+       patched RTL 36 of the 40 cases pass and the four pause cases miss,
+       because no cycle meets the hold's terms while the later frames keep the
+       clk_psn cadence, so their cells are split (data intact). On the released
+       RTL 28 of 40 miss. Random moves pass on the patched RTL at four banks; at
+       two banks they trip the four-cycle pointer-access check after held slots
+       (protocol models document, section What the models leave out). Both misses
+       stay open
    * - E6
      - The plan's hold, taken in the cycle after the move, splits the cell in
        flight. At full rate the writer's queue still holds a beat then,
@@ -638,6 +649,7 @@ of the sign-off command are recorded in runs/.
      - The README and the release notes name each release by its commit (release
        1.0 is ``51a1680``). A tag, where present, marks the same commit, and
        each sign-off record names the commit that it ran on.
-     - The README, the release notes and the run records: not yet checked
+     - The README, the release notes and the run records name each release by
+       its commit
 
 The runs of the flow are recorded in runs/.

@@ -4,10 +4,33 @@ Azha-PWFR integration notes
 
 The block ``pwfr`` is one flat level, placed on the chip as a hard macro of
 221.022 by 275.67 um. ``make views`` writes its hand-off views into
-``build/views/`` from the routed layout. This document describes release 1.0
-(tag ``v1.0``). Its figures are from the layout that ``make route`` builds from
-the release's sources (113,359 cells) and from its views, in the run of record
-Release 1.0 sign-off.
+``build/views/`` from the routed layout of release 1.0 (commit ``51a1680``),
+and ``make views ECO=eco1`` into ``build/eco1/views/`` from the layout of
+release 1.1, the ECO on it. Unless a paragraph says otherwise, the figures
+are from release 1.0's layout (113,359 cells) and views, in the run of record
+Release 1.0 sign-off, and hold for release 1.1 too.
+
+Release 1.1
+===========
+
+Release 1.1 changes the next state of the buffer manager's slot counter, so
+that a ``div_sync`` pulse in traffic no longer lowers PSN ingress until the
+next release of ``rst_core_n`` (interface specification, section Divider
+alignment). It is an ECO on release 1.0's routed layout: 20 cells added
+beside the counter, 3 removed, none moved, 38 nets routed again, and nothing
+else changed (record ECO 1 stage).
+
+For the chip top only the views change. The abstract (``pwfr.lef``) and the
+pin-order files are equal to release 1.0's, which ``make views-check
+ECO=eco1`` checks line by line, so the top keeps its floorplan, pin
+placement, supply connection and routing. The GDS, netlist, SPEF, DEF,
+timing models and SDC are written again from the ECO layout and replace
+release 1.0's. The clock tree is release 1.0's, so the insertion delays and
+skews of the section Clocks and resets are unchanged (``make clock-tree
+ECO=eco1`` gives the same figures at SS, TT and FF). The scan chains keep
+their order and lengths. Ports, reset lengths, the ``div_sync`` rule before
+the first release of ``rst_core_n`` and after test mode, and the test
+procedure are unchanged.
 
 Views
 =====
@@ -233,9 +256,10 @@ same ``div_sync`` pulse. When ``div_sync`` is sampled high at clk_core edge
 *n* + 4 + 4\ *k*, and a neighbour's dividers must follow the same rule
 (interface specification, section Divider alignment). ``div_sync`` arrives
 with an input delay of 420 ps on clk_core. It is required once before the
-first release of ``rst_core_n`` and again after scan test. Later pulses must
-keep the phase, because a pulse that moves it by one or three clk_core cycles
-lowers PSN ingress until the next core reset (see Known limitations).
+first release of ``rst_core_n`` and again after scan test. In release 1.0
+later pulses must keep the phase, because a pulse that moves it by one or
+three clk_core cycles lowers PSN ingress until the next core reset. In
+release 1.1 such a pulse may come in traffic at any time.
 
 The insertion delay inside the block is given in three ways, which measure
 different things. All figures below are at SS, from ``make signoff`` in the run
@@ -298,12 +322,18 @@ alignment).
 Known limitations
 =================
 
-* A ``div_sync`` pulse that moves the divider phase by one or three clk_core
-  cycles without a following release of ``rst_core_n`` leaves the buffer's
-  slots one cycle off the clk_psn edges, and PSN ingress stays below
-  272 Gb/s until the next release (interface specification, section Divider
-  alignment). The chip clock controller should send ``div_sync`` before
-  releasing ``rst_core_n``.
+* Release 1.0 only: a ``div_sync`` pulse that moves the divider phase by one
+  or three clk_core cycles without a following release of ``rst_core_n``
+  leaves the buffer's slots one cycle off the clk_psn edges, and PSN ingress
+  stays below 272 Gb/s until the next release (interface specification,
+  section Divider alignment). With release 1.0 the chip clock controller
+  should send ``div_sync`` before releasing ``rst_core_n``.
+* Release 1.1 realigns the slots once the buffer writer runs dry, which took
+  8 or 9 core cycles in the sustained workload and up to 1,077 cycles with
+  back-pressure on both sides. What such a long wait costs was not measured.
+* In both releases a gap of one clk_psn cycle in sustained traffic on
+  ``psn_rx`` can cost up to six refused PSN beats afterwards (design review,
+  finding E9).
 * A context can outlive a sequence lap only if every one of the 32,759
   numbers beyond its window is lost while it is open (interface
   specification, section Timeout).
