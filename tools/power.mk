@@ -41,7 +41,11 @@ $(POWER_COPIES) &: $(KIT_MODELS)
 # bench runs
 # Both runs start the design from a random two-state power-up. From X, the RTL stalled
 # before its first command and the netlist offered unknown beats during reset.
-POWER_BENCH := $(TB)/power/pwfr_power_tb.sv $(TB)/pwfr_tb.sv $(sort $(wildcard $(TB)/sram/*.v))
+# Both levels take the released testbench's idle and workload runs. The ECO level's patched
+# workload sends 40 phase moves ahead of the same steady window, and at gate level it had
+# reached 45 of its 112 us after 40 minutes; the moves add nothing to the idle or full-load
+# activity.
+POWER_BENCH := tb/power/pwfr_power_tb.sv tb/pwfr_tb.sv $(sort $(wildcard tb/sram/*.v))
 POWER_SIM = $(POPPY) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) \
 	--two-state=random:$(POWER_SEED) --two-state-module $(TOP) --top pwfr_power_tb
 
