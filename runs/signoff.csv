@@ -20,3 +20,26 @@ pwfr,setup_slack_ns,0.03019
 pwfr,synth_cells,87536
 pwfr,timed_endpoints,97232
 pwfr,wire_length_um,963964
+pwfr_eco1,bench_cycles,118866
+pwfr_eco1,bench_first_beat_cycles,24
+pwfr_eco1,bench_idle_from_ns,845.3
+pwfr_eco1,bench_idle_to_ns,3667.5
+pwfr_eco1,bench_psn_rx_gbps,272.05
+pwfr_eco1,bench_psn_rx_refused_across_moves,0
+pwfr_eco1,bench_psn_rx_refused_after_gaps,26
+pwfr_eco1,bench_psn_tx_gbps,272.05
+pwfr_eco1,bench_steady_from_ns,106726
+pwfr_eco1,bench_steady_to_ns,108983
+pwfr_eco1,cell_area_um2,16889.4
+pwfr_eco1,core_area_um2,59860.9
+pwfr_eco1,die_area_um2,60929.1
+pwfr_eco1,excepted_endpoints,228
+pwfr_eco1,exceptions,10
+pwfr_eco1,hold_slack_ns,0.01202
+pwfr_eco1,max_delays_ns,0.941
+pwfr_eco1,period_ns,0.941
+pwfr_eco1,power_mw,170.056
+pwfr_eco1,setup_slack_ns,0.03019
+pwfr_eco1,synth_cells,89157
+pwfr_eco1,timed_endpoints,97232
+pwfr_eco1,wire_length_um,964146
