@@ -454,12 +454,14 @@ def check_release(args, paths, lef_text, results):
     results.append(("release", "abstract %s against %s, %d lines" % (paths["lef"], release_lef, len(ours)), differences))
     problems = []
     names = sorted(os.listdir(os.path.join(args.release_views, "pins")))
+    swapped = False
     for name in names:
         ours_text = read_text(os.path.join(args.views, "pins", name))
-        if args.fault == "pin-order-swapped":
-            lines = ours_text.splitlines()
-            lines[0], lines[1] = lines[1], lines[0]
+        lines = ours_text.splitlines()
+        if args.fault == "pin-order-swapped" and not swapped and len(lines) >= 3:
+            lines[-1], lines[-2] = lines[-2], lines[-1]
             ours_text = "\n".join(lines) + "\n"
+            swapped = True
         if ours_text != read_text(os.path.join(args.release_views, "pins", name)):
             problems.append("pins/%s differs from the release's" % name)
     results.append(("release", "pin order %s against the release's" % " ".join(names), problems))
