@@ -544,8 +544,12 @@ of the sign-off command are recorded in runs/.
        ps of setup slack.
      - medium
      - The rule is dropped. Only the next state of the slot counter changes.
-     - Timing of the ECO in every mode and corner, and the bank-conflict
-       assertions of buffer_tb.sv on the patched RTL: not yet run
+     - Timing of the ECO in every mode and corner: +30.2 ps of setup and
+       +12.0 ps of hold at worst, as in release 1.0 (record Release 1.1
+       sign-off). The bank-conflict assertions of buffer_tb.sv on the patched
+       RTL: no bank or pointer memory got two requests in a cycle in any case;
+       with two banks the four-cycle pointer-access check trips after held
+       slots (E5)
    * - E4
      - New registers would break the frozen clock tree and the scan chains. A
        realignment register on the free clk_core branch is a new sink of the
@@ -641,7 +645,8 @@ of the sign-off command are recorded in runs/.
        reads them that way and fails on a spoiled copy that sources a missing
        file. The fix applies to both releases.
      - ``make views-check`` and its spoiled inputs, on the release 1.0 and the
-       ECO layouts: not yet run
+       ECO layouts: both modes' SDC read in OpenSTA with the views alone, and
+       every spoiled input failed (17 at release 1.0, 19 at the ECO level)
    * - H2
      - Tags do not reach the landed repository, so a clone of main holds no
        ``v1.0``, which the README and the release notes use to name the release.

@@ -1211,3 +1211,9 @@ nets re-routed                200     the counter's nets and the wires moved for
 The sign-off configuration of the ECO level takes the routed release 1.0
 layout as its frozen start, and holds the ports, pins, pin order, outline
 and clock tree to it.
+
+The hold's final rule reads the writer's and the admission stage's
+registers as well (see `Slots`_), so its cones are larger than the plan
+counted. The ECO added 20 cells, removed 3, moved none and routed 38 nets
+again, within the bounds above, and the routed repair changed no cell
+(record ECO 1 stage).

@@ -44,7 +44,8 @@ fillers freed, put back         none         10, not      10, not      16, 19
                                              counted      counted
 router violations               0            0            0            0
 flow setup, hold (ps)           none         +21.1, +12.3 +21.1, +12.3 +21.1, +12.3
-cells of the layout             none         113,368      113,372      113,376
+cells of the layout             none         113,368      113,372 (by  113,376
+                                                          the edit log)
 =============================== ============ ============ ============ =========
 
 The cells added, removed, resized and moved and the nets re-routed are the sign-off

@@ -24,3 +24,6 @@ third-whole-signoff,signoff,111196,54.75,32.3,0.0,11.8,,0,16673.7
 clean-checkout-signoff,signoff,112049,54.97,44.2,0.0,10.4,,0,16797.5
 review-closure,signoff,113359,55.12,30.2,0.0,12.0,,0,16888.1
 release-1.0,signoff,113359,55.12,30.2,0.0,12.0,,0,16888.1
+eco1-stage,eco-route-rule-p,113368,54.56,21.1,0.0,12.3,,0,16888.8
+eco1-stage,eco-route-rule-e,113376,54.56,21.1,0.0,12.3,,0,16889.4
+release-1.1,signoff,113376,55.12,30.2,0.0,12.0,,0,16889.4
