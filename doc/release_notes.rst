@@ -1,14 +1,116 @@
-=====================
-Azha-PWFR release 1.0
-=====================
+========================
+Azha-PWFR release notes
+========================
 
-Release 1.0 of ``pwfr``, the pseudowire fragmentation and reassembly engine, is
-the commit tagged ``v1.0``. It is delivered to chip integration as a hard macro
-of 221.022 by 275.67 um in ASAP7 with 19 SRAM macros, closed at 1.0625 GHz in
-modes func and shift at SS and FF. It is the first release.
+``pwfr``, the pseudowire fragmentation and reassembly engine, is delivered to
+chip integration as a hard macro of 221.022 by 275.67 um in ASAP7 with 19 SRAM
+macros, closed at 1.0625 GHz in modes func and shift at SS and FF. Each
+release is named by its commit. A tag, where a clone has one, marks the same
+commit.
+
+Release 1.1
+===========
+
+Release 1.1 removes the first known limitation of release 1.0. A ``div_sync``
+pulse in traffic that moves the divider phase by one or three clk_core cycles
+no longer leaves the buffer's slots out of step with clk_psn, so PSN ingress
+keeps 272 Gb/s after such a move instead of falling to about 270 Gb/s until
+the next core reset. The change is a functional ECO on the routed release 1.0
+layout: the slot counter holds for one cycle once the buffer writer is between
+beats (specification, section Slots). Pins, pin order, abstract, outline,
+clock tree and scan chains are those of release 1.0, so the chip top swaps the
+views and nothing else.
+
+Release 1.0 stays buildable exactly as it was. The release 1.1 changes to the
+RTL and the testbenches stand as patches in ``eco/``, which ``make`` applies to
+a copy under ``build/eco1/src``. ``make route ECO=eco1`` builds the ECO on the
+routed release 1.0 database, and ``make views ECO=eco1`` its views in
+``build/eco1/views/``. ``make signoff`` builds and signs off both levels.
+
+Changes
+-------
+
+=================================== ====================================================
+change                              where
+=================================== ====================================================
+slot counter holds once after a     ``eco/eco1_rtl.patch`` (buffer manager and writer)
+move by one or three, when the
+writer is between beats
+workload across twelve moves and    ``eco/eco1_tb.patch``, ``eco/eco1_design.json``
+directed moves, refused beats
+counted; random moves in the gaps
+run
+directed slot cases of the buffer   ``eco/eco1_unit.patch``, ``make buffer-unit``
+unit testbench
+ECO stage on the routed database    ``flow/eco1_edit.tcl``, ``flow/eco1_finish.tcl``,
+                                    ``scripts/eco_cone.py``
+sign-off configuration of the ECO   ``signoff/pwfr_eco1.toml``
+hand-off SDC written on the routed  ``flow/views.tcl``, ``scripts/views_check.py``, both
+layout, read back in OpenSTA        releases (design review, finding H1)
+=================================== ====================================================
+
+Sign-off of 1.1
+---------------
+
+Release 1.1 is signed off by ``make signoff``, which builds both levels from a
+clean checkout, runs the sign-off command with ``--release`` on each and the
+own checks on each layout. That run has not yet been made from a clean
+checkout of the release 1.1 commit. In the working build the sign-off command
+passed at both levels on the layouts that ``make`` builds, and every own check
+passed with its spoiled inputs failing (record Release 1.1 sign-off). Two
+misses of the buffer unit testbench stand on the pending list. The figures
+below are from those runs; the figures of release 1.0 are unchanged.
+
+======================================= ==============================================
+figure                                  result
+======================================= ==============================================
+sign-off command, ECO level             SIGNOFF PASS, 29 checks (``--record``); SIGNOFF PASS with ``--release``, 30 checks
+sign-off command, release 1.0 level     SIGNOFF PASS with ``--release``, 29 checks
+setup, worst over modes and corners     +30.2 ps
+hold, worst over modes and corners      +12.0 ps
+PSN ingress and egress                  272.05 Gb/s, worst of four core release phases
+                                        and twelve ``div_sync`` moves
+PSN beats refused across moves          0 in 12 moves and 28 directed moves
+first-beat latency                      24 clk_core cycles
+ECO cells and nets                      20 cells added, 3 removed, none moved,
+                                        38 nets routed again
+ports, pins, pin order, outline, tree   unchanged from release 1.0
+static IR drop                          2.78% (19.5 mV) on VSS, 2.52% on VDD, an upper bound
+power at TT, workload                   170.1 mW
+idle-power ratio, standard cells at TT  1.2% (0.718 of 60.225 mW)
+coverage, top-level testbench           99.5% of lines, 99.6% of branches
+mutants, top-level testbench            30 of 30 and 20 of 20
+gate-level simulation                   24 of 24
+======================================= ==============================================
+
+Known limitations of 1.1
+------------------------
+
+* The slot counter realigns once the buffer writer runs dry with its next
+  half on the slot's cycle: 8 or 9 core cycles after a move in the sustained
+  workload, up to 1,077 with back-pressure on both sides. What a long wait
+  costs in rate is not measured.
+* In the buffer unit testbench's four pause cases no cycle meets the hold's
+  terms, so the cells of the later frames are split (data intact). The
+  top-level testbench shows no refused beat in its directed moves, but the
+  unit cases stay a listed miss. With two banks, which the block does not use,
+  held slots trip the unit testbench's four-cycle pointer-access check.
+* A gap of one clk_psn cycle in sustained traffic on ``psn_rx`` can cost up
+  to six refused PSN beats afterwards, in both releases (design review,
+  finding E9).
+* The idle-power ratio of release 1.1 is measured with the released
+  testbench's idle and workload runs, because its own workload is four times
+  longer at gate level.
+* The other limitations of release 1.0 below stand, except the first, which
+  release 1.1 removes.
+
+Release 1.0
+===========
+
+Release 1.0 is commit ``51a1680`` (tag ``v1.0``). It is the first release.
 
 Contents
-========
+--------
 
 ==================================== ==================================================
 part                                 where
@@ -34,10 +136,10 @@ each mode and the pin-order files. The integration notes describe each view,
 how it was written and what it leaves out.
 
 Sign-off
-========
+--------
 
 Release 1.0 is signed off by ``make signoff`` from a clean checkout of
-``v1.0``. It builds the layout from synthesis to GDS, runs the sign-off
+``51a1680``. It builds the layout from synthesis to GDS, runs the sign-off
 command with its release bars (``--release``), and then the project's own
 checks of the targets that the command does not measure, each with its
 spoiled inputs. It fails unless the command ends SIGNOFF PASS and every own
@@ -74,7 +176,7 @@ mutants, top-level testbench            30 of 30 and 20 of 20
 ======================================= ==============================================
 
 Known limitations
-=================
+-----------------
 
 * A ``div_sync`` pulse that moves the divider phase by one or three clk_core
   cycles without a later release of ``rst_core_n`` lowers PSN ingress below

@@ -8,71 +8,102 @@ are checked, reordered within a window of eight and joined into frames for the t
 manager. The block is one flat level, `pwfr`, in ASAP7 at 1.0625 GHz with 19 SRAM macros
 and a 256-bit core datapath that carries one beat per cycle in each direction.
 
-![routed layout: memories in columns on the south and west, TX tables at the north-east, cells around them](doc/layout.png)
+![routed layout of release 1.1: memories in columns on the south and west, TX tables at the north-east, cells around them](doc/layout.png)
+
+The picture is the routed layout of release 1.1, drawn by `make picture ECO=eco1`. It
+differs from release 1.0's in 20 cells beside the buffer manager's slot counter.
+
+## Releases
+
+Each release is named by its commit; a tag, where a clone has one, marks the same commit.
+
+| release | commit | content |
+|---|---|---|
+| 1.0 | `51a1680` (tag `v1.0`) | the first release |
+| 1.1 | RELEASE11_COMMIT | ECO 1: after a `div_sync` move in traffic the buffer slots realign, so PSN ingress keeps 272 Gb/s; a functional ECO on the routed 1.0 layout, with the same pins, abstract and clock tree |
+
+Release 1.0 stays buildable as it was: `make route` builds it, and `make route ECO=eco1`
+builds the ECO on its routed database from the patches in `eco/` (release notes, section
+Release 1.1).
 
 ## Targets and results
 
-Release 1.0 is the commit tagged `v1.0`. Every figure below is from the run Release 1.0
-sign-off ([runs/release-1.0.rst](runs/release-1.0.rst)): the sign-off command with its
-release bars and the project's own checks, on the layout that `make route` builds from the
-release's sources. `make signoff` from a clean checkout of `v1.0` repeats that run, and
-its record check holds the figures to `runs/signoff.csv`. The last column names the check
-that gave each figure. The picture is drawn by `make picture` from the same layout.
+The release 1.0 column is from the run Release 1.0 sign-off
+([runs/release-1.0.rst](runs/release-1.0.rst)), whose sign-off command figures the run of
+the sign-off command at `8945b56` with `--release` gave again on the same layout. The
+release 1.1 column is from the runs of record Release 1.1 sign-off
+([runs/release-1.1.rst](runs/release-1.1.rst)) on the ECO layout that `make route ECO=eco1`
+builds. The last column names the check that gave each figure.
 
-| target | requirement | measured | from |
-|---|---|---|---|
-| PSN ingress rate | at least 272 Gb/s | 272.05 Gb/s, worst of four core release phases | bench `+test=workload` |
-| PSN egress rate | at least 272 Gb/s | 272.05 Gb/s, worst of four core release phases | bench `+test=workload` |
-| first-beat latency | at most 26 core cycles | 24 cycles, worst over release and clk_ac phases | bench `+test=latency` |
-| setup, both modes | no negative slack at SS, TT, FF | +30.2 ps worst (func, SS) | sign-off slack |
-| hold, both modes | no negative slack at SS, TT, FF | +12.0 ps worst (FF) | sign-off slack |
-| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical |
-| insertion delay | clk_core 350 ps, divided clocks 420 ps | latest pin 324.6, 320.5, 313.8 ps at SS | `make clock-tree` (no derates; other measures in the integration notes) |
-| skew within a domain | 80 ps | 43.2, 25.2, 27.5 ps at SS | `make clock-tree` |
-| skew at crossing registers | 80 ps | 38.3 ps (clk_psn), 28.9 ps (clk_ac) at SS | `make clock-tree` |
-| idle power | at most 15% of full load, standard cells at TT | 1.2% (0.713 of 60.219 mW) | `make idle-power` |
-| SLVT share | at most 25% of cells | 1.12% (1,273 of 113,359) | `make layout-targets` |
-| utilization, outline | 54%, 1.25 tall to 1 wide | 54.56%; core 218.862 x 273.510 um (1.2497) | `make layout-targets` |
-| die area | at most 61,400 um2 | 60,929 um2 | sign-off goals |
-| scan | 16 chains within 5% | 1,410 to 1,411 flops, 0.07% apart; shift passes | `make layout-targets`, `make scan-sim` |
-| static IR drop | 3% per rail | 2.78% (19.5 mV), an upper bound (integration notes) | sign-off ir |
-| power | none | 169.9 mW at TT, macros 124.9 mW | sign-off power |
-| DRC, LVS, routing | clean | clean; 0 router violations | sign-off drc, lvs, routing |
-| coverage | 90% of lines and branches | 99.6% lines, 99.7% branches, top-level bench alone | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 caught | 30 of 30, 20 of 20 | sign-off mutants |
-| gate-level simulation | bench on both netlists from random starts | 24 of 24 | sign-off gatesim |
-| no unknown control output after reset | four-state simulation | 0 errors on the RTL and the routed netlist | `make xcheck` |
-| hand-off views | GDS, LEF, SS and FF Liberty of both modes, netlist, SPEF, SDC, pin order | written; 54 ports (3,290 bits) agree in all | `make views-check` |
-| size | about 50,000 placed cells | 113,359 routed | flow |
+| target | requirement | release 1.0 | release 1.1 | from |
+|---|---|---|---|---|
+| PSN ingress rate | at least 272 Gb/s | 272.05 Gb/s, worst of four core release phases | 272.05 Gb/s, worst of four release phases and twelve `div_sync` moves | bench `+test=workload` |
+| PSN egress rate | at least 272 Gb/s | 272.05 Gb/s | 272.05 Gb/s | bench `+test=workload` |
+| PSN beats refused across moves | none (release 1.1's goal) | 24 in the twelve moves, 269.93 Gb/s after them (patched bench) | 0 in twelve moves and 28 directed moves | bench `+test=workload` |
+| first-beat latency | at most 26 core cycles | 24 cycles | 24 cycles | bench `+test=latency` |
+| setup, both modes | no negative slack at SS, TT, FF | +30.2 ps worst (func, SS) | +30.2 ps worst, as release 1.0 | sign-off slack |
+| hold, both modes | no negative slack at SS, TT, FF | +12.0 ps worst (FF) | +12.0 ps worst, as release 1.0 | sign-off slack |
+| slew, capacitance, fanout | Liberty and SDC limits | met | met | sign-off electrical |
+| insertion delay | clk_core 350 ps, divided clocks 420 ps | latest pin 324.6, 320.5, 313.8 ps at SS | the same tree and figures | `make clock-tree` (no derates; other measures in the integration notes) |
+| skew within a domain | 80 ps | 43.2, 25.2, 27.5 ps at SS | the same | `make clock-tree` |
+| skew at crossing registers | 80 ps | 38.3 ps (clk_psn), 28.9 ps (clk_ac) at SS | the same | `make clock-tree` |
+| idle power | at most 15% of full load, standard cells at TT | 1.2% (0.713 of 60.219 mW) | 1.2% (0.718 of 60.225 mW), with the released testbench's runs | `make idle-power` |
+| SLVT share | at most 25% of cells | 1.12% (1,273 of 113,359) | 1.12% (1,273 of 113,376) | `make layout-targets` |
+| utilization, outline | 54%, 1.25 tall to 1 wide | 54.56%; core 218.862 x 273.510 um (1.2497) | the same | `make layout-targets` |
+| die area | at most 61,400 um2 | 60,929 um2 | 60,929 um2 | sign-off goals |
+| ECO cells and nets | at most 40 added, 30 removed, 0 moved, 200 nets re-routed (specification) | | 20 added, 3 removed, 0 moved, 38 nets | sign-off frozen, goals |
+| frozen ports, pins, pin order, outline, clock tree | unchanged from release 1.0 | | unchanged | sign-off frozen |
+| scan | 16 chains within 5% | 1,410 to 1,411 flops, 0.07% apart; shift passes | the same chains; shift passes | `make layout-targets`, `make scan-sim` |
+| static IR drop | 3% per rail | 2.78% (19.5 mV), an upper bound (integration notes) | 2.78% (19.5 mV), an upper bound, as release 1.0 | sign-off ir |
+| power | none | 169.9 mW at TT, macros 124.9 mW | 170.1 mW at TT, with the moves in its workload | sign-off power |
+| DRC, LVS, routing | clean | clean; 0 router violations | clean; 0 router violations | sign-off drc, lvs, routing |
+| coverage | 90% of lines and branches | 99.6% lines, 99.7% branches | 99.5% lines, 99.6% branches | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 caught | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
+| gate-level simulation | bench on both netlists from random starts | 24 of 24 | 24 of 24 | sign-off gatesim |
+| equivalence | netlist equal to the RTL | proved | ECO netlist proved equal to the synthesized patched RTL and to the patched RTL | sign-off equiv, rtl |
+| no unknown control output after reset | four-state simulation | 0 errors on the RTL and the routed netlist | 0 errors | `make xcheck` |
+| hand-off views | GDS, LEF, SS and FF Liberty of both modes, netlist, SPEF, SDC, pin order | written; 54 ports (3,290 bits) agree in all; SDC reads in OpenSTA with the views alone | written; abstract and pin order equal to release 1.0's; ports and SDC as release 1.0 | `make views-check` |
+| size | about 50,000 placed cells | 113,359 routed | 113,376 routed | flow |
 
 ## Status
 
-Release 1.0 (`v1.0`, commit `51a1680`) is signed off: `make signoff` from a clean checkout
-of it ran the sign-off command with `--release`, which ended SIGNOFF PASS on 29 checks, and
-every own check passed and every spoiled input failed, with nothing on a pending list
-([runs/release-1.0.rst](runs/release-1.0.rst), section Clean checkout of v1.0). The commits
-after the tag add only that record. The release notes
-([doc/release_notes.rst](doc/release_notes.rst)) list what the release contains and its
-known limitations.
+Release 1.0 (commit `51a1680`) is signed off: `make signoff` from a clean checkout of it
+ran the sign-off command with `--release`, which ended SIGNOFF PASS on 29 checks, and every
+own check passed and every spoiled input failed, with nothing on a pending list
+([runs/release-1.0.rst](runs/release-1.0.rst)). At `8945b56`, with release 1.1's locked
+limits, the sign-off command with `--release` passed again on the same layout with the same
+figures, and every own check passed with its spoiled inputs failing.
 
-- Closed: the RTL of every unit at full size with 19 macros and idle gates, frozen at
-  `e77cd66` and changed since only for the design review's findings F1 to F3; the
-  specification, interface specification, integration notes and design review; the Murphi
-  protocol models; the reference model and the self-checking bench with twelve runs, which
-  catches every drawn mutant; scan with 16 chains; the clock trees, route, routed ECO and
-  GDS on the frozen outline, with both modes closed at every corner; the project's own
-  checks of the targets that the sign-off command does not measure, each with spoiled
-  inputs that fail; the hand-off views with timing models of both modes at SS and FF.
-- Open, as known limitations of 1.0: a `div_sync` that moves the divider phase by one or
-  three core cycles without a core reset lowers PSN ingress below 272 Gb/s until the next
-  release of `rst_core_n` (interface specification, section Divider alignment). A context
-  can still outlive a sequence lap if every one of the 32,759 numbers beyond its window is
-  lost while it is open (interface specification, section Timeout). The cell count is
-  about twice the requirements' estimate of 50,000. The timing models leave out the
-  exceptions given with `-through` or `-to`, and there is none at TT. Notes 15 to 17 of
-  the ahb_resets run depend on the core reset's timing and reorder note 11 on the writer's
-  and ager's, so both must be rechecked after a change there.
-- Not applicable: flat timing across a hierarchy, since the block is one flat level.
+Release 1.1 is not yet signed off as a release. In the working build the sign-off command
+passed on the ECO layout (SIGNOFF PASS, 29 checks, with `--record` at `d43804f`; and with `--release` on the same layout, SIGNOFF PASS on 30 checks),
+and every own check of the ECO layout passed with its spoiled inputs failing
+([runs/release-1.1.rst](runs/release-1.1.rst)). Still open:
+
+- `make signoff` from a clean checkout of the release 1.1 commit, at both levels, has not
+  been run (about five hours).
+- Two misses of the buffer unit testbench on the patched RTL stand in `signoff/pending`:
+  its four pause cases, in which no cycle meets the slot hold's terms and the later frames'
+  cells are split (data intact), and a four-cycle pointer-access check that trips after
+  held slots with two banks, which the block does not use.
+- What a long wait for the slot hold costs in rate is not measured; in the sustained
+  workload the hold came 8 or 9 cycles after each move, with back-pressure on both sides up
+  to 1,077 cycles later (specification, section Slots).
+- In both releases a gap of one clk_psn cycle on `psn_rx` in sustained traffic can cost up
+  to six refused PSN beats (design review, finding E9).
+- As in release 1.0: a context can outlive a sequence lap if every one of the 32,759
+  numbers beyond its window is lost while it is open; the cell count is about twice the
+  requirements' estimate of 50,000; the timing models leave out exceptions given with
+  `-through` or `-to`, and there is none at TT; ahb_resets notes 15 to 17 and reorder note
+  11 depend on this design's timing.
+
+Closed for release 1.1: the slot hold (specification, section Slots), chosen over the
+plan's after the patched testbench found that the plan's refused up to six PSN beats a move
+([runs/eco1-slot-hold.rst](runs/eco1-slot-hold.rst)), and reviewed again (design review,
+E6 to E9); the patches in `eco/` and the ECO stage on the routed release 1.0 database
+([runs/eco1-stage.rst](runs/eco1-stage.rst)); the ECO level's sign-off configuration with
+its frozen table and bounds; its own checks; the views of both releases with SDC files
+that read without the sign-off command's install (H1); CI at both levels. Not applicable:
+flat timing across a hierarchy, since the block is one flat level.
 
 ## Required tools
 
@@ -86,11 +117,13 @@ known limitations.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the sign-off command's lock, design, bench,
-coverage and mutant checks, then the flow through placement with its own checks
+The test command is `make ci`. For release 1.0 it runs the sign-off command's lock, design,
+bench, coverage and mutant checks, then the flow through placement with its own checks
 (constraints that match nothing, the floorplan check and its spoiled inputs, the
 equivalence check of the placed netlist with the RTL) and the sign-off command's early
-checks on the placed layout.
+checks on the placed layout. For release 1.1 it runs the same sign-off checks on the
+patched copy, proves the patched RTL's synthesized netlist equal to it, and runs the early
+checks on that netlist.
 
 | target | what it does |
 |---|---|
@@ -102,25 +135,30 @@ checks on the placed layout.
 | `make check-floorplan` | floorplan, pin, macro, scan and layer targets on the placed design |
 | `make layout-targets`, `make clock-tree` | Vt mix, outline, utilization, chains; insertion and skew at SS, TT and FF |
 | `make scan-sim`, `make xcheck`, `make idle-power` | scan shift, four-state simulation, idle-power ratio |
-| `make signoff` | everything above from a clean checkout to GDS, the whole sign-off run with the release bars and the own checks with their spoiled inputs; fails unless all pass (`SIGNOFF_ARGS="--release --record"` also writes the run's figures to `runs/signoff.csv`) |
-| `make views`, `make views-check` | hand-off views in `build/views/` (another flow variant's with `VIEW_VARIANT`), their ports, clock arcs and corners compared, and each mode's SDC read in OpenSTA with the views alone |
+| `make views`, `make views-check` | hand-off views in `build/views/`, their ports, clock arcs and corners compared, and each mode's SDC read in OpenSTA with the views alone |
+| `make eco1-sources` | the patches of `eco/` applied to a copy of `rtl/` and `tb/` in `build/eco1/src/` |
+| `make ... ECO=eco1` | any target above at the ECO level: synthesis of the patched copy, the ECO stage on the routed release 1.0 database (`make route ECO=eco1`, in `build/eco1/route/`), its own checks and views, whose check also compares the abstract and pin order with release 1.0's |
+| `make buffer-unit` | the buffer unit testbench's directed slot cases on the patched RTL (`BUFFER_RTL=rtl` for the released one) |
+| `make signoff` | both levels from a clean checkout to GDS, each with the whole sign-off run with the release bars and the own checks with their spoiled inputs; fails unless all pass |
 | `make picture` | `doc/layout.png` from the routed layout |
 | `make maps` | placement density, estimated routing demand and each unit's registers of the routed layout |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 
 Each stage is redone when the content of its inputs or its flow command line changes, not
-their dates. The thread count is part of that command line (`THREADS`, 8 by default).
+their dates. The thread count is part of that command line (`THREADS`, 8 by default), so
+keep one thread count for a build folder.
 
 ## Documents
 
 - [Specification](doc/specification.rst): units, pipeline, memories, clocking, resets,
-  floorplan and power grid, with the main sizes derived.
+  floorplan and power grid, with the main sizes derived, and the release 1.1 ECO.
 - [Interface specification](doc/interface.rst): ports, frame formats, reassembly rules,
   registers, tables, counters and resets, as seen from outside.
 - [Design review](doc/design_review.rst): findings, fixes and the tests that cover them.
-- [Protocol models](doc/protocol_models.rst): the Murphi models and their results.
+- [Protocol models](doc/protocol_models.rst): the Murphi models and their results, and the
+  buffer timing that the directed cases cover instead.
 - [Integration notes](doc/integration.rst): the hand-off views, pins, supply, clocks and
-  test for the chip top.
-- [Release notes](doc/release_notes.rst): what release 1.0 contains, how it was signed off,
-  and its known limitations.
+  test for the chip top, and what release 1.1 changes for it.
+- [Release notes](doc/release_notes.rst): what each release contains, how it was signed
+  off, and its known limitations.
 - [Runs](runs/): the table of layout runs and a record of each run that decided something.
