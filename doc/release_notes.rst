@@ -11,7 +11,7 @@ commit.
 Release 1.1
 ===========
 
-Release 1.1 removes the first known limitation of release 1.0. A ``div_sync``
+Release 1.1 is commit ``6d22ef2``. It removes the first known limitation of release 1.0. A ``div_sync``
 pulse in traffic that moves the divider phase by one or three clk_core cycles
 no longer leaves the buffer's slots out of step with clk_psn, so PSN ingress
 keeps 272 Gb/s after such a move instead of falling to about 270 Gb/s until

@@ -20,7 +20,7 @@ Each release is named by its commit; a tag, where a clone has one, marks the sam
 | release | commit | content |
 |---|---|---|
 | 1.0 | `51a1680` (tag `v1.0`) | the first release |
-| 1.1 | RELEASE11_COMMIT | ECO 1: after a `div_sync` move in traffic the buffer slots realign, so PSN ingress keeps 272 Gb/s; a functional ECO on the routed 1.0 layout, with the same pins, abstract and clock tree |
+| 1.1 | `6d22ef2` | ECO 1: after a `div_sync` move in traffic the buffer slots realign, so PSN ingress keeps 272 Gb/s; a functional ECO on the routed 1.0 layout, with the same pins, abstract and clock tree |
 
 Release 1.0 stays buildable as it was: `make route` builds it, and `make route ECO=eco1`
 builds the ECO on its routed database from the patches in `eco/` (release notes, section
