@@ -54,17 +54,18 @@ Sign-off of 1.1
 
 Release 1.1 is signed off by ``make signoff``, which builds both levels from a
 clean checkout, runs the sign-off command with ``--release`` on each and the
-own checks on each layout. That run has not yet been made from a clean
-checkout of the release 1.1 commit. In the working build the sign-off command
-passed at both levels on the layouts that ``make`` builds, and every own check
-passed with its spoiled inputs failing (record Release 1.1 sign-off). Two
-misses of the buffer unit testbench stand on the pending list. The figures
-below are from those runs; the figures of release 1.0 are unchanged.
+own checks on each layout. Run from a clean checkout of ``6d22ef2``, it ended
+SIGNOFF PASS at both levels, every own check passed with its spoiled inputs
+failing, and it exited 0 (record Release 1.1 sign-off, section Clean
+checkout). Its figures equal those of the earlier runs in the working build,
+given below; the figures of release 1.0 are unchanged. Two misses of the
+buffer unit testbench stand on the pending list, so release 1.1 is not
+signed off in full (Known limitations of 1.1).
 
 ======================================= ==============================================
 figure                                  result
 ======================================= ==============================================
-sign-off command, ECO level             SIGNOFF PASS, 29 checks (``--record``); SIGNOFF PASS with ``--release``, 30 checks
+sign-off command, ECO level             SIGNOFF PASS with ``--release``, 30 checks
 sign-off command, release 1.0 level     SIGNOFF PASS with ``--release``, 29 checks
 setup, worst over modes and corners     +30.2 ps
 hold, worst over modes and corners      +12.0 ps

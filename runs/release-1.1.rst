@@ -2,10 +2,80 @@ Release 1.1 sign-off
 ====================
 
 Release 1.1 is the ECO of ``eco/`` on the routed release 1.0 layout (record ECO 1 stage,
-with the slot hold of record ECO 1 slot hold). These are the sign-off runs of both levels in
-the working build, on the layouts that ``make route`` and ``make route ECO=eco1`` build. No
-``make signoff`` from a clean checkout of the release 1.1 commit has been run; with both
-levels it takes about five hours.
+with the slot hold of record ECO 1 slot hold). ``make signoff`` from a clean checkout of
+its commit ``6d22ef2`` passed at both levels (section Clean checkout); two misses of the
+buffer unit testbench stay on the pending list (section Open), so the release is not signed
+off in full. The sections after that are the sign-off runs of both levels in the working
+build that came before it, on the layouts that ``make route`` and ``make route ECO=eco1``
+build.
+
+Clean checkout
+--------------
+
+``make signoff SIGNOFF_THREADS=8`` ran as one command in a fresh clone of ``6d22ef2`` with an
+empty build folder, beside the locked limits as they stood at that commit, from 10:44 to
+15:45 (300 minutes), and exited 0. In that order it:
+
+* rebuilt release 1.0 from the sources, synthesis to GDS, in 4 minutes; the layout's
+  figures file (113,359 cells, 0 router violations, the flow's slack per clock) equals the
+  working build's line for line;
+* ran the sign-off command on it with ``--release`` (89 minutes) and the own checks with
+  their spoiled inputs (65 minutes);
+* applied the patches of ``eco/`` to a copy, synthesized it and ran the ECO stage on the
+  routed release 1.0 database, in 1 minute; the ECO layout's figures file (113,376 cells,
+  0 router violations) equals the working build's;
+* ran the sign-off command on the ECO level with ``--release`` (69 minutes) and the own
+  checks of the ECO layout with their spoiled inputs (71 minutes).
+
+Release 1.0 level::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  gatesim      24 of 24 items passed, 1441 s
+    PASS  mutants      2 of 2 items passed, 2230 s
+    PASS  clocks       19 of 19 items passed, 5356 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS pwfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+ECO level::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       5 of 5 items passed, 271 s
+    PASS  bench        16 of 16 items passed, 358 s
+    PASS  rtl          6 of 6 items passed, 505 s
+    PASS  gatesim      24 of 24 items passed, 956 s
+    PASS  mutants      2 of 2 items passed, 1685 s
+    PASS  clocks       19 of 19 items passed, 4160 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS pwfr_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check compared each level's figures with ``runs/signoff.csv`` and passed. Read
+from the two runs' reports, every recorded figure equals the committed one to its rounding,
+so the file stays as it is and the figures below stand for the clean checkout too: setup
++30.2 ps and hold +12.0 ps at both levels; 272.05 Gb/s in and out; 0 PSN beats refused
+across moves and 26 after the gap cases (ECO level); 169.9 and 170.1 mW; static IR drop
+2.78% (19.5 mV); 113,359 and 113,376 cells; 20 cells added, 3 removed, 0 moved and 38 nets
+re-routed by the ECO; coverage 99.6%/99.7% and 99.5%/99.6% of lines and branches.
+
+Own checks, from the same run:
+
+============================ ==================================== ===================================
+check                        release 1.0 layout                   ECO layout
+============================ ==================================== ===================================
+layout-targets               SLVT 1,273 of 113,359 (1.12%); core  SLVT 1,273 of 113,376 (1.12%);
+                             1.2497 tall to 1 wide; 54.56%; 16    outline as release 1.0; 54.56%;
+                             chains of 1,410 to 1,411 flip-flops  the same 16 chains
+clock-tree                   passed at SS, TT and FF              passed at SS, TT and FF
+scan-sim                     16 chains, 2,822 shifts, 0 failed    16 chains, 2,822 shifts, 0 failed
+xcheck                       12 control outputs, 0 errors         12 control outputs, 0 errors
+idle-power                   1.2% (0.713 of 60.219 mW)            1.2% (0.718 of 60.225 mW)
+views-check                  passed; each mode's SDC read in      passed; abstract (26,398 lines)
+                             OpenSTA with the views alone         and pin order equal release 1.0's
+spoiled inputs               all failed: layout-targets 7,        all failed: layout-targets 7,
+                             clock-tree 2, scan-sim 2,            clock-tree 2, scan-sim 2,
+                             idle-power 3, views-check 17         idle-power 3, views-check 19
+============================ ==================================== ===================================
 
 Release 1.0 level
 -----------------
@@ -108,9 +178,11 @@ released testbench at both levels. The first run of views-check's spoiled inputs
 the new pin-order fault (an index past the one-line south pin file), which counts as no
 catch. The fault was mended and all 19 spoiled inputs failed in a second run.
 
-Not run
--------
+Open
+----
 
-* ``make signoff`` from a clean checkout of the release 1.1 commit, at either level.
 * The buffer unit testbench misses two groups of cases on the patched RTL (signoff/pending).
-* What a long wait for the slot hold costs in rate (specification, section Slots).
+* What a long wait for the slot hold costs in rate is not measured (specification, section
+  Slots).
+* A gap of one clk_psn cycle on ``psn_rx`` in sustained traffic can cost up to six refused
+  PSN beats, in both releases (design review, finding E9).

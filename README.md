@@ -33,7 +33,8 @@ The release 1.0 column is from the run Release 1.0 sign-off
 the sign-off command at `8945b56` with `--release` gave again on the same layout. The
 release 1.1 column is from the runs of record Release 1.1 sign-off
 ([runs/release-1.1.rst](runs/release-1.1.rst)) on the ECO layout that `make route ECO=eco1`
-builds. The last column names the check that gave each figure.
+builds; `make signoff` from a clean checkout of `6d22ef2` gave the same figures. The last
+column names the check that gave each figure.
 
 | target | requirement | release 1.0 | release 1.1 | from |
 |---|---|---|---|---|
@@ -74,13 +75,17 @@ own check passed and every spoiled input failed, with nothing on a pending list
 limits, the sign-off command with `--release` passed again on the same layout with the same
 figures, and every own check passed with its spoiled inputs failing.
 
-Release 1.1 is not yet signed off as a release. In the working build the sign-off command
-passed on the ECO layout (SIGNOFF PASS, 29 checks, with `--record` at `d43804f`; and with `--release` on the same layout, SIGNOFF PASS on 30 checks),
-and every own check of the ECO layout passed with its spoiled inputs failing
-([runs/release-1.1.rst](runs/release-1.1.rst)). Still open:
+Release 1.1 (commit `6d22ef2`) passed the sign-off command: `make signoff` from a clean
+checkout of it rebuilt both levels, ran the sign-off command with `--release` on each,
+which ended SIGNOFF PASS on 29 checks at the release 1.0 level and on 30 at the ECO level
+with every recorded figure equal to the committed ones, and every own check of both layouts
+passed with its spoiled inputs failing; it exited 0 in 300 minutes
+([runs/release-1.1.rst](runs/release-1.1.rst), section Clean checkout). Release 1.0's
+figures did not move. Before that, the sign-off command had passed on the same layouts in
+the working build (SIGNOFF PASS, 29 checks, with `--record` at `d43804f`; with `--release`,
+30 checks). Release 1.1 is not signed off in full while the two misses of the buffer unit
+testbench below stand on the pending list. Still open:
 
-- `make signoff` from a clean checkout of the release 1.1 commit, at both levels, has not
-  been run (about five hours).
 - Two misses of the buffer unit testbench on the patched RTL stand in `signoff/pending`:
   its four pause cases, in which no cycle meets the slot hold's terms and the later frames'
   cells are split (data intact), and a four-cycle pointer-access check that trips after
@@ -96,14 +101,15 @@ and every own check of the ECO layout passed with its spoiled inputs failing
   `-through` or `-to`, and there is none at TT; ahb_resets notes 15 to 17 and reorder note
   11 depend on this design's timing.
 
-Closed for release 1.1: the slot hold (specification, section Slots), chosen over the
-plan's after the patched testbench found that the plan's refused up to six PSN beats a move
-([runs/eco1-slot-hold.rst](runs/eco1-slot-hold.rst)), and reviewed again (design review,
-E6 to E9); the patches in `eco/` and the ECO stage on the routed release 1.0 database
+Closed for release 1.1: `make signoff` from a clean checkout of its commit at both levels;
+the slot hold (specification, section Slots), chosen over the plan's after the patched
+testbench found that the plan's refused up to six PSN beats a move
+([runs/eco1-slot-hold.rst](runs/eco1-slot-hold.rst)), and reviewed again (design review, E6
+to E9); the patches in `eco/` and the ECO stage on the routed release 1.0 database
 ([runs/eco1-stage.rst](runs/eco1-stage.rst)); the ECO level's sign-off configuration with
-its frozen table and bounds; its own checks; the views of both releases with SDC files
-that read without the sign-off command's install (H1); CI at both levels. Not applicable:
-flat timing across a hierarchy, since the block is one flat level.
+its frozen table and bounds; its own checks; the views of both releases with SDC files that
+read without the sign-off command's install (H1); CI at both levels. Not applicable: flat
+timing across a hierarchy, since the block is one flat level.
 
 ## Required tools
 
