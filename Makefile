@@ -203,7 +203,7 @@ $(STAMPS)/cts.stamp: FORCE
 $(STAMPS)/global_route.stamp: FORCE
 	@$(call stamp,$(ROUTE_INPUTS),$(BACKEND_TOOL_SETTINGS))
 
-ECO_INPUTS := flow/backend.mk flow/route_eco.tcl flow/layer_rc.tcl $(SDC_FUNC) $(SDC_SHIFT)
+ECO_INPUTS := flow/backend.mk flow/route_eco.tcl flow/layer_rc.tcl tools/routed_repair.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
 $(STAMPS)/route_eco.stamp: FORCE
 	@$(call stamp,$(ECO_INPUTS),$(BACKEND_TOOL_SETTINGS))
@@ -387,5 +387,5 @@ $(ORFS_DIR)/results/asap7/$(TOP)/base/6_final.odb:
 	$(MAKE) --no-print-directory ECO= route
 
 $(STAMPS)/eco_finish.stamp: FORCE
-	@$(call stamp,flow/$(ECO)_finish.tcl flow/layer_rc.tcl flow/backend.mk $(SDC_FUNC) $(SDC_SHIFT),$(BACKEND_TOOL_SETTINGS))
+	@$(call stamp,flow/$(ECO)_finish.tcl flow/layer_rc.tcl tools/routed_repair.tcl flow/backend.mk $(SDC_FUNC) $(SDC_SHIFT),$(BACKEND_TOOL_SETTINGS))
 endif

@@ -13,6 +13,7 @@ source $::env(BACKEND_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] layer_rc.tcl]
+source [file join [file dirname [info script]] .. tools routed_repair.tcl]
 
 proc scene_slack {label} {
     set worst 1e9
@@ -30,8 +31,7 @@ proc scene_slack {label} {
 # leave a setup miss or hold under the routed margin.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 if {[scene_slack "routed ECO"] < 0} {
-    repair_routed_timing -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-        -extract_args "-ext_model_file $::env(RCX_RULES)"
+    routed_repair $::env(ROUTED_HOLD_MARGIN)
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     scene_slack "repaired"
 }

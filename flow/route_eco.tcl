@@ -15,6 +15,7 @@ source $::env(BACKEND_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] layer_rc.tcl]
+source [file join [file dirname [info script]] .. tools routed_repair.tcl]
 
 proc scene_slack {label} {
     foreach scene [get_scenes *] {
@@ -25,8 +26,7 @@ proc scene_slack {label} {
 # repair on the extracted layout
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 scene_slack "routed"
-repair_routed_timing -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-    -extract_args "-ext_model_file $::env(RCX_RULES)"
+routed_repair $::env(ROUTED_HOLD_MARGIN)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 scene_slack "repaired"
 
