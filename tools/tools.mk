@@ -26,10 +26,10 @@ $(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth.stamp
 
 # layout: the ORFS flow run by laypnr
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ORFS_DIR)) \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath $(ORFS_DIR)) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(TOP).v) \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"$(if $(GRADE), FLOW_VARIANT=$(FLOW_VARIANT))
 
 ORFS_LOG = $(FLOW_DIR)/logs
 orfs_step = mkdir -p $(ORFS_LOG); $(ORFS) $(1) > $(ORFS_LOG)/$(2).log 2>&1 || { tail -40 $(ORFS_LOG)/$(2).log; exit 1; }
@@ -114,7 +114,7 @@ $(SYNTH_DIR)/eq/pass: $(SYNTH_DIR)/$(TOP).v
 # gatesyn (SDC-002) and the timer of the flow (STA warnings) both name an SDC object that
 # they cannot find.
 check-sdc: $(RESULTS)/2_floorplan.odb
-	@if grep -E "SDC-002|STA-[0-9]+\].*(not found|no match)" $(SYNTH_DIR)/synth.log $(ORFS_DIR)/logs/asap7/$(TOP)/base/1_synth.log; then \
+	@if grep -E "SDC-002|STA-[0-9]+\].*(not found|no match)" $(SYNTH_DIR)/synth.log $(ORFS_DIR)/logs/asap7/$(TOP)/$(FLOW_VARIANT)/1_synth.log; then \
 		echo "constraints name objects that do not exist"; exit 1; fi
 
 # back end: clock tree, global and detailed route, GDS
@@ -127,7 +127,7 @@ check-sdc: $(RESULTS)/2_floorplan.odb
 # The same tree in LVT left clk_core at 364 ps of insertion at the slow corner, over its
 # 350 ps, so the buffers are SLVT.
 CTS_ARGS = -buf_list {$(SLVT_CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL -max_skew 50 -max_slew 50
-ORFS_BACKEND = $(subst $(CURDIR)/flow/config.mk,$(CURDIR)/flow/backend.mk,$(ORFS)) CTS_ARGS='$(CTS_ARGS)'
+ORFS_BACKEND = $(subst $(CURDIR)/$(FLOW_CONFIG),$(CURDIR)/$(FLOW_BACKEND_CONFIG),$(ORFS)) CTS_ARGS='$(CTS_ARGS)'
 backend_step = mkdir -p $(ORFS_LOG); $(ORFS_BACKEND) $(1) > $(ORFS_LOG)/$(2).log 2>&1 || { tail -40 $(ORFS_LOG)/$(2).log; exit 1; }
 
 ifeq ($(ECO),)
@@ -147,7 +147,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/route_eco.stamp
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(call backend_step,do-finish do-gds,final)
 
-$(ORFS_DIR)/reports/asap7/$(TOP)/base/6_final_figures.txt: $(RESULTS)/6_final.gds flow/routed_figures.tcl flow/stage_figures.tcl
+$(ORFS_DIR)/reports/asap7/$(TOP)/$(FLOW_VARIANT)/6_final_figures.txt: $(RESULTS)/6_final.gds flow/routed_figures.tcl flow/stage_figures.tcl
 	$(call backend_step,run RUN_SCRIPT=$(CURDIR)/flow/routed_figures.tcl RUN_LOG_NAME_STEM=routed_figures,routed_figures)
 else
 # ECO stages on the routed release 1.0 database, in the flow variant of the ECO
@@ -207,3 +207,10 @@ $(VIEWS_DIR)/$(notdir $(SDC_FUNC)): $(VIEW_ROUTE)/figures.txt flow/views.tcl $(S
 
 $(VIEWS_DIR)/$(notdir $(SDC_SHIFT)): $(VIEW_ROUTE)/figures.txt flow/views.tcl $(SDC_SHIFT)
 	$(call views_step,slow,shift,$(SDC_SHIFT),shift_sdc,VIEW_CONSTRAINTS=$(abspath $@))
+
+# failing setup paths of a saved stage by class (STAGE=3_place, 4_cts, 5_1_grt)
+STAGE ?= 3_place
+.PHONY: path-classes
+path-classes:
+	$(call orfs_step,run RUN_SCRIPT=$(CURDIR)/flow/path_classes.tcl PATHS_STAGE=$(STAGE) PATHS_OUT=$(abspath $(OUT))/paths-$(STAGE).txt RUN_LOG_NAME_STEM=paths_$(STAGE),paths_$(STAGE))
+	head -60 $(OUT)/paths-$(STAGE).txt
