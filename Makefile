@@ -7,15 +7,35 @@ SDC_FUNC := constraints/pwfr_func.sdc
 SDC_SHIFT := constraints/pwfr_shift.sdc
 
 # release level
-# Empty ECO builds release 1.0 from rtl/ and tb/. ECO=eco1 takes the patched copy of both,
-# synthesizes it and builds the ECO on the routed release 1.0 layout, in build/eco1.
+# Empty ECO and GRADE build release 1.0 from rtl/ and tb/. ECO=eco1 takes the patched copy of
+# both, synthesizes it and builds the ECO on the routed release 1.0 layout, in build/eco1.
+# GRADE=fast takes the copy patched by ECO 1 and then by the grade's own patches, and
+# implements it again from synthesis at the grade's clocks, in its own build/fast.
 ECO ?=
+GRADE ?=
 BUILD ?= build
-FLOW_DIR := $(BUILD)/flow
-ORFS_DIR := $(FLOW_DIR)/orfs
-ifeq ($(ECO),)
+FLOW_CONFIG := flow/config.mk
+FLOW_BACKEND_CONFIG := flow/backend.mk
+ifneq ($(GRADE),)
+ifneq ($(ECO),)
+$(error ECO and GRADE name two levels)
+endif
+LEVEL := $(TOP)_$(GRADE)
+OUT := $(BUILD)/$(GRADE)
+FLOW_DIR := $(OUT)/flow
+STAGE_DIR := $(OUT)
+TB := $(OUT)/src/tb
+RTL_FILES := $(patsubst rtl/%,$(OUT)/src/rtl/%,$(sort $(wildcard rtl/*.v)))
+STAMPS := $(OUT)/stamps
+FLOW_VARIANT := $(GRADE)
+SDC_FUNC := constraints/$(TOP)_$(GRADE)_func.sdc
+FLOW_CONFIG := flow/$(GRADE)_config.mk
+FLOW_BACKEND_CONFIG := flow/$(GRADE)_backend.mk
+else ifeq ($(ECO),)
 LEVEL := $(TOP)
 OUT := $(BUILD)
+FLOW_DIR := $(BUILD)/flow
+STAGE_DIR := $(BUILD)
 TB := tb
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 STAMPS := $(FLOW_DIR)/stamps
@@ -23,18 +43,21 @@ FLOW_VARIANT := base
 else
 LEVEL := $(TOP)_$(ECO)
 OUT := $(BUILD)/$(ECO)
+FLOW_DIR := $(BUILD)/flow
+STAGE_DIR := $(BUILD)
 TB := $(OUT)/src/tb
 RTL_FILES := $(patsubst rtl/%,$(OUT)/src/rtl/%,$(sort $(wildcard rtl/*.v)))
 STAMPS := $(OUT)/stamps
 FLOW_VARIANT := $(ECO)
 endif
+ORFS_DIR := $(FLOW_DIR)/orfs
 ECO1_DIR := $(BUILD)/eco1
 ECO1_SRC := $(ECO1_DIR)/src
 SYNTH_DIR := $(OUT)/synth
 RESULTS := $(ORFS_DIR)/results/asap7/$(TOP)/$(FLOW_VARIANT)
-PLACE_DIR := $(BUILD)/place
-CTS_DIR := $(BUILD)/cts
-GRT_DIR := $(BUILD)/global_route
+PLACE_DIR := $(STAGE_DIR)/place
+CTS_DIR := $(STAGE_DIR)/cts
+GRT_DIR := $(STAGE_DIR)/global_route
 ROUTE_DIR := $(OUT)/route
 
 # views of a routed layout
@@ -93,13 +116,15 @@ squote := '
 stamp = mkdir -p $(@D); { sha256sum $(1) | sed 's/ .*//'; echo '$(subst $(squote),$(squote)\$(squote)$(squote),$(2))'; } > $@.new; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "changed: $(@F)"; fi
 
-$(STAMPS)/synth.stamp: FORCE $(if $(ECO),$(ECO1_SRC)/patched)
+$(STAMPS)/synth.stamp: FORCE $(if $(ECO),$(ECO1_SRC)/patched) $(if $(GRADE),$(OUT)/src/patched)
 	@$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FILES),$(SYNTH_SETTINGS) $(RTL_FILES))
 
+# a grade's own settings and hooks count for every stage of its flow
+GRADE_FLOW_FILES := $(if $(GRADE),$(FLOW_CONFIG) $(FLOW_BACKEND_CONFIG) $(sort $(wildcard flow/$(GRADE)_*.tcl)))
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.cfg $(wildcard flow/pins/*.txt) flow/settings.tcl \
 	flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/scan_exclude.txt flow/macros.tcl flow/pdn.tcl \
-	$(SDC_FUNC)
-PLACE_INPUTS := flow/config.mk flow/clock_roots.tcl flow/scan_stitch.tcl
+	$(SDC_FUNC) $(GRADE_FLOW_FILES)
+PLACE_INPUTS := flow/config.mk flow/clock_roots.tcl flow/scan_stitch.tcl $(GRADE_FLOW_FILES)
 
 $(STAMPS)/floorplan.stamp: FORCE
 	@$(call stamp,$(FLOORPLAN_INPUTS),$(FLOW_TOOL_SETTINGS))
@@ -194,8 +219,9 @@ ci-eco1: eco1-sources
 # back end
 # Clock tree, global route, detailed route and the GDS. Each stage's figures and reports are
 # copied out of the flow, and the routed layout goes where the sign-off configuration reads it.
-BACKEND_INPUTS := flow/backend.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/stage_figures.tcl $(SDC_FUNC) $(SDC_SHIFT)
-ROUTE_INPUTS := flow/backend.mk flow/route_setup.tcl flow/route_figures.tcl flow/stage_figures.tcl
+BACKEND_INPUTS := flow/backend.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/stage_figures.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+	$(GRADE_FLOW_FILES)
+ROUTE_INPUTS := flow/backend.mk flow/route_setup.tcl flow/route_figures.tcl flow/stage_figures.tcl $(GRADE_FLOW_FILES)
 
 $(STAMPS)/cts.stamp: FORCE
 	@$(call stamp,$(BACKEND_INPUTS),$(BACKEND_TOOL_SETTINGS))
@@ -203,7 +229,8 @@ $(STAMPS)/cts.stamp: FORCE
 $(STAMPS)/global_route.stamp: FORCE
 	@$(call stamp,$(ROUTE_INPUTS),$(BACKEND_TOOL_SETTINGS))
 
-ECO_INPUTS := flow/backend.mk flow/route_eco.tcl flow/layer_rc.tcl tools/routed_repair.tcl $(SDC_FUNC) $(SDC_SHIFT)
+ECO_INPUTS := flow/backend.mk flow/route_eco.tcl flow/layer_rc.tcl tools/routed_repair.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+	$(GRADE_FLOW_FILES)
 
 $(STAMPS)/route_eco.stamp: FORCE
 	@$(call stamp,$(ECO_INPUTS),$(BACKEND_TOOL_SETTINGS))
@@ -389,3 +416,25 @@ $(ORFS_DIR)/results/asap7/$(TOP)/base/6_final.odb:
 $(STAMPS)/eco_finish.stamp: FORCE
 	@$(call stamp,flow/$(ECO)_finish.tcl flow/layer_rc.tcl tools/routed_repair.tcl flow/backend.mk $(SDC_FUNC) $(SDC_SHIFT),$(BACKEND_TOOL_SETTINGS))
 endif
+
+
+# release 1.2: the 1.25 GHz grade
+# The grade's RTL changes stand as patches in grade/, applied after ECO 1's patches to a
+# copy of rtl/ and tb/ under build/GRADE/src, so that the testbench of release 1.1 judges it.
+ifneq ($(GRADE),)
+GRADE_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard grade/$(GRADE)_*.patch))
+
+$(STAMPS)/sources.stamp: FORCE
+	@$(call stamp,$(ECO1_ORIGINALS) $(GRADE_PATCHES),$(GRADE_PATCHES))
+
+$(OUT)/src/patched: $(STAMPS)/sources.stamp
+	rm -rf $(OUT)/src && mkdir -p $(OUT)/src
+	cp -r rtl tb $(OUT)/src/
+	for patch in $(GRADE_PATCHES); do \
+		patch -d $(OUT)/src -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cd $(OUT)/src && find rtl tb -type f | sort | xargs sha256sum > patched
+endif
+
+.PHONY: grade-sources
+grade-sources: $(if $(GRADE),$(OUT)/src/patched)
