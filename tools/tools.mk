@@ -127,7 +127,7 @@ check-sdc: $(RESULTS)/2_floorplan.odb
 # The same tree in LVT left clk_core at 364 ps of insertion at the slow corner, over its
 # 350 ps, so the buffers are SLVT.
 CTS_ARGS = -buf_list {$(SLVT_CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL -max_skew 50 -max_slew 50
-ORFS_BACKEND = $(subst $(CURDIR)/$(FLOW_CONFIG),$(CURDIR)/$(FLOW_BACKEND_CONFIG),$(ORFS)) CTS_ARGS='$(CTS_ARGS)'
+ORFS_BACKEND = $(subst $(CURDIR)/$(FLOW_CONFIG),$(CURDIR)/$(FLOW_BACKEND_CONFIG),$(ORFS)) CTS_ARGS='$(CTS_ARGS)'$(if $(SETUP_ONLY_CELLS), SETUP_ONLY_CELLS="$(SETUP_ONLY_CELLS)")
 backend_step = mkdir -p $(ORFS_LOG); $(ORFS_BACKEND) $(1) > $(ORFS_LOG)/$(2).log 2>&1 || { tail -40 $(ORFS_LOG)/$(2).log; exit 1; }
 
 ifeq ($(ECO),)
