@@ -97,6 +97,12 @@ SLVT_CLOCK_BUFFERS := BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_
 SLVT_BARRED := $(filter-out $(SLVT_CLOCK_BUFFERS),$(shell sed -n 's/^MACRO \(.*_SL\) *$$/\1/p' $(SLVT_LEF)))
 FLOW_DONT_USE := $(BARRED) $(SLVT_BARRED)
 
+# SLVT in the grade's setup repair
+# The grade lets the back end's setup repair take the barred SLVT cells (at most 10% of the
+# cells, which layout-targets checks). Every other step, hold repair included, keeps them
+# barred.
+SETUP_ONLY_CELLS := $(if $(GRADE),$(SLVT_BARRED))
+
 -include model/murphi/model.mk
 comma := ,
 empty :=

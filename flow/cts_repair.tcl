@@ -111,7 +111,22 @@ estimate_parasitics -placement
 set ::figures_stage 4_cts_built
 source [file join [file dirname [info script]] stage_figures.tcl]
 
-repair_timing_helper
+# cells for setup repair only
+# A grade may name cells (SETUP_ONLY_CELLS) that only setup repair takes. They stay barred
+# for every other step, so hold repair keeps to the other flavours.
+set ::setup_only_cells [expr {[info exists ::env(SETUP_ONLY_CELLS)] ? $::env(SETUP_ONLY_CELLS) : ""}]
+proc repair_setup_and_hold {} {
+    if {$::setup_only_cells eq ""} {
+        repair_timing_helper
+        return
+    }
+    unset_dont_use $::setup_only_cells
+    repair_timing_helper -setup
+    set_dont_use $::setup_only_cells
+    repair_timing_helper -hold
+}
+
+repair_setup_and_hold
 detailed_placement
 
 # hold in mode shift
@@ -144,7 +159,7 @@ estimate_parasitics -placement
 foreach scene [get_scenes *] {
     puts "scene [get_name $scene]: setup [worst_slack -max -scene $scene], hold [worst_slack -min -scene $scene]"
 }
-repair_timing_helper
+repair_setup_and_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,7 +1,11 @@
 # failing setup paths of one saved stage, grouped by start and end register
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(PATHS_STAGE).odb $::env(PATHS_STAGE).sdc
-if {$::env(PATHS_STAGE) ne "2_floorplan"} { estimate_parasitics -placement }
+if {[string match 5_* $::env(PATHS_STAGE)]} {
+    estimate_parasitics -global_routing
+} elseif {$::env(PATHS_STAGE) ne "2_floorplan"} {
+    estimate_parasitics -placement
+}
 
 # a register's class is its instance name without bit indices
 proc register_class {pin} {
@@ -29,7 +33,17 @@ foreach path $paths {
 
 set rows {}
 foreach key [array names count] { lappend rows [list $worst($key) $count($key) $key] }
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+    incr cells
+    if {[string match *_SL $master]} { incr slvt }
+}
+
 set out [open $::env(PATHS_OUT) w]
+puts $out "cells $cells, SLVT $slvt ([format %.2f [expr {100.0 * $slvt / $cells}]]%)"
 puts $out "failing endpoints [llength $paths]"
 foreach row [lsort -real -index 0 $rows] {
     lassign $row slack endpoints key

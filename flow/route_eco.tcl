@@ -26,7 +26,7 @@ proc scene_slack {label} {
 # repair on the extracted layout
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 scene_slack "routed"
-routed_repair $::env(ROUTED_HOLD_MARGIN)
+routed_repair $::env(ROUTED_HOLD_MARGIN) [expr {[info exists ::env(SETUP_ONLY_CELLS)] ? $::env(SETUP_ONLY_CELLS) : ""}]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 scene_slack "repaired"
 
