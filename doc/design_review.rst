@@ -163,11 +163,12 @@ of the sign-off command are recorded in runs/.
      - Each register branch sits behind two clock gates of the same cell, the
        always-open ones enabled from a register and the idle ones from the
        awake registers. The gates stand together at the core's centre.
-     - ``make clock-tree`` on the routed layout of ``751c5b8``: spread within
-       clk_core, clk_psn and clk_ac 42.6, 30.1 and 31.5 ps at SS, skew at
-       crossing registers 36.9 and 29.5 ps, insertion 326.3 ps on clk_core:
-       pass at SS, TT and FF; sign-off clocks check: see the second whole
-       sign-off run
+     - ``make clock-tree`` on the routed release 1.0 layout: spread within
+       clk_core, clk_psn and clk_ac 43.2, 25.2 and 27.5 ps at SS, skew at
+       crossing registers 38.3 and 28.9 ps, latest clk_core pin 324.6 ps
+       (run Release 1.0 sign-off). Pass at SS, TT and FF on both release
+       layouts, with the same figures on the release 1.1 layout, and sign-off
+       clocks check 19 of 19 at both levels (run Release 1.1 sign-off)
    * - R11
      - The cell estimate left out about 10,400 hold buffers at macro inputs,
        3,290 port buffers and the clock tree. A bank count chosen by cell
@@ -209,8 +210,10 @@ of the sign-off command are recorded in runs/.
        loads 1 on each edge and stays out of the scan chains.
      - The floorplan check, which holds the chains to the exclusion list:
        pass. All eleven bench runs from random start states (two seeds) and
-       from all ones, on commit 390d21c: pass. The four-state and scan shift
-       simulations: not written
+       from all ones, on commit 390d21c: pass. ``make xcheck`` from unknown
+       values: 12 control outputs, 0 errors after reset on the RTL and the
+       routed netlist. ``make scan-sim``: 16 chains, 2,822 shifts, 0 failed
+       (both run Release 1.0 sign-off)
    * - S4
      - Waiting for a new ``div_sync`` after each ``rst_core_n`` keeps the
        ports closed forever when the chip sends ``div_sync`` only once.
@@ -349,9 +352,11 @@ of the sign-off command are recorded in runs/.
      - Timing: the same-context select is registered, the increments are
        computed ahead of the window decision, and admission no longer waits
        on the lookup, which gave +12.5 ps. Size: the PSN gearboxes lost one
-       entry each (1,039 registers). No further fix yet.
+       entry each (1,039 registers). The size was not reduced further, and
+       both releases list it as a known limitation.
      - runs/ record of the placement after the reassembly timing changes:
-       WNS +12.5 ps, 103,130 cells. The cell count remains open
+       WNS +12.5 ps, 103,130 cells. The routed release 1.0 layout has 113,359
+       cells and that of release 1.1 113,376 (run Release 1.1 sign-off)
    * - I13
      - A whole in-order frame right behind another packet of its pseudowire
        is not sent in cut-through, so when it ended in error no AC frame

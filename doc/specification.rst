@@ -672,7 +672,24 @@ In the testbench's idle run (``+test=idle``) the core branch passed 12 of the
 2,999 clk_core edges between the two idle figures, the PSN branch 5 of 1,500
 and the AC branch 3 of 750. All of them fall at the start of the window, as
 the tail of the last register access: the busy flag, the hold-off and the
-awake registers. The power of the idle window has not been estimated.
+awake registers.
+
+The idle-power check (``make idle-power``) simulates the testbench's idle and
+workload runs on the routed netlist and divides the standard-cell power at TT
+in the idle window by that in the last workload window. The target is 15%. On
+release 1.0 the windows were 845.3 to 3,667.5 ns and 21,435.5 to 23,693.1 ns,
+with 100.0% of pins annotated (run Release 1.0 sign-off).
+
+============ ======================= ======= ===========================
+layout       idle, workload (mW)     ratio   run
+============ ======================= ======= ===========================
+release 1.0  0.713, 60.219           1.2%    Release 1.0 sign-off
+release 1.1  0.718, 60.225           1.2%    Release 1.1 sign-off
+============ ======================= ======= ===========================
+
+The release 1.1 figures come from the released testbench's idle and workload
+runs on the ECO netlist, because the patched testbench's workload is four
+times longer at gate level.
 
 Test clock
 ----------
@@ -689,11 +706,43 @@ Clock tree targets
 The insertion delay is measured from the clk_core port, through the gates, to
 the register clock pins. The targets are 350 ps for clk_core and 420 ps for
 the divided clocks. Skew is held to 80 ps within each domain and between
-clk_core and the divided clocks at crossing registers. A root buffer and about
-140 um of wire from the north edge to the centre take about 35 ps at SS, the
-two gates about 100 ps, and five buffer levels to about 23,000 sinks about
-200 ps, which gives about 335 ps for each branch. The clock tree has not been
-built yet, so these figures are estimates.
+clk_core and the divided clocks at crossing registers. The plan allowed about
+35 ps at SS for a root buffer and about 140 um of wire from the north edge to
+the centre, about 100 ps for the two gates and about 200 ps for five buffer
+levels to about 23,000 sinks, about 335 ps for each branch.
+
+The six gates of the first and second levels and the enable register of the
+always-open gates are placed, fixed, at the free sites nearest the core's
+centre before global placement. Left to the placer, the clk_psn gates went to
+the west edge and the clk_ac gates to the east edge, and the clk_core net took
+three buffer levels (105 ps) ahead of the gates. The first routed layout then
+reached 363.9 ps on clk_core at SS with 81.4 ps of spread, derates included
+(run Clock roots, shift hold and the routed ECO). The tree is built of SLVT
+BUFx12 leaves with BUFx16f and BUFx24 above them, aimed at 50 ps of slew, and
+each memory clock pin has a leaf buffer of its own (run First clock tree).
+These buffers are the only SLVT cells.
+
+``make clock-tree`` measures the built tree with propagated clocks and
+extracted wires, with the OCV derates taken off. On the release 1.0 layout it
+gave these figures at SS (run Release 1.0 sign-off), and it passed at SS, TT
+and FF (run Release 1.1 sign-off).
+
+=============================== ================= ========== ==========
+clock                           earliest to       spread     target
+                                latest pin
+=============================== ================= ========== ==========
+clk_core                        281.4 to 324.6 ps 43.2 ps    350, 80 ps
+clk_psn                         295.3 to 320.5 ps 25.2 ps    420, 80 ps
+clk_ac                          286.3 to 313.8 ps 27.5 ps    420, 80 ps
+crossings, clk_core and clk_psn                   38.3 ps    80 ps
+crossings, clk_core and clk_ac                    28.9 ps    80 ps
+=============================== ================= ========== ==========
+
+Release 1.1 keeps the tree, and ``make clock-tree ECO=eco1`` gave the same
+figures at SS, TT and FF (run Release 1.1 sign-off). The sign-off command's
+clocks check passed on both layouts. The other measures of insertion delay,
+and what the timing models carry, are given in the integration notes, section
+Clocks and resets.
 
 
 Resets
