@@ -330,8 +330,10 @@ context up: the eight held frames are delivered, the fragments are taken as
 resynchronisations and dropped by the frg rules, and B is delivered last.
 The bench sends (5, 9, 11, 8), (5, 20000, 11, 8), (5, 40000, 11, 8),
 (5, 60000, 11, 8) and (5, 65535, 11, 8) as the far end's lap, with the
-numbers in between lost (``+test=reorder``, note 12). The frozen RTL delivers
-B first.
+numbers in between lost (``+test=reorder``, note 12). The RTL frozen at
+``e77cd66`` delivered B first. The released RTL, with the fix of design
+review finding F2, delivers the eight held frames and then B, and the note
+passes (run Closure of the review findings).
 
 Stall of an in-order packet with no reserve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -11,15 +11,17 @@ commit.
 Release 1.1
 ===========
 
-Release 1.1 is commit ``6d22ef2``. It removes the first known limitation of release 1.0. A ``div_sync``
-pulse in traffic that moves the divider phase by one or three clk_core cycles
-no longer leaves the buffer's slots out of step with clk_psn, so PSN ingress
-keeps 272 Gb/s after such a move instead of falling to about 270 Gb/s until
-the next core reset. The change is a functional ECO on the routed release 1.0
-layout: the slot counter holds for one cycle once the buffer writer is between
-beats (specification, section Slots). Pins, pin order, abstract, outline,
-clock tree and scan chains are those of release 1.0, so the chip top swaps the
-views and nothing else.
+Release 1.1 is commit ``6d22ef2``. It removes the first known limitation of
+release 1.0. A ``div_sync`` pulse in traffic that moves the divider phase by
+one or three clk_core cycles no longer leaves the buffer's slots out of step
+with clk_psn, so PSN ingress keeps 272.05 Gb/s after such a move (run Release
+1.1 sign-off). Release 1.0 falls to 270.99 Gb/s after a move by one and to
+269.93 Gb/s after a move by three, until the next core reset (run ECO 1 slot
+hold). The change is a functional ECO on the routed release 1.0 layout: the
+slot counter holds for one cycle once the buffer writer is between beats
+(specification, section Slots). Pins, pin order, abstract, outline, clock tree
+and scan chains are those of release 1.0, so the chip top swaps the views and
+nothing else.
 
 Release 1.0 stays buildable exactly as it was. The release 1.1 changes to the
 RTL and the testbenches stand as patches in ``eco/``, which ``make`` applies to
@@ -181,10 +183,11 @@ Known limitations
 
 * A ``div_sync`` pulse that moves the divider phase by one or three clk_core
   cycles without a later release of ``rst_core_n`` lowers PSN ingress below
-  272 Gb/s (270.46 Gb/s in a trial run that is not part of the testbench)
-  until the next release. The chip clock controller must send ``div_sync``
-  before it releases ``rst_core_n`` (interface specification, section
-  Divider alignment).
+  272 Gb/s until the next release. The release 1.1 testbench measured
+  270.99 Gb/s after a move by one and 269.93 Gb/s after a move by three on
+  this RTL, with 24 PSN beats refused over its twelve moves (run ECO 1 slot
+  hold). The chip clock controller must send ``div_sync`` before it releases
+  ``rst_core_n`` (interface specification, section Divider alignment).
 * A context can outlive a sequence lap only if every one of the 32,759
   numbers beyond its window is lost while it is open (interface
   specification, section Timeout). The protocol model's lap configuration
@@ -195,8 +198,9 @@ Known limitations
 * The memories have typical timing views only. Their paths are timed with
   twice the cell derate at SS and FF, and their timing, power and IR figures
   are estimates.
-* The block has about 113,000 cells, twice the requirements' estimate of
-  50,000 placed cells, as derived in the specification, section Size.
+* The routed block has 113,359 cells (run Release 1.0 sign-off), twice the
+  requirements' estimate of 50,000 placed cells, as derived in the
+  specification, section Size.
 * Notes 15 to 17 of the bench run ``ahb_resets`` rely on the core reset's
   timing in this design, and note 11 of ``reorder`` on the writer's and
   ager's timing. Both must be checked again after a change in those units.

@@ -873,8 +873,10 @@ models check that each cell has one owner at a time, that frames are
 delivered whole and in sequence order, and that no state deadlocks. Their
 sizes, what they leave out, their counterexamples and the bench cases that
 replay them are given in the protocol models document. Two counterexamples
-show holes in the rules that the RTL has not closed. They are listed in the
-design review table.
+showed holes in the rules (design review, findings M1 and M2). The RTL closed
+both after the freeze, with the fixes of findings F2 and F3, and the bench
+notes that replay them pass on the released RTL (run Closure of the review
+findings).
 
 
 Rates and budgets
@@ -1043,17 +1045,21 @@ die, with the margins                            221.022 x 275.670 um
 ================================================ ==========================
 
 These figures are from the synthesis of the frozen RTL (commit ``e77cd66``).
-The routed layout of that RTL took 54.41% of the core with its macros. The plan expected 5,702 um2 of cells and a core
-of 178.4 by 223.0 um.
+The routed layout of that RTL took 54.41% of the core with its macros (run
+Sign-off from a clean checkout). The released layout, with the findings F1 to
+F3 fixed, takes 54.56% on the same core (run Release 1.0 sign-off). The plan
+expected 5,702 um2 of cells and a core of 178.4 by 223.0 um.
 
 Size
 ----
 
 The first synthesis of the whole RTL gave 88,551 cells with 23,342
 registers, and placement 101,669 cells. After the reassembly timing changes
-placement gave 103,130 cells. The plan had estimated 37,000 cells after
-synthesis and 50,000 to 56,000 after placement. Registers by unit, from the
-first synthesized netlist:
+placement gave 103,130 cells. The released RTL gives 87,536 cells after
+synthesis and 113,359 in the routed release 1.0 layout, and the ECO of
+release 1.1 brings the layout to 113,376 (run Release 1.1 sign-off). The plan
+had estimated 37,000 cells after synthesis and 50,000 to 56,000 after
+placement. Registers by unit, from the first synthesized netlist:
 
 ==================================== ==========
 unit                                 registers
@@ -1140,12 +1146,14 @@ corner:
      - (129.06, 242.19), (149.80, 242.19)
      - R0
 
-The coordinates are those of the latest run on the 227.50 by 284.31 um core
-and move with the outline. The payload array spans x = 44.71 to 143.62 um and
-y = 0 to 172.02 um. East of it, and east of the TX tables, which end 61 um
-from the east edge, lies the area for the AC ports, the egress reader and
-the fragmenter. The west column leaves a strip of 20 um for the PSN port
-logic.
+The coordinates are from a placement on the 227.50 by 284.31 um core that
+the flow derived from the netlist before the outline was frozen. The TX
+tables stand against the north edge, so their y coordinate moves with the
+outline. On that core the payload array spans x = 44.71 to 143.62 um and
+y = 0 to 172.02 um, and the TX tables end 61 um from the east edge. East of
+the array and of the TX tables lies the area for the AC ports, the egress
+reader and the fragmenter. The west column leaves a strip of 20 um for the
+PSN port logic.
 
 Pins
 ----
@@ -1243,7 +1251,7 @@ cone, which replaces the old cone in the routed database. The new cells are
 placed in free sites beside the counter, the cells that no longer drive
 anything are removed, and the changed nets are routed incrementally. No
 register is added, so the clock tree and the scan chains are untouched. The
-plan counts two to four new logic cells, two or three removed ones and about
+plan counted two to four new logic cells, two or three removed ones and about
 ten changed nets, and the bounds below leave room for hold buffers, for the
 fillers that give way to the new cells and for neighbouring wires that the
 router moves.
@@ -1259,7 +1267,8 @@ nets re-routed                200     the counter's nets and the wires moved for
 
 The sign-off configuration of the ECO level takes the routed release 1.0
 layout as its frozen start, and holds the ports, pins, pin order, outline
-and clock tree to it.
+and clock tree to it. Its frozen check passed on the ECO layout (run Release
+1.1 sign-off).
 
 The hold's final rule reads the writer's and the admission stage's
 registers as well (see `Slots`_), so its cones are larger than the plan
