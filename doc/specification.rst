@@ -672,7 +672,24 @@ In the testbench's idle run (``+test=idle``) the core branch passed 12 of the
 2,999 clk_core edges between the two idle figures, the PSN branch 5 of 1,500
 and the AC branch 3 of 750. All of them fall at the start of the window, as
 the tail of the last register access: the busy flag, the hold-off and the
-awake registers. The power of the idle window has not been estimated.
+awake registers.
+
+The idle-power check (``make idle-power``) simulates the testbench's idle and
+workload runs on the routed netlist and divides the standard-cell power at TT
+in the idle window by that in the last workload window. The target is 15%. On
+release 1.0 the windows were 845.3 to 3,667.5 ns and 21,435.5 to 23,693.1 ns,
+with 100.0% of pins annotated (run Release 1.0 sign-off).
+
+============ ======================= ======= ===========================
+layout       idle, workload (mW)     ratio   run
+============ ======================= ======= ===========================
+release 1.0  0.713, 60.219           1.2%    Release 1.0 sign-off
+release 1.1  0.718, 60.225           1.2%    Release 1.1 sign-off
+============ ======================= ======= ===========================
+
+The release 1.1 figures come from the released testbench's idle and workload
+runs on the ECO netlist, because the patched testbench's workload is four
+times longer at gate level.
 
 Test clock
 ----------
@@ -689,11 +706,43 @@ Clock tree targets
 The insertion delay is measured from the clk_core port, through the gates, to
 the register clock pins. The targets are 350 ps for clk_core and 420 ps for
 the divided clocks. Skew is held to 80 ps within each domain and between
-clk_core and the divided clocks at crossing registers. A root buffer and about
-140 um of wire from the north edge to the centre take about 35 ps at SS, the
-two gates about 100 ps, and five buffer levels to about 23,000 sinks about
-200 ps, which gives about 335 ps for each branch. The clock tree has not been
-built yet, so these figures are estimates.
+clk_core and the divided clocks at crossing registers. The plan allowed about
+35 ps at SS for a root buffer and about 140 um of wire from the north edge to
+the centre, about 100 ps for the two gates and about 200 ps for five buffer
+levels to about 23,000 sinks, about 335 ps for each branch.
+
+The six gates of the first and second levels and the enable register of the
+always-open gates are placed, fixed, at the free sites nearest the core's
+centre before global placement. Left to the placer, the clk_psn gates went to
+the west edge and the clk_ac gates to the east edge, and the clk_core net took
+three buffer levels (105 ps) ahead of the gates. The first routed layout then
+reached 363.9 ps on clk_core at SS with 81.4 ps of spread, derates included
+(run Clock roots, shift hold and the routed ECO). The tree is built of SLVT
+BUFx12 leaves with BUFx16f and BUFx24 above them, aimed at 50 ps of slew, and
+each memory clock pin has a leaf buffer of its own (run First clock tree).
+These buffers are the only SLVT cells.
+
+``make clock-tree`` measures the built tree with propagated clocks and
+extracted wires, with the OCV derates taken off. On the release 1.0 layout it
+gave these figures at SS (run Release 1.0 sign-off), and it passed at SS, TT
+and FF (run Release 1.1 sign-off).
+
+=============================== ================= ========== ==========
+clock                           earliest to       spread     target
+                                latest pin
+=============================== ================= ========== ==========
+clk_core                        281.4 to 324.6 ps 43.2 ps    350, 80 ps
+clk_psn                         295.3 to 320.5 ps 25.2 ps    420, 80 ps
+clk_ac                          286.3 to 313.8 ps 27.5 ps    420, 80 ps
+crossings, clk_core and clk_psn                   38.3 ps    80 ps
+crossings, clk_core and clk_ac                    28.9 ps    80 ps
+=============================== ================= ========== ==========
+
+Release 1.1 keeps the tree, and ``make clock-tree ECO=eco1`` gave the same
+figures at SS, TT and FF (run Release 1.1 sign-off). The sign-off command's
+clocks check passed on both layouts. The other measures of insertion delay,
+and what the timing models carry, are given in the integration notes, section
+Clocks and resets.
 
 
 Resets
@@ -824,8 +873,10 @@ models check that each cell has one owner at a time, that frames are
 delivered whole and in sequence order, and that no state deadlocks. Their
 sizes, what they leave out, their counterexamples and the bench cases that
 replay them are given in the protocol models document. Two counterexamples
-show holes in the rules that the RTL has not closed. They are listed in the
-design review table.
+showed holes in the rules (design review, findings M1 and M2). The RTL closed
+both after the freeze, with the fixes of findings F2 and F3, and the bench
+notes that replay them pass on the released RTL (run Closure of the review
+findings).
 
 
 Rates and budgets
@@ -994,17 +1045,21 @@ die, with the margins                            221.022 x 275.670 um
 ================================================ ==========================
 
 These figures are from the synthesis of the frozen RTL (commit ``e77cd66``).
-The routed layout of that RTL took 54.41% of the core with its macros. The plan expected 5,702 um2 of cells and a core
-of 178.4 by 223.0 um.
+The routed layout of that RTL took 54.41% of the core with its macros (run
+Sign-off from a clean checkout). The released layout, with the findings F1 to
+F3 fixed, takes 54.56% on the same core (run Release 1.0 sign-off). The plan
+expected 5,702 um2 of cells and a core of 178.4 by 223.0 um.
 
 Size
 ----
 
 The first synthesis of the whole RTL gave 88,551 cells with 23,342
 registers, and placement 101,669 cells. After the reassembly timing changes
-placement gave 103,130 cells. The plan had estimated 37,000 cells after
-synthesis and 50,000 to 56,000 after placement. Registers by unit, from the
-first synthesized netlist:
+placement gave 103,130 cells. The released RTL gives 87,536 cells after
+synthesis and 113,359 in the routed release 1.0 layout, and the ECO of
+release 1.1 brings the layout to 113,376 (run Release 1.1 sign-off). The plan
+had estimated 37,000 cells after synthesis and 50,000 to 56,000 after
+placement. Registers by unit, from the first synthesized netlist:
 
 ==================================== ==========
 unit                                 registers
@@ -1091,12 +1146,14 @@ corner:
      - (129.06, 242.19), (149.80, 242.19)
      - R0
 
-The coordinates are those of the latest run on the 227.50 by 284.31 um core
-and move with the outline. The payload array spans x = 44.71 to 143.62 um and
-y = 0 to 172.02 um. East of it, and east of the TX tables, which end 61 um
-from the east edge, lies the area for the AC ports, the egress reader and
-the fragmenter. The west column leaves a strip of 20 um for the PSN port
-logic.
+The coordinates are from a placement on the 227.50 by 284.31 um core that
+the flow derived from the netlist before the outline was frozen. The TX
+tables stand against the north edge, so their y coordinate moves with the
+outline. On that core the payload array spans x = 44.71 to 143.62 um and
+y = 0 to 172.02 um, and the TX tables end 61 um from the east edge. East of
+the array and of the TX tables lies the area for the AC ports, the egress
+reader and the fragmenter. The west column leaves a strip of 20 um for the
+PSN port logic.
 
 Pins
 ----
@@ -1194,7 +1251,7 @@ cone, which replaces the old cone in the routed database. The new cells are
 placed in free sites beside the counter, the cells that no longer drive
 anything are removed, and the changed nets are routed incrementally. No
 register is added, so the clock tree and the scan chains are untouched. The
-plan counts two to four new logic cells, two or three removed ones and about
+plan counted two to four new logic cells, two or three removed ones and about
 ten changed nets, and the bounds below leave room for hold buffers, for the
 fillers that give way to the new cells and for neighbouring wires that the
 router moves.
@@ -1210,7 +1267,8 @@ nets re-routed                200     the counter's nets and the wires moved for
 
 The sign-off configuration of the ECO level takes the routed release 1.0
 layout as its frozen start, and holds the ports, pins, pin order, outline
-and clock tree to it.
+and clock tree to it. Its frozen check passed on the ECO layout (run Release
+1.1 sign-off).
 
 The hold's final rule reads the writer's and the admission stage's
 registers as well (see `Slots`_), so its cones are larger than the plan
