@@ -214,3 +214,9 @@ STAGE ?= 3_place
 path-classes:
 	$(call orfs_step,run RUN_SCRIPT=$(CURDIR)/flow/path_classes.tcl PATHS_STAGE=$(STAGE) PATHS_OUT=$(abspath $(OUT))/paths-$(STAGE).txt RUN_LOG_NAME_STEM=paths_$(STAGE),paths_$(STAGE))
 	head -60 $(OUT)/paths-$(STAGE).txt
+
+# the two loops of a saved stage, with their launch and capture latencies
+.PHONY: loop-paths
+loop-paths:
+	$(call orfs_step,run RUN_SCRIPT=$(CURDIR)/flow/loop_paths.tcl PATHS_STAGE=$(STAGE) PATHS_OUT=$(abspath $(OUT))/loops-$(STAGE).txt RUN_LOG_NAME_STEM=loops_$(STAGE),loops_$(STAGE))
+	grep -E "Startpoint|Endpoint|slack|data arrival" $(OUT)/loops-$(STAGE).txt
