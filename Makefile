@@ -102,6 +102,7 @@ FLOW_DONT_USE := $(BARRED) $(SLVT_BARRED)
 # cells, which layout-targets checks). Every other step, hold repair included, keeps them
 # barred.
 SETUP_ONLY_CELLS := $(if $(GRADE),$(SLVT_BARRED))
+GRADE_SLVT_LIMIT := 0.10
 
 -include model/murphi/model.mk
 comma := ,
@@ -279,7 +280,8 @@ $(ROUTE_DIR)/figures.txt: $(ORFS_REPORTS)/6_final_figures.txt
 # each corner, which the sign-off command does not measure. Each spoiled input must fail.
 LAYOUT_FAULTS := slvt outline utilization chain-broken chain-unbalanced chain-orphan chain-sync-end
 CLOCK_TREE_FAULTS := late-leaf no-spef
-LAYOUT_TARGETS = $(PYTHON) scripts/layout_targets.py --def $(ROUTE_DIR)/$(TOP).def --netlist $(ROUTE_DIR)/$(TOP).v
+LAYOUT_TARGETS = $(PYTHON) scripts/layout_targets.py --def $(ROUTE_DIR)/$(TOP).def --netlist $(ROUTE_DIR)/$(TOP).v \
+	$(if $(GRADE),--slvt-limit $(GRADE_SLVT_LIMIT))
 CLOCK_TREE = $(PYTHON) scripts/clock_tree.py --def $(ROUTE_DIR)/$(TOP).def --spef $(ROUTE_DIR)/$(TOP).spef
 
 .PHONY: layout-targets layout-targets-faults clock-tree clock-tree-faults

@@ -192,7 +192,7 @@ def read_netlist(path, top):
     return instances, aliases
 
 
-def vt_mix(layout, masters, results):
+def vt_mix(layout, masters, results, slvt_limit):
     counted = 0
     slvt = 0
     every = 0
@@ -215,9 +215,9 @@ def vt_mix(layout, masters, results):
     if not counted:
         raise Unreadable("no standard cells counted")
     share = slvt / counted
-    results.append((share <= SLVT_LIMIT, "vt_mix",
+    results.append((share <= slvt_limit, "vt_mix",
                     "SLVT %d of %d standard cells, %.2f%% (limit %.0f%%, fill, decap and tap cells not counted)"
-                    % (slvt, counted, 100 * share, 100 * SLVT_LIMIT)))
+                    % (slvt, counted, 100 * share, 100 * slvt_limit)))
     print("info   vt_mix       with fill, decap and tap cells: SLVT %d of %d, %.2f%%" % (every_slvt, every, 100 * every_slvt / every))
 
 
@@ -395,6 +395,7 @@ def main():
     parser.add_argument("--netlist", default="build/route/pwfr.v")
     parser.add_argument("--top", default="pwfr")
     parser.add_argument("--lef-dir", default=LEF_DIR)
+    parser.add_argument("--slvt-limit", type=float, default=SLVT_LIMIT, help="largest SLVT share of the standard cells")
     parser.add_argument("--fault", choices=FAULTS, help="spoil one input on purpose; the check must then fail")
     args = parser.parse_args()
 
@@ -408,7 +409,7 @@ def main():
         instances, aliases = read_netlist(args.netlist, args.top)
         if args.fault:
             apply_fault(args.fault, layout, instances, masters)
-        vt_mix(layout, masters, results)
+        vt_mix(layout, masters, results, args.slvt_limit)
         floorplan(layout, masters, sites, results)
         scan_chains(instances, aliases, results)
     except Unreadable as error:
