@@ -47,7 +47,7 @@ $(POWER_COPIES) &: $(KIT_MODELS)
 # activity.
 POWER_BENCH := tb/power/pwfr_power_tb.sv tb/pwfr_tb.sv $(sort $(wildcard tb/sram/*.v))
 POWER_SIM = $(POPPY) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) \
-	--two-state=random:$(POWER_SEED) --two-state-module $(TOP) --top pwfr_power_tb
+	--two-state=random:$(POWER_SEED) --two-state-module $(TOP) --top pwfr_power_tb $(POWER_PERIOD)
 
 # The first netlist run goes through the whole test and gives the window. An RTL run
 # cannot stand in for it, because from its own random start it reached the idle window

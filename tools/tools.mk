@@ -105,10 +105,10 @@ define eq_job
 endef
 
 $(FLOW_DIR)/eq/pass: $(PLACE_DIR)/$(TOP).def $(SYNTH_DIR)/$(TOP).v
-	$(call eq_job,$(realpath $(BUILD))/flow/eq,$(PLACE_DIR)/$(TOP)_functional.v,--remove-port scan_out)
+	$(call eq_job,$(realpath $(FLOW_DIR))/eq,$(PLACE_DIR)/$(TOP)_functional.v,--remove-port scan_out)
 
 $(SYNTH_DIR)/eq/pass: $(SYNTH_DIR)/$(TOP).v
-	$(call eq_job,$(realpath $(BUILD))$(if $(ECO),/$(ECO))/synth/eq,$(SYNTH_DIR)/$(TOP).v,)
+	$(call eq_job,$(realpath $(SYNTH_DIR))/eq,$(SYNTH_DIR)/$(TOP).v,)
 
 # constraints that match nothing
 # gatesyn (SDC-002) and the timer of the flow (STA warnings) both name an SDC object that
@@ -202,10 +202,10 @@ $(VIEWS_DIR)/$(TOP)_shift_ss.lib: $(VIEW_ROUTE)/figures.txt flow/views.tcl $(SDC
 $(VIEWS_DIR)/$(TOP)_shift_ff.lib: $(VIEW_ROUTE)/figures.txt flow/views.tcl $(SDC_SHIFT)
 	$(call views_step,fast,shift,$(SDC_SHIFT),shift_fast,VIEW_LIB=$(abspath $@))
 
-$(VIEWS_DIR)/$(notdir $(SDC_FUNC)): $(VIEW_ROUTE)/figures.txt flow/views.tcl $(SDC_FUNC)
+$(VIEW_SDC_FUNC): $(VIEW_ROUTE)/figures.txt flow/views.tcl $(SDC_FUNC)
 	$(call views_step,slow,func,$(SDC_FUNC),func_sdc,VIEW_CONSTRAINTS=$(abspath $@))
 
-$(VIEWS_DIR)/$(notdir $(SDC_SHIFT)): $(VIEW_ROUTE)/figures.txt flow/views.tcl $(SDC_SHIFT)
+$(VIEW_SDC_SHIFT): $(VIEW_ROUTE)/figures.txt flow/views.tcl $(SDC_SHIFT)
 	$(call views_step,slow,shift,$(SDC_SHIFT),shift_sdc,VIEW_CONSTRAINTS=$(abspath $@))
 
 # failing setup paths of a saved stage by class (STAGE=3_place, 4_cts, 5_1_grt)
