@@ -69,6 +69,10 @@ VIEW_STEM := $(if $(filter base,$(VIEW_VARIANT)),views,views_$(VIEW_VARIANT))
 VIEW_ROUTE := $(ROUTE_DIR)
 VIEWS_DIR := $(OUT)/views
 VIEW_WORK := $(FLOW_DIR)/$(VIEW_STEM)
+# A grade's views carry its constraints under the release's names, so that the chip top
+# swaps the files alone.
+VIEW_SDC_FUNC := $(VIEWS_DIR)/$(TOP)_func.sdc
+VIEW_SDC_SHIFT := $(VIEWS_DIR)/$(TOP)_shift.sdc
 
 # kit files
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -111,6 +115,7 @@ space := $(empty) $(empty)
 include tools/tools.mk
 include tools/sim.mk
 POWER_SPEF := $(ROUTE_DIR)/$(TOP).spef
+POWER_PERIOD := $(if $(GRADE),+period_ns=0.799)
 include tools/power.mk
 
 .PHONY: ci ci-bench ci-eco1 all synth floorplan place equivalence equivalence-synth picture maps early check-floorplan check-floorplan-faults check-sdc ci-flow clean-flow FORCE
@@ -126,8 +131,10 @@ stamp = mkdir -p $(@D); { sha256sum $(1) | sed 's/ .*//'; echo '$(subst $(squote
 $(STAMPS)/synth.stamp: FORCE $(if $(ECO),$(ECO1_SRC)/patched) $(if $(GRADE),$(OUT)/src/patched)
 	@$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FILES),$(SYNTH_SETTINGS) $(RTL_FILES))
 
-# a grade's own settings and hooks count for every stage of its flow
-GRADE_FLOW_FILES := $(if $(GRADE),$(FLOW_CONFIG) $(FLOW_BACKEND_CONFIG) $(sort $(wildcard flow/$(GRADE)_*.tcl)))
+# a grade's own settings and hooks count for every stage of its flow, its back-end settings
+# from the clock tree on
+GRADE_FLOW_FILES := $(if $(GRADE),$(FLOW_CONFIG) $(sort $(wildcard flow/$(GRADE)_*.tcl)))
+GRADE_BACKEND_FILES := $(if $(GRADE),$(GRADE_FLOW_FILES) $(FLOW_BACKEND_CONFIG))
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.cfg $(wildcard flow/pins/*.txt) flow/settings.tcl \
 	flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/scan_exclude.txt flow/macros.tcl flow/pdn.tcl \
 	$(SDC_FUNC) $(GRADE_FLOW_FILES)
@@ -203,7 +210,7 @@ ci-flow: place check-sdc check-floorplan check-floorplan-faults equivalence earl
 
 # sign-off's early checks on the placed layout
 early: $(PLACE_DIR)/$(TOP).def
-	signoff run signoff/$(TOP).toml --early $(PLACE_DIR)/$(TOP).def
+	signoff run signoff/$(LEVEL).toml --early $(PLACE_DIR)/$(TOP).def
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/orfs $(STAMPS) $(SYNTH_DIR) $(PLACE_DIR)
@@ -211,7 +218,7 @@ clean-flow:
 # continuous integration
 # The sign-off command's lock, design, bench, coverage and mutant checks, then the flow through
 # placement with its own checks and the early sign-off run on the placed layout.
-ci: ci-bench ci-flow ci-eco1
+ci: ci-bench ci-flow ci-eco1 ci-fast
 
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
@@ -223,12 +230,19 @@ ci-eco1: eco1-sources
 	$(MAKE) --no-print-directory ECO=eco1 equivalence-synth
 	signoff run signoff/$(TOP)_eco1.toml --early $(ECO1_DIR)/synth/$(TOP).v -j $(THREADS)
 
+# the 1.25 GHz grade: its patched copy through the same sign-off checks, and its own flow
+# through placement with release 1.0's own checks and the early sign-off run
+ci-fast:
+	$(MAKE) --no-print-directory GRADE=fast grade-sources
+	signoff run signoff/$(TOP)_fast.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	$(MAKE) --no-print-directory GRADE=fast ci-flow
+
 # back end
 # Clock tree, global route, detailed route and the GDS. Each stage's figures and reports are
 # copied out of the flow, and the routed layout goes where the sign-off configuration reads it.
 BACKEND_INPUTS := flow/backend.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/stage_figures.tcl $(SDC_FUNC) $(SDC_SHIFT) \
-	$(GRADE_FLOW_FILES)
-ROUTE_INPUTS := flow/backend.mk flow/route_setup.tcl flow/route_figures.tcl flow/stage_figures.tcl $(GRADE_FLOW_FILES)
+	$(GRADE_BACKEND_FILES)
+ROUTE_INPUTS := flow/backend.mk flow/route_setup.tcl flow/route_figures.tcl flow/stage_figures.tcl $(GRADE_BACKEND_FILES)
 
 $(STAMPS)/cts.stamp: FORCE
 	@$(call stamp,$(BACKEND_INPUTS),$(BACKEND_TOOL_SETTINGS))
@@ -237,7 +251,7 @@ $(STAMPS)/global_route.stamp: FORCE
 	@$(call stamp,$(ROUTE_INPUTS),$(BACKEND_TOOL_SETTINGS))
 
 ECO_INPUTS := flow/backend.mk flow/route_eco.tcl flow/layer_rc.tcl tools/routed_repair.tcl $(SDC_FUNC) $(SDC_SHIFT) \
-	$(GRADE_FLOW_FILES)
+	$(GRADE_BACKEND_FILES)
 
 $(STAMPS)/route_eco.stamp: FORCE
 	@$(call stamp,$(ECO_INPUTS),$(BACKEND_TOOL_SETTINGS))
@@ -310,7 +324,7 @@ clock-tree-faults: $(ROUTE_DIR)/figures.txt
 # constraints of both modes as read on the layout, and the pin order, for the chip top that
 # places it as a block.
 VIEW_COPIES := $(addprefix $(VIEWS_DIR)/,$(TOP).gds $(TOP).def $(TOP).v $(TOP).spef)
-VIEW_SDCS := $(VIEWS_DIR)/$(notdir $(SDC_FUNC)) $(VIEWS_DIR)/$(notdir $(SDC_SHIFT))
+VIEW_SDCS := $(VIEW_SDC_FUNC) $(VIEW_SDC_SHIFT)
 PIN_FILES := $(sort $(wildcard flow/pins/*.txt))
 VIEW_PINS := $(PIN_FILES:flow/pins/%=$(VIEWS_DIR)/pins/%)
 VIEW_MODELS := $(addprefix $(VIEWS_DIR)/$(TOP)_,ss.lib ff.lib shift_ss.lib shift_ff.lib)
@@ -331,24 +345,33 @@ $(VIEW_PINS): $(VIEWS_DIR)/pins/%: flow/pins/%
 STA ?= sta
 VIEW_FAULTS := lef-missing-bit lef-direction lib-width netlist-extra-port no-hclk-arcs slow-delays-in-ff \
 	slow-period-in-ff library-name missing-file garbled-lib shift-lib-width shift-slow-delays-in-ff shift-missing \
-	sdc-missing-source sdc-unknown-proc sdc-unknown-pin sdc-constraints-copy $(if $(ECO),abstract-moved-pin pin-order-swapped)
-VIEWS_CHECK = $(PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --top $(TOP) --constraints constraints --pins flow/pins \
+	sdc-missing-source sdc-unknown-proc sdc-unknown-pin sdc-constraints-copy \
+	$(if $(ECO)$(GRADE),abstract-moved-pin pin-order-swapped)
+VIEW_CONSTRAINTS := $(if $(GRADE),$(OUT)/constraints,constraints)
+VIEWS_CHECK = $(PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --top $(TOP) --constraints $(VIEW_CONSTRAINTS) --pins flow/pins \
 	--liberty "$(SLOW_LIBS) $(SLVT_SLOW_LIBS) $(MACRO_LIBS)" --sta $(STA) --threads $(VIEWS_THREADS) --work $(BUILD)/$(VIEW_STEM)_check \
-	$(if $(ECO),--release-views $(BUILD)/views)
+	$(if $(ECO)$(GRADE),--release-views $(BUILD)/views)
 
 .PHONY: views views-check views-check-faults
 views: $(VIEWS)
 
-views-check: $(VIEWS) $(if $(ECO),$(BUILD)/views/$(TOP).lef)
+views-check: $(VIEWS) $(if $(ECO)$(GRADE),$(BUILD)/views/$(TOP).lef) $(if $(GRADE),$(OUT)/constraints/stamp)
 	$(VIEWS_CHECK)
 
-# an ECO level keeps the release's abstract and pin order, so its check reads the release's views
-ifneq ($(ECO),)
+# An ECO level or a grade keeps the release's abstract and pin order, so its check reads the
+# release's views. A grade's own constraints are compared under the release's names.
+ifneq ($(ECO)$(GRADE),)
 $(BUILD)/views/$(TOP).lef:
-	$(MAKE) --no-print-directory ECO= views
+	$(MAKE) --no-print-directory ECO= GRADE= views
 endif
 
-views-check-faults: $(VIEWS) $(if $(ECO),$(BUILD)/views/$(TOP).lef)
+$(OUT)/constraints/stamp: $(SDC_FUNC) $(SDC_SHIFT)
+	mkdir -p $(@D)
+	cp $(SDC_FUNC) $(@D)/$(TOP)_func.sdc
+	cp $(SDC_SHIFT) $(@D)/$(TOP)_shift.sdc
+	touch $@
+
+views-check-faults: $(VIEWS) $(if $(ECO)$(GRADE),$(BUILD)/views/$(TOP).lef) $(if $(GRADE),$(OUT)/constraints/stamp)
 	@for fault in $(VIEW_FAULTS); do \
 		if $(VIEWS_CHECK) --fault $$fault > $(OUT)/views-fault-$$fault.txt; then \
 			echo "views-check passed with fault $$fault"; exit 1; \
@@ -356,28 +379,38 @@ views-check-faults: $(VIEWS) $(if $(ECO),$(BUILD)/views/$(TOP).lef)
 	done
 
 # sign-off
-# Rebuilds both levels from the sources, release 1.0 and the ECO on its routed database,
-# runs the whole sign-off and the project's own checks of the targets that the command does
-# not measure on each, and fails if any of them fails. Only SIGNOFF PASS counts: an open
-# item on the pending list fails it too.
+# Rebuilds each level of LEVELS from the sources (release 1.0, the ECO on its routed
+# database, the grade from synthesis), runs the whole sign-off and the project's own checks
+# of the targets that the command does not measure on each, and fails if any of them fails.
+# Only SIGNOFF PASS counts: an open item on the pending list fails it too. LEVELS=fast runs
+# the grade alone.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_ARGS ?= --release
 OWN_CHECKS := layout-targets layout-targets-faults clock-tree clock-tree-faults scan-sim scan-sim-faults xcheck \
 	idle-power idle-power-faults views-check views-check-faults
 
 .PHONY: signoff signoff-level
+LEVELS ?= release eco1 fast
+
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory signoff-level ECO= || failed="$(TOP)"; \
-	$(MAKE) --no-print-directory signoff-level ECO=eco1 || failed="$$failed $(TOP)_eco1"; \
-	if [ -n "$$failed" ]; then echo "make signoff failed at: $$failed"; exit 1; fi
+	for level in $(LEVELS); do \
+		case $$level in \
+			release) level_args="ECO= GRADE=";; \
+			eco1) level_args="ECO=eco1 GRADE=";; \
+			fast) level_args="ECO= GRADE=fast";; \
+			*) echo "unknown level $$level"; exit 1;; \
+		esac; \
+		$(MAKE) --no-print-directory signoff-level $$level_args || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed at:$$failed"; exit 1; fi
 
 signoff-level: route
 	@failed=""; \
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(OUT)/signoff.log; \
 	tail -1 $(OUT)/signoff.log | grep -q "^SIGNOFF PASS" || failed="signoff"; \
 	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory ECO=$(ECO) $$check > $(OUT)/own-$$check.log 2>&1 || failed="$$failed $$check"; \
+		$(MAKE) --no-print-directory ECO=$(ECO) GRADE=$(GRADE) $$check > $(OUT)/own-$$check.log 2>&1 || failed="$$failed $$check"; \
 		echo "own check $(LEVEL) $$check: $$(tail -1 $(OUT)/own-$$check.log)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "$(LEVEL) failed: $$failed"; exit 1; fi
