@@ -12,7 +12,9 @@ came out of a reading of the first signed-off hand-off (README, documents,
 run records, constraints, flow scripts and layout picture), after the RTL
 freeze at ``e77cd66``. E1 to E5 come from the review of the plan for
 release 1.1, E6 and E9 from its testbench, E7 and E8 from a review of the
-rule that E6 led to, and H1 and H2 from a review of the release 1.0 hand-off. Each RTL
+rule that E6 led to, and H1 and H2 from a review of the release 1.0 hand-off. G1 to G5
+come from the review of the plan for the 1.25 GHz grade (release 1.2), and J1 and J2 from a
+review of release 1.1's hand-off. Each RTL
 change after the freeze names its finding, and its test is run on the RTL
 before the change as well as after it. For release 1.1 that is the released
 RTL and the patched copy (specification, section Release 1.1: slot
@@ -23,7 +25,9 @@ Bench runs are named by their ``+test`` argument. The twelve runs
 (``workload``, ``latency``, ``idle``, ``fragments``, ``reorder``, ``gaps``,
 ``resets``, ``ahb_resets``, ``tables``, ``stress`` with ``+seed=1`` and
 ``+seed=2``, and ``corners``) all pass on the RTL with the latest fixes, and
-the results below are theirs unless a row says otherwise. Unit testbenches
+the results below are theirs unless a row says otherwise. At the grade's
+799 ps the workload run misses one directed case (row G1), and the other
+eleven runs pass. Unit testbenches
 are named by their file. The protocol models are run by ``make model``, and
 their configurations are listed in the protocol models document, section
 Results. The four-state simulation (``make xcheck``), the scan shift
@@ -661,5 +665,77 @@ of the sign-off command are recorded in runs/.
        each sign-off record names the commit that it ran on.
      - The README, the release notes and the run records name each release by
        its commit
+
+   * - G1
+     - At exactly 800 ps a ``div_sync`` move by one or three lengthens one
+       clk_psn period by a clk_core cycle, so a window of N clk_psn periods
+       with one move carries at most 512N bits in 1.6N + 0.8 ns, below
+       320 Gb/s for every N (319.98 at N = 10,000).
+     - high
+     - The grade's clk_core period is 799 ps, with 1,598 and 3,196 ps for the
+       divided clocks. The ceiling is 320.40 Gb/s, and a window of 400 clk_psn
+       periods or more around each move meets 320.
+     - ``+test=workload`` at ``+period_ns=0.799`` on the grade's RTL: 320.40 Gb/s
+       in and out at each of the four release phases, 0 beats refused across
+       the twelve phase moves. The run fails one directed gap case (E9 at this
+       alignment, record Grade bench: gap before a move), so the sign-off
+       command takes no figure from it and the goals stay open
+   * - G2
+     - The path and loop budgets left out the data-path OCV and the skew: the
+       context loop has (799 - 24 - 55 - 20) / 1.05 - 252 = 415 ps of nominal
+       logic at zero skew, not 460, and a general path about 715 ps after its
+       clock pin.
+     - medium
+     - Budgets restated with the derates (specification, section Release 1.2).
+       In the RTL the context files' read data is registered before the
+       update, so the loop runs from flops and has about 620 ps. The loop's
+       registers and files keep the tree's local skew small without a branch
+       of their own.
+     - ``make loop-paths``: trial placement (ideal clocks) -34.0 ps from
+       ``cur`` to the files' write pins before any timing repair; routed grade
+       +42.0 ps from ``lw_data`` to ``lw_data`` with 378.5 and 311.8 ps of
+       derated launch and capture latency and 28.2 ps of common path
+       (record Closure of the 1.25 GHz grade); sign-off slack of the grade
+   * - G3
+     - Every speed fix adds area in a kept outline, where one point of
+       utilization is about 600 um2, 3.5% of the standard-cell area.
+     - medium
+     - Held to release 1.0's floorplan and layout checks. Speed came from SLVT
+       cells in the setup repair (same footprint) and one registered pick,
+       without upsizing as a plan.
+     - Floorplan check on the trial placement (53.62%, 293 checks passed);
+       ``make layout-targets GRADE=fast``: 54.41%, outline 1.2497, SLVT 9.71%
+       of the 10% allowed
+   * - G4
+     - A new M8 and M9 pitch for the higher IR drop would move the supply pins,
+       which are the M9 straps.
+     - medium
+     - M9 stripes and pins stay as released. GRID_FIX
+     - GRID_TEST
+   * - G5
+     - The latency allowance was not stated in clk_core cycles: a clk_ac stage
+       costs four cycles, a clk_psn stage two, and 24 were measured against 26.
+     - low
+     - At most two clk_core cycles more, one clk_psn stage and no clk_ac stage.
+       The grade adds no stage to the first-beat path.
+     - ``+test=latency`` at ``+period_ns=0.799`` on the grade's RTL: 24 cycles,
+       and the same run passes on its synthesized and routed netlists
+   * - J1
+     - The routed ECO scripts called the router's own routed-repair command,
+       which is not an OpenROAD command, outside tools/.
+     - medium
+     - The call is a hook in tools/ that the flow sources.
+     - Releases 1.0 and 1.1 rebuilt with the hook: the same DEF checksums and
+       figures files, and GDS files equal by ``strmcmp`` (only the date records
+       differ)
+   * - J2
+     - The specification still called the clock tree unbuilt and the idle power
+       unestimated against measured figures.
+     - low
+     - The documents were read for statements that runs had overtaken, and
+       each now gives the measured figure and the run that made it.
+     - Specification sections Clock tree targets, Idle gates, Model checking,
+       Outline and Size, the design review rows R10, S3 and I12, the protocol
+       models and the release notes
 
 The runs of the flow are recorded in runs/.

@@ -32,6 +32,36 @@ their order and lengths. Ports, reset lengths, the ``div_sync`` rule before
 the first release of ``rst_core_n`` and after test mode, and the test
 procedure are unchanged.
 
+Release 1.2: the 1.25 GHz grade
+===============================
+
+The grade is the block for a chip whose PLL runs at 1.25 GHz. ``make views
+GRADE=fast`` writes its views into ``build/fast/views/`` from the grade's own
+routed layout, under the same file names as release 1.0's, the constraints
+included (``pwfr_func.sdc`` holds the grade's clocks). The abstract and the
+pin-order files are equal to release 1.0's, which ``make views-check
+GRADE=fast`` checks, so the top keeps its floorplan, pin placement, supply
+connection at the M9 straps and routing, and swaps the views.
+
+What changes for the chip top:
+
+* clk_core is 799 ps, clk_psn 1,598 ps and clk_ac 3,196 ps, and the timing
+  models and SDC are those of the grade's layout, in both modes at SS and FF;
+* the ager's tick of 1,024 clk_core cycles is 818.2 ns, so the timeout that
+  software writes into an RX entry counts shorter times (interface
+  specification, section Clocks);
+* the clock tree is built again. Its insertion and skew at SS, TT and FF are
+  given in the record Closure of the 1.25 GHz grade, against the same targets
+  in picoseconds;
+* the scan chains are stitched again on the grade's placement, 16 chains of
+  1,411 or 1,412 flops, with the same ports;
+* the power at full load rises with the clock (specification, section
+  Release 1.2).
+
+What does not change: the ports, the port budgets of the neighbours, the
+reset lengths in cycles, the ``div_sync`` rule, the register map and the
+test procedure.
+
 Views
 =====
 

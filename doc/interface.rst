@@ -48,6 +48,18 @@ rising edge of a divided clock coincides with a rising edge of clk_core. The
 neighbours divide the same PLL output, and ``div_sync`` from the chip clock
 controller makes the phases agree.
 
+The 1.25 GHz grade (release 1.2) runs clk_core at 799 ps, clk_psn at 1,598 ps
+and clk_ac at 3,196 ps. hclk, the scan clock, the port timing in picoseconds
+and every cycle count of this document stay as given. Two things differ in
+time only:
+
+* The ager's tick of 1,024 clk_core cycles is 818.2 ns, against 963.6 ns at
+  941 ps, so a T8 field gives a timeout of (T8 - 1) x 818.2 to T8 x 818.2 ns
+  (see `Timeout`_).
+* An expiry reaches the event pipeline one clk_core cycle later than in
+  releases 1.0 and 1.1, which the words "a few cycles later" of `Timeout`_
+  cover.
+
 Divider alignment
 -----------------
 

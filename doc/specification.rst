@@ -1275,3 +1275,103 @@ registers as well (see `Slots`_), so its cones are larger than the plan
 counted. The ECO added 20 cells, removed 3, moved none and routed 38 nets
 again, within the bounds above, and the routed repair changed no cell
 (record ECO 1 stage).
+
+
+Release 1.2: the 1.25 GHz grade
+===============================
+
+The chip is also offered with its PLL at 1.25 GHz, and each engine must then
+carry 320 Gb/s in each direction. The grade, level ``pwfr_fast``, is the
+function of release 1.1 implemented again from synthesis at the faster
+clocks, in release 1.0's outline, pin order and supply pins, so that the chip
+top swaps only the views. Its RTL is release 1.1's with one more patch,
+``grade/fast_ager.patch``, applied after ECO 1's to a copy under
+``build/fast/src`` (``make grade-sources GRADE=fast``). Every target of the
+grade is built and checked with ``GRADE=fast``, in its own build folder.
+
+Clocks and budgets
+------------------
+
+The clk_core period is 799 ps, 1.25 GHz rounded down to the picosecond, as
+release 1.0 takes 941 ps for 1.0625 GHz. The divided clocks keep their
+ratios. Targets that the requirements give in picoseconds or cycles keep
+their values, and the port budgets are the neighbours' and do not change.
+
+============================= ======================== ========================
+item                          releases 1.0 and 1.1     grade
+============================= ======================== ========================
+clk_core, clk_psn, clk_ac     941, 1,882, 3,764 ps     799, 1,598, 3,196 ps
+setup uncertainty (3%)        28.3, 56.5, 113 ps       24, 48, 96 ps
+hclk, scan shift              4 ns, 10 ns              4 ns, 10 ns
+hclk and reset bounds         941 ps                   799 ps
+scan ports in mode func (30%) 282 ps                   240 ps
+PSN, AC, AHB, div_sync ports  750, 1,880, 1,800, 420   the same
+insertion, skew               350 and 420 ps, 80 ps    the same
+first-beat latency            26 cycles                26 cycles
+macro power for the grid      4.0 and 1.5 mW           4.71 and 1.77 mW
+============================= ======================== ========================
+
+Rate. A ``div_sync`` move by one or three lengthens one clk_psn period by a
+clk_core cycle. A window of N clk_psn periods with one move then carries at
+most 512N bits in (2N + 1) clk_core periods. At 800 ps that is below
+320 Gb/s for every N, which is why the period is 799 ps. At 799 ps the
+ceiling without moves is 512 / 1.598 ns = 320.40 Gb/s, and a window of
+400 clk_psn periods or more around each move meets 320 Gb/s
+(512 x 400 / (801 x 0.799 ns) = 320.0 Gb/s).
+
+Paths. A path from a register may arrive at most 799 + capture latency - setup
+- 24 ps after its clock pin, about 750 ps at zero skew, and about 715 ps once
+the 5% late derate of its own cells and wires is counted. In the RTL the
+context files' read data is registered (``cur``) before the update stage, so
+the context read-modify-write loop runs from that register and from the
+forwarded last write (``lw_data``) through the update to the files' write
+pins, whose setup is 50 ps. At zero skew that leaves about
+(799 - 24 - 50) / 1.05 - 71 = 620 ps of nominal logic and wire after the
+register's clock to output. The plan's figure of about 400 ps took the
+macro's 252 ps clock to output into the loop, which the RTL does not have.
+The free-list loop runs from the free caches' registers to themselves, with
+the same budget less the larger setup of a flop.
+
+Area. The outline stays release 1.0's, so the grade is held to the same
+utilization rule (54% within the floorplan check's tolerance) by the same
+floorplan and layout checks. One point of utilization is about 600 um2, or
+3.5% of the standard-cell area.
+
+Latency. The first-beat path may gain at most two clk_core cycles, which is
+one clk_psn stage and no clk_ac stage. The grade adds no stage to it.
+
+Threshold voltage
+-----------------
+
+Synthesis and every flow step keep to LVT and RVT cells, and the clock tree
+takes its SLVT buffers as in release 1.0. The setup repair after the tree and
+on the routed layout may take SLVT cells (``SETUP_ONLY_CELLS``): each such
+repair is run first for setup alone with them allowed, and hold is then
+repaired with them barred. The plan allows SLVT in at most 10% of the cells,
+against the requirements' 25%, so that leakage keeps the idle ratio far below
+15%. ``make layout-targets GRADE=fast`` holds the routed layout to 10%.
+
+RTL change
+----------
+
+The trial placement at 799 ps (record Trial of the 1.25 GHz grade) showed
+three path classes over budget, all in the reassembly: the ager's choice of
+the next expired context, the update stage with everything that it writes,
+and the lookup's compare into the table's flags. With SLVT cells in the
+setup repair the update stage and the lookup met timing at global route with
+the RTL unchanged. The ager's pick did not, and it is the one RTL change.
+
+In release 1.1 the ager reports the lowest expired context through a 64-way
+priority pick, and the event pipeline selects that context's pseudowire index
+behind it, which arrived 858 ps after its clock pin at 941 ps. The grade
+registers the pick. In each cycle the ager computes the lowest expired context
+that is not being taken in that cycle into a register, and reports the
+register's context as expired while its expired bit is set. The event
+pipeline therefore sees an expiry one cycle later than in release 1.1, and
+expiries still follow each other in consecutive cycles. A picked context that
+a restart or a stop has cleared reads as not expired until the next pick. The
+first version of the change cleared only the taken bit and left one idle cycle
+after each take. That moved reorder note 11 of the testbench, in which 24
+contexts expire in one tick, and a frame was given up for lack of cells, so
+the taken context is now left out of the next pick. No other unit changes, no
+port's cycle behaviour changes, and the two loops keep their structure.
