@@ -688,9 +688,10 @@ of the sign-off command are recorded in runs/.
      - medium
      - Budgets restated with the derates (specification, section Release 1.2).
        In the RTL the context files' read data is registered before the
-       update, so the loop runs from flops and has about 620 ps. The loop's
-       registers and files keep the tree's local skew small without a branch
-       of their own.
+       update, so the loop runs from flops and has about 620 ps. The loop met
+       timing on release 1.0's tree, so no branch of its own was built for it,
+       and the plan's 20 ps of local skew among its registers was not
+       measured.
      - ``make loop-paths``: trial placement (ideal clocks) -34.0 ps from
        ``cur`` to the files' write pins before any timing repair; routed grade
        +42.0 ps from ``lw_data`` to ``lw_data`` with 378.5 and 311.8 ps of
@@ -710,8 +711,12 @@ of the sign-off command are recorded in runs/.
      - A new M8 and M9 pitch for the higher IR drop would move the supply pins,
        which are the M9 straps.
      - medium
-     - M9 stripes and pins stay as released. GRID_FIX
-     - GRID_TEST
+     - M9 stripes and pins stay as released. The added metal
+       below M9 is not built yet, so the grade has release 1.0's grid.
+     - ``make views-check GRADE=fast``: abstract and pins equal to release
+       1.0's. The sign-off IR check does not run while the workload run fails
+       (G1), and the drop is estimated at about 3.3% (pending list,
+       ``fast-ir``)
    * - G5
      - The latency allowance was not stated in clk_core cycles: a clk_ac stage
        costs four cycles, a clk_psn stage two, and 24 were measured against 26.

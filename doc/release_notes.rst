@@ -4,9 +4,64 @@ Azha-PWFR release notes
 
 ``pwfr``, the pseudowire fragmentation and reassembly engine, is delivered to
 chip integration as a hard macro of 221.022 by 275.67 um in ASAP7 with 19 SRAM
-macros, closed at 1.0625 GHz in modes func and shift at SS and FF. Each
+macros, closed at 1.0625 GHz in modes func and shift at SS and FF, and as a
+1.25 GHz grade (release 1.2) that is not signed off yet. Each
 release is named by its commit. A tag, where a clone has one, marks the same
 commit.
+
+Release 1.2
+===========
+
+Release 1.2 is the 1.25 GHz grade of the block, level ``pwfr_fast``: the
+function of release 1.1 implemented again from synthesis with clk_core at
+799 ps, clk_psn at 1,598 ps and clk_ac at 3,196 ps, in release 1.0's outline,
+pin order and supply pins, so that a chip with its PLL at 1.25 GHz swaps only
+the views (integration notes, section Release 1.2). It is not signed off: the
+sign-off command's run on the grade's layout ends with open items, which are
+listed below. Releases 1.0 and 1.1 stay buildable as they were, and their
+layouts rebuilt with this release's scripts have the same DEF checksums.
+
+Changes
+-------
+
+=================================== ====================================================
+change                              where
+=================================== ====================================================
+the ager's expiry pick registered,  ``grade/fast_ager.patch``, applied after ECO 1's
+the taken context left out of the   patches (``make grade-sources GRADE=fast``)
+next pick
+constraints of mode func at the     ``constraints/pwfr_fast_func.sdc``; mode shift is
+grade's periods                     release 1.0's
+flow of the grade: its own build    ``flow/fast_config.mk``, ``flow/fast_backend.mk``,
+folder, SLVT cells in setup repair  ``SETUP_ONLY_CELLS`` in ``flow/cts_repair.tcl`` and
+only                                the routed repair hook
+sign-off configuration of the grade ``signoff/pwfr_fast.toml``, ``grade/fast_design.json``
+own checks of the grade             ``make ... GRADE=fast``; layout-targets holds SLVT to
+                                    10%; views-check compares the abstract and pin
+                                    order with release 1.0's
+routed repair as a hook             ``tools/routed_repair.tcl``, both releases
+                                    (design review, finding J1)
+=================================== ====================================================
+
+Sign-off of 1.2
+---------------
+
+The whole sign-off run on the grade's routed layout passed 20 checks, among
+them slack in both modes at SS, TT and FF (setup +36.4 ps, hold +11.7 ps),
+equivalence of both netlists, DRC, LVS and routing, and the own checks
+passed with their spoiled inputs failing (record Closure of the 1.25 GHz
+grade). The open items stand in ``signoff/pending``.
+
+Known limitations of 1.2
+------------------------
+
+* The workload run of the testbench misses one directed case at 799 ps
+  (design review, finding E9), so coverage, mutants, power, the static drop
+  and the rate goals are not judged. The run measures 320.40 Gb/s in and out.
+* The static drop at the grade's power is not measured, and is estimated at
+  about 3.3% from release 1.0's upper bound. The grid is release 1.0's.
+* SLVT takes 9.71% of the cells, against the plan's 10%.
+* The limitations of releases 1.0 and 1.1 apply to the grade as well.
 
 Release 1.1
 ===========

@@ -1375,3 +1375,39 @@ after each take. That moved reorder note 11 of the testbench, in which 24
 contexts expire in one tick, and a frame was given up for lack of cells, so
 the taken context is now left out of the next pick. No other unit changes, no
 port's cycle behaviour changes, and the two loops keep their structure.
+
+Layout of the grade
+-------------------
+
+The grade runs release 1.0's floorplan scripts unchanged: the frozen core,
+the pin order, the macros found by query and the grid with its M9 straps as
+the supply pins. Its flow settings (``flow/fast_config.mk`` and
+``flow/fast_backend.mk``) change only the constraints and the SLVT rule. The
+clock tree has release 1.0's structure, with the dividers and idle gates at
+the core's centre and the same buffers and limits. The routed layout has
+114,794 cells at 54.41% utilization, 9.71% of them SLVT, and its clock tree
+reaches 332.7 ps on clk_core at SS with a spread of 45.7 ps (record Closure
+of the 1.25 GHz grade).
+
+The plan also asks for more metal below M9 where the static drop is worst,
+because full-load power rises with the clock from about 170 mW to about
+200 mW, and release 1.0's upper bound of 2.78% scales to about 3.3%. That
+grid is not built yet, and the drop at the grade's power has not been
+measured: the sign-off command's IR check takes its power from the
+testbench's workload run, which misses one directed case at 799 ps (see
+below).
+
+Verification of the grade
+-------------------------
+
+The locked testbench of release 1.1 runs unchanged on the grade's copy at
+``+period_ns=0.799``. Eleven of its twelve runs pass, on the RTL and on the
+synthesized and routed netlists. The workload run measures 320.40 Gb/s in
+and out at each of the four release phases and refuses no beat across the
+twelve phase moves, but one directed case fails. A one-cycle gap on
+``psn_rx`` between a cell's two halves splits every later cell and refuses a
+beat (design review, finding E9), and at this alignment of hclk against the
+core the case's baseline gap falls between two frames and refuses none
+(record Grade bench: gap before a move). E9 is open in both releases and is
+not part of the grade. While that run fails, the sign-off command judges
+neither coverage nor mutants nor power.

@@ -27,3 +27,11 @@ release-1.0,signoff,113359,55.12,30.2,0.0,12.0,,0,16888.1
 eco1-stage,eco-route-rule-p,113368,54.56,21.1,0.0,12.3,,0,16888.8
 eco1-stage,eco-route-rule-e,113376,54.56,21.1,0.0,12.3,,0,16889.4
 release-1.1,signoff,113376,55.12,30.2,0.0,12.0,,0,16889.4
+fast-trial,placement,101914,53.62,-101.5,-128179.0,3.3,,,16328.2
+fast-trial,global-route-lvt-rvt,114603,54.84,-52.2,-52737.5,10.7,36,,17054.6
+fast-trial,global-route-slvt-setup,113142,54.66,4.2,0.0,10.8,20,,
+fast-closure,placement,102253,53.71,-138.3,-75031.0,0.5,,,16382.4
+fast-closure,cts,109020,53.83,22.1,0.0,14.5,,,16451.1
+fast-closure,global-route,114531,54.39,18.7,0.0,11.2,14,,16789.2
+fast-closure,route,114794,54.41,32.8,0.0,11.8,,0,16799.1
+fast-closure,signoff,114794,54.41,36.4,0.0,11.7,,0,16799.1

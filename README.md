@@ -21,6 +21,7 @@ Each release is named by its commit; a tag, where a clone has one, marks the sam
 |---|---|---|
 | 1.0 | `51a1680` (tag `v1.0`) | the first release |
 | 1.1 | `6d22ef2` | ECO 1: after a `div_sync` move in traffic the buffer slots realign, so PSN ingress keeps 272 Gb/s; a functional ECO on the routed 1.0 layout, with the same pins, abstract and clock tree |
+| 1.2 | not released | the 1.25 GHz grade (`GRADE=fast`): release 1.1's function implemented again at 799 ps in release 1.0's outline, pins and supply pins; routed, not signed off |
 
 Release 1.0 stays buildable as it was: `make route` builds it, and `make route ECO=eco1`
 builds the ECO on its routed database from the patches in `eco/` (release notes, section
@@ -66,6 +67,33 @@ column names the check that gave each figure.
 | hand-off views | GDS, LEF, SS and FF Liberty of both modes, netlist, SPEF, SDC, pin order | written; 54 ports (3,290 bits) agree in all; SDC reads in OpenSTA with the views alone | written; abstract and pin order equal to release 1.0's; ports and SDC as release 1.0 | `make views-check` |
 | size | about 50,000 placed cells | 113,359 routed | 113,376 routed | flow |
 
+## Targets and results of the 1.25 GHz grade
+
+The grade (release 1.2) has its own targets in `signoff/pwfr_fast.limits.toml`. Its figures
+are from the run of record Closure of the 1.25 GHz grade
+([runs/fast-closure.rst](runs/fast-closure.rst)) on the layout that `make route GRADE=fast`
+builds; the trial of release 1.1's RTL at the grade's clocks is in
+[runs/fast-trial.rst](runs/fast-trial.rst).
+
+| target | requirement of the grade | release 1.2 | from |
+|---|---|---|---|
+| clocks | clk_core 799 ps, clk_psn 1,598 ps, clk_ac 3,196 ps | met at SS, TT, FF | sign-off slack |
+| PSN ingress and egress rate | at least 320 Gb/s | 320.40 Gb/s both ways, 0 beats refused across the twelve phase moves; not judged, since the run misses one directed case | bench `+test=workload` |
+| first-beat latency | at most 26 core cycles | 24 cycles | bench `+test=latency` |
+| setup, hold, both modes | no negative slack at SS, TT, FF | +36.4 ps setup, +11.7 ps hold worst | sign-off slack |
+| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical |
+| insertion delay, skew | 350 and 420 ps, 80 ps | 332.7, 328.5, 327.0 ps; spreads 45.7, 28.1, 27.6 ps; crossings 33.9, 33.0 ps (SS) | `make clock-tree GRADE=fast` |
+| SLVT share | at most 10% (plan; requirements 25%) | 9.71% (11,144 of 114,794) | `make layout-targets GRADE=fast` |
+| utilization, outline, die | 54%, release 1.0's outline, die at most 61,400 um2 | 54.41%, core 218.862 x 273.510 um, die 60,929 um2 | `make layout-targets`, sign-off goals |
+| abstract, pins, pin order | equal to release 1.0's | equal | `make views-check GRADE=fast` |
+| idle power | at most 15% of full load | 1.3% (0.933 of 71.146 mW) | `make idle-power GRADE=fast` |
+| static IR drop | 3% per rail at 4.71 and 1.77 mW per macro | not measured; about 3.3% by scaling release 1.0's figure | sign-off ir, not run |
+| DRC, LVS, routing | clean | clean; 0 router violations | sign-off drc, lvs, routing |
+| equivalence | netlists equal to the grade's RTL | proved | sign-off equiv, rtl |
+| gate-level simulation | every run on both netlists | 22 of 24; the workload run misses on both as on the RTL | sign-off gatesim |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | not judged while the workload run fails | sign-off coverage, mutants |
+| scan, four-state | 16 chains within 5%; no unknown control output | 1,411 to 1,412 flops, shift passes; 0 errors | `make scan-sim`, `make xcheck` |
+
 ## Status
 
 Release 1.0 (commit `51a1680`) is signed off: `make signoff` from a clean checkout of it
@@ -101,6 +129,27 @@ testbench below stand on the pending list. Still open:
   `-through` or `-to`, and there is none at TT; ahb_resets notes 15 to 17 and reorder note
   11 depend on this design's timing.
 
+Release 1.2, the 1.25 GHz grade, is routed and not signed off. On its layout the sign-off
+command's run ends with open items only, listed in `signoff/pending`
+(20 checks passed, setup +36.4 ps and hold +11.7 ps;
+[runs/fast-closure.rst](runs/fast-closure.rst)):
+
+- The locked testbench's workload run misses one directed case at 0.799 ns: a one-cycle
+  `psn_rx` gap splits a cell and refuses one PSN beat in the move case, where its baseline's
+  gap falls between frames (E9, open in both releases and not part of the grade; record
+  [runs/fast-bench-move.rst](runs/fast-bench-move.rst)). Because of that run, coverage,
+  mutants, power and IR drop are not judged, and the rate goals get no figure.
+- The grid of release 1.0 is kept. The static drop at the grade's power is not measured and
+  is estimated at about 3.3% from release 1.0's figure, so the added metal below M9 of
+  finding G4 is still owed.
+- SLVT takes 9.71% of the cells, within the plan's 10% but close to it.
+
+Closed for the grade: the trial at 799 ps and its path classes
+([runs/fast-trial.rst](runs/fast-trial.rst)), the registered ager pick, timing in both modes
+at every corner, the grade's views with release 1.0's abstract and pin order, its own checks,
+J1 (the routed repair as a hook in tools/, releases 1.0 and 1.1 rebuilt to the same DEF) and
+J2 (documents brought up to date), and CI at all three levels.
+
 Closed for release 1.1: `make signoff` from a clean checkout of its commit at both levels;
 the slot hold (specification, section Slots), chosen over the plan's after the patched
 testbench found that the plan's refused up to six PSN beats a move
@@ -129,7 +178,11 @@ bench, coverage and mutant checks, then the flow through placement with its own 
 equivalence check of the placed netlist with the RTL) and the sign-off command's early
 checks on the placed layout. For release 1.1 it runs the same sign-off checks on the
 patched copy, proves the patched RTL's synthesized netlist equal to it, and runs the early
-checks on that netlist.
+checks on that netlist. For the 1.25 GHz grade it runs the same sign-off checks on the
+grade's copy, where the workload miss leaves bench, coverage and mutants open, and the
+grade's own flow through placement with release 1.0's checks, the equivalence of its placed
+netlist and the early checks on it. All three levels took 23 minutes on a loaded machine,
+over the 20 minutes aimed at; nothing of the grade was moved out of CI for that.
 
 | target | what it does |
 |---|---|
@@ -142,10 +195,12 @@ checks on that netlist.
 | `make layout-targets`, `make clock-tree` | Vt mix, outline, utilization, chains; insertion and skew at SS, TT and FF |
 | `make scan-sim`, `make xcheck`, `make idle-power` | scan shift, four-state simulation, idle-power ratio |
 | `make views`, `make views-check` | hand-off views in `build/views/`, their ports, clock arcs and corners compared, and each mode's SDC read in OpenSTA with the views alone |
+| `make ... GRADE=fast` | any target above for the 1.25 GHz grade, in `build/fast/`: its patched copy (`make grade-sources`), synthesis at 799 ps, the full flow, its own checks and views |
+| `make path-classes STAGE=...`, `make loop-paths STAGE=...` | failing setup paths of a saved stage by register class, and the context and free-list loops with their latencies |
 | `make eco1-sources` | the patches of `eco/` applied to a copy of `rtl/` and `tb/` in `build/eco1/src/` |
 | `make ... ECO=eco1` | any target above at the ECO level: synthesis of the patched copy, the ECO stage on the routed release 1.0 database (`make route ECO=eco1`, in `build/eco1/route/`), its own checks and views, whose check also compares the abstract and pin order with release 1.0's |
 | `make buffer-unit` | the buffer unit testbench's directed slot cases on the patched RTL (`BUFFER_RTL=rtl` for the released one) |
-| `make signoff` | both levels from a clean checkout to GDS, each with the whole sign-off run with the release bars and the own checks with their spoiled inputs; fails unless all pass |
+| `make signoff` | every level of `LEVELS` (`release eco1 fast` by default) from a clean checkout to GDS, each with the whole sign-off run with the release bars and the own checks with their spoiled inputs; fails unless all pass; `LEVELS=fast` runs the grade alone |
 | `make picture` | `doc/layout.png` from the routed layout |
 | `make maps` | placement density, estimated routing demand and each unit's registers of the routed layout |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
@@ -157,14 +212,15 @@ keep one thread count for a build folder.
 ## Documents
 
 - [Specification](doc/specification.rst): units, pipeline, memories, clocking, resets,
-  floorplan and power grid, with the main sizes derived, and the release 1.1 ECO.
+  floorplan and power grid, with the main sizes derived, the release 1.1 ECO and the
+  1.25 GHz grade.
 - [Interface specification](doc/interface.rst): ports, frame formats, reassembly rules,
   registers, tables, counters and resets, as seen from outside.
 - [Design review](doc/design_review.rst): findings, fixes and the tests that cover them.
 - [Protocol models](doc/protocol_models.rst): the Murphi models and their results, and the
   buffer timing that the directed cases cover instead.
 - [Integration notes](doc/integration.rst): the hand-off views, pins, supply, clocks and
-  test for the chip top, and what release 1.1 changes for it.
+  test for the chip top, and what releases 1.1 and 1.2 change for it.
 - [Release notes](doc/release_notes.rst): what each release contains, how it was signed
   off, and its known limitations.
 - [Runs](runs/): the table of layout runs and a record of each run that decided something.
