@@ -6,7 +6,9 @@ east) are split at each pseudowire's fragment size and sent to the packet proces
 side, west) with the Ethernet pseudowire control word. Packets from the packet processor
 are checked, reordered within a window of eight and joined into frames for the traffic
 manager. The block is one flat level, `pwfr`, in ASAP7 at 1.0625 GHz with 19 SRAM macros
-and a 256-bit core datapath that carries one beat per cycle in each direction.
+and a 256-bit core datapath that carries one beat per cycle in each direction. A 1.25 GHz
+grade of the same function (release 1.2, `pwfr_fast`) is routed in the same outline and not
+yet signed off.
 
 ![routed layout of release 1.1: memories in columns on the south and west, TX tables at the north-east, cells around them](doc/layout.png)
 
