@@ -711,12 +711,16 @@ of the sign-off command are recorded in runs/.
      - A new M8 and M9 pitch for the higher IR drop would move the supply pins,
        which are the M9 straps.
      - medium
-     - M9 stripes and pins stay as released. The added metal
-       below M9 is not built yet, so the grade has release 1.0's grid.
+     - M9 stripes and pins stay as released. A candidate grid
+       lays M8 at half the pitch and own M6 straps over the memories other
+       than the payload banks. It is not yet in the grade's flow, so the
+       routed grade has release 1.0's grid.
      - ``make views-check GRADE=fast``: abstract and pins equal to release
        1.0's. The sign-off IR check does not run while the workload run fails
-       (G1), and the drop is estimated at about 3.3% (pending list,
-       ``fast-ir``)
+       (G1). Own static analysis of the grade's placement (record Power grid of
+       the 1.25 GHz grade): 2.37% with release 1.0's grid, 1.57% with the
+       candidate, about 3.3% and 2.2% once calibrated on release 1.0
+       (pending list, ``fast-ir``)
    * - G5
      - The latency allowance was not stated in clk_core cycles: a clk_ac stage
        costs four cycles, a clk_psn stage two, and 24 were measured against 26.

@@ -1391,11 +1391,18 @@ of the 1.25 GHz grade).
 
 The plan also asks for more metal below M9 where the static drop is worst,
 because full-load power rises with the clock from about 170 mW to about
-200 mW, and release 1.0's upper bound of 2.78% scales to about 3.3%. That
-grid is not built yet, and the drop at the grade's power has not been
-measured: the sign-off command's IR check takes its power from the
-testbench's workload run, which misses one directed case at 799 ps (see
-below).
+200 mW, and release 1.0's upper bound of 2.78% scales to about 3.3%. The
+sign-off command's IR check takes its power from the testbench's workload
+run, which misses one directed case at 799 ps (see below), so it gives no
+figure for the grade. A candidate grid, ``flow/fast_pdn.tcl``, keeps M9 and
+its pins, lays M8 at half the released pitch (10.8 um) and gives the
+memories other than the payload banks M6 straps of their own at 2.7 um. On
+the grade's placement the project's own static analysis (record Power grid
+of the 1.25 GHz grade) read 2.37% with release 1.0's grid and 1.57% with
+the candidate, at the completion queue's memory. Calibrated on release 1.0,
+whose placement read 2.00% against the 2.78% of its sign-off, these are
+about 3.3% and 2.2% at sign-off. The routed grade does not carry the
+candidate yet.
 
 Verification of the grade
 -------------------------

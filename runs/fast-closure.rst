@@ -112,8 +112,9 @@ Not run or not met
   Grade bench: gap before a move). The sign-off command therefore takes no figure from it,
   and coverage, mutants, power and IR drop, which need that run, were not judged. The goals
   on rate are unjudged for the same reason, although the run printed 320.40 Gb/s in and out.
-* The static IR drop at the grade's power was not measured. Scaling release 1.0's 2.78% by
-  the power gives about 3.3%, over the 3% limit, so the grid of finding G4 (more metal below
-  M9) is still owed; this layout has release 1.0's grid.
+* The sign-off command did not judge the static drop. This layout has release 1.0's grid,
+  for which the project's own analysis of the placement gives about 3.3% at the grade's
+  power, over the 3% limit. The candidate grid of finding G4 gives about 2.2% there and is
+  not yet in the flow (record Power grid of the 1.25 GHz grade).
 * SLVT is at 9.71%, close to the plan's 10%. The routed setup slack before the routed repair
   (+89.3 ps) shows room to give some of them back.

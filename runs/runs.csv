@@ -35,3 +35,5 @@ fast-closure,cts,109020,53.83,22.1,0.0,14.5,,,16451.1
 fast-closure,global-route,114531,54.39,18.7,0.0,11.2,14,,16789.2
 fast-closure,route,114794,54.41,32.8,0.0,11.8,,0,16799.1
 fast-closure,signoff,114794,54.41,36.4,0.0,11.7,,0,16799.1
+fast-grid,place-release-grid,102180,53.53,-176.1,-113470.6,3.5,,,16275.0
+fast-grid,place,102180,53.53,-178.3,-111396.0,3.7,,,16275.0

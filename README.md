@@ -89,7 +89,7 @@ builds; the trial of release 1.1's RTL at the grade's clocks is in
 | utilization, outline, die | 54%, release 1.0's outline, die at most 61,400 um2 | 54.41%, core 218.862 x 273.510 um, die 60,929 um2 | `make layout-targets`, sign-off goals |
 | abstract, pins, pin order | equal to release 1.0's | equal | `make views-check GRADE=fast` |
 | idle power | at most 15% of full load | 1.3% (0.933 of 71.146 mW) | `make idle-power GRADE=fast` |
-| static IR drop | 3% per rail at 4.71 and 1.77 mW per macro | not measured; about 3.3% by scaling release 1.0's figure | sign-off ir, not run |
+| static IR drop | 3% per rail at 4.71 and 1.77 mW per macro | not judged by sign-off; own analysis of the placement, calibrated on release 1.0: about 3.3% with the release grid that the routed grade has, about 2.2% with the candidate grid ([runs/fast-grid.rst](runs/fast-grid.rst)) | sign-off ir, not run |
 | DRC, LVS, routing | clean | clean; 0 router violations | sign-off drc, lvs, routing |
 | equivalence | netlists equal to the grade's RTL | proved | sign-off equiv, rtl |
 | gate-level simulation | every run on both netlists | 22 of 24; the workload run misses on both as on the RTL | sign-off gatesim |
@@ -141,9 +141,10 @@ command's run ends with open items only, listed in `signoff/pending`
   gap falls between frames (E9, open in both releases and not part of the grade; record
   [runs/fast-bench-move.rst](runs/fast-bench-move.rst)). Because of that run, coverage,
   mutants, power and IR drop are not judged, and the rate goals get no figure.
-- The grid of release 1.0 is kept. The static drop at the grade's power is not measured and
-  is estimated at about 3.3% from release 1.0's figure, so the added metal below M9 of
-  finding G4 is still owed.
+- The routed grade keeps release 1.0's grid, whose static drop at the grade's power is
+  about 3.3% by the project's own analysis. A candidate grid with more metal below M9
+  (finding G4) reads about 2.2% on the placement and is not yet in the grade's flow
+  ([runs/fast-grid.rst](runs/fast-grid.rst)).
 - SLVT takes 9.71% of the cells, within the plan's 10% but close to it.
 
 Closed for the grade: the trial at 799 ps and its path classes
