@@ -1,7 +1,10 @@
 # the context read-modify-write and free-list loops of one saved stage
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(PATHS_STAGE).odb $::env(PATHS_STAGE).sdc
-if {[string match 5_* $::env(PATHS_STAGE)] || [string match 6_* $::env(PATHS_STAGE)]} {
+if {$::env(PATHS_STAGE) eq "6_final"} {
+    read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
+    read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
+} elseif {[string match 5_* $::env(PATHS_STAGE)] || [string match 6_* $::env(PATHS_STAGE)]} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
@@ -26,3 +29,13 @@ report_checks -path_delay max -corner slow -from [concat $read_data $forward] -t
     -format full_clock_expanded -digits 1 >> $out
 report_checks -path_delay max -corner slow -from $caches -to $caches \
     -format full_clock_expanded -digits 1 >> $out
+
+# local skew of the context loop: late clock arrival at the sinks, slow corner with derates
+set sinks [get_pins -of_objects [concat $files $read_data $forward] -filter "is_clock == 1"]
+set arrivals [lsort -real [lmap pin $sinks {get_property $pin arrival_max_rise}]]
+set leaf_nets [lsort -unique [lmap pin $sinks {get_full_name [get_nets -of_objects $pin]}]]
+set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+set report [open $out a]
+puts $report [format "context loop clock pins %d on %d leaf nets: late arrival %.1f to %.1f ps, spread %.1f ps" \
+    [llength $sinks] [llength $leaf_nets] [lindex $arrivals 0] [lindex $arrivals end] $spread]
+close $report
