@@ -219,4 +219,4 @@ path-classes:
 .PHONY: loop-paths
 loop-paths:
 	$(call orfs_step,run RUN_SCRIPT=$(CURDIR)/flow/loop_paths.tcl PATHS_STAGE=$(STAGE) PATHS_OUT=$(abspath $(OUT))/loops-$(STAGE).txt RUN_LOG_NAME_STEM=loops_$(STAGE),loops_$(STAGE))
-	grep -E "Startpoint|Endpoint|slack|data arrival" $(OUT)/loops-$(STAGE).txt
+	grep -E "Startpoint|Endpoint|slack|data arrival|clock pins" $(OUT)/loops-$(STAGE).txt
