@@ -86,3 +86,43 @@ buffer-unit: $(ECO1_SRC)/patched
 		-GNUM_BANKS=$(BUFFER_BANKS) +test=$(BUFFER_TEST) +seed=$(SIM_SEED) > run.log 2>&1; \
 	status=$$?; grep -E "^(CASE|  miss|slot cases|random moves|port checks|PASS|FATAL)" run.log; \
 	if [ $$status -ne 0 ] || ! grep -q "^PASS$$" run.log; then echo "buffer-unit failed, see $(BUFFER_DIR)/run.log"; exit 1; fi
+
+# ager unit bench on the grade's ager and on the release's
+# The release presents an expiry in the cycle that it expires and the grade's registered pick
+# one cycle later, so each run gives the bench its pick latency.
+AGER_BENCH := $(abspath grade/unit/ager_tb.sv)
+AGER_RUNS := fast:$(BUILD)/fast/src/rtl:1 release:rtl:0
+AGER_FAULTS := $(sort $(wildcard grade/unit/faults/ager_*.patch))
+AGER_SIM = $(POPPY) sim --seed $(SIM_SEED) --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	--top ager_tb +seed=$(SIM_SEED)
+
+.PHONY: ager-unit ager-unit-faults
+ager-unit:
+	$(MAKE) --no-print-directory ECO= GRADE=fast grade-sources
+	@failed=""; \
+	for run in $(AGER_RUNS); do \
+		name=$$(echo $$run | cut -d: -f1); source=$$(realpath $$(echo $$run | cut -d: -f2)/pwfr_ager.v); \
+		latency=$$(echo $$run | cut -d: -f3); dir=$(BUILD)/unit/ager-$$name; mkdir -p $$dir; \
+		echo "ager-unit on $$name ($$source), latency $$latency"; \
+		(cd $$dir && $(AGER_SIM) $$source $(AGER_BENCH) +latency=$$latency > run.log 2>&1); status=$$?; \
+		grep -E "^(CASE|ERROR|PASS|FAIL)" $$dir/run.log; \
+		if [ $$status -ne 0 ] || ! grep -q "^PASS$$" $$dir/run.log; then failed="$$failed $$name"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ager-unit failed on:$$failed, see $(BUILD)/unit/ager-*/run.log"; exit 1; fi
+
+# each spoiled copy of the grade's ager must fail the bench
+ager-unit-faults:
+	$(MAKE) --no-print-directory ECO= GRADE=fast grade-sources
+	@test -n "$(AGER_FAULTS)" || { echo "no fault patches in grade/unit/faults"; exit 1; }
+	@for patch in $(AGER_FAULTS); do \
+		name=$$(basename $$patch .patch); name=$${name#ager_}; dir=$(BUILD)/unit/ager-fault-$$name; \
+		head -1 $$patch | grep -q "deliberate test bug" || { echo "$$patch does not begin with deliberate test bug"; exit 1; }; \
+		rm -rf $$dir && mkdir -p $$dir/rtl && cp $(BUILD)/fast/src/rtl/pwfr_ager.v $$dir/rtl/; \
+		patch -d $$dir -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+		(cd $$dir && $(AGER_SIM) rtl/pwfr_ager.v $(AGER_BENCH) +latency=1 > run.log 2>&1); \
+		if grep -q "^PASS$$" $$dir/run.log; then echo "ager-unit passed with fault $$name"; exit 1; fi; \
+		if ! grep -q "^FAIL" $$dir/run.log; then echo "ager-unit did not run with fault $$name, see $$dir/run.log"; exit 1; fi; \
+		echo "ager-unit fails with fault $$name: $$(grep '^FAIL' $$dir/run.log)"; \
+		grep -E "^CASE .*: FAIL" $$dir/run.log | sed 's/^/  /'; \
+		grep -m1 "^ERROR" $$dir/run.log | sed 's/^/  first /'; \
+	done
