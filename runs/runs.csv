@@ -37,3 +37,7 @@ fast-closure,route,114794,54.41,32.8,0.0,11.8,,0,16799.1
 fast-closure,signoff,114794,54.41,36.4,0.0,11.7,,0,16799.1
 fast-grid,place-release-grid,102180,53.53,-176.1,-113470.6,3.5,,,16275.0
 fast-grid,place,102180,53.53,-178.3,-111396.0,3.7,,,16275.0
+fast-grid-route,cts,108698,54.00,21.0,0.0,13.4,,,16553.4
+fast-grid-route,global-route,114585,54.60,17.2,0.0,11.1,21,,16910.7
+fast-grid-route,route,115578,54.63,31.2,0.0,11.7,,0,16933.8
+fast-grid-route,route-pointer-memories-trial,116340,54.61,20.9,0.0,9.0,97,0,16921.0
