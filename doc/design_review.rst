@@ -13,8 +13,9 @@ run records, constraints, flow scripts and layout picture), after the RTL
 freeze at ``e77cd66``. E1 to E5 come from the review of the plan for
 release 1.1, E6 and E9 from its testbench, E7 and E8 from a review of the
 rule that E6 led to, and H1 and H2 from a review of the release 1.0 hand-off. G1 to G5
-come from the review of the plan for the 1.25 GHz grade (release 1.2), and J1 and J2 from a
-review of release 1.1's hand-off. Each RTL
+come from the review of the plan for the 1.25 GHz grade (release 1.2), J1 and J2 from a
+review of release 1.1's hand-off, and K1 to K6 from a review of the grade's departures from
+its plan, read against the requirements and the plan alone. Each RTL
 change after the freeze names its finding, and its test is run on the RTL
 before the change as well as after it. For release 1.1 that is the released
 RTL and the patched copy (specification, section Release 1.1: slot
@@ -638,7 +639,7 @@ of the sign-off command are recorded in runs/.
      - low
      - No fix in release 1.1, whose change is limited to the slot counter. The
        gap cases count only the beats refused beyond their own baseline without
-       the move.
+       the move. Open in release 1.2 as well (rows G1 and K4).
      - ``+test=workload``, FIGURE ``psn_rx_refused_after_gaps`` (eight gaps):
        26 on the patched RTL, 21 on the released RTL, whose gaps fall at other
        clk_ac phases
@@ -694,9 +695,9 @@ of the sign-off command are recorded in runs/.
        measured.
      - ``make loop-paths``: trial placement (ideal clocks) -34.0 ps from
        ``cur`` to the files' write pins before any timing repair; routed grade
-       +42.0 ps from ``lw_data`` to ``lw_data`` with 378.5 and 311.8 ps of
-       derated launch and capture latency and 28.2 ps of common path
-       (record Closure of the 1.25 GHz grade); sign-off slack of the grade
+       with its grid, extracted parasitics: +74.3 ps from ``lw_data`` to
+       context file 3, the loop's 520 clock pins within 21.0 ps (record Grade
+       routed with its grid, and row K2); sign-off slack of the grade
    * - G3
      - Every speed fix adds area in a kept outline, where one point of
        utilization is about 600 um2, 3.5% of the standard-cell area.
@@ -705,22 +706,21 @@ of the sign-off command are recorded in runs/.
        cells in the setup repair (same footprint) and one registered pick,
        without upsizing as a plan.
      - Floorplan check on the trial placement (53.62%, 293 checks passed);
-       ``make layout-targets GRADE=fast``: 54.41%, outline 1.2497, SLVT 9.71%
-       of the 10% allowed
+       ``make layout-targets GRADE=fast`` on the grade routed with its grid:
+       54.63%, outline 1.2497, SLVT 8.18% of the 10% allowed
    * - G4
      - A new M8 and M9 pitch for the higher IR drop would move the supply pins,
        which are the M9 straps.
      - medium
-     - M9 stripes and pins stay as released. A candidate grid
-       lays M8 at half the pitch and own M6 straps over the memories other
-       than the payload banks. It is not yet in the grade's flow, so the
-       routed grade has release 1.0's grid.
+     - M9 stripes and pins stay as released. The grade's grid lays M8 at
+       half the pitch and own M6 straps over the completion queue, the tables
+       and the context files, where the own analysis put the worst drop
+       (specification, section Release 1.2).
      - ``make views-check GRADE=fast``: abstract and pins equal to release
        1.0's. The sign-off IR check does not run while the workload run fails
-       (G1). Own static analysis of the grade's placement (record Power grid of
-       the 1.25 GHz grade): 2.37% with release 1.0's grid, 1.57% with the
-       candidate, about 3.3% and 2.2% once calibrated on release 1.0
-       (pending list, ``fast-ir``)
+       (G1). Own static analysis of the routed grade, scaled group by group on
+       release 1.0's sign-off (record Grade routed with its grid): 3.29% with
+       release 1.0's grid, 1.95% with the grade's (pending list, ``fast-ir``)
    * - G5
      - The latency allowance was not stated in clk_core cycles: a clk_ac stage
        costs four cycles, a clk_psn stage two, and 24 were measured against 26.
@@ -746,5 +746,79 @@ of the sign-off command are recorded in runs/.
      - Specification sections Clock tree targets, Idle gates, Model checking,
        Outline and Size, the design review rows R10, S3 and I12, the protocol
        models and the release notes
+
+   * - K1
+     - The routed and timed figures of the grade were of a layout with release
+       1.0's grid. The grade's grid takes M6 tracks over the memories, the
+       layer that had overflowed, so they did not describe the layout to be
+       released.
+     - high
+     - The grade was routed again with its grid. Global route left 21 GCells
+       one track over on M6, 15 of them over pair 0's pointer memory. A build
+       without the own M6 straps over the pointer memories overflowed 97, so
+       the straps stay. The detailed route ended with 0 violations.
+     - ``make route GRADE=fast`` (record Grade routed with its grid); the
+       sign-off command's layout checks and the whole sign-off of the release
+       run on that layout
+   * - K2
+     - The loop's figures came from two analyses: a path from global-route
+       parasitics with 378.5 ps of launch latency, and clock-pin arrivals from
+       extracted ones that ended at 350.0 ps. So the local skew was not shown,
+       and the launch figure read as an insertion delay over 350 ps.
+     - medium
+     - ``make loop-paths`` reads the extracted parasitics of the routed layout
+       and reports the loop's paths and its clock-pin arrivals from one
+       session.
+     - Routed grade with its grid: the loop's 520 clock pins within 21.0 ps
+       (326.3 to 347.3 ps, derated), worst loop path +74.3 ps with 20.5 ps of
+       launch less capture less common path; ``make clock-tree GRADE=fast``:
+       clk_core's latest clock pin 330.8 ps at SS (a context file's read
+       clock), against 350 ps
+   * - K3
+     - The drop estimate rested on one factor from one pair of figures,
+       2.00% placed against 2.78% signed off, and the margin it left was about
+       the size of the correction.
+     - medium
+     - The own analysis was compared with release 1.0's sign-off voltage files
+       group by group (``scripts/drop_groups.py``), and each group of the grade
+       is scaled by its own ratio. The figure stays an estimate.
+     - Ratios 0.72 to 2.17 by group; grade with its grid 1.95% at the
+       completion queue and 1.54% at the standard cells (record Grade routed
+       with its grid, pending list ``fast-ir``)
+   * - K4
+     - The workload miss was put down to the buffer writer (E9) without being
+       shown apart from the grade's own change.
+     - high
+     - The copy with ECO 1's patches alone, without the grade's patch, fails
+       the same directed case at 799 ps, and the monitor build traced the split
+       cell (record Grade bench: gap before a move). A fix of the writer is a
+       functional change outside the grade's plan. The miss stays listed, and
+       the grade is not signed off.
+     - ``signoff run signoff/pwfr_fast.toml --only bench`` on both copies at
+       ``+period_ns=0.799``: the same failing case
+   * - K5
+     - The ager's registered pick meets a restart or stop of the picked context
+       one cycle later than release 1.1 did, and no test covered the cycle of
+       the pick and the one after it, or the first cycles after reset.
+     - medium
+     - The presented expiry is the picked context's expired flag, so a restart
+       or stop that clears it leaves no stale expiry. The unit testbench of the
+       ager checks this against a model of the timers.
+     - ``make ager-unit``: 15 cases pass on the grade's ager and on the
+       released one, with no stale expiry. A restart or stop at the pick's own
+       cycle leaves one cycle without an expiry where release 1.1 has none (1
+       in each such case, 29 to 46 in the random phases, which aim clears at
+       those cycles). ``make ager-unit-faults``: each of the three spoiled
+       copies fails
+   * - K6
+     - The ager's tick stays 1,024 clk_core cycles, so every timeout is 15%
+       shorter in time at 799 ps (818.2 ns against 963.6 ns), which a chip that
+       swaps only the views may not expect.
+     - low
+     - The interface specification and the integration notes give the tick in
+       cycles and in nanoseconds for each grade. Software sets the timeout
+       fields for the grade it runs on.
+     - Interface specification, section Clocks; integration notes, section
+       Release 1.2: the 1.25 GHz grade
 
 The runs of the flow are recorded in runs/.

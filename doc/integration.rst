@@ -51,12 +51,18 @@ What changes for the chip top:
   software writes into an RX entry counts shorter times (interface
   specification, section Clocks);
 * the clock tree is built again. Its insertion and skew at SS, TT and FF are
-  given in the record Closure of the 1.25 GHz grade, against the same targets
-  in picoseconds;
+  given in the record Release 1.2 sign-off, against the same targets in
+  picoseconds;
 * the scan chains are stitched again on the grade's placement, 16 chains of
   1,411 or 1,412 flops, with the same ports;
 * the power at full load rises with the clock (specification, section
-  Release 1.2).
+  Release 1.2);
+* below the M9 straps the grid is the grade's own, with M8 at half the
+  released pitch and denser M6 over the completion queue, the tables and the
+  context files. The sign-off command has not judged its static drop, which
+  the project's own analysis puts at about 1.95% of the 3% budget (an
+  estimate, record Grade routed with its grid), so the share left for the
+  chip grid is not yet known.
 
 What does not change: the ports, the port budgets of the neighbours, the
 reset lengths in cycles, the ``div_sync`` rule, the register map and the

@@ -1369,7 +1369,11 @@ that is not being taken in that cycle into a register, and reports the
 register's context as expired while its expired bit is set. The event
 pipeline therefore sees an expiry one cycle later than in release 1.1, and
 expiries still follow each other in consecutive cycles. A picked context that
-a restart or a stop has cleared reads as not expired until the next pick. The
+a restart or a stop has cleared reads as not expired until the next pick, so
+after such a clear in the pick's own cycle the event pipeline sees no expiry
+for one cycle, where release 1.1 presents the next expired context. The
+ager's unit testbench (``make ager-unit``) checks both agers against a model
+of the timers, with no stale expiry in any case. The
 first version of the change cleared only the taken bit and left one idle cycle
 after each take. That moved reorder note 11 of the testbench, in which 24
 contexts expire in one tick, and a frame was given up for lack of cells, so
@@ -1380,29 +1384,29 @@ Layout of the grade
 -------------------
 
 The grade runs release 1.0's floorplan scripts unchanged: the frozen core,
-the pin order, the macros found by query and the grid with its M9 straps as
-the supply pins. Its flow settings (``flow/fast_config.mk`` and
-``flow/fast_backend.mk``) change only the constraints and the SLVT rule. The
-clock tree has release 1.0's structure, with the dividers and idle gates at
-the core's centre and the same buffers and limits. The routed layout has
-114,794 cells at 54.41% utilization, 9.71% of them SLVT, and its clock tree
-reaches 332.7 ps on clk_core at SS with a spread of 45.7 ps (record Closure
-of the 1.25 GHz grade).
+the pin order, the macros found by query and the M9 straps as the supply
+pins. Its flow settings (``flow/fast_config.mk`` and ``flow/fast_backend.mk``)
+change the constraints, the SLVT rule and the grid below M9. The clock tree
+has release 1.0's structure, with the dividers and idle gates at the core's
+centre and the same buffers and limits. The routed layout has 115,578 cells
+at 54.63% utilization, 8.18% of them SLVT (record Grade routed with its
+grid).
 
 The plan also asks for more metal below M9 where the static drop is worst,
 because full-load power rises with the clock from about 170 mW to about
 200 mW, and release 1.0's upper bound of 2.78% scales to about 3.3%. The
+grade's grid (``flow/fast_pdn.tcl``) keeps M9 and its pins, lays M8 at half
+the released pitch (10.8 um) and gives the completion queue, the tables and
+the context files M6 straps of their own at 2.7 um. The payload banks and the
+pointer memories keep the released M5 straps, because M6 over them carries
+the signals across the payload channels and their drop is the lowest. The
 sign-off command's IR check takes its power from the testbench's workload
 run, which misses one directed case at 799 ps (see below), so it gives no
-figure for the grade. A candidate grid, ``flow/fast_pdn.tcl``, keeps M9 and
-its pins, lays M8 at half the released pitch (10.8 um) and gives the
-memories other than the payload banks M6 straps of their own at 2.7 um. On
-the grade's placement the project's own static analysis (record Power grid
-of the 1.25 GHz grade) read 2.37% with release 1.0's grid and 1.57% with
-the candidate, at the completion queue's memory. Calibrated on release 1.0,
-whose placement read 2.00% against the 2.78% of its sign-off, these are
-about 3.3% and 2.2% at sign-off. The routed grade does not carry the
-candidate yet.
+figure for the grade. The project's own static analysis of the routed grade,
+scaled group by group on release 1.0's sign-off, gives 3.29% with release
+1.0's grid and 1.95% with the grade's, at the completion queue's memory, and
+1.44 to 1.54% for the standard cells (records Power grid of the 1.25 GHz grade
+and Grade routed with its grid). These are estimates.
 
 Verification of the grade
 -------------------------

@@ -5,7 +5,9 @@ The grade's RTL (release 1.1 with ``grade/fast_ager.patch``) was implemented fro
 at 799 ps with ``make route GRADE=fast`` (8 threads), release 1.0's floorplan scripts, outline,
 pin order and grid, and SLVT cells allowed to setup repair alone. The whole sign-off run and
 the own checks then ran on that layout. The layout picture is ``runs/fast-layout.png``, drawn by
-``make build/fast/route/layout.png GRADE=fast``.
+``make build/fast/route/layout.png GRADE=fast``. That layout was later built again with the
+grade's own grid below M9, which is the layout of release 1.2 (record Grade routed with its
+grid).
 
 Stages
 ------

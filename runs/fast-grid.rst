@@ -7,9 +7,10 @@ beside the completion queue's memory) against the limit of 3%, so the same grid 
 give about 3.27% at the grade's power. The block's supply pins are its M9 straps, which
 must stay exactly as released so that the chip top swaps only the views. The grade
 therefore keeps M9 and adds metal below it where the drop is worst. The candidate grid is
-``flow/fast_pdn.tcl``. It is not yet the grade's grid: the routed layout of the record
-Closure of the 1.25 GHz grade has release 1.0's ``flow/pdn.tcl``, and the candidate is
-built in a build folder of its own with ``PDN_TCL`` given on make's command line. Releases
+``flow/fast_pdn.tcl``. When this study ran it was not yet the grade's grid: the routed layout
+of the record Closure of the 1.25 GHz grade has release 1.0's ``flow/pdn.tcl``, and the
+candidate was built in a build folder of its own with ``PDN_TCL`` given on make's command
+line. It has since become the grade's grid (record Grade routed with its grid). Releases
 1.0 and 1.1 keep ``flow/pdn.tcl``.
 
 Every figure below comes from the grade's trial placement (``make GRADE=fast place
