@@ -230,11 +230,14 @@ ci-eco1: eco1-sources
 	$(MAKE) --no-print-directory ECO=eco1 equivalence-synth
 	signoff run signoff/$(TOP)_eco1.toml --early $(ECO1_DIR)/synth/$(TOP).v -j $(THREADS)
 
-# the 1.25 GHz grade: its patched copy through the same sign-off checks, and its own flow
-# through placement with release 1.0's own checks and the early sign-off run
+# the 1.25 GHz grade: its patched copy through the same sign-off checks, the ager's unit
+# bench, and its own flow through placement with release 1.0's own checks and the early
+# sign-off run
 ci-fast:
 	$(MAKE) --no-print-directory GRADE=fast grade-sources
 	signoff run signoff/$(TOP)_fast.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	$(MAKE) --no-print-directory ager-unit
+	$(MAKE) --no-print-directory ager-unit-faults
 	$(MAKE) --no-print-directory GRADE=fast ci-flow
 
 # back end
