@@ -1351,6 +1351,14 @@ repaired with them barred. The plan allows SLVT in at most 10% of the cells,
 against the requirements' 25%, so that leakage keeps the idle ratio far below
 15%. ``make layout-targets GRADE=fast`` holds the routed layout to 10%.
 
+Routing gate. Detailed routing starts only when placed timing at SS is within
+about 5% of the period. The flow repairs timing first after the clock tree,
+because the port budgets follow the tree, so the placement carries no timing
+repair and reads far below that (-138.3 ps with ideal clocks, record Closure
+of the 1.25 GHz grade). The gate is therefore judged at the tree stage and at
+global route, with propagated clocks, where the grade read +21.0 and +17.2 ps
+(record Grade routed with its grid).
+
 RTL change
 ----------
 
