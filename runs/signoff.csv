@@ -43,3 +43,11 @@ pwfr_eco1,setup_slack_ns,0.03019
 pwfr_eco1,synth_cells,89157
 pwfr_eco1,timed_endpoints,97232
 pwfr_eco1,wire_length_um,964146
+pwfr_fast,cell_area_um2,16933.8
+pwfr_fast,core_area_um2,59860.9
+pwfr_fast,die_area_um2,60929.1
+pwfr_fast,hold_slack_ns,0.011351
+pwfr_fast,period_ns,0.799
+pwfr_fast,setup_slack_ns,0.038186
+pwfr_fast,synth_cells,89178
+pwfr_fast,wire_length_um,991647
