@@ -12,14 +12,15 @@ commit.
 Release 1.2
 ===========
 
-Release 1.2 is the 1.25 GHz grade of the block, level ``pwfr_fast``: the
-function of release 1.1 implemented again from synthesis with clk_core at
-799 ps, clk_psn at 1,598 ps and clk_ac at 3,196 ps, in release 1.0's outline,
-pin order and supply pins, so that a chip with its PLL at 1.25 GHz swaps only
-the views (integration notes, section Release 1.2). It is not signed off: the
-sign-off command's run on the grade's layout ends with open items, which are
-listed below. Releases 1.0 and 1.1 stay buildable as they were, and their
-layouts rebuilt with this release's scripts have the same DEF checksums.
+Release 1.2 is commit ``8b5ee3b``, the 1.25 GHz grade of the block, level
+``pwfr_fast``: the function of release 1.1 implemented again from synthesis
+with clk_core at 799 ps, clk_psn at 1,598 ps and clk_ac at 3,196 ps, in
+release 1.0's outline, pin order and supply pins, so that a chip with its PLL
+at 1.25 GHz swaps only the views (integration notes, section Release 1.2: the
+1.25 GHz grade). It is not signed off: the sign-off command's run on a clean
+checkout of the commit ends with open items, which are listed below. Releases
+1.0 and 1.1 stay buildable as they were, and their layouts rebuilt in the same
+checkout have the same DEF checksums, GDS files and figures files.
 
 Changes
 -------
@@ -30,11 +31,16 @@ change                              where
 the ager's expiry pick registered,  ``grade/fast_ager.patch``, applied after ECO 1's
 the taken context left out of the   patches (``make grade-sources GRADE=fast``)
 next pick
+the ager's unit testbench           ``grade/unit/ager_tb.sv``, ``make ager-unit`` and
+                                    ``make ager-unit-faults``
 constraints of mode func at the     ``constraints/pwfr_fast_func.sdc``; mode shift is
 grade's periods                     release 1.0's
 flow of the grade: its own build    ``flow/fast_config.mk``, ``flow/fast_backend.mk``,
 folder, SLVT cells in setup repair  ``SETUP_ONLY_CELLS`` in ``flow/cts_repair.tcl`` and
 only                                the routed repair hook
+grid below M9: M8 at half the       ``flow/fast_pdn.tcl`` (design review, finding G4)
+pitch, own M6 over the completion
+queue, tables and context files
 sign-off configuration of the grade ``signoff/pwfr_fast.toml``, ``grade/fast_design.json``
 own checks of the grade             ``make ... GRADE=fast``; layout-targets holds SLVT to
                                     10%; views-check compares the abstract and pin
@@ -46,11 +52,15 @@ routed repair as a hook             ``tools/routed_repair.tcl``, both releases
 Sign-off of 1.2
 ---------------
 
-The whole sign-off run on the grade's routed layout passed 20 checks, among
-them slack in both modes at SS, TT and FF (setup +36.4 ps, hold +11.7 ps),
-equivalence of both netlists, DRC, LVS and routing, and the own checks
-passed with their spoiled inputs failing (record Closure of the 1.25 GHz
-grade). The open items stand in ``signoff/pending``.
+``make signoff LEVELS=fast`` from a clean checkout of ``8b5ee3b`` rebuilt the
+grade's layout and ran the sign-off command with ``--release``, which ended
+SIGNOFF FAIL. It passed 21 checks, among them slack in both modes at SS, TT
+and FF (setup +38.2 ps, hold +11.4 ps), equivalence of both netlists, DRC,
+LVS, routing and the timing audits. The 8 that failed (bench, coverage,
+mutants, gatesim, power, ir, goals and record) all follow from the workload
+run's miss or from the record's missing row, and stand in ``signoff/pending``.
+The own checks passed with their spoiled inputs failing (record Release 1.2
+sign-off).
 
 Known limitations of 1.2
 ------------------------
@@ -58,10 +68,11 @@ Known limitations of 1.2
 * The workload run of the testbench misses one directed case at 799 ps
   (design review, finding E9), so coverage, mutants, power, the static drop
   and the rate goals are not judged. The run measures 320.40 Gb/s in and out.
-* The grid is release 1.0's, whose static drop at the grade's power is about
-  3.3% by the project's own analysis of the placement. A candidate grid with
-  more metal below M9 reads about 2.2% and is not yet in the grade's flow.
-* SLVT takes 9.71% of the cells, against the plan's 10%.
+* The static drop of the grade's grid is an estimate of the project's own
+  analysis, about 1.95% against the 3% limit (record Grade routed with its
+  grid).
+* After a restart or stop of the picked context in the pick's own cycle, the
+  ager presents no expiry for one cycle (specification, section Release 1.2).
 * The limitations of releases 1.0 and 1.1 apply to the grade as well.
 
 Release 1.1

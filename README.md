@@ -7,8 +7,8 @@ side, west) with the Ethernet pseudowire control word. Packets from the packet p
 are checked, reordered within a window of eight and joined into frames for the traffic
 manager. The block is one flat level, `pwfr`, in ASAP7 at 1.0625 GHz with 19 SRAM macros
 and a 256-bit core datapath that carries one beat per cycle in each direction. A 1.25 GHz
-grade of the same function (release 1.2, `pwfr_fast`) is routed in the same outline and not
-yet signed off.
+grade of the same function (release 1.2, `pwfr_fast`) is routed in the same outline and is
+not signed off.
 
 ![routed layout of release 1.1: memories in columns on the south and west, TX tables at the north-east, cells around them](doc/layout.png)
 
@@ -23,7 +23,7 @@ Each release is named by its commit; a tag, where a clone has one, marks the sam
 |---|---|---|
 | 1.0 | `51a1680` (tag `v1.0`) | the first release |
 | 1.1 | `6d22ef2` | ECO 1: after a `div_sync` move in traffic the buffer slots realign, so PSN ingress keeps 272 Gb/s; a functional ECO on the routed 1.0 layout, with the same pins, abstract and clock tree |
-| 1.2 | not released | the 1.25 GHz grade (`GRADE=fast`): release 1.1's function implemented again at 799 ps in release 1.0's outline, pins and supply pins; routed, not signed off |
+| 1.2 | `8b5ee3b` | the 1.25 GHz grade (`GRADE=fast`): release 1.1's function implemented again at 799 ps in release 1.0's outline, pins and supply pins, with its own grid below M9; not signed off |
 
 Release 1.0 stays buildable as it was: `make route` builds it, and `make route ECO=eco1`
 builds the ECO on its routed database from the patches in `eco/` (release notes, section
@@ -72,29 +72,32 @@ column names the check that gave each figure.
 ## Targets and results of the 1.25 GHz grade
 
 The grade (release 1.2) has its own targets in `signoff/pwfr_fast.limits.toml`. Its figures
-are from the run of record Closure of the 1.25 GHz grade
-([runs/fast-closure.rst](runs/fast-closure.rst)) on the layout that `make route GRADE=fast`
-builds; the trial of release 1.1's RTL at the grade's clocks is in
-[runs/fast-trial.rst](runs/fast-trial.rst).
+are from the clean-checkout run of record Release 1.2 sign-off
+([runs/release-1.2.rst](runs/release-1.2.rst)) on the layout that `make route GRADE=fast`
+builds with the grade's own grid ([runs/fast-grid-route.rst](runs/fast-grid-route.rst));
+the trial of release 1.1's RTL at the grade's clocks is in
+[runs/fast-trial.rst](runs/fast-trial.rst). The grade's layout picture is
+[runs/fast-layout.png](runs/fast-layout.png), drawn by `make build/fast/route/layout.png GRADE=fast`.
 
 | target | requirement of the grade | release 1.2 | from |
 |---|---|---|---|
 | clocks | clk_core 799 ps, clk_psn 1,598 ps, clk_ac 3,196 ps | met at SS, TT, FF | sign-off slack |
 | PSN ingress and egress rate | at least 320 Gb/s | 320.40 Gb/s both ways, 0 beats refused across the twelve phase moves; not judged, since the run misses one directed case | bench `+test=workload` |
 | first-beat latency | at most 26 core cycles | 24 cycles | bench `+test=latency` |
-| setup, hold, both modes | no negative slack at SS, TT, FF | +36.4 ps setup, +11.7 ps hold worst | sign-off slack |
+| setup, hold, both modes | no negative slack at SS, TT, FF | +38.2 ps setup, +11.4 ps hold worst | sign-off slack |
 | slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical |
-| insertion delay, skew | 350 and 420 ps, 80 ps | 332.7, 328.5, 327.0 ps; spreads 45.7, 28.1, 27.6 ps; crossings 33.9, 33.0 ps (SS) | `make clock-tree GRADE=fast` |
-| SLVT share | at most 10% (plan; requirements 25%) | 9.71% (11,144 of 114,794) | `make layout-targets GRADE=fast` |
-| utilization, outline, die | 54%, release 1.0's outline, die at most 61,400 um2 | 54.41%, core 218.862 x 273.510 um, die 60,929 um2 | `make layout-targets`, sign-off goals |
+| insertion delay, skew | 350 and 420 ps, 80 ps | 330.8, 322.7, 327.9 ps; spreads 45.7, 25.0, 36.9 ps; crossings 34.9, 39.5 ps (SS) | `make clock-tree GRADE=fast` |
+| SLVT share | at most 10% (plan; requirements 25%) | 8.18% (9,453 of 115,578) | `make layout-targets GRADE=fast` |
+| utilization, outline, die | 54%, release 1.0's outline, die at most 61,400 um2 | 54.63%, core 218.862 x 273.510 um, die 60,929 um2 | `make layout-targets`, sign-off goals |
 | abstract, pins, pin order | equal to release 1.0's | equal | `make views-check GRADE=fast` |
-| idle power | at most 15% of full load | 1.3% (0.933 of 71.146 mW) | `make idle-power GRADE=fast` |
-| static IR drop | 3% per rail at 4.71 and 1.77 mW per macro | not judged by sign-off; own analysis of the placement, calibrated on release 1.0: about 3.3% with the release grid that the routed grade has, about 2.2% with the candidate grid ([runs/fast-grid.rst](runs/fast-grid.rst)) | sign-off ir, not run |
+| idle power | at most 15% of full load | 1.3% (0.923 of 71.555 mW) | `make idle-power GRADE=fast` |
+| static IR drop | 3% per rail at 4.71 and 1.77 mW per macro | not judged by sign-off; own analysis of the routed layout, scaled group by group on release 1.0's sign-off: about 1.95% (3.29% with release 1.0's grid; [runs/fast-grid-route.rst](runs/fast-grid-route.rst)) | sign-off ir, not run; own analysis |
 | DRC, LVS, routing | clean | clean; 0 router violations | sign-off drc, lvs, routing |
 | equivalence | netlists equal to the grade's RTL | proved | sign-off equiv, rtl |
 | gate-level simulation | every run on both netlists | 22 of 24; the workload run misses on both as on the RTL | sign-off gatesim |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | not judged while the workload run fails | sign-off coverage, mutants |
 | scan, four-state | 16 chains within 5%; no unknown control output | 1,411 to 1,412 flops, shift passes; 0 errors | `make scan-sim`, `make xcheck` |
+| ager unit testbench | no stale expiry, lowest first, bounded wait | 15 of 15 cases on the grade's ager and on the released one; 3 spoiled copies fail | `make ager-unit` |
 
 ## Status
 
@@ -131,25 +134,38 @@ testbench below stand on the pending list. Still open:
   `-through` or `-to`, and there is none at TT; ahb_resets notes 15 to 17 and reorder note
   11 depend on this design's timing.
 
-Release 1.2, the 1.25 GHz grade, is routed and not signed off. On its layout the sign-off
-command's run ends with open items only, listed in `signoff/pending`
-(20 checks passed, setup +36.4 ps and hold +11.7 ps;
-[runs/fast-closure.rst](runs/fast-closure.rst)):
+Release 1.2, the 1.25 GHz grade (commit `8b5ee3b`), is not signed off. `make signoff
+LEVELS=fast` from a clean checkout of that commit rebuilt the grade's layout, the same DEF
+as the working build's, and ran the sign-off command with `--release`, which ended
+SIGNOFF FAIL with 21 checks passed (slack in both modes at every corner, setup +38.2 ps and
+hold +11.4 ps, equivalence, DRC, LVS, routing and the timing audits among them) and 8 failed
+(bench, coverage, mutants, gatesim, power, ir, goals, record). Each of the 8 is listed in
+`signoff/pending`, which `--release` does not accept, and every own check passed with its
+spoiled inputs failing. Releases 1.0 and 1.1 were rebuilt in the same
+checkout to the same DEF checksums, GDS files and figures files as before
+([runs/release-1.2.rst](runs/release-1.2.rst)). Still open for the grade:
 
 - The locked testbench's workload run misses one directed case at 0.799 ns: a one-cycle
   `psn_rx` gap splits a cell and refuses one PSN beat in the move case, where its baseline's
   gap falls between frames (E9, open in both releases and not part of the grade; record
   [runs/fast-bench-move.rst](runs/fast-bench-move.rst)). Because of that run, coverage,
-  mutants, power and IR drop are not judged, and the rate goals get no figure.
-- The routed grade keeps release 1.0's grid, whose static drop at the grade's power is
-  about 3.3% by the project's own analysis. A candidate grid with more metal below M9
-  (finding G4) reads about 2.2% on the placement and is not yet in the grade's flow
-  ([runs/fast-grid.rst](runs/fast-grid.rst)).
-- SLVT takes 9.71% of the cells, within the plan's 10% but close to it.
+  mutants, the workload's gate-level runs, power and IR drop are not judged, the rate goals
+  get no figure, and the grade's record holds only the figures of size, placement, routing
+  and slack.
+- The static drop of the grade's grid is an estimate: about 1.95% by the project's own
+  analysis of the routed layout, scaled group by group on release 1.0's sign-off
+  ([runs/fast-grid-route.rst](runs/fast-grid-route.rst)).
+- Reviewed departures from the plan (design review, K1 to K6): global route left 21 GCells
+  one track over on M6 before a detailed route that ended clean; the context loop has no
+  clock branch of its own, and its 520 clock pins lie within 21.0 ps; after a restart or
+  stop in the pick's own cycle the ager presents no expiry for one cycle, where release 1.1
+  presents the next one.
 
 Closed for the grade: the trial at 799 ps and its path classes
-([runs/fast-trial.rst](runs/fast-trial.rst)), the registered ager pick, timing in both modes
-at every corner, the grade's views with release 1.0's abstract and pin order, its own checks,
+([runs/fast-trial.rst](runs/fast-trial.rst)), the registered ager pick and its unit
+testbench, timing in both modes at every corner, the grade's grid below M9 (G4; its drop is
+an estimate, above), the grade's
+views with release 1.0's abstract and pin order, its own checks,
 J1 (the routed repair as a hook in tools/, releases 1.0 and 1.1 rebuilt to the same DEF) and
 J2 (documents brought up to date), and CI at all three levels.
 
