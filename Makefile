@@ -53,6 +53,10 @@ endif
 ORFS_DIR := $(FLOW_DIR)/orfs
 ECO1_DIR := $(BUILD)/eco1
 ECO1_SRC := $(ECO1_DIR)/src
+ECO2_DIR := $(BUILD)/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+# the patched copy of the chosen ECO level
+ECO_SRC := $(if $(ECO),$(BUILD)/$(ECO)/src)
 SYNTH_DIR := $(OUT)/synth
 RESULTS := $(ORFS_DIR)/results/asap7/$(TOP)/$(FLOW_VARIANT)
 PLACE_DIR := $(STAGE_DIR)/place
@@ -128,7 +132,7 @@ squote := '
 stamp = mkdir -p $(@D); { sha256sum $(1) | sed 's/ .*//'; echo '$(subst $(squote),$(squote)\$(squote)$(squote),$(2))'; } > $@.new; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "changed: $(@F)"; fi
 
-$(STAMPS)/synth.stamp: FORCE $(if $(ECO),$(ECO1_SRC)/patched) $(if $(GRADE),$(OUT)/src/patched)
+$(STAMPS)/synth.stamp: FORCE $(if $(ECO),$(ECO_SRC)/patched) $(if $(GRADE),$(OUT)/src/patched)
 	@$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FILES),$(SYNTH_SETTINGS) $(RTL_FILES))
 
 # a grade's own settings and hooks count for every stage of its flow, its back-end settings
@@ -439,6 +443,25 @@ $(ECO1_SRC)/patched: $(ECO1_DIR)/stamps/sources.stamp
 .PHONY: eco1-sources
 eco1-sources: $(ECO1_SRC)/patched
 
+# release 1.3: ECO 2
+# ECO 2's patches follow ECO 1's on a copy of rtl/ and tb/ under build/eco2/src, so that
+# release 1.1's testbench with ECO 2's additions judges it.
+ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco2_*.patch))
+
+$(ECO2_DIR)/stamps/sources.stamp: FORCE
+	@$(call stamp,$(ECO1_ORIGINALS) $(ECO2_PATCHES),$(ECO2_PATCHES))
+
+$(ECO2_SRC)/patched: $(ECO2_DIR)/stamps/sources.stamp
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp -r rtl tb $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do \
+		patch -d $(ECO2_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cd $(ECO2_SRC) && find rtl tb -type f | sort | xargs sha256sum > patched
+
+.PHONY: eco2-sources
+eco2-sources: $(ECO2_SRC)/patched
+
 # ECO stage
 # The registers whose next state the patch changes. Their cones in the synthesized
 # patched RTL replace the old ones in the routed release 1.0 database.
@@ -466,7 +489,7 @@ endif
 # The grade's RTL changes stand as patches in grade/, applied after ECO 1's patches to a
 # copy of rtl/ and tb/ under build/GRADE/src, so that the testbench of release 1.1 judges it.
 ifneq ($(GRADE),)
-GRADE_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard grade/$(GRADE)_*.patch))
+GRADE_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard grade/$(GRADE)_*.patch))
 
 $(STAMPS)/sources.stamp: FORCE
 	@$(call stamp,$(ECO1_ORIGINALS) $(GRADE_PATCHES),$(GRADE_PATCHES))

@@ -96,3 +96,7 @@ output_ns = [0.0, 0.240]
 [[goal]]                       # PSN beats refused across the phase moves of the workload, as release 1.1
 figure = "bench_psn_rx_refused_across_moves"
 max = 0
+
+[[goal]]                       # PSN beats refused after the workload's gap cases (release 1.3, ECO 2)
+figure = "bench_psn_rx_refused_after_gaps"
+max = 0
