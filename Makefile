@@ -468,17 +468,38 @@ eco2-sources: $(ECO2_SRC)/patched
 ECO1_REGISTERS := u_buffer_manager.slot[0] u_buffer_manager.slot[1]
 
 ifneq ($(ECO),)
+ifeq ($(ECO),eco1)
+ECO_BASE := base
+ECO_QUERY := $(OUT)/cone.tcl
+
 $(OUT)/cone.tcl: $(SYNTH_DIR)/$(TOP).v scripts/eco_cone.py
 	$(PYTHON) scripts/eco_cone.py $< --registers $(foreach register,$(ECO1_REGISTERS),'$(register)') --out $@
+else
+# ECO 2 starts from release 1.1's routed layout. The next-pair select is found in its netlist
+# by its function over the registers below, and rebuilt from the reader's ownership net.
+ECO_BASE := eco1
+ECO_QUERY := $(OUT)/select.tcl
+ECO2_REGISTERS := head_first=u_buffer_manager.u_writer.head_first cur_pair=u_buffer_manager.u_writer.cur_cell[8] \
+	slot_pair=u_buffer_manager.slot[1] \
+	$(foreach pair,0 1,$(foreach bit,0 1 2,count$(pair)_$(bit)=u_buffer_manager.g_pair[$(pair)].g_used.u_cache.count[$(bit)]) \
+		list_empty$(pair)=u_buffer_manager.g_pair[$(pair)].g_used.u_cache.list_empty)
 
-$(STAMPS)/eco_edit.stamp: FORCE $(OUT)/cone.tcl $(ORFS_DIR)/results/asap7/$(TOP)/base/6_final.odb
-	@$(call stamp,$(ORFS_DIR)/results/asap7/$(TOP)/base/6_final.odb $(OUT)/cone.tcl flow/$(ECO)_edit.tcl flow/backend.mk flow/config.mk,$(BACKEND_TOOL_SETTINGS))
+$(OUT)/select.tcl: $(ORFS_DIR)/results/asap7/$(TOP)/$(ECO_BASE)/6_final.odb scripts/eco_select.py scripts/eco_cone.py
+	$(PYTHON) scripts/eco_select.py $(ORFS_DIR)/results/asap7/$(TOP)/$(ECO_BASE)/6_final.v --liberty $(SLOW_LIBS) \
+		--register $(foreach register,$(ECO2_REGISTERS),'$(register)') --out $@
+endif
+
+$(STAMPS)/eco_edit.stamp: FORCE $(ECO_QUERY) $(ORFS_DIR)/results/asap7/$(TOP)/$(ECO_BASE)/6_final.odb
+	@$(call stamp,$(ORFS_DIR)/results/asap7/$(TOP)/$(ECO_BASE)/6_final.odb $(ECO_QUERY) flow/$(ECO)_edit.tcl flow/backend.mk flow/config.mk,$(BACKEND_TOOL_SETTINGS))
 
 # the released layout, if it is missing, is built first at its own level
 # It is not remade from here when it exists: the thread count is part of its stages'
 # settings, so a call with other THREADS would rebuild it.
 $(ORFS_DIR)/results/asap7/$(TOP)/base/6_final.odb:
 	$(MAKE) --no-print-directory ECO= route
+
+$(ORFS_DIR)/results/asap7/$(TOP)/eco1/6_final.odb:
+	$(MAKE) --no-print-directory ECO=eco1 route
 
 $(STAMPS)/eco_finish.stamp: FORCE
 	@$(call stamp,flow/$(ECO)_finish.tcl flow/layer_rc.tcl tools/routed_repair.tcl flow/backend.mk $(SDC_FUNC) $(SDC_SHIFT),$(BACKEND_TOOL_SETTINGS))
