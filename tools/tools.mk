@@ -153,7 +153,7 @@ else
 # ECO stages on the routed release 1.0 database, in the flow variant of the ECO
 # The edit, placement and routing run in one session, because the router's incremental
 # update follows the edits it has seen; each step still leaves its database.
-BASE_RESULTS := $(ORFS_DIR)/results/asap7/$(TOP)/base
+BASE_RESULTS := $(ORFS_DIR)/results/asap7/$(TOP)/$(ECO_BASE)
 ECO_ORFS = $(ORFS_BACKEND) FLOW_VARIANT=$(ECO)
 eco_step = mkdir -p $(ORFS_LOG); $(ECO_ORFS) $(1) > $(ORFS_LOG)/$(ECO)_$(2).log 2>&1 || { tail -40 $(ORFS_LOG)/$(ECO)_$(2).log; exit 1; }
 
@@ -161,7 +161,7 @@ $(RESULTS)/7_4_route.odb: $(STAMPS)/eco_edit.stamp
 	mkdir -p $(RESULTS)
 	cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/7_0_start.odb
 	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/7_0_start.sdc
-	$(call eco_step,run RUN_SCRIPT=$(CURDIR)/flow/$(ECO)_edit.tcl RUN_LOG_NAME_STEM=7_edit ECO_CONE=$(abspath $(OUT)/cone.tcl),edit)
+	$(call eco_step,run RUN_SCRIPT=$(CURDIR)/flow/$(ECO)_edit.tcl RUN_LOG_NAME_STEM=7_edit $(if $(filter eco1,$(ECO)),ECO_CONE,ECO_SELECT)=$(abspath $(ECO_QUERY)),edit)
 
 # the finish writes the filled database under the name that the flow's final stage takes
 $(RESULTS)/5_route.odb: $(RESULTS)/7_4_route.odb $(STAMPS)/eco_finish.stamp
