@@ -1,0 +1,290 @@
+--- a/tb/pwfr_tb.sv
++++ b/tb/pwfr_tb.sv
+@@ -321,6 +321,7 @@
+     int ea_seg [0:MAX_EXP-1];
+     int ea_nseg [0:MAX_EXP-1];
+     bit ea_done [0:MAX_EXP-1];
++    bit ea_port_cut [0:MAX_EXP-1];
+     int ea_next [0:MAX_EXP-1];
+     int ea_head [0:1023];
+     int ea_tail [0:1023];
+@@ -352,6 +353,7 @@
+             ep_flags[i] = 0;
+             ea_flags[i] = 0;
+             ea_done[i] = 0;
++            ea_port_cut[i] = 0;
+             ea_next[i] = -1;
+         end
+         for (int i = 0; i < 1024; i++) begin
+@@ -385,6 +387,16 @@
+     // clk_ac phase of the clk_core edge after which rst_core_n last rose
+     int core_release_phase = 0;
+ 
++    // divider phase and slot counter as the bench derives them
++    // The phase loads 1 at the edge after a div_sync sample and counts otherwise. The slot
++    // takes the phase of the previous cycle while the core is in reset, which leaves it one
++    // less than the phase at the release, and then counts on every cycle. The hold after a
++    // move is not modelled, so the slot is known up to the first hold after a move.
++    logic [1:0] model_phase = 2'd0;
++    logic [1:0] model_slot = 2'd0;
++    bit model_sync = 0;
++    longint core_low_edge = -1;
++
+     // moves in the workload
+     localparam int MOVE_WINDOW = 256;
+     localparam int MOVE_SETTLE = 96;
+@@ -397,7 +409,7 @@
+     int refused_total = 0;
+ 
+     // directed moves, in rounds of their own after the measured moves
+-    localparam int DIRECTED_ROUNDS = 9;
++    localparam int DIRECTED_ROUNDS = 15;
+     localparam int DIRECTED_CASES = 28;
+     localparam int DIRECTED_COUNT = 2 * MOVE_SETTLE + MOVE_WINDOW / 2;
+     localparam int IDLE_DRY = 32;
+@@ -407,10 +419,21 @@
+     int directed_measured = 0;
+ 
+     // gap cases and their baselines
+-    localparam int GAP_CASES = 8;
++    localparam int GAP_CASES = 22;
+     int gap_measured = 0;
+     int refused_after_gaps = 0;
+ 
++    // gaps placed against the slot
++    // A PSN beat missing at clk_psn edge g holds back the odd half of the cell before it, which
++    // would have reached the buffer writer at core edge g + WRITER_LATENCY at full rate.
++    localparam int WRITER_LATENCY = 6;
++    int psn_gap_mask = 0;
++    bit gap_hole = 0;
++    longint gap_holes [$];
++    int gap_windows = 0;
++    real gap_worst_ac_gbps = 0.0;
++    string gap_worst_after = "";
++
+     bit rate_on = 0;
+     int rate_skip = 0;
+     longint rate_offered = 0;
+@@ -500,11 +523,18 @@
+     function automatic void mark_ac_cut(input int idx);
+         int e;
+         e = fld(cmd_mem[idx], 125, 16);
+-        if (e != NO_FRAME) ea_flags[e] = ea_flags[e] | F_CUT;
++        if (e != NO_FRAME) begin
++            ea_flags[e] = ea_flags[e] | F_CUT;
++            ea_port_cut[e] = 1;
++        end
+     endfunction
+ 
+     task automatic psn_rx_edge();
+         if (refuse_on && psn_rx_valid && !s_psn_rx_ready) refuse_count++;
++        if (gap_hole) begin
++            gap_holes.push_back(edge_n);
++            gap_hole = 0;
++        end
+         if (psn_rx_valid && s_psn_rx_ready) begin
+             psn_rx_beats_total++;
+             last_activity_edge = edge_n;
+@@ -582,6 +612,16 @@
+             psn_rx_valid = 1'b0;
+             return;
+         end
++        if (psn_gap_mask != 0) begin
++            bit hole;
++            hole = psn_gap_mask[0];
++            psn_gap_mask = psn_gap_mask >> 1;
++            if (hole) begin
++                gap_hole = 1;
++                psn_rx_valid = 1'b0;
++                return;
++            end
++        end
+         if (psn_cur < 0 && psn_q.size() > 0) begin
+             psn_cur = psn_q.pop_front();
+             psn_beat = 0;
+@@ -924,8 +964,12 @@
+         int limit;
+         if (ea_pw[e] != at_pw) return 1'b0;
+         if (prefix) begin
+-            if (!err || at_n > ea_len[e]) return 1'b0;
+-            limit = at_n;
++            // a frame cut by a PSN port reset may end with an error beat of 32 undefined bytes,
++            // after whole core beats of the PSN frame less its 8-byte header
++            if (!err) return 1'b0;
++            if (ea_port_cut[e] && at_n >= 32 && at_n - 32 < ea_len[e] && (at_n - 24) % 32 == 0) limit = at_n - 32;
++            else if (at_n > ea_len[e]) return 1'b0;
++            else limit = at_n;
+         end else begin
+             if (at_n != ea_len[e] || err != (ea_err[e] != 0)) return 1'b0;
+             limit = at_n;
+@@ -1118,6 +1162,13 @@
+                 if (first_ref < 0) first_ref = edge_n + 4;
+             end
+             psn_next = divided_edge(edge_n + 1, 2, psn_last);
++
++            // the reset synchronizer releases the slot well within 64 cycles
++            if (!rst_core_n) core_low_edge = edge_n;
++            if (core_low_edge < 0 || edge_n < core_low_edge + 64) model_slot = model_phase;
++            else model_slot = model_slot + 2'd1;
++            model_phase = model_sync ? 2'd1 : model_phase + 2'd1;
++            model_sync = div_sync;
+             -> tick;
+ 
+             // outputs of the divided domains change only after their own edges
+@@ -1381,7 +1432,10 @@
+ 
+     task automatic mark_all_pending_optional();
+         for (int e = ep_ptr; e < ep_n; e++) ep_flags[e] = ep_flags[e] | F_OPT;
+-        for (int e = 0; e < ea_n; e++) ea_flags[e] = ea_flags[e] | F_OPT | F_CUT;
++        for (int e = 0; e < ea_n; e++) begin
++            ea_flags[e] = ea_flags[e] | F_OPT | F_CUT;
++            ea_port_cut[e] = 1;
++        end
+         for (int i = 0; i < 1024; i++) begin
+             seq_off[i] = 0;
+             relearn_pending[i] = 0;
+@@ -1790,6 +1844,100 @@
+         repeat (2 * MOVE_SETTLE) @(tick);
+     endtask
+ 
++    function automatic int slot_at(input longint e);
++        return int'((longint'(model_slot) + e - edge_n) & 3);
++    endfunction
++
++    function automatic string slot_name(input int slot);
++        return $sformatf("slot %0d (writer in pair %0d, %s cycle)", slot, slot >> 1, (slot & 1) ? "second" : "first");
++    endfunction
++
++    // Edges without a beat inside a packet, bit k of pattern for the k-th clk_psn edge from the
++    // gap. In step an odd half meets the writer on a slot's second cycle, so position picks
++    // slot 1 or 3. With shift set, a single div_sync sample one core edge after a clk_psn edge
++    // moves the phase by shift, and the gap takes the first clk_psn edge of the new phase. The
++    // writer has run dry for no cycle since the move, so the slot counter has not held and
++    // the odd half meets the writer on a slot's first cycle, at a slot that the move decides.
++    // Every beat refused from the set-up to DIRECTED_COUNT core edges after the last hole
++    // counts after the gaps.
++    task automatic gap_slot_case(input int pattern, input int position, input int shift);
++        int span;
++        int refused;
++        int holes;
++        longint start;
++        longint rx_beats;
++        longint ac_beats;
++        real window_ns;
++        real rx_gbps;
++        real ac_gbps;
++        string name;
++    
++        span = $clog2(pattern + 1);
++        holes = $countones(pattern);
++        refuse_count = 0;
++        refuse_on = 1;
++        gap_holes.delete();
++        forever begin
++            @(tick);
++            if (psn_e && psn_rx_valid && psn_cur >= 0 && psn_beat >= 1 && psn_nbeats - psn_beat >= span + 3) begin
++                if (shift == 0 && slot_at(edge_n + 2 + WRITER_LATENCY) == position) break;
++                if (shift != 0 && (model_phase + 1) % 4 == (4 - shift) % 4) break;
++            end
++            if (psn_q.size() == 0) begin
++                fail("PSN traffic ran out before a gap case");
++                refuse_on = 0;
++                return;
++            end
++        end
++        if (shift != 0) begin
++            send_div_sync(1);
++            @(tick);
++        end
++        psn_gap_mask = pattern;
++        start = edge_n;
++        rx_beats = psn_rx_beats_total;
++        ac_beats = ac_tx_beats_total;
++        while (gap_holes.size() < holes && edge_n < start + 4 * span + 8) @(tick);
++        repeat (DIRECTED_COUNT) @(tick);
++        refuse_on = 0;
++        refused = refuse_count;
++        window_ns = (edge_n - start) * period;
++        rx_gbps = 512.0 * (psn_rx_beats_total - rx_beats) / window_ns;
++        ac_gbps = 1024.0 * (ac_tx_beats_total - ac_beats) / window_ns;
++
++        if (pattern == 5) name = "one clk_psn edge without a beat, one beat and one more edge without";
++        else if (span == 1) name = "one clk_psn edge without a beat";
++        else name = $sformatf("%0d clk_psn edges without a beat", span);
++        // the move as the specification counts it: loaded phase less the phase it replaces
++        if (shift != 0) name = {name, $sformatf(" after a move by %0d", shift)};
++        else name = {name, " in step"};
++        if (gap_holes.size() != holes) begin
++            fail($sformatf("gap case, %s: %0d of %0d planned edges without a beat", name, gap_holes.size(), holes));
++        end else begin
++            for (int i = 0; i < holes; i++) begin
++                longint hole;
++                hole = gap_holes[i];
++                if (i > 0 && hole == gap_holes[i - 1] + 2) continue;
++                $display("gap case, %s: no beat at core edge %0d (clk_ac phase %0d), reached the writer at %s, odd half",
++                         name, hole, ac_phase(hole), slot_name(slot_at(hole + WRITER_LATENCY)));
++            end
++        end
++        $display("gap case, %s: %0d PSN beats refused, %0.2f Gb/s in, %0.2f Gb/s out on ac_tx over %0.1f ns",
++                 name, refused, rx_gbps, ac_gbps, window_ns);
++        if (gap_windows == 0 || ac_gbps < gap_worst_ac_gbps) begin
++            gap_worst_ac_gbps = ac_gbps;
++            gap_worst_after = name;
++        end
++        gap_windows++;
++        gap_measured++;
++        refused_after_gaps += refused;
++        if (shift == 0 && slot_at(gap_holes[0] + WRITER_LATENCY) != position)
++            fail($sformatf("gap case, %s: planned for slot %0d", name, position));
++        if (refused != 0) fail($sformatf("%0d PSN beats refused after a gap case, %s", refused, name));
++        if (psn_q.size() == 0) fail("PSN traffic ran out during a gap case");
++        repeat (2 * MOVE_SETTLE) @(tick);
++    endtask
++
+     // two single-sample odd moves three core cycles apart, left in place for the next reset
+     task automatic move_pair(input int shift);
+         int refused;
+@@ -1828,7 +1976,32 @@
+             5: for (int lead = 1; lead <= 3; lead++) directed_case(1, 1, lead);
+             6: for (int lead = -3; lead <= -1; lead++) directed_case(1, 1, lead);
+             7: for (int lead = 1; lead <= 3; lead++) directed_case(1, 3, lead);
+-            default: for (int lead = -3; lead <= -1; lead++) directed_case(1, 3, lead);
++            8: for (int lead = -3; lead <= -1; lead++) directed_case(1, 3, lead);
++
++            // gaps against the slot; a case after a move ends its round, since the
++            // slot's hold after it is not modelled
++            9: begin
++                gap_slot_case(1, 1, 0);
++                gap_slot_case(1, 3, 0);
++                gap_slot_case(1, 0, 1);
++            end
++            10: begin
++                gap_slot_case(3, 1, 0);
++                gap_slot_case(3, 3, 0);
++                gap_slot_case(1, 0, 3);
++            end
++            11: begin
++                gap_slot_case(7, 1, 0);
++                gap_slot_case(7, 3, 0);
++                gap_slot_case(3, 0, 1);
++            end
++            12: begin
++                gap_slot_case(5, 1, 0);
++                gap_slot_case(5, 3, 0);
++                gap_slot_case(3, 0, 3);
++            end
++            13: gap_slot_case(7, 0, 1);
++            default: gap_slot_case(7, 0, 3);
+         endcase
+     endtask
+ 
+@@ -1847,6 +2020,9 @@
+         // beats refused in the gap cases count here only beyond their baselines
+         $display("FIGURE psn_rx_refused_across_moves %0d", refused_total);
+         $display("FIGURE psn_rx_refused_after_gaps %0d", refused_after_gaps);
++        if (gap_windows > 0)
++            $display("gap windows: %0d, worst ac_tx rate %0.2f Gb/s, after %s", gap_windows, gap_worst_ac_gbps,
++                     gap_worst_after);
+         if (worst_rx_gbps < 272.0)
+             fail($sformatf("PSN ingress %0.2f Gb/s, under 272, in the steady window %s", worst_rx_gbps, worst_rx_after));
+         if (worst_tx_gbps < 272.0)
