@@ -126,3 +126,44 @@ ager-unit-faults:
 		grep -E "^CASE .*: FAIL" $$dir/run.log | sed 's/^/  /'; \
 		grep -m1 "^ERROR" $$dir/run.log | sed 's/^/  first /'; \
 	done
+
+# system bench of the ECO 2 copy on a chosen RTL folder and clk_core period
+# ECO2_BENCH_RTL=$(ECO1_SRC)/rtl runs the same bench on release 1.1's writer.
+ECO2_BENCH_RTL ?= $(ECO2_SRC)/rtl
+ECO2_BENCH_PERIOD ?= 0.941
+ECO2_BENCH_TESTS ?= workload resets
+ECO2_BENCH_DIR = $(BUILD)/bench/$(subst /,_,$(patsubst $(BUILD)/%,%,$(ECO2_BENCH_RTL)))-$(ECO2_BENCH_PERIOD)
+ECO2_BENCH_MODELS = $(abspath $(wildcard $(SIM_DIR)/cells/*.v) $(wildcard $(ECO2_SRC)/tb/sram/*.v))
+POPPY_BENCH = $(POPPY) sim --seed $(SIM_SEED) -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) \
+	--build-threads $(SIM_THREADS) --top pwfr_tb
+
+.PHONY: eco2-bench eco2-bench-faults
+eco2-bench: $(ECO2_SRC)/patched $(SIM_DIR)/cells/stamp
+	@failed=""; \
+	for test in $(ECO2_BENCH_TESTS); do \
+		dir=$(ECO2_BENCH_DIR)/$$test; mkdir -p $$dir; \
+		start=$$(date +%s); \
+		$(POPPY_BENCH) $(ECO2_BENCH_MODELS) $(abspath $(wildcard $(ECO2_BENCH_RTL)/*.v) $(ECO2_SRC)/tb/pwfr_tb.sv) \
+			+test=$$test +period_ns=$(ECO2_BENCH_PERIOD) > $$dir/run.log 2>&1; \
+		echo "$$test at $(ECO2_BENCH_PERIOD) ns on $(ECO2_BENCH_RTL), $$(( $$(date +%s) - start )) s: $$(grep -E '^BENCH' $$dir/run.log)"; \
+		grep -E "^(ERROR|gap case|gap windows|FIGURE psn_rx_refused)" $$dir/run.log | sed 's/^/  /'; \
+		grep -q "^BENCH PASS" $$dir/run.log || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco2-bench failed:$$failed, see $(ECO2_BENCH_DIR)"; exit 1; fi
+
+# each spoiled copy of the patched bench must fail the resets run
+ECO2_BENCH_FAULTS := $(sort $(wildcard eco/faults/eco2_tb_*.patch))
+
+eco2-bench-faults: $(ECO2_SRC)/patched $(SIM_DIR)/cells/stamp
+	@test -n "$(ECO2_BENCH_FAULTS)" || { echo "no fault patches in eco/faults"; exit 1; }
+	@for patch in $(ECO2_BENCH_FAULTS); do \
+		name=$$(basename $$patch .patch); dir=$(BUILD)/bench/fault-$$name; \
+		head -1 $$patch | grep -q "deliberate test bug" || { echo "$$patch does not begin with deliberate test bug"; exit 1; }; \
+		rm -rf $$dir && mkdir -p $$dir/tb && cp $(ECO2_SRC)/tb/pwfr_tb.sv $$dir/tb/; \
+		patch -d $$dir -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+		$(POPPY_BENCH) $(ECO2_BENCH_MODELS) $(abspath $(wildcard $(ECO2_SRC)/rtl/*.v) $$dir/tb/pwfr_tb.sv) \
+			+test=resets +period_ns=$(ECO2_BENCH_PERIOD) > $$dir/run.log 2>&1; \
+		if grep -q "^BENCH PASS" $$dir/run.log; then echo "resets run passed with fault $$name"; exit 1; fi; \
+		if ! grep -q "^BENCH FAIL" $$dir/run.log; then echo "resets run did not finish with fault $$name, see $$dir/run.log"; exit 1; fi; \
+		echo "resets run fails with fault $$name: $$(grep -m1 '^ERROR' $$dir/run.log)"; \
+	done
