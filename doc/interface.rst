@@ -1098,6 +1098,12 @@ A frame in progress when a port reset acts is handled as follows.
   the port opens. A frame that the core starts while the port is closed waits
   the same way.
 
+In release 1.3 a source that leaves out one to three clk_psn beats inside a
+packet in sustained traffic costs no later beat. The PSN receive port was
+measured to refuse none after such a gap, in step and after a ``div_sync``
+move, at 941 and 799 ps. The 32 bytes of the error beat that closes a frame
+cut by a port reset remain undefined.
+
 An AHB access in progress when ``hresetn`` is asserted is lost to the master.
 The core side completes an access that it has started, and the slave starts no
 new access until the handshake has returned to idle. A write so caught may or
