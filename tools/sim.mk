@@ -73,19 +73,48 @@ xcheck-netlist: $(SIM_DIR)/netlist.v
 
 # buffer unit bench of the patched copy on a chosen RTL folder
 # The bench reads the RTL as a library, so BUFFER_RTL=rtl runs the same cases on the release.
-BUFFER_RTL ?= $(ECO1_SRC)/rtl
+# ECO=eco2 takes ECO 2's bench and RTL; any other level keeps ECO 1's, so that release 1.1's
+# listed misses still reproduce.
+BUFFER_LEVEL := $(if $(filter eco2,$(ECO)),eco2,eco1)
+BUFFER_SRC := $(BUILD)/$(BUFFER_LEVEL)/src
+BUFFER_RTL ?= $(BUFFER_SRC)/rtl
 BUFFER_TEST ?= moves
 BUFFER_BANKS ?= 4
-BUFFER_DIR = $(BUILD)/unit/$(BUFFER_TEST)-$(subst /,_,$(patsubst $(BUILD)/%,%,$(BUFFER_RTL)))-b$(BUFFER_BANKS)-s$(SIM_SEED)
+BUFFER_DIR = $(BUILD)/unit/$(if $(filter eco2,$(BUFFER_LEVEL)),eco2-bench-)$(BUFFER_TEST)-$(subst /,_,$(patsubst $(BUILD)/%,%,$(BUFFER_RTL)))-b$(BUFFER_BANKS)-s$(SIM_SEED)
+BUFFER_SIM = $(POPPY) sim --seed $(SIM_SEED) --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	+libext+.v --top buffer_tb +seed=$(SIM_SEED)
+BUFFER_LINES := ^(CASE|  miss|slot cases|random moves|port checks|reader slot check|WAIT|PASS|FATAL)
 
-.PHONY: buffer-unit
-buffer-unit: $(ECO1_SRC)/patched
+.PHONY: buffer-unit buffer-unit-faults
+buffer-unit: $(BUFFER_SRC)/patched $(if $(filter $(ECO1_SRC)/%,$(BUFFER_RTL)),$(ECO1_SRC)/patched)
 	mkdir -p $(BUFFER_DIR)
-	cd $(BUFFER_DIR) && $(POPPY) sim --seed $(SIM_SEED) --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
-		-F $(abspath $(ECO1_SRC)/tb/unit/buffer_bench.f) -y $(abspath $(BUFFER_RTL)) +libext+.v --top buffer_tb \
-		-GNUM_BANKS=$(BUFFER_BANKS) +test=$(BUFFER_TEST) +seed=$(SIM_SEED) > run.log 2>&1; \
-	status=$$?; grep -E "^(CASE|  miss|slot cases|random moves|port checks|PASS|FATAL)" run.log; \
+	cd $(BUFFER_DIR) && $(BUFFER_SIM) -F $(abspath $(BUFFER_SRC)/tb/unit/buffer_bench.f) -y $(abspath $(BUFFER_RTL)) -GNUM_BANKS=$(BUFFER_BANKS) +test=$(BUFFER_TEST) > run.log 2>&1; \
+	status=$$?; grep -E "$(BUFFER_LINES)" run.log; \
 	if [ $$status -ne 0 ] || ! grep -q "^PASS$$" run.log; then echo "buffer-unit failed, see $(BUFFER_DIR)/run.log"; exit 1; fi
+
+# each spoiled copy of ECO 2's RTL must fail, and in the check that its case names
+BUFFER_FAULTS := $(sort $(wildcard eco/faults/buffer_*.patch))
+BUFFER_FAULT_reader_back_to_back := ^reader slot check: .* [1-9][0-9]* failed$$
+BUFFER_FAULT_idle_order_reversed := ^WAIT link write: .* [1-9][0-9]* over$$
+
+buffer-unit-faults: $(ECO2_SRC)/patched
+	@test -n "$(BUFFER_FAULTS)" || { echo "no fault patches in eco/faults"; exit 1; }
+	@for patch in $(BUFFER_FAULTS); do \
+		name=$$(basename $$patch .patch); name=$${name#buffer_}; dir=$(BUILD)/unit/buffer-fault-$$name; \
+		head -1 $$patch | grep -q "deliberate test bug" || { echo "$$patch does not begin with deliberate test bug"; exit 1; }; \
+		case $$name in \
+			reader_back_to_back) expect='$(BUFFER_FAULT_reader_back_to_back)';; \
+			idle_order_reversed) expect='$(BUFFER_FAULT_idle_order_reversed)';; \
+			*) echo "no expected failure for fault $$name"; exit 1;; \
+		esac; \
+		rm -rf $$dir && mkdir -p $$dir && cp -r $(ECO2_SRC)/rtl $$dir/; \
+		patch -d $$dir -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+		(cd $$dir && $(BUFFER_SIM) -F $(abspath $(ECO2_SRC)/tb/unit/buffer_bench.f) -y $(CURDIR)/$$dir/rtl -GNUM_BANKS=4 +test=moves > run.log 2>&1); \
+		if grep -q "^PASS$$" $$dir/run.log; then echo "buffer-unit passed with fault $$name"; exit 1; fi; \
+		if ! grep -Eq "$$expect" $$dir/run.log; then echo "buffer-unit did not fail its check with fault $$name, see $$dir/run.log"; exit 1; fi; \
+		echo "buffer-unit fails with fault $$name: $$(grep -E "$$expect" $$dir/run.log)"; \
+		grep -m1 "^FATAL" $$dir/run.log | sed 's/^/  /'; \
+	done
 
 # ager unit bench on the grade's ager and on the release's
 # The release presents an expiry in the cycle that it expires and the grade's registered pick
