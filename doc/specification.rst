@@ -399,8 +399,17 @@ In each four-cycle period a pointer memory has four access cycles, two in the
 writer's slot and two in the reader's slot. The writer writes a cell's pointer
 entry in the cycle in which it writes the cell's last half, which commits the
 cell. The reader reads each cell's entry in the cycle in which it reads the
-cell. The other cycle of the writer's slot is left unused, so that the choice
-of the idle-cycle user never depends on the writer in the same cycle.
+cell, and it never issues in two consecutive cycles. The other users take only
+idle cycles of the reader's slot, so that their choice never depends on the
+writer in the same cycle.
+
+From release 1.3 (ECO 2) a finishing beat that goes to the stash keeps the
+following cell in its pair, and that cell's first half is written beside the
+flush. The flushed cell and the following one then commit in the two cycles
+of one writer slot. Release 1.1 wrote two entries in a slot too, less often,
+when a flush and a direct write each finished a cell in it. A slot held by
+the slot counter lasts three cycles, and a held reader slot can read two
+cells of one pair, one in its first cycle and one in its last.
 
 .. list-table::
    :header-rows: 1
@@ -426,13 +435,48 @@ of the idle-cycle user never depends on the writer in the same cycle.
      - none
      - none
      - 2
+   * - writer after a stashed finishing beat
+     - two entry writes
+     - entry read or none
+     - 1 or 2
+   * - held reader slot (three cycles)
+     - any
+     - up to two entry reads
+     - at least 1
 
-Idle cycles are taken only in the reader's slot. They serve, in this order
-of priority, a link write (joining a held packet), a cache spill, a reclaim
-walker step (one read for each cell of a dropped chain, the cell going into
-the cache) and a cache refill. The plan counted two idle cycles in four,
-one in each slot. The buffer unit testbench measured at most two pointer
-accesses per memory in four cycles in steady cut-through.
+Idle cycles serve, in this order of priority, a link write (joining a held
+packet), a cache spill, a reclaim walker step (one read for each cell of a
+dropped chain, the cell going into the cache) and a cache refill. Threading
+the lists after reset is not one of them, because it owns the memories while
+the ports are closed. The plan counted two idle cycles in four, one in each
+slot. The buffer unit testbench measured at most two pointer accesses per
+memory in four cycles in steady cut-through.
+
+A wait below is the number of cycles in which a user asks for its memory and
+is not served. Each held cycle in the wait adds one cycle.
+
+============== =================================== ====================================
+user           longest wait                        reason
+============== =================================== ====================================
+link write     4 cycles                            every reader slot keeps an idle cycle
+spill          4 cycles                            a full cache stops the reader on that
+                                                   pair, and a link write leaves the other
+                                                   cycle of the slot, since the link port
+                                                   holds one request
+reclaim step   4 cycles, and 4 more for each link  a reader slot is lost only to a user
+               write or spill of its pair in the   above it
+               wait
+refill         4 cycles, and 4 more for each link  as for the reclaim step
+               write, spill or reclaim step of
+               its pair in the wait
+============== =================================== ====================================
+
+The reclaim step and the refill therefore have no fixed bound. While the
+reader streams the cells of one pair and the writer takes none from it, each
+read fills the cache to four and the spill takes the slot's idle cycle. The
+buffer unit testbench of release 1.3 asserts every bound in every cycle
+(``make buffer-unit ECO=eco2``, ``+test=moves`` and ``+test=random``), and
+its longest waits are given in record ECO 2 buffer unit.
 
 Pointer entry
 -------------
