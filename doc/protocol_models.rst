@@ -538,6 +538,19 @@ own (``tb/unit/buffer_bench.f``, with paths relative to the list). The RTL is
 read from a folder given to the simulator as a library (``-y`` and
 ``+libext+.v``), so the same cases run on the released and the patched RTL.
 
+Release 1.3 (ECO 2) takes the cell after a stashed finishing beat from the
+pair that the writer does not own, so that cell stays in the stashed beat's
+pair. The pipeline model does not take this rule and is not changed. Its
+writer finishes every cell inside its own slot and has no stash, and it takes
+the next cell from the other pair's spare, which is already the pair that it
+does not own, so the case that the rule changes cannot arise in it. The case
+is covered by the buffer unit testbench with release 1.3's patches
+(``make buffer-unit ECO=eco2``). In its pause cases (``+test=moves``, four
+banks, seeds 1 to 4) a finishing beat is stashed and the next cell follows it
+in the same pair, and its slot checks count the two entry writes in one writer
+slot and the two reads in a held reader slot in every run (record ECO 2
+buffer unit).
+
 Cases
 ^^^^^
 
