@@ -9,20 +9,9 @@
      int windows = 0;
      bit measuring = 1'b0;
      int measured_list_ops = 0;
-@@ -70,10 +70,6 @@
-                         if (measuring && window_writer[p] + window_reader[p] > measured_max_owner) begin
-                             measured_max_owner = window_writer[p] + window_reader[p];
-                         end
--                        if (window_reader[p] > 1 || window_writer[p] > 2) begin
--                            fail($sformatf("pointer memory %0d: writer %0d, reader %0d accesses in four cycles",
--                                           p, window_writer[p], window_reader[p]));
--                        end
-                     end
-                     window_writer[p] = 0;
-                     window_reader[p] = 0;
-@@ -92,6 +88,166 @@
-         end
-     end
+@@ -47,6 +47,166 @@
+         return n;
+     endfunction
  
 +    // pointer accesses in each slot
 +    // A held slot lasts three cycles, so a reader slot may read two cells of one pair
@@ -49,7 +38,7 @@
 +        return dut.write_own_valid && (dut.write_own_pair == p[0]);
 +    endfunction
 +
-+    always @(posedge clk) begin
++    task automatic check_slots();
 +        for (int p = 0; p < PAIRS; p++) begin
 +            if (rst) begin
 +                reader_in_slot[p] = 1'b0;
@@ -101,7 +90,7 @@
 +                end
 +            end
 +        end
-+    end
++    endtask
 +
 +    // longest wait of each idle-cycle user
 +    // A wait counts the cycles in which a user asks for its pointer memory and is not
@@ -144,7 +133,7 @@
 +        return WAIT_BOUND + wait_held[p][u] + ((u >= 2) ? 4 * wait_taken[p][u] : 0);
 +    endfunction
 +
-+    always @(posedge clk) begin
++    task automatic check_waits();
 +        bit slot_held;
 +        slot_held = (dut.slot == slot_previous);
 +        for (int p = 0; p < PAIRS; p++) begin
@@ -171,8 +160,8 @@
 +                end
 +            end
 +        end
-+        slot_previous <= dut.slot;
-+    end
++        slot_previous = dut.slot;
++    endtask
 +
 +    task automatic report_slots_and_waits();
 +        $display("reader slot check: %0d slots (%0d held, %0d with two reads), %0d writer slots with two pointer writes, %0d failed",
@@ -184,9 +173,29 @@
 +        end
 +    endtask
 +
+     longint port_checks = 0;
+ 
+     always @(posedge clk) begin
+@@ -70,10 +230,6 @@
+                         if (measuring && window_writer[p] + window_reader[p] > measured_max_owner) begin
+                             measured_max_owner = window_writer[p] + window_reader[p];
+                         end
+-                        if (window_reader[p] > 1 || window_writer[p] > 2) begin
+-                            fail($sformatf("pointer memory %0d: writer %0d, reader %0d accesses in four cycles",
+-                                           p, window_writer[p], window_reader[p]));
+-                        end
+                     end
+                     window_writer[p] = 0;
+                     window_reader[p] = 0;
+@@ -90,6 +246,8 @@
+                 windows++;
+             end
+         end
++        check_slots();
++        check_waits();
+     end
+ 
      function automatic int cell_id(input int p, input int row);
-         return p * 256 + row;
-     endfunction
 --- a/tb/unit/buffer_tb.sv
 +++ b/tb/unit/buffer_tb.sv
 @@ -182,8 +182,9 @@
