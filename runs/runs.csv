@@ -46,3 +46,6 @@ eco2-gap-cases,bench-0.941-writer-1.1,,,,,,,,
 eco2-gap-cases,bench-0.941-eco2,,,,,,,,
 eco2-gap-cases,bench-0.799-writer-1.1,,,,,,,,
 eco2-gap-cases,bench-0.799-eco2,,,,,,,,
+eco2-buffer-unit,unit-moves-eco2,,,,,,,,
+eco2-buffer-unit,unit-random-eco2,,,,,,,,
+eco2-buffer-unit,unit-faults-eco2,,,,,,,,
