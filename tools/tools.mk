@@ -153,7 +153,7 @@ else
 # ECO stages on the routed release 1.0 database, in the flow variant of the ECO
 # The edit, placement and routing run in one session, because the router's incremental
 # update follows the edits it has seen; each step still leaves its database.
-BASE_RESULTS := $(ORFS_DIR)/results/asap7/$(TOP)/$(ECO_BASE)
+BASE_RESULTS = $(ORFS_DIR)/results/asap7/$(TOP)/$(ECO_BASE)
 ECO_ORFS = $(ORFS_BACKEND) FLOW_VARIANT=$(ECO)
 eco_step = mkdir -p $(ORFS_LOG); $(ECO_ORFS) $(1) > $(ORFS_LOG)/$(ECO)_$(2).log 2>&1 || { tail -40 $(ORFS_LOG)/$(ECO)_$(2).log; exit 1; }
 
