@@ -9,8 +9,9 @@ SDC_SHIFT := constraints/pwfr_shift.sdc
 # release level
 # Empty ECO and GRADE build release 1.0 from rtl/ and tb/. ECO=eco1 takes the patched copy of
 # both, synthesizes it and builds the ECO on the routed release 1.0 layout, in build/eco1.
-# GRADE=fast takes the copy patched by ECO 1 and then by the grade's own patches, and
-# implements it again from synthesis at the grade's clocks, in its own build/fast.
+# ECO=eco2 takes ECO 1's and ECO 2's patches and builds its ECO on the routed release 1.1
+# layout, in build/eco2. GRADE=fast takes the copy patched by ECO 1, ECO 2 and the grade's own
+# patches, and implements it again from synthesis at the grade's clocks, in its own build/fast.
 ECO ?=
 GRADE ?=
 BUILD ?= build
@@ -122,7 +123,7 @@ POWER_SPEF := $(ROUTE_DIR)/$(TOP).spef
 POWER_PERIOD := $(if $(GRADE),+period_ns=0.799)
 include tools/power.mk
 
-.PHONY: ci ci-bench ci-eco1 all synth floorplan place equivalence equivalence-synth picture maps early check-floorplan check-floorplan-faults check-sdc ci-flow clean-flow FORCE
+.PHONY: ci ci-bench ci-eco1 ci-eco2 all synth floorplan place equivalence equivalence-synth picture maps early check-floorplan check-floorplan-faults check-sdc ci-flow clean-flow FORCE
 all: place
 
 # content stamps
@@ -222,7 +223,7 @@ clean-flow:
 # continuous integration
 # The sign-off command's lock, design, bench, coverage and mutant checks, then the flow through
 # placement with its own checks and the early sign-off run on the placed layout.
-ci: ci-bench ci-flow ci-eco1 ci-fast
+ci: ci-bench ci-flow ci-eco1 ci-eco2 ci-fast
 
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
@@ -233,6 +234,15 @@ ci-eco1: eco1-sources
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 	$(MAKE) --no-print-directory ECO=eco1 equivalence-synth
 	signoff run signoff/$(TOP)_eco1.toml --early $(ECO1_DIR)/synth/$(TOP).v -j $(THREADS)
+
+# ECO 2 likewise, with the spoiled copies of its system and buffer unit testbenches, each of
+# which must fail
+ci-eco2: eco2-sources
+	signoff run signoff/$(TOP)_eco2.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	$(MAKE) --no-print-directory ECO=eco2 equivalence-synth
+	signoff run signoff/$(TOP)_eco2.toml --early $(ECO2_DIR)/synth/$(TOP).v -j $(THREADS)
+	$(MAKE) --no-print-directory ECO=eco2 eco2-bench-faults
+	$(MAKE) --no-print-directory ECO=eco2 buffer-unit-faults
 
 # the 1.25 GHz grade: its patched copy through the same sign-off checks, the ager's unit
 # bench, and its own flow through placement with release 1.0's own checks and the early
@@ -397,7 +407,7 @@ OWN_CHECKS := layout-targets layout-targets-faults clock-tree clock-tree-faults 
 	idle-power idle-power-faults views-check views-check-faults
 
 .PHONY: signoff signoff-level
-LEVELS ?= release eco1 fast
+LEVELS ?= release eco1 eco2 fast
 
 signoff:
 	@failed=""; \
@@ -405,6 +415,7 @@ signoff:
 		case $$level in \
 			release) level_args="ECO= GRADE=";; \
 			eco1) level_args="ECO=eco1 GRADE=";; \
+			eco2) level_args="ECO=eco2 GRADE=";; \
 			fast) level_args="ECO= GRADE=fast";; \
 			*) echo "unknown level $$level"; exit 1;; \
 		esac; \

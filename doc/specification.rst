@@ -295,7 +295,11 @@ cycles, counted by a two-bit slot counter on the free clk_core branch. With
 four banks, bit 1 of the counter gives the writer one pair and the reader the
 other, and they swap at the end of each slot. The writer puts the first cell
 of a packet in the pair that it owns and the following cells in alternate
-pairs. When the preferred pair has no free cell, the other pair is used. The
+pairs. When the preferred pair has no free cell, the other pair is used. From
+release 1.3 the following cell comes from the pair that the writer does not
+own in the cycle that places the finishing beat, which keeps the alternation
+for a cell written directly and keeps the pair after a stashed one (see
+`Release 1.3: the buffer writer after a gap (ECO 2)`_). The
 writer and reader therefore never address one bank or one pointer memory in
 the same cycle, whatever the pauses on either side. A cell takes one slot,
 one row in each bank of its pair. A reader in cut-through follows the writer
@@ -1449,9 +1453,11 @@ because full-load power rises with the clock from about 170 mW to about
 200 mW, and release 1.0's upper bound of 2.78% scales to about 3.3%. The
 grade's grid (``flow/fast_pdn.tcl``) keeps M9 and its pins, lays M8 at half
 the released pitch (10.8 um) and gives the completion queue, the tables and
-the context files M6 straps of their own at 2.7 um. The payload banks and the
-pointer memories keep the released M5 straps, because M6 over them carries
-the signals across the payload channels and their drop is the lowest. The
+the other memories, pointer memories included, M6 straps of their own at
+2.7 um. The payload banks keep the released M5 straps, because M6 over them
+carries the signals across the payload channels. A build with the pointer
+memories on the payload banks' grid overflowed more in global route and was
+not kept. The
 sign-off command's IR check takes its power from the testbench's workload
 run, which misses one directed case at 799 ps (see below), so it gives no
 figure for the grade. The project's own static analysis of the routed grade,
@@ -1474,3 +1480,110 @@ core the case's baseline gap falls between two frames and refuses none
 (record Grade bench: gap before a move). E9 is open in both releases and is
 not part of the grade. While that run fails, the sign-off command judges
 neither coverage nor mutants nor power.
+
+
+Release 1.3: the buffer writer after a gap (ECO 2)
+==================================================
+
+Release 1.2 is commit ``8b5ee3b``. Release 1.3 changes only the buffer
+writer's choice of the pair of a packet's next cell, and brings the change to
+the chip in two levels: a functional ECO on release 1.1's routed layout at
+941 ps (``pwfr_eco2``) and the 1.25 GHz grade built again with it
+(``pwfr_fast``). The RTL and testbench changes stand as patches in ``eco/``
+after ECO 1's (``eco/eco2_*.patch``), which make applies to a copy under
+``build/eco2/src`` (``make eco2-sources``). The grade's copy takes ECO 1, ECO 2
+and its own patches in that order.
+
+The weakness
+------------
+
+When ``psn_rx`` leaves out a clk_psn beat inside a packet, the gap falls
+between the two halves of a cell, because the header strip makes every odd
+half take the first bytes of the next PSN beat. The odd half then reaches the
+writer in the next slot, in which the reader owns that pair, and goes to the
+stash. Release 1.1's writer takes the following cell from the other pair, as
+the alternation asks, so that cell's first half also arrives in a slot of the
+wrong pair. In sustained traffic the writer's queue never runs dry, every
+later cell passes through the stash one slot late, and the admission stage
+refuses beats: 44 over the gap cases of release 1.3's workload at 941 ps, and
+26 at 799 ps (record ECO 2 gap cases, design review finding E9).
+
+Writer rule
+-----------
+
+When the beat that finishes a cell goes to the stash, the following cell is
+taken from the same pair, and its first half is written in that pair's next
+slot, in the even bank, beside the flush of the stashed odd half in the odd
+bank. A finishing beat written directly keeps the alternation, so traffic
+without gaps places its cells as before. With four banks the writer owns a
+pair in every cycle, a stashed beat's pair is the one that it does not own,
+and a directly written beat's pair is the one that it owns. Both cases are
+therefore one rule: the next cell comes from the pair that the writer does not
+own in that cycle, the complement of slot bit 1, which the reader's ownership
+decodes already. The select of the next pair (its cache's non-empty test, the
+alternative pair's condition, the next cell's index and the cache pop) takes
+that signal in place of the complement of the beat's pair. The fallback to the
+beat's own pair when the preferred pair is exhausted stays. The change adds
+no register, and with two banks there is one pair and the logic is unchanged.
+
+A chain that does not alternate costs the reader at most one slot, as after a
+joined held packet (see `Slots`_). The slot counter and its hold, the stash
+and the free-cell caches keep their rules. The two entry writes in one writer
+slot and the two reads in a held reader slot that the rule allows, and the
+longest wait of each idle-cycle user, are given in `Pointer memory
+accesses`_.
+
+Layout change of the ECO level
+------------------------------
+
+The ECO starts from release 1.1's routed database. Synthesis gave the select
+no net of its own name, and merged the preferred pair into larger cells, so
+the stage finds it by function (``scripts/eco_select.py``). Every net whose
+value depends only on the writer's head-first flag, its current cell's pair
+bit, slot bit 1 and the two free caches' counts and list-empty flags gets its
+truth table over those eleven registers from the cells' Liberty functions.
+Comparison with the release's rule then names the nets of the beat's pair,
+the caches' tests and slot bit 1, the driver of the next pair's select and
+the driver of the alternative pair's condition, and the one cell that selects
+between the caches' tests by the beat's pair. The two drivers are replaced by
+cells that compute the new rule from the reader's ownership net (slot bit 1's
+register output), the beat's pair and the caches' tests, and the third cell's
+two select pins move to the ownership net and its complement. The script
+checks the new cells' truth tables against the rule before it writes the
+edit. The new cells go into free sites beside the old select, no released
+cell moves, and the changed nets are routed incrementally. No register cone
+is rebuilt (design review finding L1).
+
+============================= ======= ======== ===========================================
+ECO figure                    bound   result   covers
+============================= ======= ======== ===========================================
+cells added                   40      6        the new select cells
+cells removed                 30      4        two old select drivers and two inverters
+                                               left without a load
+cells moved                   0       0        every released cell keeps its place
+nets re-routed                200     25       the select's nets
+============================= ======= ======== ===========================================
+
+The figures are the sign-off command's, from the ECO layout of this release
+(record ECO 2 stage). Its frozen check holds the ports, pins, pin order,
+outline and clock tree to release 1.1's routed layout, and its equivalence
+checks prove the ECO netlist equal to the synthesized patched RTL and to the
+patched RTL.
+
+Verification
+------------
+
+The testbench of release 1.1 runs with ECO 2's patches on top. The resets run
+takes the 32 bytes of the error beat that closes a frame cut by a PSN port
+reset as undefined (interface specification, section What each reset does)
+and still checks the error flag, the length and every defined byte. The
+workload run adds 14 gap cases: one, two and three missing clk_psn beats at
+both in-step positions and, through a single ``div_sync`` sample just before
+the gap, at the other two slot cycles, a second gap just after a stashed odd
+half, and gaps while the slot is out of step after a move by one or three,
+before the hold (design review finding L4). The bench prints the slot cycle
+and half at which each gap reached the writer, from its own model of the
+divider phase, and counts every PSN beat refused after the gaps in FIGURE
+``psn_rx_refused_after_gaps``, whose goal is 0 at both levels. The buffer
+unit testbench of release 1.3 checks every reader slot and every idle-cycle
+user's wait (see `Pointer memory accesses`_).

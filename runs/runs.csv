@@ -42,10 +42,3 @@ fast-grid-route,global-route,114585,54.60,17.2,0.0,11.1,21,,16910.7
 fast-grid-route,route,115578,54.63,31.2,0.0,11.7,,0,16933.8
 fast-grid-route,route-pointer-memories-trial,116340,54.61,20.9,0.0,9.0,97,0,16921.0
 release-1.2,signoff,115578,54.63,38.2,0.0,11.4,,0,16933.8
-eco2-gap-cases,bench-0.941-writer-1.1,,,,,,,,
-eco2-gap-cases,bench-0.941-eco2,,,,,,,,
-eco2-gap-cases,bench-0.799-writer-1.1,,,,,,,,
-eco2-gap-cases,bench-0.799-eco2,,,,,,,,
-eco2-buffer-unit,unit-moves-eco2,,,,,,,,
-eco2-buffer-unit,unit-random-eco2,,,,,,,,
-eco2-buffer-unit,unit-faults-eco2,,,,,,,,
