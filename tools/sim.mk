@@ -83,7 +83,7 @@ BUFFER_BANKS ?= 4
 BUFFER_DIR = $(BUILD)/unit/$(if $(filter eco2,$(BUFFER_LEVEL)),eco2-bench-)$(BUFFER_TEST)-$(subst /,_,$(patsubst $(BUILD)/%,%,$(BUFFER_RTL)))-b$(BUFFER_BANKS)-s$(SIM_SEED)
 BUFFER_SIM = $(POPPY) sim --seed $(SIM_SEED) --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
 	+libext+.v --top buffer_tb +seed=$(SIM_SEED)
-BUFFER_LINES := ^(CASE|  miss|slot cases|random moves|port checks|reader slot check|WAIT|PASS|FATAL)
+BUFFER_LINES := ^(CASE|  miss|slot cases|random moves|port checks|reader slot check|WAIT|cache check|conservation|PASS|FATAL)
 
 .PHONY: buffer-unit buffer-unit-faults
 buffer-unit: $(BUFFER_SRC)/patched $(if $(filter $(ECO1_SRC)/%,$(BUFFER_RTL)),$(ECO1_SRC)/patched)
@@ -96,6 +96,11 @@ buffer-unit: $(BUFFER_SRC)/patched $(if $(filter $(ECO1_SRC)/%,$(BUFFER_RTL)),$(
 BUFFER_FAULTS := $(sort $(wildcard eco/faults/buffer_*.patch))
 BUFFER_FAULT_reader_back_to_back := ^reader slot check: .* [1-9][0-9]* failed$$
 BUFFER_FAULT_idle_order_reversed := ^WAIT link write: .* [1-9][0-9]* over$$
+BUFFER_FAULT_spill_uncounted := ^conservation: [0-9]+ cycles on each pair, [1-9][0-9]* failed
+BUFFER_FAULT_refill_full_cache := ^cache check: [0-9]+ refills, [1-9][0-9]* into a full cache
+BUFFER_FAULT_walk_after_empty := ^WAIT reclaim step, fixed bound [0-9]+ cycles: longest [0-9]+, [1-9][0-9]* over$$
+BUFFER_FAULT_refill_list_inverted := ^WAIT refill, fixed bound [0-9]+ cycles: longest [0-9]+, [1-9][0-9]* over$$
+BUFFER_FAULT_next_in_beat_pair := ^CASE exhausted pair: .*: MISS$$
 
 buffer-unit-faults: $(ECO2_SRC)/patched
 	@test -n "$(BUFFER_FAULTS)" || { echo "no fault patches in eco/faults"; exit 1; }
@@ -105,6 +110,11 @@ buffer-unit-faults: $(ECO2_SRC)/patched
 		case $$name in \
 			reader_back_to_back) expect='$(BUFFER_FAULT_reader_back_to_back)';; \
 			idle_order_reversed) expect='$(BUFFER_FAULT_idle_order_reversed)';; \
+			spill_uncounted) expect='$(BUFFER_FAULT_spill_uncounted)';; \
+			refill_full_cache) expect='$(BUFFER_FAULT_refill_full_cache)';; \
+			walk_after_empty) expect='$(BUFFER_FAULT_walk_after_empty)';; \
+			refill_list_inverted) expect='$(BUFFER_FAULT_refill_list_inverted)';; \
+			next_in_beat_pair) expect='$(BUFFER_FAULT_next_in_beat_pair)';; \
 			*) echo "no expected failure for fault $$name"; exit 1;; \
 		esac; \
 		rm -rf $$dir && mkdir -p $$dir && cp -r $(ECO2_SRC)/rtl $$dir/; \
