@@ -457,30 +457,50 @@ slot. The buffer unit testbench measured at most two pointer accesses per
 memory in four cycles in steady cut-through.
 
 A wait below is the number of cycles in which a user asks for its memory and
-is not served. Each held cycle in the wait adds one cycle.
+is not served. Each held cycle in the wait adds one cycle to every bound.
 
-============== =================================== ====================================
-user           longest wait                        reason
-============== =================================== ====================================
-link write     4 cycles                            every reader slot keeps an idle cycle
-spill          4 cycles                            a full cache stops the reader on that
-                                                   pair, and a link write leaves the other
-                                                   cycle of the slot, since the link port
-                                                   holds one request
-reclaim step   4 cycles, and 4 more for each link  a reader slot is lost only to a user
-               write or spill of its pair in the   above it
-               wait
-refill         4 cycles, and 4 more for each link  as for the reclaim step
-               write, spill or reclaim step of
-               its pair in the wait
-============== =================================== ====================================
+============== ================================ ========== ================================
+user           longest wait                     fixed      reason
+============== ================================ ========== ================================
+link write     4 cycles                         4          every reader slot keeps an idle
+                                                           cycle
+spill          4 cycles                         4          a full cache stops the reader on
+                                                           that pair, and a link write
+                                                           leaves the other cycle of the
+                                                           slot, since the link port holds
+                                                           one request
+reclaim step   4 cycles, and 4 more for each    2,052      a reader slot is lost only to a
+               link write or spill of its pair             user above it
+               in the wait
+refill         4 cycles, and 4 more for each    3,076      as for the reclaim step
+               link write, spill or reclaim
+               step of its pair in the wait
+============== ================================ ========== ================================
 
-The reclaim step and the refill therefore have no fixed bound. While the
-reader streams the cells of one pair and the writer takes none from it, each
-read fills the cache to four and the spill takes the slot's idle cycle. The
-buffer unit testbench of release 1.3 asserts every bound in every cycle
+Any fixed-priority choice meets the relative bounds, so they cannot show a
+user that starves. The fixed bounds count the grants above a user that one
+wait can contain. While the reader streams the cells of one pair and the
+writer takes none from it, each read fills the cache to four and the spill
+takes the slot's idle cycle, but the reader can return at most the 256 cells
+of the pair, so at most 256 spills fall in one wait. A link write joins a cell
+of the pair that is in a chain, which gives at most 256 more. A reclaim step
+therefore waits at most 4 + 4 x 512 = 2,052 cycles. A refill can also lose
+its cycles to a reclaim step for each of the 256 cells, which gives
+4 + 4 x 768 = 3,076 cycles. The slot holds only after a ``div_sync`` move, so
+held cycles add little in practice.
+
+A refill is never granted into a cache that holds four cells, and no cache
+holds more than four. The cells of each pair are conserved: its cache, its
+list, the cells with the writer (taken and not yet committed) and the cells in
+chains, including the one held by the reclaim walker, add up to 256 in every
+cycle, with a list update still pending after a spill or refill counted.
+
+The buffer unit testbench of release 1.3 asserts each bound in every cycle
 (``make buffer-unit ECO=eco2``, ``+test=moves`` and ``+test=random``), and
-its longest waits are given in record ECO 2 buffer unit.
+checks the caches and the conservation of cells in every cycle as well. Its
+drain case reads a full pair out with a reclaim step and a refill pending and
+the writer idle on that pair, and the reclaim step waits 930 cycles behind 232
+spills there. The longest waits are given in record ECO 2 buffer unit.
 
 Pointer entry
 -------------
@@ -1525,6 +1545,14 @@ alternative pair's condition, the next cell's index and the cache pop) takes
 that signal in place of the complement of the beat's pair. The fallback to the
 beat's own pair when the preferred pair is exhausted stays. The change adds
 no register, and with two banks there is one pair and the logic is unchanged.
+
+A finishing beat that reaches the writer in the reader's slot of a pair with
+no free cell is not stashed, because its next cell would have to come from
+that pair. It waits until the writer owns the pair, at most 2 cycles since the
+slot cannot hold while a beat waits, and is then written directly with its
+next cell from the other pair. The buffer unit testbench's exhausted-pair case
+measures this wait at 2 cycles, against none with release 1.1's writer, far
+below the 31 stuck cycles after which the admission stage starves a packet.
 
 A chain that does not alternate costs the reader at most one slot, as after a
 joined held packet (see `Slots`_). The slot counter and its hold, the stash

@@ -19,19 +19,33 @@ requests on a macro port in one cycle, the bank check and every other check are 
 The wait of an idle-cycle user is the number of cycles in which it asks for its memory and is
 not served. Each held cycle in the wait adds one cycle to every bound.
 
-============== ========================================================================
-user           bound asserted
-============== ========================================================================
-link write     4 cycles
-spill          4 cycles
-reclaim step   4 cycles, and 4 more for each link write or spill of its pair in the wait
-refill         4 cycles, and 4 more for each link write, spill or reclaim step
-============== ========================================================================
+============== ================================================================ ===========
+user           bound asserted                                                   fixed bound
+============== ================================================================ ===========
+link write     4 cycles                                                         4
+spill          4 cycles                                                         4
+reclaim step   4 cycles, and 4 more for each link write or spill of its pair    2,052
+refill         4 cycles, and 4 more for each link write, spill or reclaim step  3,076
+============== ================================================================ ===========
 
-A reclaim step or a refill has no fixed bound. While the reader streams the cells of one pair
-and the writer takes none from it, every read fills the cache to four and the spill takes the
-slot's idle cycle. The longest reclaim wait below, 638 cycles at two banks, lost its pair's
-idle cycle to 160 grants.
+Any fixed-priority choice meets the relative bounds, so the fixed ones were added. They
+allow 256 spills and 256 link writes in one wait of a reclaim step, and 256 reclaim steps
+more for a refill (specification, section Pointer memory accesses). The bench also fails a
+refill granted into a cache of four cells and a cache that would pass four, and in every
+cycle it checks that each pair's cache, list, cells with the writer and cells in chains
+(the walker's among them) add up to 256, counting a list update still pending.
+
+Two directed cases follow the random moves in ``+test=moves``, so the earlier streams are
+unchanged. The exhausted-pair case holds 255 single-cell frames in pair 0, then writes a
+three-cell frame whose head takes the pair's last cell, with a one-cycle pause that puts
+the head cell's odd half into the reader's slot of pair 0. It asserts that the beat is
+placed within 2 cycles, because the slot cannot hold while a beat waits and the writer owns
+the pair in the next slot, that its next cell is in pair 1, and that every frame comes out
+whole with no cell lost or taken twice. The drain case holds 236 single-cell frames and one
+reclaimed frame of 16 single-cell packets in pair 0, leaves the writer idle and releases
+them together, so that the reader streams the pair while a reclaim step waits and a refill
+is pending at the start. It runs at both bank counts, and the exhausted-pair case only at
+four.
 
 The slot and wait checks first ran as processes of their own, and the extra process moved
 the bench's random streams, so that seed 3 at four banks on ECO 2's RTL made 17 moves
@@ -41,20 +55,40 @@ the same traffic as ECO 1's bench.
 Results
 -------
 
-Longest waits in cycles over the seeds of each row:
+Longest waits in cycles over the seeds of each row, with the two directed cases in the
+moves runs:
 
 =============== ========= ========== =========== ============ ===============
 run             RTL       link       spill       reclaim      refill
 =============== ========= ========== =========== ============ ===============
-moves, 4 banks  ECO 2     3 to 4     2 to 4      18 to 34     5 to 7
-moves, 4 banks  ECO 1     3 to 4     3 to 4      12 to 20     6 to 11
-moves, 2 banks  both      3 to 4     3           246 to 526   18 to 29
+moves, 4 banks  ECO 2     3 to 4     2 to 4      930          5 to 7
+moves, 4 banks  ECO 1     3 to 4     3 to 4      930          6 to 11
+moves, 2 banks  both      3 to 4     3           930          18 to 29
 random, 4 banks ECO 2     3 to 4     4           34 to 128    15 to 18
 random, 4 banks ECO 1     3          3 to 4      12 to 216    10 to 22
 random, 2 banks both      4          4           505 to 638   29 to 51
 =============== ========= ========== =========== ============ ===============
 
-No wait exceeded its bound in any run. ECO 2's writer wrote two entries in 571 to 964 writer
+The 930 cycles of every moves run come from the drain case, in which the reclaim step
+waited behind 232 spills, and lie within both bounds. The random rows are as before.
+
+Directed cases at every seed:
+
+=============== ========= ================================================ ============
+case            RTL       result                                           check
+=============== ========= ================================================ ============
+exhausted pair  ECO 2     odd half of cell 255 waits 2 cycles, then is     pass
+                          written directly, next cell 256, 2 input stalls
+exhausted pair  ECO 1     odd half stashed at once, next cell 256          pass
+drain           both      236 reads, 250 spills, 16 reclaim steps, no      pass
+                          cell taken by the writer, refill waits 2 to 3
+=============== ========= ================================================ ============
+
+On ECO 2's RTL the reader's pair has no free cell, so the stashed beat has no next cell and
+waits until its own slot, as the rule gives. No slot, cache or conservation check failed,
+and no wait passed a relative or fixed bound, in any of the 28 runs.
+
+ECO 2's writer wrote two entries in 571 to 964 writer
 slots of a moves run at four banks, against 30 to 40 with ECO 1's (a flush and a direct write
 each finishing a cell). Held reader slots read two cells twice at seed 3 and once at seed 4
 on ECO 2's RTL, and 3 to 6 times in each two-bank run. With two banks the RTLs are the same,
@@ -109,21 +143,47 @@ Spoiled copies
 --------------
 
 ``make buffer-unit-faults`` applies each patch in ``eco/faults`` to a copy of ECO 2's RTL
-under ``build/unit`` and runs ``+test=moves`` at four banks, seed 1. Both runs failed in
-their own check:
+under ``build/unit`` and runs ``+test=moves`` at four banks, seed 1. All seven runs failed
+in their own check:
+
+==================== ======================================================= ======================
+copy                 bug                                                     check that failed
+==================== ======================================================= ======================
+reader_back_to_back  reader issues in consecutive cycles                     reader slot
+idle_order_reversed  idle-cycle order reversed                               link write wait
+spill_uncounted      a spill leaves the list count as it was                 conservation
+refill_full_cache    two-bit count compare, refill no longer yields to the   full cache
+                     spill
+walk_after_empty     the reclaim step waits for an empty cache               fixed reclaim bound
+refill_list_inverted the refill's list test is inverted                      fixed refill bound
+next_in_beat_pair    the next cell stays in the beat's own pair              exhausted-pair case
+==================== ======================================================= ======================
 
 .. code-block:: text
 
-   buffer-unit fails with fault reader_back_to_back: reader slot check: 1102339 slots (30 held,
-   132 with two reads), 102 writer slots with two pointer writes, 131 failed
-   ERROR t=1117000: reader slot of pointer memory 1: 2 reads in 2 cycles
-   buffer-unit fails with fault idle_order_reversed: WAIT link write: longest 49 cycles
-   (0 taken above it), bound 4, 96 served, 13 over
-   ERROR t=28899000: link write of pointer memory 1 waits 5 cycles, bound 4
+   buffer-unit fails with fault next_in_beat_pair: CASE exhausted pair: head cell 255,
+   finishing beat stashed after 69 cycles (bound 2), next cell 0, input stalls 71: MISS
+   buffer-unit fails with fault refill_full_cache: cache check: 801412 refills, 800480 into
+   a full cache, 0 over four cells
+   buffer-unit fails with fault refill_list_inverted: WAIT refill, fixed bound 3076 cycles:
+   longest 2402378, 84 over
+   buffer-unit fails with fault spill_uncounted: conservation: 2308963 cycles on each pair,
+   4605838 failed; most cells out 252 (writer 2, walker 1)
+   buffer-unit fails with fault walk_after_empty: WAIT reclaim step, fixed bound 2052 cycles:
+   longest 2301093, 1 over
+
+With next_in_beat_pair the writer waited until the bench released the held frames after 64
+stalled cycles, and the reader's frees gave the pair a cell again.
 
 Open
 ----
 
-The pause cases and the two-bank moves runs stay listed misses. The reclaim step and the
-refill have no fixed wait, and their bounds depend on the grants above them. Timing, area and
-equivalence of ECO 2 were not run here, nor were the system testbench and the pipeline model.
+The pause cases and the two-bank moves runs stay listed misses, the latter still with one
+error because the slot cases need four banks. The fixed bounds take each link write as
+joining a cell once while it stays in a chain. A reassembly that joined one-cell packets of
+one pair in every reader slot while the writer kept taking that pair's cells could hold a
+reclaim step longer, and no case drives that. Only the fixed bounds of the reclaim step and
+the refill were seen to fail on a spoiled copy, and the link and spill bounds are unchanged.
+Parallel ``make buffer-unit`` calls in one work tree race on the sources stamp, so the runs
+here were made one at a time. Timing, area and equivalence of ECO 2 were not run here, nor
+were the system testbench and the pipeline model.
