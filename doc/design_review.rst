@@ -15,7 +15,9 @@ release 1.1, E6 and E9 from its testbench, E7 and E8 from a review of the
 rule that E6 led to, and H1 and H2 from a review of the release 1.0 hand-off. G1 to G5
 come from the review of the plan for the 1.25 GHz grade (release 1.2), J1 and J2 from a
 review of release 1.1's hand-off, and K1 to K6 from a review of the grade's departures from
-its plan, read against the requirements and the plan alone. Each RTL
+its plan, read against the requirements and the plan alone. L1 to L4 come
+from the review of the plan for release 1.3 (ECO 2), and N1 to N5 from a
+review of release 1.3's departures from that plan, read the same way. Each RTL
 change after the freeze names its finding, and its test is run on the RTL
 before the change as well as after it. For release 1.1 that is the released
 RTL and the patched copy (specification, section Release 1.1: slot
@@ -26,9 +28,9 @@ Bench runs are named by their ``+test`` argument. The twelve runs
 (``workload``, ``latency``, ``idle``, ``fragments``, ``reorder``, ``gaps``,
 ``resets``, ``ahb_resets``, ``tables``, ``stress`` with ``+seed=1`` and
 ``+seed=2``, and ``corners``) all pass on the RTL with the latest fixes, and
-the results below are theirs unless a row says otherwise. At the grade's
-799 ps the workload run misses one directed case (row G1), and the other
-eleven runs pass. Unit testbenches
+the results below are theirs unless a row says otherwise. With release
+1.3's patches all twelve pass at 941 and 799 ps. Before them, at the grade's
+799 ps the workload run missed one directed case (rows G1 and E9). Unit testbenches
 are named by their file. The protocol models are run by ``make model``, and
 their configurations are listed in the protocol models document, section
 Results. The four-state simulation (``make xcheck``), the scan shift
@@ -637,12 +639,15 @@ of the sign-off command are recorded in runs/.
        up to six beats a gap. Release 1.0 behaves alike. Found by the baselines
        of the directed gap cases of E7.
      - low
-     - No fix in release 1.1, whose change is limited to the slot counter. The
-       gap cases count only the beats refused beyond their own baseline without
-       the move. Open in release 1.2 as well (rows G1 and K4).
-     - ``+test=workload``, FIGURE ``psn_rx_refused_after_gaps`` (eight gaps):
-       26 on the patched RTL, 21 on the released RTL, whose gaps fall at other
-       clk_ac phases
+     - No fix in release 1.1, whose change is limited to the slot counter, nor
+       in release 1.2 (rows G1 and K4). Closed in release 1.3 by ECO 2: after a
+       finishing beat that goes to the stash the writer takes the next cell
+       from the same pair, the pair that it does not own (specification,
+       section Release 1.3).
+     - ``+test=workload`` with release 1.3's 22 gap cases, FIGURE
+       ``psn_rx_refused_after_gaps``: 44 at 941 ps and 26 at 799 ps with release
+       1.1's writer, 0 at both with ECO 2; the twelve runs pass at both periods
+       on both levels (record ECO 2 gap cases)
    * - H1
      - The hand-off SDC of each mode was a copy of the file in constraints/,
        which sources the sign-off command's helper file from the machine's
@@ -678,9 +683,10 @@ of the sign-off command are recorded in runs/.
        periods or more around each move meets 320.
      - ``+test=workload`` at ``+period_ns=0.799`` on the grade's RTL: 320.40 Gb/s
        in and out at each of the four release phases, 0 beats refused across
-       the twelve phase moves. The run fails one directed gap case (E9 at this
-       alignment, record Grade bench: gap before a move), so the sign-off
-       command takes no figure from it and the goals stay open
+       the twelve phase moves. Release 1.2's run failed one directed gap case
+       (E9 at this alignment, record Grade bench: gap before a move). With
+       ECO 2 (release 1.3) it passes: 320.40 Gb/s both ways, 0 beats refused
+       across the moves and after the gaps
    * - G2
      - The path and loop budgets left out the data-path OCV and the skew: the
        context loop has (799 - 24 - 55 - 20) / 1.05 - 252 = 415 ps of nominal
@@ -820,5 +826,109 @@ of the sign-off command are recorded in runs/.
        fields for the grade it runs on.
      - Interface specification, section Clocks; integration notes, section
        Release 1.2: the 1.25 GHz grade
+   * - L1
+     - The changed pair select feeds the stash, place and consume decisions,
+       so about 870 registers have a new next state. ECO 1's method, which
+       rebuilds the input cone of each such register, would add and remove
+       hundreds of cells.
+     - high
+     - The ECO rebuilds no register cone. The select is found in release 1.1's
+       routed netlist by its function over eleven registers and rebuilt from
+       the reader's ownership net (specification, section Release 1.3). Bounds
+       as ECO 1's.
+     - Sign-off frozen and goals on the ECO layout: 6 cells added, 4 removed,
+       0 moved, 25 nets re-routed; equiv and rtl passed (ECO netlist against
+       the synthesized patched RTL and the patched RTL); setup +21.1 ps and FF
+       hold +12.3 ps in the flow, as release 1.1 (record ECO 2 stage)
+   * - L2
+     - Release 1.2's global route left 21 GCells over on M6, most in a row over
+       pair 0's pointer memory, and three changes had not cleared it.
+     - medium
+     - One change for the cause: pair 0's pointer memory is turned in place so
+       that its pins face its logic, and its write data no longer cross it on
+       M6 (a departure from the plan's list, row N2). What is left goes on the
+       pending list.
+     - Global route of the grade with ECO 2 by layer: 62 at the first route
+       (M2 3, M4 12, M6 47) and 46 after repair with release 1.2's floorplan,
+       30 (M4 1, M6 29) and 19 with the turned memory, 55 after repair with
+       narrower pointer straps; detailed route clean (record Grade with ECO 2:
+       global route over pair 0's pointer memory); pending row
+       ``fast-global-route``
+   * - L3
+     - Keeping one read in four cycles would need a new register or a gate on
+       the read enables, and the idle-cycle users were misnamed (threading in,
+       the link write out).
+     - medium
+     - The reader never issues in two consecutive cycles, so each reader slot
+       keeps an idle cycle. Access table and wait of each idle-cycle user in
+       the specification, section Pointer memory accesses.
+     - ``make buffer-unit ECO=eco2``, four banks seeds 1 to 4 and two banks
+       seeds 1 to 3: no slot, wait, cache or conservation check fails;
+       ``make buffer-unit-faults``: 7 spoiled copies fail their own checks, the
+       reader issuing in consecutive cycles among them (record ECO 2 buffer
+       unit). The pause cases and the two-bank moves runs stay listed misses
+   * - L4
+     - In step a gap reaches the writer at only two of a slot's four cycles,
+       and a gap out of step before the hold and a second gap after a stashed
+       odd half were missing.
+     - low
+     - Both in-step positions directly, the other two through a move just
+       before the gap, and both missing cases, at 941 and 799 ps.
+     - ``+test=workload``: 14 new gap cases, each printing the slot cycle and
+       half at which it reached the writer; refused beats after gaps 0 with
+       ECO 2 against 44 and 26 with release 1.1's writer (record ECO 2 gap
+       cases)
+   * - N1
+     - After a finishing beat that goes to the stash the preferred pair is the
+       beat's own, so the fallback is that pair too. With that pair exhausted
+       the writer was said to stall until a timeout.
+     - medium
+     - The beat cannot go to the stash without a next cell, so it waits until
+       the writer owns its pair, at most 2 cycles, and is then written directly
+       with its next cell from the other pair. The admission stage starves a
+       packet only after 31 stuck cycles with no free cell.
+     - Buffer unit testbench, exhausted-pair case (255 held frames fill pair
+       0): the beat waits 2 cycles on ECO 2, none on release 1.1's writer, and
+       the next cell comes from pair 1; a spoiled copy that keeps the next cell
+       in the beat's pair fails it after 69 cycles (record ECO 2 buffer unit)
+   * - N2
+     - The grade's change for L2 was not one of the plan's listed options, and
+       the overflow left was given as a total only.
+     - low
+     - The turned memory keeps release 1.0's position and passes the floorplan
+       check, whose pin-side rule allows either side, and its abstract, pins and
+       M9 straps are unchanged. The overflow is given by layer and stays on the
+       pending list.
+     - ``make check-floorplan GRADE=fast`` (293 checks), the sign-off routing,
+       DRC and LVS checks and ``make views-check GRADE=fast`` on the grade's
+       layout (record Release 1.3 sign-off)
+   * - N3
+     - The reclaim step's and the refill's waits were bounded only relative to
+       the grants above them, which every fixed-priority arbiter meets, so the
+       assertion could not catch starvation.
+     - medium
+     - Fixed bounds from a pair's capacity: 2,052 cycles for the reclaim step
+       and 3,076 for the refill, with one more for each held cycle. No refill
+       is granted into a full cache, and each pair's 256 cells are conserved.
+     - Buffer unit testbench: fixed bounds, full-cache and conservation checks
+       in every cycle of every run, a drain case of a full pair (reclaim step
+       930 cycles behind 232 spills); spoiled copies fail each new check
+       (record ECO 2 buffer unit)
+   * - N4
+     - The slot cycle that the testbench prints comes from its own model of the
+       divider phase, which leaves out the slot counter's hold, so it can be
+       wrong in the cases placed through a move.
+     - medium
+     - A monitor for RTL runs compares the bench's model with the design's
+       slot register at each gap.
+     - See the record ECO 2 gap cases, section Slot model
+   * - N5
+     - The project's own equivalence job on the routed ECO netlist ended
+       undecided and was filed as not counted, where a check that cannot decide
+       fails.
+     - low
+     - The job is recorded as failed (undecided at its 600 s budget). The ECO
+       netlist's proof is the sign-off command's equivalence check.
+     - Sign-off equiv and rtl on the ECO layout; record ECO 2 stage
 
 The runs of the flow are recorded in runs/.

@@ -78,6 +78,7 @@ router violations                               0            0
 ``signoff run signoff/pwfr_eco2.toml --only frozen,equiv,rtl,structure,crossings`` passed
 all five (frozen 5 of 5, equiv 6 of 6, rtl 6 of 6) and wrote the four ECO figures above.
 The project's own equivalence job on the routed netlist against the patched RTL, without
-the synthesis stages of that netlist as hints, ended undecided at its 600 s budget and is
-not counted. Timing at every corner, the own checks and the views of this layout are in
+the synthesis stages of that netlist as hints, failed: it ended undecided (inconclusive, no
+relation between the registers found) at its 600 s budget. The ECO netlist's proof is
+therefore the sign-off command's equivalence check above. Timing at every corner, the own checks and the views of this layout are in
 the level's sign-off records.
