@@ -65,7 +65,24 @@
      bit rate_on = 0;
      int rate_skip = 0;
      longint rate_offered = 0;
-@@ -500,11 +523,18 @@
+@@ -448,6 +471,16 @@
+         return !rst_ac_n || !rst_core_n;
+     endfunction
+ 
++    // errored frames behind ac_tx back-pressure
++    // From the first beat of a PSN packet that ends in an error until its AC frame is done,
++    // ac_tx takes a beat at one clk_ac edge in ERR_HOLD_EVERY. The reader's cell queue then
++    // fills, and the frame's last cell waits at its head with the next frame's cells behind it.
++    localparam int ERR_HOLD_EVERY = 2;
++    localparam int ERR_HOLD_LIMIT = 256;
++    int err_hold_frame = -1;
++    int err_hold_edges = 0;
++    int err_hold_cases = 0;
++
+     // PSN ingress driver
+     int psn_q [$];
+     int psn_cur = -1;
+@@ -500,17 +533,29 @@
      function automatic void mark_ac_cut(input int idx);
          int e;
          e = fld(cmd_mem[idx], 125, 16);
@@ -85,7 +102,18 @@
          if (psn_rx_valid && s_psn_rx_ready) begin
              psn_rx_beats_total++;
              last_activity_edge = edge_n;
-@@ -582,6 +612,16 @@
+             if (measure_on) meas_rx_beats++;
+             if (psn_dom_rst() && psn_rst_edges > K_EDGES) fail("psn_rx accepted a beat during reset");
+             if (!psn_dom_rst() && psn_open_edges <= 5) fail("psn_rx accepted a beat within 5 clk_psn edges of a reset release");
++            if (psn_beat == 0 && fld(cmd_mem[psn_cur], 124, 1) != 0 && fld(cmd_mem[psn_cur], 125, 16) != NO_FRAME) begin
++                err_hold_frame = fld(cmd_mem[psn_cur], 125, 16);
++                err_hold_edges = ERR_HOLD_LIMIT;
++                err_hold_cases++;
++            end
+             if (psn_beat == 0 && fld(cmd_mem[psn_cur], 141, 2) != 0) begin
+                 lat_pending = 1;
+                 lat_start = edge_n;
+@@ -582,6 +627,16 @@
              psn_rx_valid = 1'b0;
              return;
          end
@@ -102,7 +130,7 @@
          if (psn_cur < 0 && psn_q.size() > 0) begin
              psn_cur = psn_q.pop_front();
              psn_beat = 0;
-@@ -924,8 +964,12 @@
+@@ -924,8 +979,12 @@
          int limit;
          if (ea_pw[e] != at_pw) return 1'b0;
          if (prefix) begin
@@ -117,7 +145,7 @@
          end else begin
              if (at_n != ea_len[e] || err != (ea_err[e] != 0)) return 1'b0;
              limit = at_n;
-@@ -1118,6 +1162,13 @@
+@@ -1118,6 +1177,13 @@
                  if (first_ref < 0) first_ref = edge_n + 4;
              end
              psn_next = divided_edge(edge_n + 1, 2, psn_last);
@@ -131,7 +159,19 @@
              -> tick;
  
              // outputs of the divided domains change only after their own edges
-@@ -1381,7 +1432,10 @@
+@@ -1174,6 +1240,11 @@
+             if (ac_e) begin
+                 ac_rx_drive();
+                 ac_tx_ready = !quiet && !gap(gap_ac_tx);
++                if (err_hold_edges > 0 && ea_done[err_hold_frame]) err_hold_edges = 0;
++                if (err_hold_edges > 0) begin
++                    err_hold_edges--;
++                    if (err_hold_edges % ERR_HOLD_EVERY != 0) ac_tx_ready = 1'b0;
++                end
+             end
+         end
+     end
+@@ -1381,7 +1452,10 @@
  
      task automatic mark_all_pending_optional();
          for (int e = ep_ptr; e < ep_n; e++) ep_flags[e] = ep_flags[e] | F_OPT;
@@ -143,7 +183,7 @@
          for (int i = 0; i < 1024; i++) begin
              seq_off[i] = 0;
              relearn_pending[i] = 0;
-@@ -1790,6 +1844,100 @@
+@@ -1790,6 +1864,100 @@
          repeat (2 * MOVE_SETTLE) @(tick);
      endtask
  
@@ -244,7 +284,7 @@
      // two single-sample odd moves three core cycles apart, left in place for the next reset
      task automatic move_pair(input int shift);
          int refused;
-@@ -1828,7 +1976,32 @@
+@@ -1828,7 +1996,32 @@
              5: for (int lead = 1; lead <= 3; lead++) directed_case(1, 1, lead);
              6: for (int lead = -3; lead <= -1; lead++) directed_case(1, 1, lead);
              7: for (int lead = 1; lead <= 3; lead++) directed_case(1, 3, lead);
@@ -278,7 +318,7 @@
          endcase
      endtask
  
-@@ -1847,6 +2020,9 @@
+@@ -1847,6 +2040,9 @@
          // beats refused in the gap cases count here only beyond their baselines
          $display("FIGURE psn_rx_refused_across_moves %0d", refused_total);
          $display("FIGURE psn_rx_refused_after_gaps %0d", refused_after_gaps);
@@ -288,3 +328,13 @@
          if (worst_rx_gbps < 272.0)
              fail($sformatf("PSN ingress %0.2f Gb/s, under 272, in the steady window %s", worst_rx_gbps, worst_rx_after));
          if (worst_tx_gbps < 272.0)
+@@ -2126,6 +2322,9 @@
+                  psn_tx_beats_total, ac_rx_beats_total, ac_tx_beats_total);
+         $display("either-way error frames: %0d came, %0d dropped; %0d overtakes by cut-through; %0d frames lost at a port reset; %0d numbers unused after an AC cut",
+                  alt_came, alt_missed, overtakes, losses, relearns);
++        if (err_hold_cases > 0)
++            $display("%0d errored PSN packets with ac_tx taking one beat in %0d until their frames were done",
++                     err_hold_cases, ERR_HOLD_EVERY);
+         if (random_moves) begin
+             $display("div_sync pulses in mid-frame: %0d moves by 0, %0d by 1, %0d by 2, %0d by 3",
+                      moves_by[0], moves_by[1], moves_by[2], moves_by[3]);
