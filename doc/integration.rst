@@ -58,15 +58,45 @@ What changes for the chip top:
 * the power at full load rises with the clock (specification, section
   Release 1.2);
 * below the M9 straps the grid is the grade's own, with M8 at half the
-  released pitch and denser M6 over the completion queue, the tables and the
-  context files. The sign-off command has not judged its static drop, which
-  the project's own analysis puts at about 1.95% of the 3% budget (an
-  estimate, record Grade routed with its grid), so the share left for the
-  chip grid is not yet known.
+  released pitch and denser M6 over the memories other than the payload
+  banks. In release 1.2 the sign-off command did not judge its static drop,
+  which the project's own analysis put at about 1.95% of the 3% budget. In
+  release 1.3 its IR check gives 2.15% (15.0 mV) on the grade's layout, which
+  leaves 0.85% of the budget to the chip grid.
 
 What does not change: the ports, the port budgets of the neighbours, the
 reset lengths in cycles, the ``div_sync`` rule, the register map and the
 test procedure.
+
+Release 1.3
+===========
+
+Release 1.3 changes only the buffer writer's choice of the pair of a
+packet's next cell (ECO 2), so that a source that leaves out clk_psn beats
+inside a packet costs no later PSN beat (interface specification, section What
+each reset does). It comes in two levels, and the chip top takes the one that
+matches its PLL.
+
+The ECO level ``pwfr_eco2`` (1.0625 GHz) is an ECO on release 1.1's routed
+layout: 6 cells added beside the writer, 4 removed, none moved and 25 nets
+routed again (record ECO 2 stage). ``make views ECO=eco2`` writes its views
+into ``build/eco2/views/``. As for release 1.1, the abstract and the pin-order
+files are equal to release 1.0's (``make views-check ECO=eco2``), the clock
+tree and the scan chains are release 1.1's, and the top swaps the GDS,
+netlist, SPEF, DEF, timing models and SDC.
+
+The grade ``pwfr_fast`` (1.25 GHz) is built again from synthesis with ECO 2,
+in ``build/fast/``. Its views replace release 1.2's under the same names, and
+its abstract, pin order and M9 supply straps are again equal to release
+1.0's (``make views-check GRADE=fast``). Inside the block pair 0's pointer
+memory is turned so that its pins face its logic (record Grade with ECO 2:
+global route over pair 0's pointer memory), which the top does not see. The
+clock tree and the scan chains are built again, as for release 1.2, and the
+sign-off command now judges the grade's static drop (section Placement and
+supply).
+
+What does not change at either level: the ports, the port budgets, the reset
+lengths, the ``div_sync`` rule, the register map and the test procedure.
 
 Views
 =====

@@ -72,6 +72,33 @@ free-list loop                       +71.5 ps
 The 520 clock pins of the context loop lie on 21 leaf nets within 15.7 ps (325.4 to
 341.1 ps at SS).
 
+Static drop
+-----------
+
+With the workload run passing at 799 ps, the sign-off command's power and IR checks now run
+on the grade. ``signoff run signoff/pwfr_fast.toml --only
+placement,macros,grid,routing,antenna,drc,lvs,power,ir -j 6`` on the adopted layout passed
+all eight that apply (antenna is not applicable), with 197.29 mW of power and a worst static
+drop of 2.14% on VDD and 2.15% on VSS (15.0 mV), at the completion queue's memory, against
+the 3% limit. The project's own analysis (``scripts/static_drop.tcl`` with release 1.2's
+settings) of the same routed DEF, scaled group by group on release 1.0's sign-off with
+``scripts/drop_groups.py``, gave 1.84% and 1.95% there:
+
+================== =============== =============== ===============
+group (VSS)        own, raw        own, scaled     sign-off
+================== =============== =============== ===============
+completion queue   7.76 mV         13.67 mV, 1.95% 15.03 mV, 2.15%
+standard cells     4.54 mV         9.85 mV, 1.41%  5.86 mV, 0.84%
+context files      5.43 mV         7.41 mV, 1.06%  9.05 mV, 1.29%
+tables             7.44 mV         5.84 mV, 0.83%  4.57 mV, 0.65%
+pointer memories   3.29 mV         3.61 mV, 0.52%  4.30 mV, 0.61%
+payload banks      3.99 mV         2.88 mV, 0.41%  3.10 mV, 0.44%
+================== =============== =============== ===============
+
+The scaled estimate was 0.2 points low at the worst node, and the group ratios of release
+1.0 do not carry over to the grade's grid group by group (the standard cells read at less
+than half the scaled figure). The sign-off figure stands, and the pending row fast-ir goes.
+
 Open
 ----
 
