@@ -591,7 +591,13 @@ of the sign-off command are recorded in runs/.
        RTL 28 of 40 miss. Random moves pass on the patched RTL at four banks; at
        two banks they trip the four-cycle pointer-access check after held slots
        (protocol models document, section What the models leave out). Both misses
-       stay open
+       stay open. Judged again with release 1.3's patches (``make buffer-unit
+       ECO=eco2``): the four pause cases still miss, now because the hold's terms
+       are first met at t+23 and one half of the next frame is stashed, which is
+       the hold's doing and not the writer's; at two banks the per-slot checks
+       that replace the four-cycle window pass, and only the directed cases,
+       which need four banks, are left (record ECO 2 buffer unit). The
+       expectations did not change
    * - E6
      - The plan's hold, taken in the cycle after the move, splits the cell in
        flight. At full rate the writer's queue still holds a beat then,

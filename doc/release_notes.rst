@@ -5,9 +5,68 @@ Azha-PWFR release notes
 ``pwfr``, the pseudowire fragmentation and reassembly engine, is delivered to
 chip integration as a hard macro of 221.022 by 275.67 um in ASAP7 with 19 SRAM
 macros, closed at 1.0625 GHz in modes func and shift at SS and FF, and as a
-1.25 GHz grade (release 1.2) that is not signed off yet. Each
-release is named by its commit. A tag, where a clone has one, marks the same
-commit.
+1.25 GHz grade (releases 1.2 and 1.3). Each release is named by its commit. A
+tag, where a clone has one, marks the same commit.
+
+Release 1.3
+===========
+
+Release 1.3 removes the weakness of design review finding E9, which releases
+1.0 to 1.2 share: a source that leaves out a clk_psn beat inside a packet in
+sustained traffic made the block refuse later PSN beats, up to six a gap at
+941 ps, and at 799 ps it failed the grade's workload run. The buffer writer
+now takes the cell after a stashed finishing beat from the same pair, the pair
+that it does not own (specification, section Release 1.3). Over the workload's
+22 gap cases no beat is refused after a gap, against 44 at 941 ps and 26 at
+799 ps with release 1.1's writer (record ECO 2 gap cases). The change comes in
+two levels:
+
+* ``pwfr_eco2``, at 1.0625 GHz: an ECO on release 1.1's routed layout with 6
+  cells added, 4 removed, none moved and 25 nets routed again, and release
+  1.1's pins, abstract, clock tree and scan chains (record ECO 2 stage);
+* ``pwfr_fast``, at 1.25 GHz: the grade built again from synthesis with the
+  change, in release 1.0's outline, pin order and supply pins, with pair 0's
+  pointer memory turned to face its logic (record Grade with ECO 2: global
+  route over pair 0's pointer memory).
+
+Changes
+-------
+
+=================================== ====================================================
+change                              where
+=================================== ====================================================
+the writer's next pair              ``eco/eco2_rtl.patch``, after ECO 1's patches
+                                    (``make eco2-sources``; the grade takes it before
+                                    its own patch)
+testbench: cut frames' closing      ``eco/eco2_tb.patch``, ``make eco2-bench``,
+bytes undefined, 14 gap cases, a    ``make eco2-bench-faults``
+case for the reader's error flag
+buffer unit testbench: slot checks, ``eco/eco2_unit.patch``, ``make buffer-unit ECO=eco2``,
+waits of the idle-cycle users,      ``make buffer-unit-faults``
+conservation, exhausted-pair case
+ECO stage on release 1.1's layout   ``scripts/eco_select.py``, ``flow/eco2_edit.tcl``,
+                                    ``flow/eco2_finish.tcl`` (``make route ECO=eco2``)
+ECO level's sign-off configuration  ``signoff/pwfr_eco2.toml``, ``eco/eco2_design.json``
+grade's floorplan                   ``flow/fast_macros.tcl`` (design review, findings L2
+                                    and N2)
+goals                               ``bench_psn_rx_refused_after_gaps`` at 0 at both levels
+=================================== ====================================================
+
+Known limitations of 1.3
+------------------------
+
+* The grade's global route ends with 19 GCell edges one track over (M4 and
+  M6) before a detailed route that ends clean (pending list).
+* The reclaim step and the refill of a pointer memory have fixed wait bounds of
+  2,052 and 3,076 cycles, far above the link write's and the spill's 4
+  (specification, section Pointer memory accesses).
+* After a finishing beat that reaches the writer in the reader's slot of a
+  pair with no free cell, the writer waits up to 2 cycles (specification,
+  section Release 1.3).
+* The buffer unit testbench's pause cases still miss on the patched RTL, as
+  in release 1.1 (pending list).
+* The other limitations of releases 1.1 and 1.2 apply, except E9 and the
+  grade's workload miss.
 
 Release 1.2
 ===========
