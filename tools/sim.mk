@@ -206,3 +206,40 @@ eco2-bench-faults: $(ECO2_SRC)/patched $(SIM_DIR)/cells/stamp
 		if ! grep -q "^BENCH FAIL" $$dir/run.log; then echo "resets run did not finish with fault $$name, see $$dir/run.log"; exit 1; fi; \
 		echo "resets run fails with fault $$name: $$(grep -m1 '^ERROR' $$dir/run.log)"; \
 	done
+
+# workload run of the ECO 2 bench with the slot monitor, on a chosen RTL folder and period
+# The monitor reads the buffer writer's registers, so it runs on RTL folders only.
+ECO2_MONITOR := $(ECO2_SRC)/tb/eco2_slot_monitor.sv
+ECO2_MONITOR_DIR = $(ECO2_BENCH_DIR)/monitor
+ECO2_MONITOR_LINES := ^(slot monitor|SLOT MONITOR|BENCH|ERROR)
+POPPY_MONITOR = $(POPPY_BENCH) --top eco2_slot_monitor
+
+.PHONY: eco2-bench-monitor eco2-bench-monitor-faults
+eco2-bench-monitor: $(ECO2_SRC)/patched $(SIM_DIR)/cells/stamp
+	@mkdir -p $(ECO2_MONITOR_DIR)
+	@start=$$(date +%s); \
+	$(POPPY_MONITOR) $(ECO2_BENCH_MODELS) $(abspath $(wildcard $(ECO2_BENCH_RTL)/*.v) $(ECO2_SRC)/tb/pwfr_tb.sv $(ECO2_MONITOR)) \
+		+test=workload +period_ns=$(ECO2_BENCH_PERIOD) > $(ECO2_MONITOR_DIR)/run.log 2>&1; status=$$?; \
+	echo "workload with the slot monitor at $(ECO2_BENCH_PERIOD) ns on $(ECO2_BENCH_RTL), $$(( $$(date +%s) - start )) s, exit $$status"; \
+	grep -E "$(ECO2_MONITOR_LINES)" $(ECO2_MONITOR_DIR)/run.log | sed 's/^/  /'; \
+	if [ $$status -ne 0 ] || ! grep -q "^SLOT MONITOR PASS$$" $(ECO2_MONITOR_DIR)/run.log; then \
+		echo "eco2-bench-monitor failed, see $(ECO2_MONITOR_DIR)/run.log"; exit 1; fi
+
+# each spoiled copy of the bench's slot model must give a printed slot that the monitor rejects
+ECO2_MONITOR_FAULTS := $(sort $(wildcard eco/faults/slot_model_*.patch))
+
+eco2-bench-monitor-faults: $(ECO2_SRC)/patched $(SIM_DIR)/cells/stamp
+	@test -n "$(ECO2_MONITOR_FAULTS)" || { echo "no slot model fault patches in eco/faults"; exit 1; }
+	@for patch in $(ECO2_MONITOR_FAULTS); do \
+		name=$$(basename $$patch .patch); dir=$(BUILD)/bench/fault-$$name; \
+		head -1 $$patch | grep -q "deliberate test bug" || { echo "$$patch does not begin with deliberate test bug"; exit 1; }; \
+		rm -rf $$dir && mkdir -p $$dir/tb && cp $(ECO2_SRC)/tb/pwfr_tb.sv $(ECO2_MONITOR) $$dir/tb/; \
+		patch -d $$dir -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+		$(POPPY_MONITOR) $(ECO2_BENCH_MODELS) $(abspath $(wildcard $(ECO2_BENCH_RTL)/*.v) $$dir/tb/pwfr_tb.sv $$dir/tb/eco2_slot_monitor.sv) \
+			+test=workload +period_ns=$(ECO2_BENCH_PERIOD) > $$dir/run.log 2>&1; \
+		if grep -q "^SLOT MONITOR PASS$$" $$dir/run.log; then echo "slot monitor passed with fault $$name"; exit 1; fi; \
+		if ! grep -q "MISMATCH$$" $$dir/run.log; then echo "slot monitor found no printed slot off with fault $$name, see $$dir/run.log"; exit 1; fi; \
+		echo "slot monitor fails with fault $$name: $$(grep -c 'MISMATCH$$' $$dir/run.log) printed slots off, $$(grep -m1 '^BENCH' $$dir/run.log)"; \
+		grep -m1 "MISMATCH$$" $$dir/run.log | sed 's/^/  first /'; \
+		grep "^slot monitor: [0-9]* of" $$dir/run.log | sed 's/^/  /'; \
+	done
