@@ -338,3 +338,210 @@
          if (random_moves) begin
              $display("div_sync pulses in mid-frame: %0d moves by 0, %0d by 1, %0d by 2, %0d by 3",
                       moves_by[0], moves_by[1], moves_by[2], moves_by[3]);
+--- /dev/null
++++ b/tb/eco2_slot_monitor.sv
+@@ -0,0 +1,204 @@
++`timescale 1ns/1ps
++
++module eco2_slot_monitor;
++
++    localparam int HISTORY = 1024;
++
++    // one gap: a run of clk_psn edges without a beat inside a packet
++    typedef struct {
++        longint first_hole;
++        longint last_hole;
++        bit printed;
++        longint before_edge;
++        logic [511:0] before_data;
++        longint after_edge;
++        longint even_placed;
++        longint odd_valid;
++        longint reached;
++        int design_slot;
++        bit between;
++        bit resolved;
++    } gap_t;
++
++    gap_t gaps [$];
++
++    // results
++    int cases_checked = 0;
++    int printed_gaps = 0;
++    int printed_mismatches = 0;
++    int model_gaps = 0;
++    int model_off = 0;
++    int between_gaps = 0;
++    int unresolved_gaps = 0;
++    int seen_holes = 0;
++    longint seen_skip = -1;
++    int seen_cases = 0;
++
++    // design registers by edge
++    logic [1:0] slot_by_edge [0:HISTORY-1];
++
++    // beats on psn_rx
++    logic [511:0] offered_data;
++    logic offered_eop;
++    longint beats_seen = 0;
++    longint beat_edges [$];
++    logic [511:0] beat_data [$];
++    logic beat_eop [$];
++
++    function automatic void add_gap(input longint hole, input bit printed);
++        gap_t gap;
++        if (printed && gaps.size() > 0 && gaps[$].printed && hole == gaps[$].last_hole + 2) begin
++            gaps[$].last_hole = hole;
++            return;
++        end
++        gap.first_hole = hole;
++        gap.last_hole = hole;
++        gap.printed = printed;
++        gap.before_edge = -1;
++        gap.after_edge = -1;
++        gap.even_placed = -1;
++        gap.odd_valid = -1;
++        gap.reached = -1;
++        gap.design_slot = -1;
++        gap.between = 0;
++        gap.resolved = 0;
++        gaps.push_back(gap);
++    endfunction
++
++    // compare the gaps of a case once the bench has counted it
++    // The directed-move cases print no slot, so their model slot is compared for the record
++    // but only a printed slot that differs fails the run.
++    function automatic void close_case();
++        int index;
++        int round;
++        bit checked;
++        checked = (gaps.size() > 0);
++        index = seen_cases + 1;
++        round = pwfr_tb.move_round - 4;
++        foreach (gaps[i]) begin
++            int model;
++            string where;
++            model = pwfr_tb.slot_at(gaps[i].first_hole + pwfr_tb.WRITER_LATENCY);
++            where = $sformatf("slot monitor: case %0d, round %0d, gap at core edge %0d (%0d edge%s)", index, round,
++                              gaps[i].first_hole, (gaps[i].last_hole - gaps[i].first_hole) / 2 + 1,
++                              (gaps[i].last_hole == gaps[i].first_hole) ? "" : "s");
++            if (gaps[i].between) begin
++                between_gaps++;
++                $display("%s: between packets, no half held back, model slot %0d (not printed)", where, model);
++            end else if (!gaps[i].resolved) begin
++                checked = 0;
++                unresolved_gaps++;
++                $error("%s: the missing half was not found at the writer", where);
++            end else begin
++                $display("%s: %s slot %0d, design slot %0d at core edge %0d, %0d cycles after the gap: %s", where,
++                         gaps[i].printed ? "printed" : "model", model, gaps[i].design_slot, gaps[i].reached,
++                         gaps[i].reached - gaps[i].first_hole,
++                         (model == gaps[i].design_slot) ? "agree" : (gaps[i].printed ? "MISMATCH" : "off, not printed"));
++                if (gaps[i].printed) begin
++                    printed_gaps++;
++                    if (model != gaps[i].design_slot) begin
++                        printed_mismatches++;
++                        $error("%s: printed slot %0d, design slot %0d", where, model, gaps[i].design_slot);
++                    end
++                end else begin
++                    model_gaps++;
++                    if (model != gaps[i].design_slot) model_off++;
++                end
++            end
++        end
++        if (checked) cases_checked++;
++        else $error("slot monitor: case %0d, round %0d was not checked", index, round);
++        gaps.delete();
++    endfunction
++
++    always @(negedge pwfr_tb.clk_core) begin
++        longint now;
++        now = pwfr_tb.edge_n;
++        slot_by_edge[now % HISTORY] = pwfr_tb.dut.u_buffer_manager.slot;
++
++        // accepted beat, with the data offered before the edge
++        if (pwfr_tb.psn_rx_beats_total != beats_seen) begin
++            beats_seen = pwfr_tb.psn_rx_beats_total;
++            beat_edges.push_back(now);
++            beat_data.push_back(offered_data);
++            beat_eop.push_back(offered_eop);
++            if (beat_edges.size() > 16) begin
++                void'(beat_edges.pop_front());
++                void'(beat_data.pop_front());
++                void'(beat_eop.pop_front());
++            end
++            foreach (gaps[i]) begin
++                if (gaps[i].after_edge < 0 && gaps[i].before_edge >= 0 && now > gaps[i].last_hole)
++                    gaps[i].after_edge = now;
++            end
++        end
++        offered_data = pwfr_tb.psn_rx_data;
++        offered_eop = pwfr_tb.psn_rx_eop;
++
++        // new gaps: holes of the slot cases, skipped edges of the directed moves
++        if (pwfr_tb.gap_holes.size() < seen_holes) seen_holes = 0;
++        while (seen_holes < pwfr_tb.gap_holes.size()) begin
++            add_gap(pwfr_tb.gap_holes[seen_holes], 1);
++            seen_holes++;
++        end
++        if (pwfr_tb.skip_edge != seen_skip) begin
++            seen_skip = pwfr_tb.skip_edge;
++            if (seen_skip >= 0) add_gap(seen_skip, 0);
++        end
++
++        // follow each gap's cell to the writer
++        foreach (gaps[i]) begin
++            if (gaps[i].resolved || now < gaps[i].first_hole) continue;
++            if (gaps[i].before_edge < 0) begin
++                for (int b = beat_edges.size() - 1; b >= 0; b--) begin
++                    if (beat_edges[b] < gaps[i].first_hole) begin
++                        gaps[i].before_edge = beat_edges[b];
++                        gaps[i].before_data = beat_data[b];
++                        if (beat_eop[b]) begin
++                            gaps[i].between = 1;
++                            gaps[i].resolved = 1;
++                        end
++                        break;
++                    end
++                end
++            end
++            if (gaps[i].before_edge < 0 || gaps[i].between) continue;
++            if (gaps[i].even_placed < 0 && pwfr_tb.dut.u_buffer_manager.u_writer.place &&
++                !pwfr_tb.dut.u_buffer_manager.u_writer.beat_half &&
++                pwfr_tb.dut.u_buffer_manager.u_writer.head_data == gaps[i].before_data[319:64])
++                gaps[i].even_placed = now;
++            if (gaps[i].odd_valid < 0 && pwfr_tb.dut.u_buffer_manager.bw_valid &&
++                pwfr_tb.dut.u_buffer_manager.bw_data[191:0] == gaps[i].before_data[511:320])
++                gaps[i].odd_valid = now;
++            if (gaps[i].reached < 0 && gaps[i].even_placed >= 0 && gaps[i].odd_valid >= 0 && gaps[i].after_edge >= 0) begin
++                // The missing half would have entered the queue at the missing edge plus the input
++                // latency that the late half shows, and is taken one cycle later unless the even half
++                // ahead of it is still waiting in the queue.
++                longint due;
++                due = gaps[i].first_hole + (gaps[i].odd_valid - gaps[i].after_edge) + 1;
++                gaps[i].reached = (due > gaps[i].even_placed + 1) ? due : gaps[i].even_placed + 1;
++            end
++            if (gaps[i].reached >= 0 && now >= gaps[i].reached) begin
++                gaps[i].design_slot = slot_by_edge[gaps[i].reached % HISTORY];
++                gaps[i].resolved = 1;
++            end
++        end
++
++        if (pwfr_tb.gap_measured != seen_cases) begin
++            close_case();
++            seen_cases = pwfr_tb.gap_measured;
++        end
++    end
++
++    final begin
++        $display("slot monitor: %0d of %0d gap cases checked, %0d printed slots compared, %0d mismatched",
++                 cases_checked, pwfr_tb.GAP_CASES, printed_gaps, printed_mismatches);
++        $display("slot monitor: directed-move gaps, %0d model slots compared, %0d off, %0d between packets", model_gaps,
++                 model_off, between_gaps);
++        if (cases_checked == pwfr_tb.GAP_CASES && unresolved_gaps == 0 && printed_mismatches == 0 && printed_gaps > 0)
++            $display("SLOT MONITOR PASS");
++        else
++            $display("SLOT MONITOR FAIL");
++    end
++
++endmodule
