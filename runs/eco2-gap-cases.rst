@@ -36,9 +36,9 @@ before it, which takes its last 8 bytes from that beat. At full rate that half w
 reached the writer 6 core cycles after *g*. The testbench keeps its own copy of the divider
 phase (loaded with 1 at the edge after a ``div_sync`` sample) and of the slot counter (the
 previous cycle's phase during a core reset, counting afterwards), and prints the slot at
-*g* + 6. It reads no signal inside the block. The latency of 6 cycles and both models were
-compared once with the block's registers in a separate monitor build, which is not kept. The
-slot model ignores the hold, so it is valid only up to the first hold after a move.
+*g* + 6. It reads no signal inside the block. The slot model ignores the hold, so it is
+valid only up to the first hold after a move. The slot monitor checks the latency and the
+printed slots against the block's registers in RTL runs (section Slot model).
 
 In step an odd half meets the writer on the second cycle of a slot, so slots 1 and 3 are taken
 directly. Slots 0 and 2 are reached through a single ``div_sync`` sample one core edge after a
@@ -65,8 +65,8 @@ round   case                                                   moves      slot a
 14      three edges without a beat                             by three   2
 ======= ====================================================== ========== ======================
 
-The slots are the same at both periods. In the monitor build the hold came in the dry cycles
-that follow a gap after a move. For example, after the move by one at 941 ps the slot stayed
+The slots are the same at both periods. A trace of the writer's registers in the workload run
+at 941 ps shows the hold in the dry cycles that follow a gap after a move. For example, after the move by one at 941 ps the slot stayed
 at 1 for a second cycle at core edge 93778, and the odd half went to the stash and was
 flushed in the next slot beside the next cell's even half.
 
@@ -122,6 +122,105 @@ follow from it, are left as they are.
 
 The workload run took 3.6 s at both periods in the sign-off runs (151 and 137 us
 simulated), against 3.0 and 3.2 s before. The limit is 40 s times the patience of 4.
+
+Slot model
+----------
+
+The slot monitor (``tb/eco2_slot_monitor.sv``, added by ``eco/eco2_tb.patch``) is compiled as
+a second top beside the testbench in RTL runs only, because it reads the buffer writer's
+registers. The testbench file itself is unchanged. For each gap the monitor keeps the last
+PSN beat accepted before it, whose bytes 8 to 39 are the even half of the held-back cell and
+whose bytes 40 to 63 start its odd half. It finds the cycle in which the writer places that
+even half and the cycle in which the odd half, late, appears at the writer's input
+(``bw_valid``). The input latency of the late half from the beat that completes it then
+gives the cycle in which the missing half would have entered the writer's queue. The half
+reaches the writer one cycle later, or in the cycle after the even half where that is later
+(a queue that is not empty). The design's ``slot`` in that cycle is compared with the slot
+that the testbench prints, which the monitor takes from the testbench's own ``slot_at`` when
+the case is counted.
+
+The 8 directed-move cases of release 1.1 print no slot. For them the monitor compares the
+model's slot at *g* + 6 for the record, and a difference there does not fail the run. A gap
+that falls between two packets holds no half back and is listed as such. The run passes
+only when all 22 cases were checked, every gap inside a packet was followed to the writer,
+and no printed slot differs from the design's.
+
+In every gap followed to the writer the missing half was due 6 cycles after the missing edge,
+and the even half ahead of it had been placed by then, so the writer's queue never delayed it.
+All 16 printed slots
+of the 14 slot cases agree with the design at both periods:
+
+======= ====================================================== ========== ================= =================
+round   case                                                   moves      printed (design)  printed (design)
+                                                                          941 ps            799 ps
+======= ====================================================== ========== ================= =================
+9       one edge without a beat, twice                         none       1 (1), 3 (3)      1 (1), 3 (3)
+9       one edge without a beat                                by one     0 (0)             0 (0)
+10      two edges without a beat, twice                        none       1 (1), 3 (3)      1 (1), 3 (3)
+10      one edge without a beat                                by three   2 (2)             2 (2)
+11      three edges without a beat, twice                      none       1 (1), 3 (3)      1 (1), 3 (3)
+11      two edges without a beat                               by one     0 (0)             0 (0)
+12      one edge, one beat, one edge without a beat, twice     none       1 and 1 (1, 1),   1 and 1 (1, 1),
+                                                                          3 and 3 (3, 3)    3 and 3 (3, 3)
+12      two edges without a beat                               by three   2 (2)             2 (2)
+13      three edges without a beat                             by one     0 (0)             0 (0)
+14      three edges without a beat                             by three   2 (2)             2 (2)
+======= ====================================================== ========== ================= =================
+
+In the directed-move cases each case has two gaps, one without the pulse and one with it.
+The table gives the model's slot and, in parentheses, the design's, or "between" for a gap
+between packets:
+
+======= ============================================= ======================== ========================
+round   case (testbench's naming)                     941 ps                   799 ps
+======= ============================================= ======================== ========================
+1       move by 1, gap 1 core edge before             3 (3), 3 (3)             1 (1), 1 (1)
+1       move by 1, gap 2 core edges before            between, 1 (3)           1 (3), 1 (3)
+2       move by 1, gap 3 core edges before            between, between         3 (3), 3 (3)
+2       move by 1, gap 4 core edges before            1 (3), 1 (3)             between, 1 (3)
+3       move by 3, gap 1 core edge before             between, between         between, between
+3       move by 3, gap 2 core edges before            between, 1 (3)           1 (3), 1 (3)
+4       move by 3, gap 3 core edges before            3 (3), 3 (3)             between, between
+4       move by 3, gap 4 core edges before            1 (3), between           between, 1 (3)
+======= ============================================= ======================== ========================
+
+The model is off in 5 of the 9 gaps followed at 941 ps and in 6 of 10 at 799 ps, always in the
+second case of a round and always by two. After the first case's move and the pulse back
+that ends it, the design's slot is two ahead of the model, because the model leaves out the
+slot counter's hold (specification, section Slots). The low bit still agrees, so the slot
+cycle of the half is right and only the pair is wrong. These slots are not printed and the
+cases do not depend on them. Each round of slot cases starts with a core reset and ends with
+its case after a move, so every printed slot is taken before the first hold of its round.
+
+The spoiled copy ``eco/faults/slot_model_hold_at_move.patch`` changes the testbench's model so
+that the slot holds for one cycle at every load of the divider phase. The testbench still
+passes, and the monitor fails in the 6 slot cases after a move at both periods:
+
+.. code-block:: text
+
+   make eco2-bench-monitor-faults
+   slot monitor fails with fault slot_model_hold_at_move: 6 printed slots off, BENCH PASS
+     first slot monitor: case 11, round 9, gap at core edge 93770 (1 edge): printed slot 3, design slot 0 at core edge 93776, 6 cycles after the gap: MISMATCH
+   make eco2-bench-monitor-faults ECO2_BENCH_RTL=build/fast/src/rtl ECO2_BENCH_PERIOD=0.799
+   slot monitor fails with fault slot_model_hold_at_move: 6 printed slots off, BENCH PASS
+     first slot monitor: case 11, round 9, gap at core edge 99722 (1 edge): printed slot 3, design slot 0 at core edge 99728, 6 cycles after the gap: MISMATCH
+
+Both monitor runs pass:
+
+.. code-block:: text
+
+   make eco2-sources && make GRADE=fast grade-sources
+   make eco2-bench-monitor
+   slot monitor: 22 of 22 gap cases checked, 16 printed slots compared, 0 mismatched
+   slot monitor: directed-move gaps, 9 model slots compared, 5 off, 7 between packets
+   SLOT MONITOR PASS
+   make eco2-bench-monitor ECO2_BENCH_RTL=build/fast/src/rtl ECO2_BENCH_PERIOD=0.799
+   slot monitor: 22 of 22 gap cases checked, 16 printed slots compared, 0 mismatched
+   slot monitor: directed-move gaps, 10 model slots compared, 6 off, 6 between packets
+   SLOT MONITOR PASS
+
+Each run takes about 4 s. The monitor was not run on release 1.1's writer, and it cannot run
+on a netlist.
 
 Commands
 --------
