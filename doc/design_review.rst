@@ -925,9 +925,15 @@ of the sign-off command are recorded in runs/.
        divider phase, which leaves out the slot counter's hold, so it can be
        wrong in the cases placed through a move.
      - medium
-     - A monitor for RTL runs compares the bench's model with the design's
-       slot register at each gap.
-     - See the record ECO 2 gap cases, section Slot model
+     - A monitor that only RTL runs compile (``tb/eco2_slot_monitor.sv``,
+       ``make eco2-bench-monitor``) finds the cycle where each gap's missing
+       half reaches the writer and compares the design's slot register with
+       the slot that the bench prints. The bench itself is unchanged.
+     - 22 of 22 gap cases followed and 16 printed slots compared at 941 ps on
+       the ECO 2 copy and at 799 ps on the grade's: none differs; a spoiled
+       model that holds at each move fails 6 of them. The model is two off in
+       the pair, not the cycle, in the second directed gap of some rounds,
+       where nothing is printed (record ECO 2 gap cases, section Slot model)
    * - N5
      - The project's own equivalence job on the routed ECO netlist ended
        undecided and was filed as not counted, where a check that cannot decide
