@@ -130,6 +130,9 @@ CTS_ARGS = -buf_list {$(SLVT_CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL -max_
 ORFS_BACKEND = $(subst $(CURDIR)/$(FLOW_CONFIG),$(CURDIR)/$(FLOW_BACKEND_CONFIG),$(ORFS)) CTS_ARGS='$(CTS_ARGS)'$(if $(SETUP_ONLY_CELLS), SETUP_ONLY_CELLS="$(SETUP_ONLY_CELLS)")
 backend_step = mkdir -p $(ORFS_LOG); $(ORFS_BACKEND) $(1) > $(ORFS_LOG)/$(2).log 2>&1 || { tail -40 $(ORFS_LOG)/$(2).log; exit 1; }
 
+# a grade may carry its own routed ECO script, which starts from the release's
+ROUTE_ECO_SCRIPT = $(firstword $(wildcard flow/$(GRADE)_route_eco.tcl) flow/route_eco.tcl)
+
 ifeq ($(ECO),)
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.stamp
 	$(call backend_step,do-cts,cts)
@@ -142,7 +145,7 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
 
 # the routed ECO writes the filled database that the flow's copy step takes on
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/route_eco.stamp
-	$(call backend_step,run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_3_route_eco do-5_route do-5_route.sdc,route_eco)
+	$(call backend_step,run RUN_SCRIPT=$(CURDIR)/$(ROUTE_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_3_route_eco do-5_route do-5_route.sdc,route_eco)
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(call backend_step,do-finish do-gds,final)
