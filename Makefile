@@ -138,7 +138,8 @@ $(STAMPS)/synth.stamp: FORCE $(if $(ECO),$(ECO_SRC)/patched) $(if $(GRADE),$(OUT
 
 # a grade's own settings and hooks count for every stage of its flow, its back-end settings
 # from the clock tree on
-GRADE_FLOW_FILES := $(if $(GRADE),$(FLOW_CONFIG) $(sort $(wildcard flow/$(GRADE)_*.tcl)))
+GRADE_ROUTE_ECO := $(wildcard flow/$(GRADE)_route_eco.tcl)
+GRADE_FLOW_FILES := $(if $(GRADE),$(FLOW_CONFIG) $(filter-out $(GRADE_ROUTE_ECO),$(sort $(wildcard flow/$(GRADE)_*.tcl))))
 GRADE_BACKEND_FILES := $(if $(GRADE),$(GRADE_FLOW_FILES) $(FLOW_BACKEND_CONFIG))
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.cfg $(wildcard flow/pins/*.txt) flow/settings.tcl \
 	flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/scan_exclude.txt flow/macros.tcl flow/pdn.tcl \
@@ -268,7 +269,7 @@ $(STAMPS)/global_route.stamp: FORCE
 	@$(call stamp,$(ROUTE_INPUTS),$(BACKEND_TOOL_SETTINGS))
 
 ECO_INPUTS := flow/backend.mk flow/route_eco.tcl flow/layer_rc.tcl tools/routed_repair.tcl $(SDC_FUNC) $(SDC_SHIFT) \
-	$(GRADE_BACKEND_FILES)
+	$(GRADE_BACKEND_FILES) $(if $(GRADE),$(GRADE_ROUTE_ECO))
 
 $(STAMPS)/route_eco.stamp: FORCE
 	@$(call stamp,$(ECO_INPUTS),$(BACKEND_TOOL_SETTINGS))
