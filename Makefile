@@ -365,7 +365,7 @@ VIEW_FAULTS := lef-missing-bit lef-direction lib-width netlist-extra-port no-hcl
 	slow-period-in-ff library-name missing-file garbled-lib shift-lib-width shift-slow-delays-in-ff shift-missing \
 	sdc-missing-source sdc-unknown-proc sdc-unknown-pin sdc-constraints-copy \
 	$(if $(ECO)$(GRADE),abstract-moved-pin pin-order-swapped)
-VIEW_CONSTRAINTS := $(if $(GRADE),$(OUT)/constraints,constraints)
+VIEW_CONSTRAINTS := $(OUT)/constraints
 VIEWS_CHECK = $(PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --top $(TOP) --constraints $(VIEW_CONSTRAINTS) --pins flow/pins \
 	--liberty "$(SLOW_LIBS) $(SLVT_SLOW_LIBS) $(MACRO_LIBS)" --sta $(STA) --threads $(VIEWS_THREADS) --work $(BUILD)/$(VIEW_STEM)_check \
 	$(if $(ECO)$(GRADE),--release-views $(BUILD)/views)
@@ -373,11 +373,12 @@ VIEWS_CHECK = $(PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --top $(TOP)
 .PHONY: views views-check views-check-faults
 views: $(VIEWS)
 
-views-check: $(VIEWS) $(if $(ECO)$(GRADE),$(BUILD)/views/$(TOP).lef) $(if $(GRADE),$(OUT)/constraints/stamp)
+views-check: $(VIEWS) $(if $(ECO)$(GRADE),$(BUILD)/views/$(TOP).lef) $(OUT)/constraints/stamp
 	$(VIEWS_CHECK)
 
 # An ECO level or a grade keeps the release's abstract and pin order, so its check reads the
-# release's views. A grade's own constraints are compared under the release's names.
+# release's views. Each level's constraints are compared under the release's names, from a
+# folder that holds that level's two modes alone: constraints/ holds the grade's as well.
 ifneq ($(ECO)$(GRADE),)
 $(BUILD)/views/$(TOP).lef:
 	$(MAKE) --no-print-directory ECO= GRADE= views
@@ -389,7 +390,7 @@ $(OUT)/constraints/stamp: $(SDC_FUNC) $(SDC_SHIFT)
 	cp $(SDC_SHIFT) $(@D)/$(TOP)_shift.sdc
 	touch $@
 
-views-check-faults: $(VIEWS) $(if $(ECO)$(GRADE),$(BUILD)/views/$(TOP).lef) $(if $(GRADE),$(OUT)/constraints/stamp)
+views-check-faults: $(VIEWS) $(if $(ECO)$(GRADE),$(BUILD)/views/$(TOP).lef) $(OUT)/constraints/stamp
 	@for fault in $(VIEW_FAULTS); do \
 		if $(VIEWS_CHECK) --fault $$fault > $(OUT)/views-fault-$$fault.txt; then \
 			echo "views-check passed with fault $$fault"; exit 1; \
