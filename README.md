@@ -7,13 +7,15 @@ side, west) with the Ethernet pseudowire control word. Packets from the packet p
 are checked, reordered within a window of eight and joined into frames for the traffic
 manager. The block is one flat level, `pwfr`, in ASAP7 at 1.0625 GHz with 19 SRAM macros
 and a 256-bit core datapath that carries one beat per cycle in each direction. A 1.25 GHz
-grade of the same function (release 1.2, `pwfr_fast`) is routed in the same outline and is
-not signed off.
+grade of the same function (`pwfr_fast`) is routed in the same outline. Release 1.3 brings
+one change of the buffer writer (ECO 2) to both: as an ECO on release 1.1's routed layout
+(`pwfr_eco2`) and in the grade built again with it.
 
-![routed layout of release 1.1: memories in columns on the south and west, TX tables at the north-east, cells around them](doc/layout.png)
+![routed layout of release 1.3's ECO level: memories in columns on the south and west, TX tables at the north-east, cells around them](doc/layout.png)
 
-The picture is the routed layout of release 1.1, drawn by `make picture ECO=eco1`. It
-differs from release 1.0's in 20 cells beside the buffer manager's slot counter.
+The picture is the routed layout of release 1.3's ECO level, drawn by `make picture ECO=eco2`
+at `0d0182d`. It differs from release 1.0's in 20 cells beside the buffer manager's slot
+counter (release 1.1) and 6 beside the buffer writer (release 1.3).
 
 ## Releases
 
@@ -24,10 +26,13 @@ Each release is named by its commit; a tag, where a clone has one, marks the sam
 | 1.0 | `51a1680` (tag `v1.0`) | the first release |
 | 1.1 | `6d22ef2` | ECO 1: after a `div_sync` move in traffic the buffer slots realign, so PSN ingress keeps 272 Gb/s; a functional ECO on the routed 1.0 layout, with the same pins, abstract and clock tree |
 | 1.2 | `8b5ee3b` | the 1.25 GHz grade (`GRADE=fast`): release 1.1's function implemented again at 799 ps in release 1.0's outline, pins and supply pins, with its own grid below M9; not signed off |
+| 1.3 | not yet named | ECO 2: after a `psn_rx` gap the buffer writer keeps the next cell in the stashed beat's pair, so no PSN beat is refused after gaps (design review, E9); an ECO on release 1.1's routed layout (`ECO=eco2`) and the grade built again with it (`GRADE=fast`); its records are written, and its clean-checkout sign-off has not run |
 
-Release 1.0 stays buildable as it was: `make route` builds it, and `make route ECO=eco1`
-builds the ECO on its routed database from the patches in `eco/` (release notes, section
-Release 1.1).
+Release 1.0 stays buildable as it was: `make route` builds it, `make route ECO=eco1` builds
+the ECO on its routed database from the patches in `eco/` (release notes, section Release
+1.1), and `make route ECO=eco2` builds release 1.3's ECO on release 1.1's routed database.
+Release 1.2's grade is built from its own commit; on later commits `GRADE=fast` builds
+release 1.3's grade.
 
 ## Targets and results
 
@@ -195,13 +200,20 @@ The test command is `make ci`. For release 1.0 it runs the sign-off command's lo
 bench, coverage and mutant checks, then the flow through placement with its own checks
 (constraints that match nothing, the floorplan check and its spoiled inputs, the
 equivalence check of the placed netlist with the RTL) and the sign-off command's early
-checks on the placed layout. For release 1.1 it runs the same sign-off checks on the
-patched copy, proves the patched RTL's synthesized netlist equal to it, and runs the early
-checks on that netlist. For the 1.25 GHz grade it runs the same sign-off checks on the
-grade's copy, where the workload miss leaves bench, coverage and mutants open, and the
-grade's own flow through placement with release 1.0's checks, the equivalence of its placed
-netlist and the early checks on it. All three levels took 23 minutes on a loaded machine,
-over the 20 minutes aimed at; nothing of the grade was moved out of CI for that.
+checks on the placed layout. For releases 1.1 and 1.3 it runs the same sign-off checks on
+each ECO level's patched copy, proves its patched RTL's synthesized netlist equal to it, and
+runs the early checks on that netlist; for release 1.3 it also runs the spoiled copies of its
+system and buffer unit testbenches, each of which must fail. For the 1.25 GHz grade, with
+ECO 2, it runs the same sign-off checks on the grade's copy, the ager's unit testbench and
+its spoiled copies, and the grade's own flow through placement with release 1.0's checks,
+the equivalence of its placed netlist and the early checks on it.
+
+Only the whole sign-off run (`make signoff`) runs the ECO stages and the routed layouts,
+gate-level simulation, power and IR, DRC, LVS, the timing audits and the record, and the
+own checks of the routed layouts (layout targets, clock tree, scan shift, four-state
+simulation, idle power, views). The buffer unit testbench's directed runs (`make
+buffer-unit`), whose pause cases are listed misses, and the slot monitor (`make
+eco2-bench-monitor`) run outside CI.
 
 | target | what it does |
 |---|---|
@@ -218,8 +230,12 @@ over the 20 minutes aimed at; nothing of the grade was moved out of CI for that.
 | `make path-classes STAGE=...`, `make loop-paths STAGE=...` | failing setup paths of a saved stage by register class, and the context and free-list loops with their latencies |
 | `make eco1-sources` | the patches of `eco/` applied to a copy of `rtl/` and `tb/` in `build/eco1/src/` |
 | `make ... ECO=eco1` | any target above at the ECO level: synthesis of the patched copy, the ECO stage on the routed release 1.0 database (`make route ECO=eco1`, in `build/eco1/route/`), its own checks and views, whose check also compares the abstract and pin order with release 1.0's |
-| `make buffer-unit` | the buffer unit testbench's directed slot cases on the patched RTL (`BUFFER_RTL=rtl` for the released one) |
-| `make signoff` | every level of `LEVELS` (`release eco1 fast` by default) from a clean checkout to GDS, each with the whole sign-off run with the release bars and the own checks with their spoiled inputs; fails unless all pass; `LEVELS=fast` runs the grade alone |
+| `make buffer-unit` | the buffer unit testbench's directed slot cases on ECO 1's patched RTL (`BUFFER_RTL=rtl` for the released one); with `ECO=eco2`, ECO 2's testbench and RTL |
+| `make buffer-unit-faults` | ECO 2's buffer unit testbench on each spoiled RTL copy of `eco/faults/`, each of which must fail its own check |
+| `make eco2-sources`, `make ... ECO=eco2` | ECO 1's and ECO 2's patches applied to a copy in `build/eco2/src/`; any target above at release 1.3's ECO level, whose stage runs on release 1.1's routed database (`make route ECO=eco2`) |
+| `make eco2-bench`, `make eco2-bench-faults` | ECO 2's system testbench on a chosen RTL folder and period (`ECO2_BENCH_RTL`, `ECO2_BENCH_PERIOD`); its spoiled copy, which must fail the resets run |
+| `make eco2-bench-monitor` | the workload with a monitor that compares the bench's slot model with the design's slot register at every gap (RTL only) |
+| `make signoff` | every level of `LEVELS` (`release eco1 eco2 fast` by default) from a clean checkout to GDS, each with the whole sign-off run with the release bars and the own checks with their spoiled inputs; fails unless all pass; `LEVELS=fast` runs the grade alone |
 | `make picture` | `doc/layout.png` from the routed layout |
 | `make maps` | placement density, estimated routing demand and each unit's registers of the routed layout |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
@@ -231,15 +247,15 @@ keep one thread count for a build folder.
 ## Documents
 
 - [Specification](doc/specification.rst): units, pipeline, memories, clocking, resets,
-  floorplan and power grid, with the main sizes derived, the release 1.1 ECO and the
-  1.25 GHz grade.
+  floorplan and power grid, with the main sizes derived, the release 1.1 ECO, the
+  1.25 GHz grade and release 1.3's buffer writer rule.
 - [Interface specification](doc/interface.rst): ports, frame formats, reassembly rules,
   registers, tables, counters and resets, as seen from outside.
 - [Design review](doc/design_review.rst): findings, fixes and the tests that cover them.
 - [Protocol models](doc/protocol_models.rst): the Murphi models and their results, and the
   buffer timing that the directed cases cover instead.
 - [Integration notes](doc/integration.rst): the hand-off views, pins, supply, clocks and
-  test for the chip top, and what releases 1.1 and 1.2 change for it.
+  test for the chip top, and what releases 1.1, 1.2 and 1.3 change for it.
 - [Release notes](doc/release_notes.rst): what each release contains, how it was signed
   off, and its known limitations.
 - [Runs](runs/): the table of layout runs and a record of each run that decided something.
