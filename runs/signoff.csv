@@ -43,6 +43,29 @@ pwfr_eco1,setup_slack_ns,0.03019
 pwfr_eco1,synth_cells,89157
 pwfr_eco1,timed_endpoints,97232
 pwfr_eco1,wire_length_um,964146
+pwfr_eco2,bench_cycles,160575
+pwfr_eco2,bench_first_beat_cycles,24
+pwfr_eco2,bench_idle_from_ns,845.3
+pwfr_eco2,bench_idle_to_ns,3667.5
+pwfr_eco2,bench_psn_rx_gbps,272.05
+pwfr_eco2,bench_psn_rx_refused_across_moves,0
+pwfr_eco2,bench_psn_rx_refused_after_gaps,0
+pwfr_eco2,bench_psn_tx_gbps,272.05
+pwfr_eco2,bench_steady_from_ns,145962
+pwfr_eco2,bench_steady_to_ns,148219
+pwfr_eco2,cell_area_um2,16889.6
+pwfr_eco2,core_area_um2,59860.9
+pwfr_eco2,die_area_um2,60929.1
+pwfr_eco2,excepted_endpoints,228
+pwfr_eco2,exceptions,10
+pwfr_eco2,hold_slack_ns,0.01202
+pwfr_eco2,max_delays_ns,0.941
+pwfr_eco2,period_ns,0.941
+pwfr_eco2,power_mw,170.135
+pwfr_eco2,setup_slack_ns,0.03019
+pwfr_eco2,synth_cells,87313
+pwfr_eco2,timed_endpoints,97232
+pwfr_eco2,wire_length_um,964148
 pwfr_fast,cell_area_um2,16933.8
 pwfr_fast,core_area_um2,59860.9
 pwfr_fast,die_area_um2,60929.1
