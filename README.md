@@ -41,38 +41,43 @@ The release 1.0 column is from the run Release 1.0 sign-off
 the sign-off command at `8945b56` with `--release` gave again on the same layout. The
 release 1.1 column is from the runs of record Release 1.1 sign-off
 ([runs/release-1.1.rst](runs/release-1.1.rst)) on the ECO layout that `make route ECO=eco1`
-builds; `make signoff` from a clean checkout of `6d22ef2` gave the same figures. The last
-column names the check that gave each figure.
+builds; `make signoff` from a clean checkout of `6d22ef2` gave the same figures. The
+release 1.3 column is release 1.3's ECO level (`ECO=eco2`): the sign-off command's figures
+are from its run with `--record` at `3c1a280`, which ended SIGNOFF PASS on 29 checks, and
+the own checks' from the working build of the same layout
+([runs/release-1.3.rst](runs/release-1.3.rst)). The last column names the check that gave
+each figure.
 
-| target | requirement | release 1.0 | release 1.1 | from |
-|---|---|---|---|---|
-| PSN ingress rate | at least 272 Gb/s | 272.05 Gb/s, worst of four core release phases | 272.05 Gb/s, worst of four release phases and twelve `div_sync` moves | bench `+test=workload` |
-| PSN egress rate | at least 272 Gb/s | 272.05 Gb/s | 272.05 Gb/s | bench `+test=workload` |
-| PSN beats refused across moves | none (release 1.1's goal) | 24 in the twelve moves, 269.93 Gb/s after them (patched bench) | 0 in twelve moves and 28 directed moves | bench `+test=workload` |
-| first-beat latency | at most 26 core cycles | 24 cycles | 24 cycles | bench `+test=latency` |
-| setup, both modes | no negative slack at SS, TT, FF | +30.2 ps worst (func, SS) | +30.2 ps worst, as release 1.0 | sign-off slack |
-| hold, both modes | no negative slack at SS, TT, FF | +12.0 ps worst (FF) | +12.0 ps worst, as release 1.0 | sign-off slack |
-| slew, capacitance, fanout | Liberty and SDC limits | met | met | sign-off electrical |
-| insertion delay | clk_core 350 ps, divided clocks 420 ps | latest pin 324.6, 320.5, 313.8 ps at SS | the same tree and figures | `make clock-tree` (no derates; other measures in the integration notes) |
-| skew within a domain | 80 ps | 43.2, 25.2, 27.5 ps at SS | the same | `make clock-tree` |
-| skew at crossing registers | 80 ps | 38.3 ps (clk_psn), 28.9 ps (clk_ac) at SS | the same | `make clock-tree` |
-| idle power | at most 15% of full load, standard cells at TT | 1.2% (0.713 of 60.219 mW) | 1.2% (0.718 of 60.225 mW), with the released testbench's runs | `make idle-power` |
-| SLVT share | at most 25% of cells | 1.12% (1,273 of 113,359) | 1.12% (1,273 of 113,376) | `make layout-targets` |
-| utilization, outline | 54%, 1.25 tall to 1 wide | 54.56%; core 218.862 x 273.510 um (1.2497) | the same | `make layout-targets` |
-| die area | at most 61,400 um2 | 60,929 um2 | 60,929 um2 | sign-off goals |
-| ECO cells and nets | at most 40 added, 30 removed, 0 moved, 200 nets re-routed (specification) | | 20 added, 3 removed, 0 moved, 38 nets | sign-off frozen, goals |
-| frozen ports, pins, pin order, outline, clock tree | unchanged from release 1.0 | | unchanged | sign-off frozen |
-| scan | 16 chains within 5% | 1,410 to 1,411 flops, 0.07% apart; shift passes | the same chains; shift passes | `make layout-targets`, `make scan-sim` |
-| static IR drop | 3% per rail | 2.78% (19.5 mV), an upper bound (integration notes) | 2.78% (19.5 mV), an upper bound, as release 1.0 | sign-off ir |
-| power | none | 169.9 mW at TT, macros 124.9 mW | 170.1 mW at TT, with the moves in its workload | sign-off power |
-| DRC, LVS, routing | clean | clean; 0 router violations | clean; 0 router violations | sign-off drc, lvs, routing |
-| coverage | 90% of lines and branches | 99.6% lines, 99.7% branches | 99.5% lines, 99.6% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 caught | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
-| gate-level simulation | bench on both netlists from random starts | 24 of 24 | 24 of 24 | sign-off gatesim |
-| equivalence | netlist equal to the RTL | proved | ECO netlist proved equal to the synthesized patched RTL and to the patched RTL | sign-off equiv, rtl |
-| no unknown control output after reset | four-state simulation | 0 errors on the RTL and the routed netlist | 0 errors | `make xcheck` |
-| hand-off views | GDS, LEF, SS and FF Liberty of both modes, netlist, SPEF, SDC, pin order | written; 54 ports (3,290 bits) agree in all; SDC reads in OpenSTA with the views alone | written; abstract and pin order equal to release 1.0's; ports and SDC as release 1.0 | `make views-check` |
-| size | about 50,000 placed cells | 113,359 routed | 113,376 routed | flow |
+| target | requirement | release 1.0 | release 1.1 | release 1.3, ECO level | from |
+|---|---|---|---|---|---|
+| PSN ingress rate | at least 272 Gb/s | 272.05 Gb/s, worst of four core release phases | 272.05 Gb/s, worst of four release phases and twelve `div_sync` moves | 272.05 Gb/s | bench `+test=workload` |
+| PSN egress rate | at least 272 Gb/s | 272.05 Gb/s | 272.05 Gb/s | 272.05 Gb/s | bench `+test=workload` |
+| PSN beats refused across moves | none (release 1.1's goal) | 24 in the twelve moves, 269.93 Gb/s after them (patched bench) | 0 in twelve moves and 28 directed moves | 0 in twelve moves and 28 directed moves | bench `+test=workload` |
+| PSN beats refused after gaps | none (release 1.3's goal) | not measured | 44 in the 22 gap cases of release 1.3's bench (writer of release 1.1) | 0 | bench `+test=workload` |
+| first-beat latency | at most 26 core cycles | 24 cycles | 24 cycles | 24 cycles | bench `+test=latency` |
+| setup, both modes | no negative slack at SS, TT, FF | +30.2 ps worst (func, SS) | +30.2 ps worst, as release 1.0 | +30.2 ps worst | sign-off slack |
+| hold, both modes | no negative slack at SS, TT, FF | +12.0 ps worst (FF) | +12.0 ps worst, as release 1.0 | +12.0 ps worst | sign-off slack |
+| slew, capacitance, fanout | Liberty and SDC limits | met | met | met | sign-off electrical |
+| insertion delay | clk_core 350 ps, divided clocks 420 ps | latest pin 324.6, 320.5, 313.8 ps at SS | the same tree and figures | release 1.1's tree and figures | `make clock-tree` (no derates; other measures in the integration notes) |
+| skew within a domain | 80 ps | 43.2, 25.2, 27.5 ps at SS | the same | the same | `make clock-tree` |
+| skew at crossing registers | 80 ps | 38.3 ps (clk_psn), 28.9 ps (clk_ac) at SS | the same | the same | `make clock-tree` |
+| idle power | at most 15% of full load, standard cells at TT | 1.2% (0.713 of 60.219 mW) | 1.2% (0.718 of 60.225 mW), with the released testbench's runs | 1.2% (0.720 of 60.224 mW) | `make idle-power` |
+| SLVT share | at most 25% of cells | 1.12% (1,273 of 113,359) | 1.12% (1,273 of 113,376) | 1.12% (1,273 of 113,378) | `make layout-targets` |
+| utilization, outline | 54%, 1.25 tall to 1 wide | 54.56%; core 218.862 x 273.510 um (1.2497) | the same | 54.56%, the same outline | `make layout-targets` |
+| die area | at most 61,400 um2 | 60,929 um2 | 60,929 um2 | 60,929 um2 | sign-off goals |
+| ECO cells and nets | at most 40 added, 30 removed, 0 moved, 200 nets re-routed (specification) | | 20 added, 3 removed, 0 moved, 38 nets | 6 added, 4 removed, 0 moved, 25 nets | sign-off frozen, goals |
+| frozen ports, pins, pin order, outline, clock tree | unchanged from release 1.0 | | unchanged | unchanged from release 1.1 | sign-off frozen |
+| scan | 16 chains within 5% | 1,410 to 1,411 flops, 0.07% apart; shift passes | the same chains; shift passes | the same chains; 2,822 shifts pass | `make layout-targets`, `make scan-sim` |
+| static IR drop | 3% per rail | 2.78% (19.5 mV), an upper bound (integration notes) | 2.78% (19.5 mV), an upper bound, as release 1.0 | 2.78% (19.5 mV), as release 1.1 | sign-off ir |
+| power | none | 169.9 mW at TT, macros 124.9 mW | 170.1 mW at TT, with the moves in its workload | 170.1 mW at TT | sign-off power |
+| DRC, LVS, routing | clean | clean; 0 router violations | clean; 0 router violations | clean; 0 router violations | sign-off drc, lvs, routing |
+| coverage | 90% of lines and branches | 99.6% lines, 99.7% branches | 99.5% lines, 99.6% branches | 99.5% lines, 99.6% branches | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 caught | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 100%, control 100% | sign-off mutants |
+| gate-level simulation | bench on both netlists from random starts | 24 of 24 | 24 of 24 | 24 of 24 | sign-off gatesim |
+| equivalence | netlist equal to the RTL | proved | ECO netlist proved equal to the synthesized patched RTL and to the patched RTL | ECO netlist proved equal to the synthesized patched RTL and to the patched RTL | sign-off equiv, rtl |
+| no unknown control output after reset | four-state simulation | 0 errors on the RTL and the routed netlist | 0 errors | 0 errors | `make xcheck` |
+| hand-off views | GDS, LEF, SS and FF Liberty of both modes, netlist, SPEF, SDC, pin order | written; 54 ports (3,290 bits) agree in all; SDC reads in OpenSTA with the views alone | written; abstract and pin order equal to release 1.0's; ports and SDC as release 1.0 | written; abstract and pin order equal to release 1.0's | `make views-check` |
+| size | about 50,000 placed cells | 113,359 routed | 113,376 routed | 113,378 routed | flow |
 
 ## Targets and results of the 1.25 GHz grade
 
@@ -132,7 +137,7 @@ testbench below stand on the pending list. Still open:
   workload the hold came 8 or 9 cycles after each move, with back-pressure on both sides up
   to 1,077 cycles later (specification, section Slots).
 - In both releases a gap of one clk_psn cycle on `psn_rx` in sustained traffic can cost up
-  to six refused PSN beats (design review, finding E9).
+  to six refused PSN beats (design review, finding E9); release 1.3 removes it.
 - As in release 1.0: a context can outlive a sequence lap if every one of the 32,759
   numbers beyond its window is lost while it is open; the cell count is about twice the
   requirements' estimate of 50,000; the timing models leave out exceptions given with
