@@ -1223,6 +1223,11 @@ the array and of the TX tables lies the area for the AC ports, the egress
 reader and the fragmenter. The west column leaves a strip of 20 um for the
 PSN port logic.
 
+From release 1.3 the 1.25 GHz grade turns pair 0's pointer memory to MY in
+the same place (``flow/fast_macros.tcl``), so that its pins face its write
+data's logic to the east (see `Release 1.3: the buffer writer after a gap
+(ECO 2)`_). The releases at 1.0625 GHz keep the table above.
+
 Pins
 ----
 
@@ -1597,6 +1602,26 @@ The figures are the sign-off command's, from the ECO layout of this release
 outline and clock tree to release 1.1's routed layout, and its equivalence
 checks prove the ECO netlist equal to the synthesized patched RTL and to the
 patched RTL.
+
+The grade with ECO 2
+--------------------
+
+The grade takes ECO 1, ECO 2 and its own patches and runs its whole flow again
+from synthesis. Two changes of its layout come with it. In release 1.2 global
+route ran one track over on M6 over pair 0's pointer memory, whose write data
+come from logic 40 to 50 um east of it and crossed it to reach its pins on
+the west edge. Turned to face that logic, the memory leaves 19 GCell edges
+over after the global-route repair, against 46 with release 1.2's
+floorplan and 55 with narrower M6 straps over the pointer memories, and the
+detailed route is clean (record Grade with ECO 2: global route over pair 0's
+pointer memory). What is left stays on the pending list. The setup repairs
+then left 11.6% of the cells in SLVT, over the grade's 10%, so the routed ECO
+of the grade (``flow/fast_route_eco.tcl``) moves logic cells whose paths have
+100 ps of slack or more from SLVT back to LVT, which has the same footprint.
+It took 2,364 cells to 9.50% with the worst slacks unchanged. With the
+workload run passing, the sign-off command's IR check judges the grade's
+grid: 2.15% (15.0 mV) at the completion queue's memory against 3%, where the
+project's own estimate gave 1.95%.
 
 Verification
 ------------
