@@ -86,3 +86,30 @@ views-check                 abstract and pin order equal to release 1.0's, 54 po
 The first views check failed, because it compared the views with every SDC in
 ``constraints/``, which now holds the grade's as well. Each level's check now reads its own
 two modes from a folder of their own (``build/.../constraints``), and passed.
+
+Grade
+-----
+
+The grade's own checks ran on its routed layout after the threshold recovery (DEF SHA-256
+``5c6921e2...``; ``make ... GRADE=fast`` for each, from 06:31 to 07:39). Each passed, and
+each spoiled input failed:
+
+=========================== ===================================================================
+check                       result
+=========================== ===================================================================
+layout-targets              SLVT 10,820 of 113,884 cells (9.50%, limit 10%), 54.29%, release
+                            1.0's outline, 16 chains of 1,411 or 1,412 flops; 7 spoiled inputs
+                            fail
+clock-tree                  latest pin 324.3, 316.9 and 321.2 ps, spreads 42.0, 29.1 and 34.3 ps,
+                            crossings 32.0 and 34.1 ps (SS); 2 spoiled inputs fail
+scan-sim                    16 chains, 2,824 shifts, 0 failed; 2 spoiled netlists fail
+xcheck                      0 errors on the RTL and the routed netlist
+idle-power                  1.5% (1.050 of 71.202 mW); 3 spoiled inputs fail
+views-check                 abstract (26,398 lines, M9 supply pins included) and pin order equal
+                            to release 1.0's, both modes' constraints read in OpenSTA under the
+                            release's names; 19 spoiled inputs fail
+=========================== ===================================================================
+
+``make loop-paths GRADE=fast STAGE=6_final`` before the recovery gave the context loop
++84.9 ps and the free-list loop +71.5 ps (record Grade with ECO 2: global route over pair 0's
+pointer memory); the recovery moved only cells with 100 ps of slack or more.
