@@ -498,6 +498,7 @@ ECO2_REGISTERS := head_first=u_buffer_manager.u_writer.head_first cur_pair=u_buf
 		list_empty$(pair)=u_buffer_manager.g_pair[$(pair)].g_used.u_cache.list_empty)
 
 $(OUT)/select.tcl: $(ORFS_DIR)/results/asap7/$(TOP)/$(ECO_BASE)/6_final.odb scripts/eco_select.py scripts/eco_cone.py
+	mkdir -p $(@D)
 	$(PYTHON) scripts/eco_select.py $(ORFS_DIR)/results/asap7/$(TOP)/$(ECO_BASE)/6_final.v --liberty $(SLOW_LIBS) \
 		--register $(foreach register,$(ECO2_REGISTERS),'$(register)') --out $@
 endif
