@@ -113,3 +113,24 @@ views-check                 abstract (26,398 lines, M9 supply pins included) and
 ``make loop-paths GRADE=fast STAGE=6_final`` before the recovery gave the context loop
 +84.9 ps and the free-list loop +71.5 ps (record Grade with ECO 2: global route over pair 0's
 pointer memory); the recovery moved only cells with 100 ps of slack or more.
+
+Rebuild from a clean clone
+--------------------------
+
+A fresh clone of ``adbd00d`` with an empty build folder ran ``make route``, ``make route
+ECO=eco1``, ``make route ECO=eco2`` and ``make route GRADE=fast`` (8 threads each). The first
+attempt at ``ebc4826`` stopped in the ECO 2 stage, whose edit data went into a folder that a
+clean build had not made yet; ``adbd00d`` makes it first. Every layout came out as in the
+working build:
+
+=========== ====================== ====================================================
+level       DEF SHA-256            figures file, GDS
+=========== ====================== ====================================================
+release 1.0 ``ca6a097c...``        equal; GDS equal by ``strmcmp``
+release 1.1 ``c9e9509e...``        equal; GDS equal by ``strmcmp``
+ECO 2       ``760bd9cf...``        equal; GDS equal by ``strmcmp``
+grade       ``5c6921e2...``        equal; GDS equal by ``strmcmp``
+=========== ====================== ====================================================
+
+Releases 1.0 and 1.1 keep the DEF checksums of their clean-checkout runs (records Release
+1.1 sign-off and Release 1.2 sign-off).
