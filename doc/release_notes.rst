@@ -52,11 +52,25 @@ grade's floorplan                   ``flow/fast_macros.tcl`` (design review, fin
 goals                               ``bench_psn_rx_refused_after_gaps`` at 0 at both levels
 =================================== ====================================================
 
+Records of 1.3
+--------------
+
+Each level's run of the sign-off command with ``--record`` wrote its figures
+to ``runs/signoff.csv``. At the ECO level it ended SIGNOFF PASS on 29 checks,
+with setup +30.2 ps and hold +12.0 ps in both modes at SS, TT and FF, 170.1 mW
+and a static drop of 2.78%. The grade's record and the own checks of both
+layouts are in record Release 1.3 records, which also gives a rebuild of all
+four layouts from a fresh clone to the same DEF and GDS. Release 1.3 is signed
+off when ``make signoff`` with ``--release`` from a clean checkout of the
+commit that holds both records ends SIGNOFF PASS at ``pwfr_eco2`` and
+``pwfr_fast``, which has not run yet.
+
 Known limitations of 1.3
 ------------------------
 
-* The grade's global route ends with 19 GCell edges one track over (M4 and
-  M6) before a detailed route that ends clean (pending list).
+* The grade's global route ends with 19 GCell edges one track over after its
+  repair (30 at the first route, 29 of them on M6) before a detailed route
+  that ends clean (pending list).
 * The reclaim step and the refill of a pointer memory have fixed wait bounds of
   2,052 and 3,076 cycles, far above the link write's and the spill's 4
   (specification, section Pointer memory accesses).
