@@ -58,9 +58,13 @@ Records of 1.3
 Each level's run of the sign-off command with ``--record`` wrote its figures
 to ``runs/signoff.csv``. At the ECO level it ended SIGNOFF PASS on 29 checks,
 with setup +30.2 ps and hold +12.0 ps in both modes at SS, TT and FF, 170.1 mW
-and a static drop of 2.78%. The grade's record and the own checks of both
-layouts are in record Release 1.3 records, which also gives a rebuild of all
-four layouts from a fresh clone to the same DEF and GDS. Release 1.3 is signed
+and a static drop of 2.78%. At the grade it ended SIGNOFF FAIL on the crossings
+check alone, with setup +8.6 ps, hold +10.0 ps, 197.2 mW and a static drop of
+2.15%: two scan chains of the grade's new stitching end in the AHB slave, and
+the grade's configuration lacked the ``[[crossing]]`` entry that releases 1.0
+and 1.1 have for such chains. With it added the crossings check passes. The
+own checks of both layouts are in record Release 1.3 records, which also gives
+a rebuild of all four layouts from a fresh clone to the same DEF and GDS. Release 1.3 is signed
 off when ``make signoff`` with ``--release`` from a clean checkout of the
 commit that holds both records ends SIGNOFF PASS at ``pwfr_eco2`` and
 ``pwfr_fast``, which has not run yet.

@@ -134,3 +134,67 @@ grade       ``5c6921e2...``        equal; GDS equal by ``strmcmp``
 
 Releases 1.0 and 1.1 keep the DEF checksums of their clean-checkout runs (records Release
 1.1 sign-off and Release 1.2 sign-off).
+
+Grade record
+------------
+
+``signoff run signoff/pwfr_fast.toml --record -j 8`` started at ``17449b7`` at 07:17 and ended
+at 09:22 (125 minutes, the timing audits last) with SIGNOFF FAIL: 27 checks passed and one
+failed, crossings. It wrote the grade's 23 figures to ``runs/signoff.csv``. From its log::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 42 s
+    PASS  placement    4 of 4 items passed, 49 s
+    PASS  structure    7 of 7 items passed, 68 s
+    PASS  grid         7 of 7 items passed, 91 s
+    PASS  design       14 of 14 items passed, 119 s
+    PASS  coverage     3 of 3 items passed, 203 s
+    FAIL  crossings    5 of 6 items passed, 231 s
+    PASS  equiv        6 of 6 items passed, 352 s
+    PASS  bench        16 of 16 items passed, 398 s
+    PASS  rtl          6 of 6 items passed, 454 s
+    PASS  parasitics   3 of 3 items passed, 479 s
+    PASS  electrical   13 of 13 items passed, 479 s
+    PASS  lvs          7 of 7 items passed, 487 s
+    PASS  slack        36 of 36 items passed, 494 s
+    PASS  corners      11 of 11 items passed, 495 s
+    PASS  macros       23 of 23 items passed, 817 s
+    PASS  routing      6 of 6 items passed, 1333 s
+    PASS  gatesim      24 of 24 items passed, 1414 s
+    PASS  power        4 of 4 items passed, 1465 s
+    PASS  ir           2 of 2 items passed, 1674 s
+    PASS  drc          3 of 3 items passed, 1889 s
+    PASS  mutants      2 of 2 items passed, 1897 s
+    PASS  exceptions   3 of 3 items passed, 6913 s
+    PASS  clocks       19 of 19 items passed, 6915 s
+    PASS  constrained  19 of 19 items passed, 6915 s
+    PASS  sdc          21 of 21 items passed, 6917 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL pwfr_fast (not signed off): 27 passed; failed: crossings; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The crossings check found three unlisted crossings, AHB slave registers on hclk that end
+scan chains 6 and 7 and so drive ``scan_out[6]`` and ``scan_out[7]``. The grade's stitching on
+its new placement ends two chains there, which release 1.2's did not. Releases 1.0 and 1.1 list
+such paths with a ``[[crossing]]`` entry (scheme other, bounded in mode func by the hclk to
+clk_core maximum delay, which the grade's constraints give at 799 ps), and the grade's
+configuration lacked it. With the entry added, ``signoff run signoff/pwfr_fast.toml --only
+crossings`` passed 7 of 7. The entry changes no recorded figure.
+
+============================================ ===============================================
+figure                                       value
+============================================ ===============================================
+PSN ingress and egress                       320.40 Gb/s
+PSN beats refused across moves, after gaps   0, 0
+first-beat latency                           24 cycles
+setup, hold (both modes, SS, TT, FF)         +8.6 ps, +10.0 ps
+power at TT, static drop                     197.2 mW, 2.15% (15.0 mV)
+gate-level simulation                        24 of 24
+coverage, lines and branches                 99.6%, 99.6%
+mutants, control mutants                     100%, 100%
+============================================ ===============================================

@@ -66,11 +66,26 @@ pwfr_eco2,setup_slack_ns,0.03019
 pwfr_eco2,synth_cells,87313
 pwfr_eco2,timed_endpoints,97232
 pwfr_eco2,wire_length_um,964148
-pwfr_fast,cell_area_um2,16933.8
+pwfr_fast,bench_cycles,170880
+pwfr_fast,bench_first_beat_cycles,24
+pwfr_fast,bench_idle_from_ns,753.3
+pwfr_fast,bench_idle_to_ns,3150.1
+pwfr_fast,bench_psn_rx_gbps,320.4
+pwfr_fast,bench_psn_rx_refused_across_moves,0
+pwfr_fast,bench_psn_rx_refused_after_gaps,0
+pwfr_fast,bench_psn_tx_gbps,320.4
+pwfr_fast,bench_steady_from_ns,131942
+pwfr_fast,bench_steady_to_ns,133858
+pwfr_fast,cell_area_um2,16728.5
 pwfr_fast,core_area_um2,59860.9
 pwfr_fast,die_area_um2,60929.1
-pwfr_fast,hold_slack_ns,0.011351
+pwfr_fast,excepted_endpoints,256
+pwfr_fast,exceptions,10
+pwfr_fast,hold_slack_ns,0.010037
+pwfr_fast,max_delays_ns,0.799
 pwfr_fast,period_ns,0.799
-pwfr_fast,setup_slack_ns,0.038186
-pwfr_fast,synth_cells,89178
-pwfr_fast,wire_length_um,991647
+pwfr_fast,power_mw,197.247
+pwfr_fast,setup_slack_ns,0.008592
+pwfr_fast,synth_cells,88069
+pwfr_fast,timed_endpoints,97256
+pwfr_fast,wire_length_um,988248

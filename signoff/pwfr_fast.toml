@@ -77,6 +77,12 @@ to = ["u_ahb_slave.rdata_q"]
 reason = "held on clk_core from the acknowledge until the next request, and taken on hclk only after the synchronized acknowledge"
 
 [[crossing]]
+scheme = "other"
+from = ["u_ahb_slave.*"]
+to = ["scan_out"]
+reason = "a chain that ends in the AHB slave drives its scan output from an hclk register; the scan outputs carry data only in mode shift, and in mode func the path is bounded by the hclk to clk_core maximum delay"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_psn_n", "rst_ac_n", "hresetn"]
 reason = "asynchronous reset inputs, each into the first stage of its reset synchronizers"

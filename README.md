@@ -81,33 +81,40 @@ each figure.
 
 ## Targets and results of the 1.25 GHz grade
 
-The grade (release 1.2) has its own targets in `signoff/pwfr_fast.limits.toml`. Its figures
-are from the clean-checkout run of record Release 1.2 sign-off
-([runs/release-1.2.rst](runs/release-1.2.rst)) on the layout that `make route GRADE=fast`
-builds with the grade's own grid ([runs/fast-grid-route.rst](runs/fast-grid-route.rst));
-the trial of release 1.1's RTL at the grade's clocks is in
-[runs/fast-trial.rst](runs/fast-trial.rst). The grade's layout picture is
-[runs/fast-layout.png](runs/fast-layout.png), drawn by `make build/fast/route/layout.png GRADE=fast`.
+The grade has its own targets in `signoff/pwfr_fast.limits.toml`. The release 1.2 column is
+from the clean-checkout run of record Release 1.2 sign-off
+([runs/release-1.2.rst](runs/release-1.2.rst)) on the layout of
+[runs/fast-grid-route.rst](runs/fast-grid-route.rst). The release 1.3 column is the grade
+built again with ECO 2 ([runs/fast-eco2-route.rst](runs/fast-eco2-route.rst)): the sign-off
+command's figures are from its run with `--record` at `17449b7`, which ended SIGNOFF FAIL on one check, crossings, for a `[[crossing]]` entry that the grade's configuration lacked and the other levels have (status below), and
+the own checks' from the working build of the same layout
+([runs/release-1.3.rst](runs/release-1.3.rst)). The trial of release 1.1's RTL at the
+grade's clocks is in [runs/fast-trial.rst](runs/fast-trial.rst). The grade's layout picture
+is [runs/fast-layout.png](runs/fast-layout.png), drawn by `make build/fast/route/layout.png
+GRADE=fast` at `0d0182d`.
 
-| target | requirement of the grade | release 1.2 | from |
-|---|---|---|---|
-| clocks | clk_core 799 ps, clk_psn 1,598 ps, clk_ac 3,196 ps | met at SS, TT, FF | sign-off slack |
-| PSN ingress and egress rate | at least 320 Gb/s | 320.40 Gb/s both ways, 0 beats refused across the twelve phase moves; not judged, since the run misses one directed case | bench `+test=workload` |
-| first-beat latency | at most 26 core cycles | 24 cycles | bench `+test=latency` |
-| setup, hold, both modes | no negative slack at SS, TT, FF | +38.2 ps setup, +11.4 ps hold worst | sign-off slack |
-| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical |
-| insertion delay, skew | 350 and 420 ps, 80 ps | 330.8, 322.7, 327.9 ps; spreads 45.7, 25.0, 36.9 ps; crossings 34.9, 39.5 ps (SS) | `make clock-tree GRADE=fast` |
-| SLVT share | at most 10% (plan; requirements 25%) | 8.18% (9,453 of 115,578) | `make layout-targets GRADE=fast` |
-| utilization, outline, die | 54%, release 1.0's outline, die at most 61,400 um2 | 54.63%, core 218.862 x 273.510 um, die 60,929 um2 | `make layout-targets`, sign-off goals |
-| abstract, pins, pin order | equal to release 1.0's | equal | `make views-check GRADE=fast` |
-| idle power | at most 15% of full load | 1.3% (0.923 of 71.555 mW) | `make idle-power GRADE=fast` |
-| static IR drop | 3% per rail at 4.71 and 1.77 mW per macro | not judged by sign-off; own analysis of the routed layout, scaled group by group on release 1.0's sign-off: about 1.95% (3.29% with release 1.0's grid; [runs/fast-grid-route.rst](runs/fast-grid-route.rst)) | sign-off ir, not run; own analysis |
-| DRC, LVS, routing | clean | clean; 0 router violations | sign-off drc, lvs, routing |
-| equivalence | netlists equal to the grade's RTL | proved | sign-off equiv, rtl |
-| gate-level simulation | every run on both netlists | 22 of 24; the workload run misses on both as on the RTL | sign-off gatesim |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | not judged while the workload run fails | sign-off coverage, mutants |
-| scan, four-state | 16 chains within 5%; no unknown control output | 1,411 to 1,412 flops, shift passes; 0 errors | `make scan-sim`, `make xcheck` |
-| ager unit testbench | no stale expiry, lowest first, bounded wait | 15 of 15 cases on the grade's ager and on the released one; 3 spoiled copies fail | `make ager-unit` |
+| target | requirement of the grade | release 1.2 | release 1.3 | from |
+|---|---|---|---|---|
+| clocks | clk_core 799 ps, clk_psn 1,598 ps, clk_ac 3,196 ps | met at SS, TT, FF | met at SS, TT, FF | sign-off slack |
+| PSN ingress and egress rate | at least 320 Gb/s | 320.40 Gb/s both ways; not judged, since the run missed one directed case | 320.40 and 320.40 Gb/s | bench `+test=workload` |
+| PSN beats refused across moves, after gaps | none | 0 across moves; 1 beyond a gap baseline (E9) | 0 and 0 | bench `+test=workload` |
+| first-beat latency | at most 26 core cycles | 24 cycles | 24 cycles | bench `+test=latency` |
+| setup, hold, both modes | no negative slack at SS, TT, FF | +38.2 ps setup, +11.4 ps hold worst | +8.6 ps setup, +10.0 ps hold worst | sign-off slack |
+| slew, capacitance, fanout | Liberty and SDC limits | met | met | sign-off electrical |
+| insertion delay, skew | 350 and 420 ps, 80 ps | 330.8, 322.7, 327.9 ps; spreads 45.7, 25.0, 36.9 ps; crossings 34.9, 39.5 ps (SS) | 324.3, 316.9, 321.2 ps; spreads 42.0, 29.1, 34.3 ps; crossings 32.0, 34.1 ps (SS) | `make clock-tree GRADE=fast` |
+| SLVT share | at most 10% (plan; requirements 25%) | 8.18% (9,453 of 115,578) | 9.50% (10,820 of 113,884), after the threshold recovery | `make layout-targets GRADE=fast` |
+| utilization, outline, die | 54%, release 1.0's outline, die at most 61,400 um2 | 54.63%, core 218.862 x 273.510 um, die 60,929 um2 | 54.29%, the same outline and die | `make layout-targets`, sign-off goals |
+| abstract, pins, pin order | equal to release 1.0's | equal | equal | `make views-check GRADE=fast` |
+| idle power | at most 15% of full load | 1.3% (0.923 of 71.555 mW) | 1.5% (1.050 of 71.202 mW) | `make idle-power GRADE=fast` |
+| static IR drop | 3% per rail at 4.71 and 1.77 mW per macro | not judged by sign-off; own estimate about 1.95% | 2.15% (15.0 mV); the own estimate on the same layout gave 1.95% | sign-off ir |
+| power | none | not judged | 197.2 mW at TT | sign-off power |
+| global route | no overflow left unrecorded (plan) | 21 GCells over on M6 | 19 GCell edges over after repair (first route M4 1, M6 29), listed | flow, [runs/fast-eco2-route.rst](runs/fast-eco2-route.rst) |
+| DRC, LVS, routing | clean | clean; 0 router violations | clean; 0 router violations | sign-off drc, lvs, routing |
+| equivalence | netlists equal to the grade's RTL | proved | proved | sign-off equiv, rtl |
+| gate-level simulation | every run on both netlists | 22 of 24 | 24 of 24 | sign-off gatesim |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | not judged | 99.6% lines, 99.6% branches; mutants 100%, control 100% | sign-off coverage, mutants |
+| scan, four-state | 16 chains within 5%; no unknown control output | 1,411 to 1,412 flops, shift passes; 0 errors | 1,411 or 1,412 flops, 2,824 shifts pass; 0 errors | `make scan-sim`, `make xcheck` |
+| ager unit testbench | no stale expiry, lowest first, bounded wait | 15 of 15 cases on the grade's ager and on the released one; 3 spoiled copies fail | the same | `make ager-unit` |
 
 ## Status
 
@@ -170,6 +177,35 @@ checkout to the same DEF checksums, GDS files and figures files as before
   clock branch of its own, and its 520 clock pins lie within 21.0 ps; after a restart or
   stop in the pick's own cycle the ager presents no expiry for one cycle, where release 1.1
   presents the next one.
+
+Release 1.3 (ECO 2) has both levels' records and is not yet signed off as a release. At the
+ECO level the sign-off command with `--record` ended SIGNOFF PASS on 29 checks (setup
++30.2 ps, hold +12.0 ps, 6 cells added, 4 removed, 0 moved, 25 nets); at the grade it ended
+SIGNOFF FAIL on crossings alone (setup +8.6 ps, hold +10.0 ps, IR 2.15%), for a `[[crossing]]`
+entry that releases 1.0 and 1.1 have and the grade's configuration lacked; with it added the
+crossings check passes. Every own check of both layouts passed with its spoiled inputs failing, and a
+fresh clone rebuilt all four layouts to the working build's DEF and GDS
+([runs/release-1.3.rst](runs/release-1.3.rst)). `make signoff LEVELS=eco2` and `make signoff
+LEVELS=fast` from a clean checkout of the commit that holds both records, with `--release`,
+have not run yet; each takes two to four hours. Closed for release 1.3: E9 and L1 to L4, with
+the review of the departures (N1 to N5) and their tests (design review); the writer rule and
+its access table (specification, sections Release 1.3 and Pointer memory accesses); the
+testbench's 22 gap cases, the resets run's undefined closing bytes, the reader's error-flag
+mutant killed, and the slot monitor; the buffer unit testbench's slot, wait, cache and
+conservation checks with seven spoiled copies; the ECO stage on release 1.1's layout; the
+grade's turned pointer memory, threshold recovery and its static drop judged by sign-off
+(2.15%); both levels' views, CI at all four levels. Still open:
+
+- The grade's global route ends with 19 GCell edges one track over (pending row
+  `fast-global-route`); the detailed route is clean, and the sign-off routing and DRC checks
+  pass.
+- The buffer unit testbench's pause cases still miss on ECO 2's RTL, for the slot hold's
+  reason, and its two-bank directed cases do not run (pending rows `buffer-unit-eco2-*`).
+- The reclaim step and the refill have fixed wait bounds of 2,052 and 3,076 cycles, far above
+  the other users' 4; the bounds assume each cell is joined at most once while it is in a
+  chain, and no case drives the traffic that could break that.
+- The reader's error-flag mutant is killed by a few frames of the stress runs only (record
+  ECO 2 mutant).
 
 Closed for the grade: the trial at 799 ps and its path classes
 ([runs/fast-trial.rst](runs/fast-trial.rst)), the registered ager pick and its unit
