@@ -247,9 +247,10 @@ runs the early checks on that netlist; for release 1.3 it also runs the spoiled 
 system and buffer unit testbenches, each of which must fail. For the 1.25 GHz grade, with
 ECO 2, it runs the same sign-off checks on the grade's copy, the ager's unit testbench and
 its spoiled copies, and the grade's own flow through placement with release 1.0's checks,
-the equivalence of its placed netlist and the early checks on it. On a clean clone of
-`f1d9262` with an empty HOME, `bash .ci/run` passed in 25 minutes while a sign-off run shared
-the machine, over the 20 minutes aimed at; nothing was moved out of CI for that.
+the equivalence of its placed netlist and the early checks on it. On clean clones of
+`f1d9262` and `30cdf22` with an empty HOME, `bash .ci/run` passed in 25 and 29 minutes while
+sign-off runs shared the machine, over the 20 minutes aimed at; nothing was moved out of CI
+for that.
 
 Only the whole sign-off run (`make signoff`) runs the ECO stages and the routed layouts,
 gate-level simulation, power and IR, DRC, LVS, the timing audits and the record, and the
