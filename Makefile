@@ -10,8 +10,11 @@ SDC_SHIFT := constraints/pwfr_shift.sdc
 # Empty ECO and GRADE build release 1.0 from rtl/ and tb/. ECO=eco1 takes the patched copy of
 # both, synthesizes it and builds the ECO on the routed release 1.0 layout, in build/eco1.
 # ECO=eco2 takes ECO 1's and ECO 2's patches and builds its ECO on the routed release 1.1
-# layout, in build/eco2. GRADE=fast takes the copy patched by ECO 1, ECO 2 and the grade's own
-# patches, and implements it again from synthesis at the grade's clocks, in its own build/fast.
+# layout, in build/eco2. Release 1.4 builds two grades from synthesis, each in its own
+# build/GRADE: GRADE=std takes the copy patched by ECO 1, ECO 2 and the repairs in repair/ and
+# implements it with release 1.0's flow, constraints and clocks, and GRADE=fast adds the
+# grade's own patches and implements it at the 1.25 GHz grade's clocks. A grade's own
+# constraints and flow settings, where it has them, replace the release's.
 ECO ?=
 GRADE ?=
 BUILD ?= build
@@ -29,9 +32,9 @@ TB := $(OUT)/src/tb
 RTL_FILES := $(patsubst rtl/%,$(OUT)/src/rtl/%,$(sort $(wildcard rtl/*.v)))
 STAMPS := $(OUT)/stamps
 FLOW_VARIANT := $(GRADE)
-SDC_FUNC := constraints/$(TOP)_$(GRADE)_func.sdc
-FLOW_CONFIG := flow/$(GRADE)_config.mk
-FLOW_BACKEND_CONFIG := flow/$(GRADE)_backend.mk
+SDC_FUNC := $(firstword $(wildcard constraints/$(TOP)_$(GRADE)_func.sdc) $(SDC_FUNC))
+FLOW_CONFIG := $(firstword $(wildcard flow/$(GRADE)_config.mk) $(FLOW_CONFIG))
+FLOW_BACKEND_CONFIG := $(firstword $(wildcard flow/$(GRADE)_backend.mk) $(FLOW_BACKEND_CONFIG))
 else ifeq ($(ECO),)
 LEVEL := $(TOP)
 OUT := $(BUILD)
@@ -110,7 +113,7 @@ FLOW_DONT_USE := $(BARRED) $(SLVT_BARRED)
 # The grade lets the back end's setup repair take the barred SLVT cells (at most 10% of the
 # cells, which layout-targets checks). Every other step, hold repair included, keeps them
 # barred.
-SETUP_ONLY_CELLS := $(if $(GRADE),$(SLVT_BARRED))
+SETUP_ONLY_CELLS := $(if $(filter fast,$(GRADE)),$(SLVT_BARRED))
 GRADE_SLVT_LIMIT := 0.10
 
 -include model/murphi/model.mk
@@ -120,10 +123,10 @@ space := $(empty) $(empty)
 include tools/tools.mk
 include tools/sim.mk
 POWER_SPEF := $(ROUTE_DIR)/$(TOP).spef
-POWER_PERIOD := $(if $(GRADE),+period_ns=0.799)
+POWER_PERIOD := $(if $(filter fast,$(GRADE)),+period_ns=0.799)
 include tools/power.mk
 
-.PHONY: ci ci-bench ci-eco1 ci-eco2 all synth floorplan place equivalence equivalence-synth picture maps early check-floorplan check-floorplan-faults check-sdc ci-flow clean-flow FORCE
+.PHONY: ci ci-bench ci-eco1 ci-eco2 ci-std ci-fast all synth floorplan place equivalence equivalence-synth picture maps early check-floorplan check-floorplan-faults check-sdc ci-flow clean-flow FORCE
 all: place
 
 # content stamps
@@ -224,7 +227,7 @@ clean-flow:
 # continuous integration
 # The sign-off command's lock, design, bench, coverage and mutant checks, then the flow through
 # placement with its own checks and the early sign-off run on the placed layout.
-ci: ci-bench ci-flow ci-eco1 ci-eco2 ci-fast
+ci: ci-std ci-fast
 
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
@@ -245,9 +248,14 @@ ci-eco2: eco2-sources
 	$(MAKE) --no-print-directory ECO=eco2 eco2-bench-faults
 	$(MAKE) --no-print-directory ECO=eco2 buffer-unit-faults
 
-# the 1.25 GHz grade: its patched copy through the same sign-off checks, the ager's unit
-# bench, and its own flow through placement with release 1.0's own checks and the early
-# sign-off run
+# release 1.4's grades: each patched copy through the same sign-off checks, and each grade's
+# flow through placement with release 1.0's own checks and the early sign-off run; the
+# 1.25 GHz grade adds the ager's unit bench
+ci-std:
+	$(MAKE) --no-print-directory GRADE=std grade-sources
+	signoff run signoff/$(TOP)_std.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	$(MAKE) --no-print-directory GRADE=std ci-flow
+
 ci-fast:
 	$(MAKE) --no-print-directory GRADE=fast grade-sources
 	signoff run signoff/$(TOP)_fast.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
@@ -313,7 +321,7 @@ $(ROUTE_DIR)/figures.txt: $(ORFS_REPORTS)/6_final_figures.txt
 LAYOUT_FAULTS := slvt outline utilization chain-broken chain-unbalanced chain-orphan chain-sync-end
 CLOCK_TREE_FAULTS := late-leaf no-spef
 LAYOUT_TARGETS = $(PYTHON) scripts/layout_targets.py --def $(ROUTE_DIR)/$(TOP).def --netlist $(ROUTE_DIR)/$(TOP).v \
-	$(if $(GRADE),--slvt-limit $(GRADE_SLVT_LIMIT))
+	$(if $(filter fast,$(GRADE)),--slvt-limit $(GRADE_SLVT_LIMIT))
 CLOCK_TREE = $(PYTHON) scripts/clock_tree.py --def $(ROUTE_DIR)/$(TOP).def --spef $(ROUTE_DIR)/$(TOP).spef
 
 .PHONY: layout-targets layout-targets-faults clock-tree clock-tree-faults
@@ -398,18 +406,19 @@ views-check-faults: $(VIEWS) $(if $(ECO)$(GRADE),$(BUILD)/views/$(TOP).lef) $(OU
 	done
 
 # sign-off
-# Rebuilds each level of LEVELS from the sources (release 1.0, the ECO on its routed
-# database, the grade from synthesis), runs the whole sign-off and the project's own checks
-# of the targets that the command does not measure on each, and fails if any of them fails.
-# Only SIGNOFF PASS counts: an open item on the pending list fails it too. LEVELS=fast runs
-# the grade alone.
+# Rebuilds each level of LEVELS from the sources (by default release 1.4's two grades from
+# synthesis), runs the whole sign-off and the project's own checks of the targets that the
+# command does not measure on each, and fails if any of them fails. Only SIGNOFF PASS counts:
+# an open item on the pending list fails it too. LEVELS=fast runs the 1.25 GHz grade alone.
+# The levels release, eco1 and eco2 are releases 1.0, 1.1 and 1.3's, signed off at their own
+# commits.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_ARGS ?= --release
 OWN_CHECKS := layout-targets layout-targets-faults clock-tree clock-tree-faults scan-sim scan-sim-faults xcheck \
 	idle-power idle-power-faults views-check views-check-faults
 
 .PHONY: signoff signoff-level
-LEVELS ?= release eco1 eco2 fast
+LEVELS ?= std fast
 
 signoff:
 	@failed=""; \
@@ -418,6 +427,7 @@ signoff:
 			release) level_args="ECO= GRADE=";; \
 			eco1) level_args="ECO=eco1 GRADE=";; \
 			eco2) level_args="ECO=eco2 GRADE=";; \
+			std) level_args="ECO= GRADE=std";; \
 			fast) level_args="ECO= GRADE=fast";; \
 			*) echo "unknown level $$level"; exit 1;; \
 		esac; \
@@ -520,11 +530,14 @@ $(STAMPS)/eco_finish.stamp: FORCE
 endif
 
 
-# release 1.2: the 1.25 GHz grade
-# The grade's RTL changes stand as patches in grade/, applied after ECO 1's patches to a
-# copy of rtl/ and tb/ under build/GRADE/src, so that the testbench of release 1.1 judges it.
+# release 1.4: the grades
+# The repairs stand as patches in repair/ and the 1.25 GHz grade's own changes in grade/.
+# Both are applied after ECO 1's and ECO 2's patches to a copy of rtl/ and tb/ under
+# build/GRADE/src.
+REPAIR_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard repair/*.patch))
+
 ifneq ($(GRADE),)
-GRADE_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard grade/$(GRADE)_*.patch))
+GRADE_PATCHES := $(REPAIR_PATCHES) $(sort $(wildcard grade/$(GRADE)_*.patch))
 
 $(STAMPS)/sources.stamp: FORCE
 	@$(call stamp,$(ECO1_ORIGINALS) $(GRADE_PATCHES),$(GRADE_PATCHES))
