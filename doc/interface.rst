@@ -48,6 +48,9 @@ rising edge of a divided clock coincides with a rising edge of clk_core. The
 neighbours divide the same PLL output, and ``div_sync`` from the chip clock
 controller makes the phases agree.
 
+hclk may stop between AHB accesses in functional operation. The stream paths
+do not depend on it.
+
 The 1.25 GHz grade (release 1.2) runs clk_core at 799 ps, clk_psn at 1,598 ps
 and clk_ac at 3,196 ps. hclk, the scan clock, the port timing in picoseconds
 and every cycle count of this document stay as given. Two things differ in
@@ -65,13 +68,36 @@ Divider alignment
 
 Let ``div_sync`` be sampled high at clk_core rising edge *n*. From edge *n* + 4
 on, clk_psn rises at edges *n* + 4 + 2\ *k* and clk_ac at edges
-*n* + 4 + 4\ *k* (*k* = 0, 1, 2, ...). Between edges *n* + 1 and *n* + 3 a
-divided clock may rise on its previous phase or on the new one. A rising edge
-that would follow the previous rising edge of the same clock by less than its
-period (2 or 4 clk_core cycles) is skipped, and that clock next rises one
-period later. A realignment therefore never shortens a divided period. At most
-one period of each clock is lengthened, by less than one period. A pulse that
-agrees with the current phase changes nothing.
+*n* + 4 + 4\ *k* (*k* = 0, 1, 2, ...). A rising edge that would follow the
+previous rising edge of the same clock by less than its period (2 or 4
+clk_core cycles) is skipped, and that clock next rises one period later.
+Edge *n* + 1 still follows the previous phase, and the edges up to *n* + 4
+are exactly these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - edge
+     - clk_psn rises
+     - clk_ac rises
+   * - *n* + 1
+     - if it rose at *n* - 1
+     - if it rose at *n* - 3
+   * - *n* + 2
+     - if it did not rise at *n* + 1
+     - never
+   * - *n* + 3
+     - never
+     - never
+   * - *n* + 4
+     - always
+     - unless it rose at *n* + 1, and then next at *n* + 8
+
+A realignment therefore never shortens a divided period. At most one period
+of each clock is lengthened, that of clk_psn to 3 clk_core cycles and that of
+clk_ac to 5, 6 or 7. A pulse that agrees with the current phase changes
+nothing.
 
 ``div_sync`` is sampled on each rising edge of clk_core and is normally a
 single-cycle pulse. A later sample high overrides an earlier one. The phase
