@@ -406,7 +406,9 @@ used in both directions.
      - payload
 
 Bytes 4 to 7 are the Ethernet pseudowire control word (RFC 4385) with the
-fragmentation bits of RFC 4623. The fragment field ``frg`` takes these values:
+fragmentation bits of RFC 4623. The length field is not used. It is sent as 0
+and ignored on receive, so PSN packets must reach the engine without padding.
+The fragment field ``frg`` takes these values:
 
 ====== ======================
 frg    meaning
@@ -429,6 +431,11 @@ An AC frame carries the payload alone, with no header. ``ac_rx_pw`` and
 the payload length in bytes on the sop beat, from 1 to 16,383. The fragmenter
 uses it to set the control words of all fragments before the frame has
 arrived.
+
+Frames of 1 to 59 bytes are taken and fragmented by the same rules as longer
+ones. A far-end reassembly of this design drops a whole frame under 60 payload
+bytes as a runt (see `Checks and classification`_), so such a frame crosses a
+pseudowire between two of these engines only when it is sent in fragments.
 
 ``ac_tx_err`` on the eop beat marks a frame that could not be completed. This
 happens only to a frame sent in cut-through (see `Cut-through`_) whose PSN
@@ -475,6 +482,7 @@ fragments from ``ac_rx_len`` at that time.
 A frame whose beats hold fewer or more bytes than len is counted once in
 ``tx_drop_length``, and a frame with ``ac_rx_err`` = 1 on its eop beat is
 counted in ``tx_err``, whichever of the cases above applies.
+A frame dropped as disabled is not counted in ``tx_drop_length``.
 
 F8 ranges from 1 to 4,095, so F ranges from 8 to 32,760 bytes. A fragment size
 of 64\ *j* - 8 bytes gives PSN packets of exactly *j* beats.
