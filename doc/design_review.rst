@@ -338,9 +338,11 @@ of the sign-off command are recorded in runs/.
        closed without a timeout (+test=reorder counted 4 timeouts where 6
        were due).
      - medium
-     - These packets leave their number missing. A frame in cut-through that
-       ends in error still consumes its number, because it was queued on its
-       first cell.
+     - These packets leave their number missing. A whole frame accepted in
+       cut-through at admission consumes its number even when it ends in
+       error. It reaches the AC side with ``ac_tx_err`` only if the writer
+       reported its first cell before the error was known, and is otherwise
+       dropped.
      - +test=reorder: pass
    * - I11
      - With all 64 contexts taken, a packet that needed one stalled ingress.

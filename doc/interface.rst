@@ -711,19 +711,28 @@ A whole frame (frg 00) of an enabled pseudowire is sent in cut-through when
 its sequence number equals the RX entry's expected number, its pseudowire has
 no context, open or closing, and no earlier packet or delivery of its
 pseudowire is still being processed in the reassembly. Otherwise it is
-handled as a stored frame. It is queued for the AC transmit port when its
-first cell is complete, or at its end when it is shorter than one cell, and
-it is read while it is still being written. Its sequence number is consumed
-when it is accepted. If the PSN packet then ends with ``psn_rx_err`` = 1, or
-is cut by ``rst_psn_n``, the AC frame ends with ``ac_tx_err`` = 1 on its eop
-beat and the packet is counted in ``rx_drop_err``. A whole frame that arrives
-right behind another packet of its pseudowire is therefore stored, and if it
-ends in error it is dropped and leaves its number missing. So is a whole frame
-whose ``psn_rx_err`` arrives with the beat that completes its first cell, which
-is the case for frames of up to 99 bytes: the error is known before the frame
-would be queued, so it never reaches the AC side. A runt is never
-sent in cut-through, because it fits in one cell and is found to be a runt
-before that cell is complete.
+handled as a stored frame. An in-order whole frame of a pseudowire with no
+context is certain to be sent in cut-through when its first beat is accepted
+9 or more clk_psn cycles after the last beat of the pseudowire's previous
+packet, and never when it is accepted within 7 cycles. The 9 cycles hold
+while the completion queue has room and the event pipeline has no work of
+other pseudowires queued. A join of eight held packets of another pseudowire
+just ahead raised them to 12.
+
+A frame in cut-through is queued for the AC transmit port when the buffer
+writer reports its first cell, and it is read while it is still being
+written. Its sequence number is consumed when it is accepted, whether or not
+the frame reaches the AC side. If the PSN packet ends with ``psn_rx_err`` = 1,
+or is cut by ``rst_psn_n``, the packet is counted in ``rx_drop_err``. When the
+error is known before the writer reports the first cell, the frame is dropped
+without reaching the AC side. Otherwise the AC frame ends with
+``ac_tx_err`` = 1 on its eop beat. An error always keeps a frame of 60 to 96
+payload bytes from the AC side. For 97 to 160 payload bytes either outcome can
+occur, depending on pauses of the source and on how soon the writer commits
+the first cell. A frame of 161 payload bytes or more always reaches the AC
+side with ``ac_tx_err``. A stored whole frame that ends in error is dropped and leaves its number
+missing. A runt is never sent in cut-through, because it fits in one cell and
+is found to be a runt before that cell is complete.
 
 Delivery order
 --------------
