@@ -497,8 +497,14 @@ an expected sequence number. While anything of a pseudowire is held, the
 pseudowire has an open context, which holds the expected number, the partial
 frame in progress and up to eight early packets. A context that has become
 empty is written back to the RX entry and is closing until that write is
-done. There are 64 contexts, open or closing. The number *d* below is
-(seq - expected) mod 65,536.
+done while no packet of its pseudowire is in flight. On an idle RX table
+that takes 5 or 6 clk_core cycles from the update that emptied the context.
+Lookups, AHB accesses and other write-backs take turns with the write, and up
+to 45 cycles were measured with all three competing. A packet of the
+pseudowire that is classified meanwhile starts the time again, so a context
+stays closing while packets of its pseudowire keep arriving. There are 64
+contexts, open or closing. The number *d* below is (seq - expected) mod
+65,536.
 
 Checks and classification
 -------------------------
@@ -627,6 +633,16 @@ its sequence number, and is then handled as an in-order packet.
   whose beats the count was ever below RESERVE + 4 is not held. It is dropped,
   its cells are freed, and it is counted in ``rx_drop_nobuf``. The 4 cells
   cover the writer's latency behind the check.
+* Cells that the egress reader has read are counted free a cycle later.
+  Cells of a dropped packet or a freed chain are counted free only as the
+  reclaim walker reaches them. The walker takes chains one at a time in the order in
+  which they were freed and returns one cell per step, and each step waits
+  at most 4 clk_core cycles, plus 4 for each link write or spill of its pair
+  (specification, section Pointer memory accesses). The count can therefore
+  lag by all the cells of the chains that wait for the walker, which after a
+  context with long chains is given up can be most of the buffer. In the
+  testbench a chain waited up to 441 cycles before its walk began, and a
+  192-cell chain was counted free 842 cycles after it was freed.
 * The reserve is kept for in-order packets whose cells leave the buffer once
   they are taken: whole frames and last fragments. An in-order first or middle
   fragment stays in the buffer until its frame ends, so while any context
@@ -664,6 +680,15 @@ A fragment that ends with ``psn_rx_err`` = 1 is dropped as an errored packet
 instead. While no context holds a packet, fragments wait for cells like any
 in-order packet, so a stalled AC port still holds the PSN port back rather
 than dropping packets.
+
+A frame of n fragments of F bytes holds n x ceil(F / 64) cells until its last
+fragment arrives. It can take all 512 cells while no context holds a packet
+and no other packet is in the buffer. While any context holds a packet, its
+first and middle fragments together can take at most 512 - RESERVE cells,
+less the cells of the other packets in the buffer. A frame that needs more is
+always given up and counted in ``rx_drop_nobuf``. With the default RESERVE, a
+far end that must always be reassembled keeps n x ceil(F / 64) within 488
+cells, so that 16,383-byte frames need F8 of 5 or more.
 
 Timeout
 -------
