@@ -635,11 +635,11 @@ its sequence number, and is then handled as an in-order packet.
   cover the writer's latency behind the check.
 * Cells that the egress reader has read are counted free a cycle later.
   Cells of a dropped packet or a freed chain are counted free only as the
-  reclaim walker reaches them. The walker takes chains one at a time in the order in
-  which they were freed and returns one cell per step, and each step waits
-  at most 4 clk_core cycles, plus 4 for each link write or spill of its pair
-  (specification, section Pointer memory accesses). The count can therefore
-  lag by all the cells of the chains that wait for the walker, which after a
+  reclaim walker reaches them. The walker takes chains one at a time in the
+  order in which they were freed and returns one cell per step, and each step
+  waits at most 4 clk_core cycles, plus 4 for each link write or spill of its
+  pair (specification, section Pointer memory accesses). The count can
+  therefore lag by all the cells of the chains that wait for the walker, which after a
   context with long chains is given up can be most of the buffer. In the
   testbench a chain waited up to 441 cycles before its walk began, and a
   192-cell chain was counted free 842 cycles after it was freed.
@@ -1010,6 +1010,10 @@ value clears it. ``rst_core_n`` clears all counters. Counters 20 to 31 read 0.
    * - 19
      - ac_rx_cut
      - an AC receive frame ended with an error because ``rst_ac_n`` cut it
+
+An AC frame cut by ``rst_ac_n`` before any of its beats reached the
+fragmenter is counted in ``ac_rx_cut``, ``tx_err`` and ``tx_drop_length``, and
+no packet of it is sent.
 
 A counter counts at most one event per clk_core cycle. Each event is
 registered once before it is counted.
