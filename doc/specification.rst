@@ -303,8 +303,9 @@ for a cell written directly and keeps the pair after a stashed one (see
 writer and reader therefore never address one bank or one pointer memory in
 the same cycle, whatever the pauses on either side. A cell takes one slot,
 one row in each bank of its pair. A reader in cut-through follows the writer
-by one slot. A chain that does not alternate, which happens where a held
-packet has been joined, costs the reader at most one slot.
+by one slot. A chain does not alternate where a held packet has been joined,
+or where two fragments of one frame arrived an even number of slots apart
+(see `Beat rates`_).
 
 The core reset loads the slot counter from the divider phase counter rather
 than clearing it. In each cycle of the reset the slot counter takes the phase
@@ -983,7 +984,22 @@ beats, both 4\ *k* clk_core cycles, and both ports run full. A fragment size of
 64\ *j* - 8 bytes gives PSN packets of *j* full beats. The buffer writer needs
 at most one row a cycle, because a packet of P payload bytes takes
 ceil(P / 64) slots of two cycles and arrives in ceil((P + 8) / 64) PSN beats of
-two cycles. The reader reads the same cells in the same number of slots.
+two cycles. The reader reads the same cells in the same number of slots
+while every chain alternates between the pairs.
+
+Some traffic is taken at a lower rate, which the requirements allow. Each
+link that does not alternate (see `Slots`_) costs the reader a slot. Frames of
+two 56-byte fragments, sent as the first fragments of four pseudowires
+followed by their last fragments, have one such link each and fill the
+completion queue, so PSN ingress falls to two thirds of the full rate,
+182 Gb/s at 941 ps and 215 Gb/s at 799 ps. Stored frames of a few one-cell
+fragments fall short even where their chains alternate. Two-fragment frames
+of one pseudowire sent back to back gave 218 Gb/s at 941 ps and 256 Gb/s at
+799 ps, and three-fragment frames 204 Gb/s at 941 ps. One-beat packets of
+pseudowires that have no context are taken at one every other clk_psn cycle,
+whether they belong to one pseudowire or to several. These are runts, packets
+behind the window, packets of a disabled pseudowire and middle or last
+fragments with no frame open, and all of them are dropped.
 
 Port windows
 ------------
@@ -1559,12 +1575,11 @@ next cell from the other pair. The buffer unit testbench's exhausted-pair case
 measures this wait at 2 cycles, against none with release 1.1's writer, far
 below the 31 stuck cycles after which the admission stage starves a packet.
 
-A chain that does not alternate costs the reader at most one slot, as after a
-joined held packet (see `Slots`_). The slot counter and its hold, the stash
-and the free-cell caches keep their rules. The two entry writes in one writer
-slot and the two reads in a held reader slot that the rule allows, and the
-longest wait of each idle-cycle user, are given in `Pointer memory
-accesses`_.
+Chains that do not alternate are covered in `Slots`_. The slot counter and
+its hold, the stash and the free-cell caches keep their rules. The two entry
+writes in one writer slot and the two reads in a held reader slot that the
+rule allows, and the longest wait of each idle-cycle user, are given in
+`Pointer memory accesses`_.
 
 Layout change of the ECO level
 ------------------------------
