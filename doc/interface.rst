@@ -48,6 +48,9 @@ rising edge of a divided clock coincides with a rising edge of clk_core. The
 neighbours divide the same PLL output, and ``div_sync`` from the chip clock
 controller makes the phases agree.
 
+hclk may stop between AHB accesses in functional operation. The stream paths
+do not depend on it.
+
 The 1.25 GHz grade (release 1.2) runs clk_core at 799 ps, clk_psn at 1,598 ps
 and clk_ac at 3,196 ps. hclk, the scan clock, the port timing in picoseconds
 and every cycle count of this document stay as given. Two things differ in
@@ -65,13 +68,36 @@ Divider alignment
 
 Let ``div_sync`` be sampled high at clk_core rising edge *n*. From edge *n* + 4
 on, clk_psn rises at edges *n* + 4 + 2\ *k* and clk_ac at edges
-*n* + 4 + 4\ *k* (*k* = 0, 1, 2, ...). Between edges *n* + 1 and *n* + 3 a
-divided clock may rise on its previous phase or on the new one. A rising edge
-that would follow the previous rising edge of the same clock by less than its
-period (2 or 4 clk_core cycles) is skipped, and that clock next rises one
-period later. A realignment therefore never shortens a divided period. At most
-one period of each clock is lengthened, by less than one period. A pulse that
-agrees with the current phase changes nothing.
+*n* + 4 + 4\ *k* (*k* = 0, 1, 2, ...). A rising edge that would follow the
+previous rising edge of the same clock by less than its period (2 or 4
+clk_core cycles) is skipped, and that clock next rises one period later.
+Edge *n* + 1 still follows the previous phase, and the edges up to *n* + 4
+are exactly these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - edge
+     - clk_psn rises
+     - clk_ac rises
+   * - *n* + 1
+     - if it rose at *n* - 1
+     - if it rose at *n* - 3
+   * - *n* + 2
+     - if it did not rise at *n* + 1
+     - never
+   * - *n* + 3
+     - never
+     - never
+   * - *n* + 4
+     - always
+     - unless it rose at *n* + 1, and then next at *n* + 8
+
+A realignment therefore never shortens a divided period. At most one period
+of each clock is lengthened, that of clk_psn to 3 clk_core cycles and that of
+clk_ac to 5, 6 or 7. A pulse that agrees with the current phase changes
+nothing.
 
 ``div_sync`` is sampled on each rising edge of clk_core and is normally a
 single-cycle pulse. A later sample high overrides an earlier one. The phase
@@ -380,7 +406,9 @@ used in both directions.
      - payload
 
 Bytes 4 to 7 are the Ethernet pseudowire control word (RFC 4385) with the
-fragmentation bits of RFC 4623. The fragment field ``frg`` takes these values:
+fragmentation bits of RFC 4623. The length field is not used. It is sent as 0
+and ignored on receive, so PSN packets must reach the engine without padding.
+The fragment field ``frg`` takes these values:
 
 ====== ======================
 frg    meaning
@@ -403,6 +431,11 @@ An AC frame carries the payload alone, with no header. ``ac_rx_pw`` and
 the payload length in bytes on the sop beat, from 1 to 16,383. The fragmenter
 uses it to set the control words of all fragments before the frame has
 arrived.
+
+Frames of 1 to 59 bytes are taken and fragmented by the same rules as longer
+ones. A far-end reassembly of this design drops a whole frame under 60 payload
+bytes as a runt (see `Checks and classification`_), so such a frame crosses a
+pseudowire between two of these engines only when it is sent in fragments.
 
 ``ac_tx_err`` on the eop beat marks a frame that could not be completed. This
 happens only to a frame sent in cut-through (see `Cut-through`_) whose PSN
@@ -449,6 +482,7 @@ fragments from ``ac_rx_len`` at that time.
 A frame whose beats hold fewer or more bytes than len is counted once in
 ``tx_drop_length``, and a frame with ``ac_rx_err`` = 1 on its eop beat is
 counted in ``tx_err``, whichever of the cases above applies.
+A frame dropped as disabled is not counted in ``tx_drop_length``.
 
 F8 ranges from 1 to 4,095, so F ranges from 8 to 32,760 bytes. A fragment size
 of 64\ *j* - 8 bytes gives PSN packets of exactly *j* beats.
@@ -463,8 +497,14 @@ an expected sequence number. While anything of a pseudowire is held, the
 pseudowire has an open context, which holds the expected number, the partial
 frame in progress and up to eight early packets. A context that has become
 empty is written back to the RX entry and is closing until that write is
-done. There are 64 contexts, open or closing. The number *d* below is
-(seq - expected) mod 65,536.
+done while no packet of its pseudowire is in flight. On an idle RX table
+that takes 5 or 6 clk_core cycles from the update that emptied the context.
+Lookups, AHB accesses and other write-backs take turns with the write, and up
+to 45 cycles were measured with all three competing. A packet of the
+pseudowire that is classified meanwhile starts the time again, so a context
+stays closing while packets of its pseudowire keep arriving. There are 64
+contexts, open or closing. The number *d* below is (seq - expected) mod
+65,536.
 
 Checks and classification
 -------------------------
@@ -593,6 +633,16 @@ its sequence number, and is then handled as an in-order packet.
   whose beats the count was ever below RESERVE + 4 is not held. It is dropped,
   its cells are freed, and it is counted in ``rx_drop_nobuf``. The 4 cells
   cover the writer's latency behind the check.
+* Cells that the egress reader has read are counted free a cycle later.
+  Cells of a dropped packet or a freed chain are counted free only as the
+  reclaim walker reaches them. The walker takes chains one at a time in the
+  order in which they were freed and returns one cell per step, and each step
+  waits at most 4 clk_core cycles, plus 4 for each link write or spill of its
+  pair (specification, section Pointer memory accesses). The count can
+  therefore lag by all the cells of the chains that wait for the walker, which after a
+  context with long chains is given up can be most of the buffer. In the
+  testbench a chain waited up to 441 cycles before its walk began, and a
+  192-cell chain was counted free 842 cycles after it was freed.
 * The reserve is kept for in-order packets whose cells leave the buffer once
   they are taken: whole frames and last fragments. An in-order first or middle
   fragment stays in the buffer until its frame ends, so while any context
@@ -630,6 +680,15 @@ A fragment that ends with ``psn_rx_err`` = 1 is dropped as an errored packet
 instead. While no context holds a packet, fragments wait for cells like any
 in-order packet, so a stalled AC port still holds the PSN port back rather
 than dropping packets.
+
+A frame of n fragments of F bytes holds n x ceil(F / 64) cells until its last
+fragment arrives. It can take all 512 cells while no context holds a packet
+and no other packet is in the buffer. While any context holds a packet, its
+first and middle fragments together can take at most 512 - RESERVE cells,
+less the cells of the other packets in the buffer. A frame that needs more is
+always given up and counted in ``rx_drop_nobuf``. With the default RESERVE, a
+far end that must always be reassembled keeps n x ceil(F / 64) within 488
+cells, so that 16,383-byte frames need F8 of 5 or more.
 
 Timeout
 -------
@@ -677,19 +736,28 @@ A whole frame (frg 00) of an enabled pseudowire is sent in cut-through when
 its sequence number equals the RX entry's expected number, its pseudowire has
 no context, open or closing, and no earlier packet or delivery of its
 pseudowire is still being processed in the reassembly. Otherwise it is
-handled as a stored frame. It is queued for the AC transmit port when its
-first cell is complete, or at its end when it is shorter than one cell, and
-it is read while it is still being written. Its sequence number is consumed
-when it is accepted. If the PSN packet then ends with ``psn_rx_err`` = 1, or
-is cut by ``rst_psn_n``, the AC frame ends with ``ac_tx_err`` = 1 on its eop
-beat and the packet is counted in ``rx_drop_err``. A whole frame that arrives
-right behind another packet of its pseudowire is therefore stored, and if it
-ends in error it is dropped and leaves its number missing. So is a whole frame
-whose ``psn_rx_err`` arrives with the beat that completes its first cell, which
-is the case for frames of up to 99 bytes: the error is known before the frame
-would be queued, so it never reaches the AC side. A runt is never
-sent in cut-through, because it fits in one cell and is found to be a runt
-before that cell is complete.
+handled as a stored frame. An in-order whole frame of a pseudowire with no
+context is certain to be sent in cut-through when its first beat is accepted
+9 or more clk_psn cycles after the last beat of the pseudowire's previous
+packet, and never when it is accepted within 7 cycles. The 9 cycles hold
+while the completion queue has room and the event pipeline has no work of
+other pseudowires queued. A join of eight held packets of another pseudowire
+just ahead raised them to 12.
+
+A frame in cut-through is queued for the AC transmit port when the buffer
+writer reports its first cell, and it is read while it is still being
+written. Its sequence number is consumed when it is accepted, whether or not
+the frame reaches the AC side. If the PSN packet ends with ``psn_rx_err`` = 1,
+or is cut by ``rst_psn_n``, the packet is counted in ``rx_drop_err``. When the
+error is known before the writer reports the first cell, the frame is dropped
+without reaching the AC side. Otherwise the AC frame ends with
+``ac_tx_err`` = 1 on its eop beat. An error always keeps a frame of 60 to 96
+payload bytes from the AC side. For 97 to 160 payload bytes either outcome can
+occur, depending on pauses of the source and on how soon the writer commits
+the first cell. A frame of 161 payload bytes or more always reaches the AC
+side with ``ac_tx_err``. A stored whole frame that ends in error is dropped and leaves its number
+missing. A runt is never sent in cut-through, because it fits in one cell and
+is found to be a runt before that cell is complete.
 
 Delivery order
 --------------
@@ -942,6 +1010,10 @@ value clears it. ``rst_core_n`` clears all counters. Counters 20 to 31 read 0.
    * - 19
      - ac_rx_cut
      - an AC receive frame ended with an error because ``rst_ac_n`` cut it
+
+An AC frame cut by ``rst_ac_n`` before any of its beats reached the
+fragmenter is counted in ``ac_rx_cut``, ``tx_err`` and ``tx_drop_length``, and
+no packet of it is sent.
 
 A counter counts at most one event per clk_core cycle. Each event is
 registered once before it is counted.
