@@ -13,7 +13,7 @@ LAYOUT = {
     "ahb_background": (0x04, [("on", 1)]),
     "ahb_background_addr": (0x05, [("value", 32), ("addr", 16), ("mask", 32)]),
     "ac_frame": (0x10, [("seed", 24), ("actual", 14), ("length", 14), ("pw", 10),
-                        ("err", 1), ("exp_first", 16), ("exp_count", 16)]),
+                        ("err", 1), ("exp_first", 16), ("exp_count", 16), ("open", 1)]),
     "psn_packet": (0x11, [("seed", 24), ("off", 14), ("plen", 14), ("seq", 16),
                           ("byte5", 8), ("byte4", 8), ("byte3", 8), ("byte2", 8),
                           ("byte0", 8), ("byte1", 8), ("err", 1), ("exp_ac", 16),
@@ -39,6 +39,8 @@ LAYOUT = {
     "mark": (0x49, [("which", 8)]),
     "ahb_pipeline": (0x4A, [("on", 1)]),
     "test_clock_read": (0x4B, [("value", 32), ("addr", 16), ("mask", 32)]),
+    "psn_late": (0x50, [("beat", 8), ("edges", 8)]),
+    "psn_tx_busy": (0x4E, [("on", 1)]),
     "end": (0xFF, []),
 }
 
@@ -50,6 +52,7 @@ RESET_AC = 4
 RESET_AHB = 8
 RESET_DIV_SYNC_AFTER = 1
 RESET_WINDOW = 2
+RESET_AHB_WRITE = 4
 ANY_PHASE = 0xF
 NO_AHB_CYCLE = 0xFF
 NO_FRAME = 0xFFFF

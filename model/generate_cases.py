@@ -18,7 +18,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import case_format as cf
 from pwfr_model import (COUNTERS, COUNTER_INDEX, OPTIONAL, FRG_FIRST,
                         FRG_LAST, FRG_MIDDLE, FRG_WHOLE, Engine, Packet,
-                        rx_entry, tx_entry)
+                        rx_entry, seq_after, tx_entry)
 
 GENERATOR = "model/generate_cases.py"
 ID_VALUE = 0x50570001
@@ -39,12 +39,13 @@ def tx_addr(pw):
 
 
 class Case:
-    def __init__(self, name, seed=1):
+    def __init__(self, name, seed=1, release="1.0"):
         self.name = name
         self.seed = seed
+        self.release = release
         self.rng = random.Random("%s-%d" % (name, seed))
         self.records = []
-        self.engine = Engine()
+        self.engine = Engine(release)
         self.exp_psn = 0
         self.exp_ac = 0
         self.frame_seed = 1 + 1000 * seed
@@ -113,14 +114,15 @@ class Case:
             self.engine.counters.taint(name)
 
     # AC ingress
-    def ac_frame(self, pw, length, actual=None, err=False):
+    def ac_frame(self, pw, length, actual=None, err=False, cut=False):
+        """cut: the frame's last beat has no eop, and the next frame's sop ends it."""
         if actual is None:
             actual = length
         seed = self.new_seed()
         self.touched_tx.add(pw)
-        frags = self.engine.fragmenter.frame(pw, length, actual, err, seed)
+        frags = self.engine.fragmenter.frame(pw, length, actual, err or cut, seed, cut)
         self.cmd("ac_frame", pw=pw, length=length, actual=actual, err=int(err), seed=seed,
-                 exp_first=self.exp_psn, exp_count=len(frags))
+                 exp_first=self.exp_psn, exp_count=len(frags), open=int(cut))
         for f in frags:
             self.cmd("expect_psn", pw=f.pw, frg=f.frg, seq=f.seq, seed=f.seed, off=f.off,
                      plen=f.plen, err=int(f.err), flags=0, frame=self.ac_frames & 0xFFFF)
@@ -174,7 +176,7 @@ class Case:
                 frg = FRG_LAST
             else:
                 frg = FRG_MIDDLE
-            packets.append(Packet(pw, frg, (seq + k) % 65536, seed, off, n,
+            packets.append(Packet(pw, frg, seq_after(seq, k, self.release), seed, off, n,
                                   err=(err_at == k)))
             off += n
         return packets
@@ -1284,19 +1286,452 @@ CASES = [
 ]
 
 
+def late_beat(case, beat, edges):
+    """Holds back beat `beat` of the next PSN packet by `edges` clk_psn edges."""
+    if edges:
+        case.cmd("psn_late", beat=beat, edges=edges)
+
+
+def bad_header_packet(case, pw):
+    """A one-beat packet of 47 payload bytes with byte 4 = 0x60."""
+    p = case.frame_packets(pw, 0, 47)[0]
+    p.nibble = 6
+    return p
+
+
+def gen_header_drop(case):
+    prologue(case)
+    victim_pw, other_pw = 60, 61
+    case.config_rx(victim_pw, 1, 0, 1000)
+
+    # a header drop right behind a whole frame whose last beat came late
+    case.note(1)
+    for edges in range(4):
+        for victim_len in (65, 96, 120):
+            send_frame(case, victim_pw, 200)
+            late_beat(case, 1, edges)
+            send_frame(case, victim_pw, victim_len)
+            case.psn(bad_header_packet(case, other_pw))
+            case.drain(idle=32)
+        case.check_counters()
+
+    # the same behind a middle fragment
+    case.note(2)
+    for edges in range(4):
+        for middle_len in (65, 120):
+            seq = next_rx_seq(case, victim_pw)
+            packets = case.frame_packets(victim_pw, seq, 200 + middle_len, [100, middle_len, 100])
+            case.psn(packets[0])
+            late_beat(case, 1, edges)
+            case.psn(packets[1])
+            case.psn(bad_header_packet(case, other_pw))
+            case.psn(packets[2])
+            case.drain(idle=32)
+        case.check_counters()
+
+
+def gen_table_reserved(case):
+    prologue(case)
+
+    # reserved bits of RX entries in both halves of a row and in both macros
+    case.note(1)
+    pws = (70, 71, 600, 601)
+    values = (0x7F120034, 0xFF000000 | rx_entry(1, 0x5A, 0xFFF0), 0x40000000 | rx_entry(0, 3, 7),
+              0x81000000 | rx_entry(1, 0, 2000))
+    for pw, value in zip(pws, values):
+        case.write(rx_addr(pw), value)
+    for pw in pws:
+        case.read(rx_addr(pw))
+
+    # traffic on entries written with reserved bits set, then the write-backs read back
+    case.note(2)
+    for pw in (71, 601):
+        for total in (100, 300):
+            send_frame(case, pw, total)
+    case.drain()
+    for pw in pws:
+        case.read(rx_addr(pw))
+    case.check_counters()
+
+
+def gen_close_rate(case):
+    prologue(case)
+    case.cmd("gaps", psn_rx=0, ac_rx=0, psn_tx=0, ac_tx=0)
+
+    # one-beat fragment pairs: every last fragment closes a context
+    case.note(1)
+    pws = list(range(80, 88))
+    for i, pw in enumerate(pws):
+        case.config_rx(pw, 1, 0, 5000 * i)
+    case.drain(idle=16)
+    rounds = []
+    for _ in range(20):
+        rounds.append([case.frame_packets(pw, next_rx_seq(case, pw) + 2 * len(rounds), 112, [56, 56])
+                       for pw in pws])
+    case.cmd("rate", on=1, min_permille=1000, skip=0)
+    for frames in rounds:
+        for packets in frames:
+            case.psn(packets[0])
+        for packets in frames:
+            case.psn(packets[1])
+    case.cmd("wait", cycles=1000)
+    case.cmd("rate", on=0, min_permille=1000, skip=0)
+    case.drain()
+    case.check_counters()
+
+
+def gen_tx_entry_reserved(case):
+    prologue(case)
+    for pw, value in ((7, 0x70560078), (600, 0xF0561234), (1023, 0x7FFFFFFF)):
+        case.write(tx_addr(pw), value)
+        case.read(tx_addr(pw))
+
+    # the stored entry still sends and writes back its number
+    case.ac_frame(600, 300)
+    case.ac_frame(7, 200)
+    case.drain()
+    case.check_counters()
+
+
+def gen_tx_err_dropped(case):
+    prologue(case)
+    disabled, enabled = 30, 31
+    case.config_tx(disabled, 0, 0, 5)
+    case.config_tx(enabled, 1, 0, 9)
+    case.ac_frame(disabled, 100, err=True)
+    case.ac_frame(enabled, 0, actual=40, err=True)
+    case.drain()
+    case.check_counters()
+
+    # the same drops without err, between frames that are sent
+    case.ac_frame(enabled, 300)
+    case.ac_frame(disabled, 700)
+    case.ac_frame(enabled, 0, actual=300)
+    case.ac_frame(disabled, 500, err=True)
+    case.ac_frame(enabled, 100, err=True)
+    case.drain()
+    case.check_counters()
+
+
+def gen_ac_frame_cut(case):
+    prologue(case)
+    case.cmd("gaps", psn_rx=0, ac_rx=0, psn_tx=0, ac_tx=0)
+    whole, disabled = 40, 43
+    case.config_tx(whole, 1, 0, 100)
+    case.config_tx(disabled, 0, 0, 7)
+
+    # a frame that a new sop ends short of len, then past len, and after exactly len
+    case.note(1)
+    for length, actual in ((274, 256), (270, 256), (1000, 128), (200, 256), (256, 256), (640, 640)):
+        case.ac_frame(whole, length, actual=actual, cut=True)
+        case.ac_frame(whole, 300)
+    case.ac_frame(disabled, 300, actual=256, cut=True)
+    case.ac_frame(whole, 0, actual=128, cut=True)
+    case.ac_frame(whole, 100)
+    case.drain()
+    case.check_counters()
+
+    # fragment sizes that put the cut inside a fragment and at its end
+    case.note(2)
+    sizes = (1, 2, 3, 4, 5, 7, 8, 12, 16, 31, 32, 48)
+    for i, f8 in enumerate(sizes):
+        pw = 60 + i
+        case.config_tx(pw, 1, f8, 1000 * i)
+        for actual in (128, 384, 768):
+            case.ac_frame(pw, 853, actual=actual, cut=True)
+            case.ac_frame(pw, 8 * f8 + 40)
+        case.ac_frame(pw, 768, actual=768, cut=True)
+        case.ac_frame(pw, 64)
+    case.drain()
+    case.check_counters()
+
+
+def gen_ac_reset_cut(case):
+    prologue(case, order=False)
+    case.cmd("gaps", psn_rx=0, ac_rx=0, psn_tx=0, ac_tx=0)
+    small, whole = 70, 71
+    case.config_tx(small, 1, 1, 500)
+    case.config_tx(whole, 1, 0, 900)
+
+    # rst_ac_n at steps through an 853-byte frame, until its last core beat has left the
+    # AC gearbox; the frame's packets are checked byte for byte up to the cut
+    note = 1
+    for pw, waits in ((small, range(100, 232, 6)), (whole, range(4, 40, 2))):
+        for wait in waits:
+            case.note(note)
+            note += 1
+            case.ac_frame(pw, 853)
+            case.cmd("wait", cycles=wait)
+            case.cmd("reset", mask=cf.RESET_AC, phase=cf.ANY_PHASE, ahb_cycle=cf.NO_AHB_CYCLE,
+                     core_cycles=32, hclk_cycles=4, flags=0)
+            case.ac_frame(pw, 200)
+            case.drain()
+            case.touched_tx.clear()
+            case.taint_all()
+
+    # a cut well inside the frame is counted once in each of its counters
+    case.note(note)
+    for i in range(len(COUNTERS)):
+        case.write(counter_addr(i), 0)
+    case.ac_frame(small, 853)
+    case.cmd("wait", cycles=130)
+    case.cmd("reset", mask=cf.RESET_AC, phase=cf.ANY_PHASE, ahb_cycle=cf.NO_AHB_CYCLE,
+             core_cycles=32, hclk_cycles=4, flags=0)
+    case.ac_frame(small, 200)
+    case.drain()
+    case.touched_tx.clear()
+    for name in ("tx_frames", "tx_drop_length", "tx_err", "ac_rx_cut"):
+        case.read(counter_addr(COUNTER_INDEX[name]), 2 if name == "tx_frames" else 1)
+
+
+def gen_two_fragment_rate(case):
+    prologue(case)
+    case.cmd("gaps", psn_rx=0, ac_rx=0, psn_tx=0, ac_tx=0)
+    rng = case.rng
+
+    # frames of one AC beat sent as two one-beat packets, to four random pseudowires
+    # and to four neighbours, which share a TX macro
+    groups = (rng.sample(range(1024), 4), [200, 201, 202, 203])
+    for note, pws in enumerate(groups, 1):
+        case.note(note)
+        for pw in pws:
+            case.config_tx(pw, 1, 7, rng.randrange(65536))
+        case.drain(idle=16)
+        case.cmd("psn_tx_busy", on=1)
+        for _ in range(200):
+            case.ac_frame(rng.choice(pws), rng.randint(57, 112))
+        case.drain()
+        case.cmd("psn_tx_busy", on=0)
+        case.check_counters()
+
+
+def gen_give_up_error(case):
+    # A first fragment is held behind a gap, and a whole frame far beyond the window gives the
+    # context up and ends in error. The drain joins the first fragment, and the give-up must
+    # free it, so the last fragment with the error frame's number finds no frame open.
+    prologue(case)
+    pw = 300
+    expected = 7000
+    case.config_rx(pw, 1, 0, expected)
+    first = case.frame_packets(pw, expected + 2, 130, [100, 30])
+    case.psn(first[0])
+    case.cmd("wait", cycles=40)
+    case.psn(case.frame_packets(pw, expected + 50, 300, err_at=0)[0])
+    case.cmd("wait", cycles=40)
+    case.psn(Packet(pw, FRG_LAST, expected + 50, first[1].seed, first[1].off, first[1].plen))
+    case.drain()
+    case.check_counters()
+
+
+def gen_expiry_behind_packet(case):
+    # The gap packet of a context reaches the event pipeline around the cycle at which the
+    # context's expiry is taken, one cycle later in each trial. A packet that comes first
+    # restarts the timer and every frame is delivered. An expiry that comes first gives up
+    # the gap, and the gap packet is dropped as late. The packet behind it is delivered either
+    # way.
+    prologue(case)
+    trials = 161
+    pws = list(range(400, 400 + trials))
+    for k, pw in enumerate(pws):
+        case.config_rx(pw, 1, 2, 100 * k)
+
+    # the marker's expiry ties the bench to the ager's tick
+    marker = 399
+    case.config_rx(marker, 1, 1, 0)
+    case.psn(case.frame_packets(marker, 1, 100)[0])
+    case.expect_frames(case.engine.reassembly.timeout(marker))
+    case.drain(idle=16)
+
+    # A trial starts every 1,025 cycles, so that a context is always open, the reassembly's
+    # clock is never gated and the ticks stay 1,024 cycles apart. The gap packet follows the
+    # held packets by 1,922 cycles, near their second tick. The frames are expected from the
+    # start of the trial because an expiry delivers them before the gap packet is sent.
+    period = 1025
+    lead = 1922
+    due = []
+    for k in range(trials + 1):
+        if k < trials:
+            pw = pws[k]
+            packets = [case.frame_packets(pw, 100 * k + n, 150)[0] for n in range(4)]
+            case.psn(packets[1])
+            case.psn(packets[3])
+            mark = len(case.records)
+            case.psn(packets[0])
+            case.psn(packets[2])
+            later = case.records[mark:]
+            del case.records[mark:]
+            expected = [record for record in later if record[0] != "psn_packet"]
+            expected[0][1]["flags"] |= OPTIONAL
+            case.records.extend(expected)
+            due.append([record for record in later if record[0] == "psn_packet"])
+        if k == 0:
+            case.cmd("wait", cycles=period)
+            continue
+        case.cmd("wait", cycles=lead - period)
+        case.records.extend(due.pop(0))
+        case.cmd("wait", cycles=2 * period - lead)
+
+    # which trials expired is not known to the model
+    for name in ("rx_frames", "ac_tx_frames", "rx_timeout", "rx_drop_late"):
+        case.engine.counters.taint(name)
+    case.drain()
+    case.check_counters()
+
+
+def gen_sequence_wrap(case):
+    prologue(case)
+
+    # fragments across the wrap, and the numbers written back
+    case.note(1)
+    case.config_tx(600, 1, 1, 65534)
+    case.config_tx(601, 1, 0, 65535)
+    case.config_tx(602, 1, 0, 0)
+    case.ac_frame(600, 24)
+    case.ac_frame(600, 24)
+    case.ac_frame(601, 100)
+    case.ac_frame(601, 100)
+    case.ac_frame(602, 100)
+    case.drain()
+    case.check_counters()
+
+    # whole frames across the wrap, in order, and with 1 and 2 held until 65535 arrives
+    case.note(2)
+    for pw in (610, 611):
+        case.config_rx(pw, 1, 0, 65535)
+    for seq in (65535, 1, 2):
+        case.psn(case.frame_packets(610, seq, 100)[0])
+    for seq in (1, 2, 65535, 3):
+        case.psn(case.frame_packets(611, seq, 100)[0])
+    case.drain()
+    case.check_counters()
+
+    # a fragmented frame across the wrap, with its first fragment last
+    case.note(3)
+    case.config_rx(612, 1, 0, 65534)
+    packets = case.frame_packets(612, 65534, 400, [100, 100, 100, 100])
+    assert [p.seq for p in packets] == [65534, 65535, 1, 2]
+    for p in packets[1:] + packets[:1]:
+        case.psn(p)
+    send_frame(case, 612, 100)
+    case.drain()
+    case.check_counters()
+
+    # a packet beyond the window gives up a context across the wrap
+    case.note(4)
+    case.config_rx(613, 1, 0, 65535)
+    case.psn(case.frame_packets(613, 2, 100)[0])
+    case.psn(case.frame_packets(613, 20, 100)[0])
+    send_frame(case, 613, 100)
+    case.drain()
+    case.check_counters()
+
+    # a packet numbered 0 is taken in order and leaves a nonzero expected number alone
+    case.note(5)
+    case.config_rx(620, 1, 0, 500)
+    case.config_rx(621, 1, 0, 700)
+    case.config_rx(622, 1, 0, 900)
+    case.config_rx(623, 1, 0, 0)
+    case.config_rx(624, 1, 0, 0)
+    case.psn(case.frame_packets(620, 0, 100)[0])
+    send_frame(case, 620, 100)
+    case.psn(case.frame_packets(621, 702, 100)[0])
+    case.psn(case.frame_packets(621, 0, 100)[0])
+    case.psn(case.frame_packets(621, 700, 100)[0])
+    case.psn(case.frame_packets(621, 701, 100)[0])
+    pair = case.frame_packets(622, 0, 200, [100, 100])
+    pair[1].seq = 0
+    for p in pair:
+        case.psn(p)
+    send_frame(case, 622, 100)
+    send_frame(case, 623, 100)
+    send_frame(case, 623, 100)
+    case.psn(case.frame_packets(624, 1, 100)[0])
+    case.psn(case.frame_packets(624, 0, 100)[0])
+    case.drain()
+    case.check_counters()
+
+
+def gen_bus_reset_ready(case):
+    # hresetn in the data phase of a write that crosses to the core, held 4 to 8 hclk cycles;
+    # the write goes to the entry of a pseudowire left at 0, so it may or may not take effect
+    prologue(case)
+    rng = case.rng
+    for cycle in range(1, 5):
+        for hclk_cycles in (4, 6, 8):
+            case.note(cycle * 10 + hclk_cycles)
+            case.cmd("reset", mask=cf.RESET_AHB, phase=cf.ANY_PHASE, ahb_cycle=cycle, core_cycles=32,
+                     hclk_cycles=hclk_cycles, flags=cf.RESET_AHB_WRITE)
+            case.read(rx_addr(40), 0)
+            case.read(RESERVE, 24)
+            case.cmd("wait", cycles=rng.randint(20, 60))
+
+
+def gen_reclaim_after_links(case):
+    # a context given up by a middle fragment: the drain links and delivers a held frame,
+    # then frees the partial frame behind it, while stored frames of other pseudowires are read
+    prologue(case)
+    rng = case.rng
+    pw = 60
+    others = [61, 62, 63]
+    for other in others:
+        case.config_rx(other, 1, 0, rng.randrange(65536))
+    for round_number in range(12):
+        case.note(round_number + 1)
+        seq = rng.randrange(65536)
+        case.config_rx(pw, 1, 0, seq)
+        size = rng.choice([64, 100, 200, 300])
+        held = case.frame_packets(pw, (seq + 1) % 65536, 6 * size, [size] * 6)
+        partial = case.frame_packets(pw, (seq + 7) % 65536, 4 * size, [size] * 4)
+        for other in others:
+            send_frame(case, other, rng.randint(800, 1500))
+        for p in held + partial[:2]:
+            case.psn(p)
+        for other in others[:1 + round_number % 3]:
+            send_frame(case, other, rng.randint(800, 1500))
+        case.psn(partial[2])
+        case.drain()
+        case.check_counters()
+
+
+# release 1.4's own cases, run after the cases above
+REPAIR_CASES = [
+    ("header_drop", gen_header_drop, 1),
+    ("table_reserved", gen_table_reserved, 1),
+    ("close_rate", gen_close_rate, 1),
+    ("tx_entry_reserved", gen_tx_entry_reserved, 1),
+    ("tx_err_dropped", gen_tx_err_dropped, 1),
+    ("ac_frame_cut", gen_ac_frame_cut, 1),
+    ("ac_reset_cut", gen_ac_reset_cut, 1),
+    ("two_fragment_rate", gen_two_fragment_rate, 1),
+    ("give_up_error", gen_give_up_error, 1),
+    ("expiry_behind_packet", gen_expiry_behind_packet, 1),
+    ("sequence_wrap", gen_sequence_wrap, 1),
+    ("bus_reset_ready", gen_bus_reset_ready, 1),
+    ("reclaim_after_links", gen_reclaim_after_links, 1),
+]
+
+
+RELEASE_CASES = {"1.0": CASES, "1.4": CASES + REPAIR_CASES}
+RELEASE_OUT = {"1.0": "tests/cases", "1.4": "tests/cases/release_1.4"}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--release", choices=sorted(RELEASE_CASES), default="1.0",
+                        help="the rules of this release: 1.0 for releases 1.0 to 1.3")
+    parser.add_argument("--out")
     parser.add_argument("--check", action="store_true",
                         help="compare the files in --out with what would be written")
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
+    if args.out is None:
+        args.out = RELEASE_OUT[args.release]
     os.makedirs(args.out, exist_ok=True)
     stale = 0
-    for name, function, seed in CASES:
+    for name, function, seed in RELEASE_CASES[args.release]:
         if args.cases and name not in args.cases:
             continue
-        case = Case(name, seed)
+        case = Case(name, seed, args.release)
         function(case)
         path = os.path.join(args.out, name + ".hex")
         if args.check:

@@ -48,6 +48,18 @@ def cells(nbytes):
     return max(1, (nbytes + CELL_BYTES - 1) // CELL_BYTES)
 
 
+# TX entry bits 30 to 28 are reserved
+TX_WRITABLE = 0x8FFFFFFF
+
+
+def seq_after(seq, k, release):
+    """The number k packets after seq.  From release 1.4, 65535 is followed by 1 (RFC 4385)."""
+    if release != "1.4" or k == 0:
+        return (seq + k) % SEQ_MOD
+    start = seq if seq else SEQ_MOD - 1
+    return (start - 1 + k) % (SEQ_MOD - 1) + 1
+
+
 def tx_entry(enable, f8, seq):
     return (int(enable) << 31) | ((f8 & 0xFFF) << 16) | (seq & 0xFFFF)
 
@@ -135,10 +147,17 @@ class Fragmenter:
     def reset(self):
         self.table = [0] * 1024
 
-    def frame(self, pw, length, actual, err, seed):
+    def frame(self, pw, length, actual, err, seed, cut=False):
+        """cut: a new sop or rst_ac_n ended the frame, which counts as err on its last beat."""
+        assert not cut or (self.release == "1.4" and err), (cut, err)
         entry = self.table[pw]
         if not entry >> 31:
             self.counters.add("tx_drop_disabled")
+            self._dropped_err(err)
+            return []
+        if length == 0:
+            self.counters.add("tx_drop_length")
+            self._dropped_err(err)
             return []
         f8 = (entry >> 16) & 0xFFF
         seq = entry & 0xFFFF
@@ -159,7 +178,7 @@ class Fragmenter:
                 frg = FRG_LAST
             else:
                 frg = FRG_MIDDLE
-            frag = Fragment(pw, frg, (seq + k) % SEQ_MOD, seed, first, last - first)
+            frag = Fragment(pw, frg, seq_after(seq, k, self.release), seed, first, last - first)
             if actual < length and first < actual <= last:
                 # frame ended inside this fragment: cut it, send nothing more
                 frag.plen = actual - first
@@ -167,16 +186,24 @@ class Fragmenter:
                 out.append(frag)
                 break
             out.append(frag)
-        if out and err and actual <= length:
+        # all len bytes came, so the last packet left before the end was known
+        late = cut and actual == length
+        if out and err and actual <= length and not late:
             out[-1].err = True
         self.counters.add("tx_frames")
         self.counters.add("tx_fragments", sum(1 for f in out if f.frg != FRG_WHOLE))
         if err:
             self.counters.add("tx_err")
-        if actual != length:
+        if actual != length or late:
             self.counters.add("tx_drop_length")
-        self.table[pw] = (entry & 0xFFFF0000) | ((seq + count) % SEQ_MOD)
+        self.table[pw] = (entry & 0xFFFF0000) | seq_after(seq, count, self.release)
         return out
+
+
+    def _dropped_err(self, err):
+        # a dropped frame with err on its eop beat is still counted in tx_err
+        if err and self.release == "1.4":
+            self.counters.add("tx_err")
 
 
 class Context:
@@ -207,6 +234,12 @@ class Reassembly:
         self.recent = set()
         self.uncertain = set()
 
+    def write_entry(self, pw, data):
+        if self.release == "1.4":
+            # reserved bits 30 to 24 are not stored
+            data &= ~0x7F000000
+        self.table[pw] = data
+
     def settle(self):
         """The engine has gone idle: no packet or delivery is still being processed."""
         self.recent.clear()
@@ -216,6 +249,16 @@ class Reassembly:
 
     def set_expected(self, pw, seq):
         self.table[pw] = (self.table[pw] & 0xFFFF0000) | (seq % SEQ_MOD)
+
+    def unnumbered(self, p):
+        """From release 1.4 a packet numbered 0 carries no sequence number (RFC 4385).  It
+        is taken in order and leaves the expected number unchanged, unless that is 0."""
+        return self.release == "1.4" and p.seq == 0 and self.expected(p.pw) != 0
+
+    def advance(self, p):
+        """The expected number after in-order packet p."""
+        if not self.unnumbered(p):
+            self.set_expected(p.pw, seq_after(p.seq, 1, self.release))
 
     def held_cells(self):
         return sum(c.cells() for c in self.contexts.values())
@@ -258,7 +301,7 @@ class Reassembly:
             if p.frg == FRG_LAST:
                 self._deliver(p.pw, ctx.partial, out)
                 ctx.partial = None
-        self.set_expected(p.pw, p.seq + 1)
+        self.advance(p)
         self._join(p.pw, out)
 
     def _join(self, pw, out):
@@ -289,7 +332,7 @@ class Reassembly:
         ctx = self.contexts.get(p.pw)
         if ctx is not None:
             ctx.partial = None
-        self.set_expected(p.pw, p.seq + 1)
+        self.advance(p)
         self._join(p.pw, out)
 
     def packet(self, p, reserve_drop=False):
@@ -307,7 +350,8 @@ class Reassembly:
         if ctx is None and not self.table[p.pw] >> 31:
             self.counters.add("rx_drop_disabled")
             return out
-        d = (p.seq - self.expected(p.pw)) % SEQ_MOD
+        unnumbered = self.unnumbered(p)
+        d = 0 if unnumbered else (p.seq - self.expected(p.pw)) % SEQ_MOD
         if p.pw in self.uncertain:
             # the number may or may not have been consumed: only a resynchronisation is
             # decided the same way for both
@@ -335,7 +379,7 @@ class Reassembly:
                     ctx = self.contexts.setdefault(p.pw, Context())
                 ctx.held[p.seq] = p
             return out
-        candidate = ctx is None and p.frg == FRG_WHOLE and p.plen >= RUNT_BYTES
+        candidate = ctx is None and p.frg == FRG_WHOLE and p.plen >= RUNT_BYTES and not unnumbered
         if p.err:
             self.counters.add("rx_drop_err")
             if candidate:
@@ -352,7 +396,7 @@ class Reassembly:
                 else:
                     self.counters.add("ac_tx_frames")
                 out.append(Frame(p.pw, merge_segments([p]), True, flags, [p]))
-                self.set_expected(p.pw, p.seq + 1)
+                self.advance(p)
             return out
         if reserve_drop:
             # first and middle fragments stay out of the reserve while packets are held
@@ -382,11 +426,18 @@ class Reassembly:
         return out
 
 
+RELEASES = ("1.0", "1.4")
+
+
 class Engine:
-    def __init__(self):
+    def __init__(self, release="1.0"):
+        assert release in RELEASES, release
+        self.release = release
         self.counters = Counters()
         self.fragmenter = Fragmenter(self.counters)
         self.reassembly = Reassembly(self.counters)
+        self.fragmenter.release = release
+        self.reassembly.release = release
         self.reserve = DEFAULT_RESERVE
 
     def core_reset(self):
@@ -404,8 +455,10 @@ class Engine:
                 self.counters.value[i] = 0
                 self.counters.tainted[i] = False
         elif 0x1000 <= addr < 0x2000:
-            self.reassembly.table[(addr - 0x1000) // 4] = data
+            self.reassembly.write_entry((addr - 0x1000) // 4, data)
         elif 0x2000 <= addr < 0x3000:
+            if self.release == "1.4":
+                data &= TX_WRITABLE
             self.fragmenter.table[(addr - 0x2000) // 4] = data
 
     def read(self, addr):
