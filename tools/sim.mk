@@ -243,3 +243,47 @@ eco2-bench-monitor-faults: $(ECO2_SRC)/patched $(SIM_DIR)/cells/stamp
 		grep -m1 "MISMATCH$$" $$dir/run.log | sed 's/^/  first /'; \
 		grep "^slot monitor: [0-9]* of" $$dir/run.log | sed 's/^/  /'; \
 	done
+
+# unit benches of a grade's patched copy
+# Each bench reads the grade's RTL as a library and must print its passing line. The buffer
+# bench runs its link-order case and its random traffic here; its slot cases are listed in
+# signoff/pending.
+UNIT_SRC = $(OUT)/src
+UNIT_DIR = $(OUT)/unit
+UNIT_RUNS := reassembly_tb:^ALL.PASS$$ rx_buffer_tb:^PASS.fill$$ fragmenter_tb:^PASS.fragmenter_tb \
+	fragmenter_chain_tb:^PASS.fragmenter_chain_tb ports_tb:^PASS.ports_tb$$
+UNIT_SIM = $(POPPY) sim --seed $(SIM_SEED) --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	+libext+.v +libext+.sv -y $(abspath $(UNIT_SRC)/rtl) -y $(abspath $(UNIT_SRC)/tb/unit) +incdir+$(abspath $(UNIT_SRC)/tb/unit) \
+	$(abspath $(wildcard $(UNIT_SRC)/tb/sram/*.v))
+
+.PHONY: unit-benches
+unit-benches: $(if $(GRADE),$(OUT)/src/patched)
+	@test -n "$(GRADE)" || { echo "unit-benches needs GRADE"; exit 1; }
+	@failed=""; \
+	for run in $(UNIT_RUNS); do \
+		top=$${run%%:*}; expect=$${run#*:}; dir=$(UNIT_DIR)/$$top; mkdir -p $$dir; \
+		(cd $$dir && $(UNIT_SIM) --top $$top $(abspath $(UNIT_SRC)/tb/unit)/$$top.sv > run.log 2>&1); \
+		echo "$$top: $$(grep -E "$$expect" $$dir/run.log || echo "no passing line, see $$dir/run.log")"; \
+		grep -Eq "$$expect" $$dir/run.log || failed="$$failed $$top"; \
+	done; \
+	for test in link_ahead random; do \
+		dir=$(UNIT_DIR)/buffer_tb-$$test; mkdir -p $$dir; \
+		(cd $$dir && $(BUFFER_SIM) -F $(abspath $(UNIT_SRC)/tb/unit/buffer_bench.f) -y $(abspath $(UNIT_SRC)/rtl) -GNUM_BANKS=4 +test=$$test > run.log 2>&1); \
+		echo "buffer_tb +test=$$test: $$(grep -E '^PASS$$' $$dir/run.log || grep -m1 -E '^(FATAL|ERROR|  miss)' $$dir/run.log || echo "no passing line, see $$dir/run.log")"; \
+		grep -q "^PASS$$" $$dir/run.log || failed="$$failed buffer_tb-$$test"; \
+	done; \
+	AHB_BUILD=$(abspath $(UNIT_DIR)/ahb) sh $(UNIT_SRC)/tb/unit/ahb_run.sh 1 2 || failed="$$failed ahb_tb"; \
+	if [ -n "$$failed" ]; then echo "unit-benches failed:$$failed"; exit 1; fi
+
+# the system bench's chain-order case with the monitor of the chain unit's port order
+# The monitor reads the chain unit's ports, so it runs on the RTL only.
+CHAIN_MONITOR_DIR = $(OUT)/bench/chain-order
+chain-order: $(if $(GRADE),$(OUT)/src/patched) $(SIM_DIR)/cells/stamp
+	@test -n "$(GRADE)" || { echo "chain-order needs GRADE"; exit 1; }
+	@mkdir -p $(CHAIN_MONITOR_DIR)
+	@$(POPPY_BENCH) --top chain_order_monitor $(abspath $(wildcard $(SIM_DIR)/cells/*.v) $(wildcard $(UNIT_SRC)/tb/sram/*.v) \
+		$(wildcard $(UNIT_SRC)/rtl/*.v) $(UNIT_SRC)/tb/pwfr_tb.sv $(UNIT_SRC)/tb/chain_order_monitor.sv) \
+		+test=reclaim_after_links $(POWER_PERIOD) > $(CHAIN_MONITOR_DIR)/run.log 2>&1; status=$$?; \
+	grep -E "^(CHAIN ORDER|BENCH)" $(CHAIN_MONITOR_DIR)/run.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^CHAIN ORDER PASS" $(CHAIN_MONITOR_DIR)/run.log; then \
+		echo "chain-order failed, see $(CHAIN_MONITOR_DIR)/run.log"; exit 1; fi
