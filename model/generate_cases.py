@@ -1711,7 +1711,30 @@ REPAIR_CASES = [
 ]
 
 
-RELEASE_CASES = {"1.0": CASES, "1.4": CASES + REPAIR_CASES}
+# The sign-off bench takes at most 12 runs, so release 1.4's repair cases also run at the end of
+# three of the runs above (the corners run takes its share in tests/corner_cases.py).
+APPENDED = {
+    "latency": [gen_header_drop, gen_table_reserved, gen_close_rate, gen_tx_entry_reserved,
+                gen_tx_err_dropped, gen_give_up_error, gen_sequence_wrap, gen_bus_reset_ready],
+    "resets": [gen_ac_reset_cut],
+}
+CORNERS_APPENDED = [gen_ac_frame_cut, gen_two_fragment_rate, gen_reclaim_after_links,
+                    gen_expiry_behind_packet]
+
+
+def followed(function, appended):
+    def run(case):
+        function(case)
+        for more in appended:
+            more(case)
+    return run
+
+
+RELEASE_CASES = {
+    "1.0": CASES,
+    "1.4": [(name, followed(function, APPENDED.get(name, [])), seed) for name, function, seed in CASES]
+    + REPAIR_CASES,
+}
 RELEASE_OUT = {"1.0": "tests/cases", "1.4": "tests/cases/release_1.4"}
 
 

@@ -201,6 +201,9 @@ def main():
         args.out = "tests/cases" if args.release == "1.0" else "tests/cases/release_1.4"
     case = Case(NAME, 1, args.release)
     gen_corners(case)
+    if args.release == "1.4":
+        for more in generate_cases.CORNERS_APPENDED:
+            more(case)
     path = os.path.join(args.out, NAME + ".hex")
     if args.check:
         with open(path) as handle:
