@@ -89,10 +89,13 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
 # asynchronous resets
 # Each reset input only enters the first stage of its reset synchronizers; the bound keeps
-# the input wire within one clk_core period of every synchronizer it reaches.
+# the input wire within one clk_core period of every synchronizer it reaches. hresetn also
+# holds ahb_hreadyout high through a gate. It rises on an hclk edge, as AHB resets do, so
+# that path gets the AHB ports' budget of 1.8 ns in and 1.8 ns out within the hclk period.
 set reset_ports [get_ports {rst_core_n rst_psn_n rst_ac_n hresetn}]
 set_max_delay 799 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
+set_max_delay 2200 -from [get_ports hresetn] -to [get_ports ahb_hreadyout]
 
 # scan ports
 # The chains shift only in mode shift; here scan_en is held at 0, so these ports carry no

@@ -59,6 +59,11 @@ what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hsize", "ahb_hburst", "ahb_hprot"]
 reason = "registers are 32-bit words taken one transfer at a time; byte address, size, burst and protection carry nothing the slave uses"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]"]
+reason = "bits 30 to 28 are reserved in every writable register and table entry and are ignored on write (interface specification, Table entries)"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_slave.req_q", "u_registers.ack_q", "u_registers.busy_q"]
