@@ -419,8 +419,12 @@ frg    meaning
 2'b10  last fragment
 ====== ======================
 
-Sequence numbers are 16 bits and count modulo 65,536. Zero is an ordinary
-number and is not skipped.
+Sequence numbers are 16 bits and follow RFC 4385, section 4, with its
+erratum 1743. The number that follows 65,535 is 1. A received packet numbered
+0 carries no sequence number. It is taken in order (see `In-order packets`_)
+and leaves the expected number unchanged, unless the expected number is 0,
+which then advances to 1. A TX entry that holds 0 sends its first packet
+numbered 0, so software should write a number from 1 to 65,535.
 
 
 AC frames
@@ -461,9 +465,10 @@ fragments from ``ac_rx_len`` at that time.
 * Fragment *k* (*k* = 0 to n - 1) carries payload bytes *k* x F to
   min((*k* + 1) x F, len) - 1. Fragment 0 has frg 01, fragment n - 1 has
   frg 10, and the others have frg 11.
-* Each packet takes the next sequence number. With S the entry's sequence
-  number at the sop beat, packet *k* carries S + *k*, and the entry is written
-  back with S + n once all n packets have been planned, which can be before
+* Each packet takes the next sequence number (see `PSN frames`_). With S the
+  entry's sequence number at the sop beat, packet *k* carries the *k*-th
+  number after S, and the entry is written back with the n-th number after S
+  once all n packets have been planned, which can be before
   the frame's last beat has arrived. A frame that is dropped writes nothing
   back.
 * Each packet starts on a new PSN beat and has the header of section
@@ -474,10 +479,17 @@ fragments from ``ac_rx_len`` at that time.
   received byte, and that packet is sent with ``psn_tx_err`` = 1, whatever
   ``ac_rx_err``. A frame that ends exactly at a fragment boundary ends with
   that fragment. No further packet of the frame is sent, but the entry is
-  still written back with S + n, so the numbers of the packets not sent stay
-  missing at the far end.
+  still written back with the n-th number after S, so the numbers of the
+  packets not sent stay missing at the far end.
 * A frame that runs past len bytes is sent as computed from len without
   error, whatever ``ac_rx_err``. Its excess beats are discarded.
+* A frame that a new sop or ``rst_ac_n`` ends is treated as if its last
+  received beat had carried err. Ended before len bytes, it ends in the packet
+  that holds its last received byte, with ``psn_tx_err`` = 1, and that packet
+  carries no byte beyond it. Ended after all len bytes have arrived, it is sent
+  as computed from len with ``psn_tx_err`` = 0 on its last packet, which can
+  leave before the end is known. Either way it is counted in ``tx_err`` and
+  ``tx_drop_length``.
 
 A frame whose beats hold fewer or more bytes than len is counted once in
 ``tx_drop_length``, and a frame with ``ac_rx_err`` = 1 on its eop beat is
@@ -504,7 +516,8 @@ to 45 cycles were measured with all three competing. A packet of the
 pseudowire that is classified meanwhile starts the time again, so a context
 stays closing while packets of its pseudowire keep arriving. There are 64
 contexts, open or closing. The number *d* below is (seq - expected) mod
-65,536.
+65,536. It counts the unused number 0 where the window crosses 65,535, so
+such a window holds seven numbers.
 
 Checks and classification
 -------------------------
@@ -527,32 +540,35 @@ open here when it holds a partial frame or a held packet.
      - no context, open or closing, and the RX entry has enable 0
      - dropped, ``rx_drop_disabled``, expected number unchanged
    * - 3
+     - seq = 0
+     - in order as d = 0, with the expected number kept (see `PSN frames`_)
+   * - 4
      - d >= 32,768 (behind)
      - dropped, ``rx_drop_late``
-   * - 4
+   * - 5
      - 9 <= d <= 32,767 with an open context
      - the context is given up (see `Timeout`_) and counted in
-       ``rx_drop_window``, then the packet continues as in step 5
-   * - 5
+       ``rx_drop_window``, then the packet continues as in step 6
+   * - 6
      - 9 <= d <= 32,767 with no open context
      - resynchronisation: expected := seq, ``rx_resync`` counted, and the
        packet continues as in order (d = 0)
-   * - 6
+   * - 7
      - 1 <= d <= 8 and a packet with the same sequence number is held
      - dropped, ``rx_drop_dup``
-   * - 7
+   * - 8
      - 1 <= d <= 8, and the packet ends with ``psn_rx_err`` = 1 or is a
        runt (frg 00, fewer than 60 payload bytes)
      - dropped, ``rx_drop_err`` or ``rx_drop_runt``, number left missing
-   * - 8
+   * - 9
      - 1 <= d <= 8, and the free cells fell below RESERVE + 4 at one of its
        beats, or no context is free
      - dropped, ``rx_drop_nobuf``, expected number unchanged (see
        `Held packets`_)
-   * - 9
+   * - 10
      - 1 <= d <= 8
      - held (see `Held packets`_)
-   * - 10
+   * - 11
      - d = 0
      - in order (see `In-order packets`_)
 
@@ -561,7 +577,7 @@ enable bit and the timeout come from the context, and the RX entry is not
 read. The entry's enable bit is checked only for packets of a pseudowire
 with no context.
 
-A packet taken in order (step 4, 5 or 10) that ends with ``psn_rx_err`` = 1 is
+A packet taken in order (step 3, 5, 6 or 11) that ends with ``psn_rx_err`` = 1 is
 dropped and counted in ``rx_drop_err``. Its cells are freed and its sequence
 number stays missing, as if the packet had been lost, so the partial frame
 and the held packets wait for the timeout. A frame in cut-through is the
@@ -611,7 +627,8 @@ been accepted and until its last fragment arrives.
      - The packet is freed and counted in ``rx_drop_frag``.
 
 An in-order packet that ends without error consumes its sequence number,
-whatever its outcome above. The expected number then advances by one, and held
+whatever its outcome above. The expected number then advances to the next
+number (see `PSN frames`_), and held
 packets at the new expected number are taken in turn by the same rules
 (joining). A whole frame (frg 00) with fewer than 60 payload bytes is a runt.
 It consumes its sequence number, is counted in ``rx_drop_runt``, frees a
@@ -713,7 +730,7 @@ another expiry. A context that holds nothing after the expiry closes with its
 expected number unchanged. A context closes whenever it holds nothing, and
 its expected number is then written back to the RX entry.
 
-A packet 9 to 32,767 ahead of an open context's expected number (step 4 of
+A packet 9 to 32,767 ahead of an open context's expected number (step 5 of
 `Checks and classification`_) gives the context up at once. The steps of an
 expiry are repeated until the context holds nothing: every gap is skipped,
 the complete frames behind the gaps are delivered in order, and partial
@@ -785,8 +802,9 @@ NONSEQ or SEQ. IDLE and BUSY transfers complete with no wait state.
 * ``ahb_hresp`` is always 0 (OKAY).
 * ``ahb_hreadyout`` is low from the first cycle of the data phase until the
   access completes. Read data is valid on ``ahb_hrdata`` in the cycle in which
-  ``ahb_hreadyout`` returns high. ``ahb_hrdata`` changes only at an edge at
-  which ``ahb_hreadyout`` returns high, and holds its value between accesses.
+  ``ahb_hreadyout`` returns high. While ``hresetn`` is high, ``ahb_hrdata``
+  changes only at an edge at which ``ahb_hreadyout`` returns high, and holds
+  its value between accesses.
   After a write it holds a value that has no meaning. Write data is taken from ``ahb_hwdata`` in the
   data phase.
 * Reads of unmapped addresses return 0. Writes to unmapped addresses and
@@ -994,11 +1012,13 @@ value clears it. ``rst_core_n`` clears all counters. Counters 20 to 31 read 0.
    * - 15
      - tx_drop_length
      - an AC frame with ``ac_rx_len`` = 0, or whose beats hold fewer or more
-       bytes than ``ac_rx_len``, counted once for each frame
+       bytes than ``ac_rx_len``, or that a new sop or ``rst_ac_n`` ends after
+       all ``ac_rx_len`` bytes, counted once for each frame
    * - 16
      - tx_err
      - an AC frame with ``ac_rx_err`` = 1 on its eop beat, including a frame
-       cut by ``rst_ac_n``
+       dropped as disabled or for its length, and a frame ended by a new sop
+       or cut by ``rst_ac_n``
    * - 17
      - ac_tx_frames
      - a frame whose eop beat has passed from the egress reader to the AC
@@ -1160,27 +1180,28 @@ A frame in progress when a port reset acts is handled as follows.
   bytes of undefined data. The reassembly counts the packet in
   ``rx_drop_err``, and a frame in cut-through ends on the AC side with
   ``ac_tx_err``. The cut is counted in ``psn_rx_cut``.
-* AC receive: the core ends the frame in the same way, and the fragmenter
-  ends the packet being sent with ``psn_tx_err`` = 1. The frame is counted in
-  ``tx_err`` and ``ac_rx_cut``, and in ``tx_drop_length`` when it ends before
-  len bytes.
+* AC receive: the core ends the frame at its last received byte, and the
+  fragmenter ends it as `Fragmentation`_ gives for a frame that ``rst_ac_n``
+  ends. The frame is also counted in ``ac_rx_cut``.
 * PSN transmit and AC transmit: the frame whose first beat has reached the
   port register when the port closes stops without an eop beat. Its remaining
   beats are discarded at the port rate, and the frames behind it wait until
   the port opens. A frame that the core starts while the port is closed waits
   the same way.
 
-In release 1.3 a source that leaves out one to three clk_psn beats inside a
+A source that leaves out one to three clk_psn beats inside a
 packet in sustained traffic costs no later beat. The PSN receive port was
 measured to refuse none after such a gap, in step and after a ``div_sync``
-move, at 941 and 799 ps. The 32 bytes of the error beat that closes a frame
-cut by a port reset remain undefined.
+move, at 941 and 799 ps. The 32 bytes of the error beat that closes a PSN
+frame cut by a port reset remain undefined.
 
 An AHB access in progress when ``hresetn`` is asserted is lost to the master.
 The core side completes an access that it has started, and the slave starts no
 new access until the handshake has returned to idle. A write so caught may or
 may not take effect. While ``hresetn`` is low the master keeps
-``ahb_htrans`` at IDLE, and the slave drives ``ahb_hreadyout`` high. The
+``ahb_htrans`` at IDLE, and ``ahb_hreadyout`` is high, driven by ``hresetn``
+itself. An address phase on the bus at the first hclk edge at which
+``hresetn`` is low is not carried out if the slave was still in a data phase. The
 slave's own reset ends four or five hclk edges after ``hresetn`` rises, but a
 transfer may start in the first hclk cycle after the rise. It waits with
 ``ahb_hreadyout`` low until the slave's reset has ended, and is then carried

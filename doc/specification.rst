@@ -201,7 +201,16 @@ flag and a flag for held packets. The OR of the held-packet flags decides
 whether an in-order first or middle fragment meets the reserve. The ager (pwfr_ager) keeps a 9-bit timer for each context. Once in each
 tick of 1,024 clk_core cycles it walks the 64 timers, one a cycle, and
 reports an expired context to the event pipeline, which gives it priority
-over packets at its read stage. The ager does not read the context files.
+over packets at its read stage. An expiry already in the pipeline is voided
+when an update ahead of it restarts or stops the same context's timer, since
+the packet then came first. The update's restart or stop is registered with
+its context, and in the next cycle an expiry of that context in the read or
+data stage is marked void and one in the update stage writes nothing. The
+ager does not read the context files.
+
+A window give-up that joins a first fragment leaves the partial frame open
+until the resumed packet is taken. The resumed packet frees it whether it
+joins or is dropped in error.
 
 A context that ends empty is written back (expected number only) through the
 RX table's write-back queue and marked closing. It is freed once the
@@ -373,11 +382,11 @@ reset. After a move by one or three its slots stay one cycle off until the
 next core reset, and PSN ingress stays below 272 Gb/s in the way described
 above.
 
-The parameter ``NUM_BANKS`` takes 4 or 2. With two banks the writer and
-reader share the one pair in alternate slots, and the reader's rate halves.
+The parameter ``NUM_BANKS`` must be 4. With two banks the writer and the
+reader would share one pair in alternate slots, which halves the reader's
+rate and gives a first-beat latency of 28 cycles, over the 26 of the targets.
 Six banks would need a 10-bit cell index, which the buffer manager's ports do
-not carry, so the buffer manager stops elaboration for any value other than 2
-or 4.
+not carry. The buffer manager stops elaboration for any other value.
 
 Free lists
 ----------
@@ -560,13 +569,20 @@ whose pseudowire has no context and no packet in flight always takes its
 cycle. Write-backs of closing contexts and AHB accesses take turns between
 lookups. A write-back reads the row, merges the expected field and writes it
 back, two port cycles, and an AHB write does the same with the whole entry.
+A write-back queued behind another starts in that one's write cycle, so
+write-backs can follow each other every three cycles. AHB accesses start only
+from the idle state. The reserved bits 30 to 24 of an AHB write are cleared
+before the row is written.
 A packet takes at least one PSN beat, two clk_core cycles at the port rate,
 and causes at most one lookup, so the other users find a free cycle at least
 every other cycle in steady traffic.
 
 The TX table takes a lookup at each AC frame's sop and one write-back for each
-frame that is not dropped. An AHB access takes any cycle in which the macros
-are free and no write-back follows. A lookup arriving in the store cycle of an
+frame that is not dropped. A write-back that meets a lookup on its macro gives
+way once and is stored in the next cycle, so the next frame's sop lookup is
+not refused. An AHB access takes any cycle in which the macros are free and no
+write-back follows. The reserved bits 30 to 28 of an AHB write are cleared
+before the row is written. A lookup arriving in the store cycle of an
 AHB write waits one cycle. An access that has waited 8 cycles holds off
 lookups until it is taken.
 
@@ -1168,10 +1184,10 @@ transmit side two. The PSN receive and transmit sides have since lost one
 1,322 and 1,050 registers. The AC sides keep theirs, because removing an
 entry on either side cost port beats in the sustained workload.
 
-The bank count was not chosen by cell count. Of the values that the buffer
-manager supports, 2 halves the reader's rate, so ``NUM_BANKS`` = 4 is the
-only one that keeps one beat per cycle in both directions. Six banks would
-need a 10-bit cell index, which the buffer manager does not support.
+The bank count was not chosen by cell count. Two banks halve the reader's
+rate and miss the first-beat latency, and six would need a 10-bit cell index,
+so ``NUM_BANKS`` = 4 is the only value that keeps one beat per cycle in both
+directions, and the only one the buffer manager accepts.
 
 Macro placement
 ---------------
@@ -1655,3 +1671,82 @@ divider phase, and counts every PSN beat refused after the gaps in FIGURE
 ``psn_rx_refused_after_gaps``, whose goal is 0 at both levels. The buffer
 unit testbench of release 1.3 checks every reader slot and every idle-cycle
 user's wait (see `Pointer memory accesses`_).
+
+
+Release 1.4: repairs at both grades
+===================================
+
+Release 1.3's last commit is ``0610a42``. Release 1.4 repairs faults of the
+reassembly, the fragmenter, the buffer manager and the AHB slave that releases
+1.0 to 1.3 share, and builds both grades again from synthesis: ``pwfr_std`` at
+941 ps with release 1.0's flow, constraints, outline and pins, and
+``pwfr_fast`` at 799 ps with the grade's own. The repairs stand as patches in
+``repair/``, which make applies after ECO 1's and ECO 2's patches to a copy
+under ``build/GRADE/src`` (``make grade-sources GRADE=std``). The grade's own
+patch follows them. The ECO stages of releases 1.1 and 1.3, their scripts and
+configurations stay in the tree and are built at release 1.3's commit.
+
+Repairs
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - change
+   * - header strip
+     - Every output beat of a packet dropped for its header carries the drop,
+       so admission allocates no record to any of its beats.
+   * - context unit
+     - The resumed packet of a window give-up frees the joined partial frame
+       whether it joins or is dropped in error. An update that restarts or
+       stops a context's timer voids an expiry of that context already in the
+       event pipeline (`Reassembly pipeline`_).
+   * - context unit, fragmenter
+     - Sequence numbers skip 0, and a received packet numbered 0 is taken in
+       order (interface specification, section PSN frames).
+   * - AC receive gearbox, fragmenter
+     - The beat that closes a cut AC frame carries no bytes. The fragmenter's
+       queue keeps each beat's last byte position, and a fragment that ends at
+       the end of a core beat waits for the next beat, so the packet that holds
+       the frame's last received byte carries ``psn_tx_err``. An errored eop
+       of a dropped frame counts in ``tx_err``.
+   * - chain unit, reclaim walker
+     - A free goes to the reclaim port only after every link ahead of it has
+       been accepted, and the walker starts no request while a link waits at
+       the link port, so a walk never reads an entry whose link is in flight
+       (`Pointer memory accesses`_).
+   * - RX table, TX table
+     - Reserved bits of AHB writes are cleared. A queued RX write-back starts
+       in the write cycle of the one before, and a TX write-back gives way once
+       to a lookup on its macro (`Pseudowire tables`_).
+   * - AHB slave
+     - ``ahb_hreadyout`` is the slave's ready register or the inverse of
+       ``hresetn``, so it is high while ``hresetn`` is low. The registers keep
+       the synchronized reset, and an address phase is taken only while the
+       ready register is high.
+   * - buffer manager
+     - ``NUM_BANKS`` must be 4 (`Memories`_).
+
+Every register keeps its synchronous reset, and ``hresetn`` enters only the
+first stage of its synchronizer and the gate in front of ``ahb_hreadyout``.
+The gate's output changes with ``hresetn`` alone, so no register samples it.
+While ``hresetn`` is low the bus may still show the address phase that the
+master issued before the reset, and with ``ahb_hreadyout`` forced high the
+slave would take it in the middle of its own data phase. The slave takes an
+address phase only while its ready register is high, which in normal
+operation is the same condition, since the bus's ready is the slave's own
+during its data phase.
+
+Testbench
+---------
+
+Release 1.4's cases stand in ``tests/cases/release_1.4``, which
+``model/generate_cases.py --release 1.4`` and ``tests/corner_cases.py --release
+1.4`` write with the release's rules in the reference model. The files of
+releases 1.0 to 1.3 in ``tests/cases`` stay as they were. Each repair has a
+case that fails on release 1.3's RTL and passes on release 1.4's, in the
+system bench (13 cases, run by the sign-off bench of both grades) or in a unit
+bench (``make unit-benches GRADE=std``). The chain unit's port order is also
+checked by a monitor beside the system bench (``make chain-order GRADE=std``).
