@@ -73,14 +73,14 @@ xcheck-netlist: $(SIM_DIR)/netlist.v
 
 # buffer unit bench of the patched copy on a chosen RTL folder
 # The bench reads the RTL as a library, so BUFFER_RTL=rtl runs the same cases on the release.
-# ECO=eco2 takes ECO 2's bench and RTL; any other level keeps ECO 1's, so that release 1.1's
-# listed misses still reproduce.
-BUFFER_LEVEL := $(if $(filter eco2,$(ECO)),eco2,eco1)
+# ECO=eco2 takes ECO 2's bench and RTL and GRADE=... a grade's; any other level keeps ECO 1's,
+# so that release 1.1's listed misses still reproduce.
+BUFFER_LEVEL := $(if $(GRADE),$(GRADE),$(if $(filter eco2,$(ECO)),eco2,eco1))
 BUFFER_SRC := $(BUILD)/$(BUFFER_LEVEL)/src
 BUFFER_RTL ?= $(BUFFER_SRC)/rtl
 BUFFER_TEST ?= moves
 BUFFER_BANKS ?= 4
-BUFFER_DIR = $(BUILD)/unit/$(if $(filter eco2,$(BUFFER_LEVEL)),eco2-bench-)$(BUFFER_TEST)-$(subst /,_,$(patsubst $(BUILD)/%,%,$(BUFFER_RTL)))-b$(BUFFER_BANKS)-s$(SIM_SEED)
+BUFFER_DIR = $(BUILD)/unit/$(if $(filter-out eco1,$(BUFFER_LEVEL)),$(BUFFER_LEVEL)-bench-)$(BUFFER_TEST)-$(subst /,_,$(patsubst $(BUILD)/%,%,$(BUFFER_RTL)))-b$(BUFFER_BANKS)-s$(SIM_SEED)
 BUFFER_SIM = $(POPPY) sim --seed $(SIM_SEED) --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
 	+libext+.v --top buffer_tb +seed=$(SIM_SEED)
 BUFFER_LINES := ^(CASE|  miss|slot cases|random moves|port checks|reader slot check|WAIT|cache check|conservation|PASS|FATAL)
