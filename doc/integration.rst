@@ -98,6 +98,33 @@ supply).
 What does not change at either level: the ports, the port budgets, the reset
 lengths, the ``div_sync`` rule, the register map and the test procedure.
 
+Release 1.4
+===========
+
+Release 1.4 repairs faults of the reassembly, the fragmenter, the buffer
+manager and the AHB slave (specification, section Release 1.4) and builds both
+grades again from synthesis: ``pwfr_std`` at 1.0625 GHz in ``build/std/``
+(``make views GRADE=std``) and ``pwfr_fast`` at 1.25 GHz in ``build/fast/``.
+Each keeps release 1.0's outline, pins, pin order and supply pins, and the top
+swaps every view, the clock tree and the scan chains being built again.
+
+For the chip top:
+
+* ``ahb_hreadyout`` is high while ``hresetn`` is low, through a gate from
+  ``hresetn``. The path from ``hresetn`` to ``ahb_hreadyout`` is timed with
+  the AHB ports' budget (2.2 ns less the 1.8 ns output delay), so ``hresetn``
+  must rise on an hclk edge, as AHB resets do.
+* Sequence numbers follow RFC 4385: 65,535 is followed by 1, and a received
+  packet numbered 0 is taken in order. Software should write a sequence
+  number from 1 to 65,535 into each TX entry, and the far end's first number
+  into each RX entry.
+* Reserved bits of table entries read 0, and ``ahb_hwdata`` bits 28 to 30 are
+  read by no register.
+* ``NUM_BANKS`` must be 4.
+
+What does not change: the ports, the port budgets, the reset lengths, the
+``div_sync`` rule, the register map and the test procedure.
+
 Views
 =====
 
