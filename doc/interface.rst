@@ -658,7 +658,7 @@ its sequence number, and is then handled as an in-order packet.
   pair (specification, section Pointer memory accesses). The count can
   therefore lag by all the cells of the chains that wait for the walker, which after a
   context with long chains is given up can be most of the buffer. In the
-  testbench a chain waited up to 441 cycles before its walk began, and a
+  testbench a chain waited up to 702 cycles before its walk began, and a
   192-cell chain was counted free 842 cycles after it was freed.
 * The reserve is kept for in-order packets whose cells leave the buffer once
   they are taken: whole frames and last fragments. An in-order first or middle
