@@ -512,7 +512,7 @@ empty is written back to the RX entry and is closing until that write is
 done while no packet of its pseudowire is in flight. On an idle RX table
 that takes 5 or 6 clk_core cycles from the update that emptied the context.
 Lookups, AHB accesses and other write-backs take turns with the write, and up
-to 45 cycles were measured with all three competing. A packet of the
+to 12 cycles were measured with all three competing. A packet of the
 pseudowire that is classified meanwhile starts the time again, so a context
 stays closing while packets of its pseudowire keep arriving. There are 64
 contexts, open or closing. The number *d* below is (seq - expected) mod
