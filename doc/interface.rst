@@ -1031,9 +1031,9 @@ value clears it. ``rst_core_n`` clears all counters. Counters 20 to 31 read 0.
      - ac_rx_cut
      - an AC receive frame ended with an error because ``rst_ac_n`` cut it
 
-An AC frame cut by ``rst_ac_n`` before any of its beats reached the
-fragmenter is counted in ``ac_rx_cut``, ``tx_err`` and ``tx_drop_length``, and
-no packet of it is sent.
+An AC frame cut by ``rst_ac_n`` while all of its beats are still in the AC
+receive gearbox is discarded with the gearbox's entries. It is counted in no
+counter, and no packet of it is sent.
 
 A counter counts at most one event per clk_core cycle. Each event is
 registered once before it is counted.
