@@ -1012,9 +1012,9 @@ completion queue, so PSN ingress falls to two thirds of the full rate,
 fragments fall short even where their chains alternate. Two-fragment frames
 of one pseudowire sent back to back gave 218 Gb/s at 941 ps and 256 Gb/s at
 799 ps, and three-fragment frames 204 Gb/s at 941 ps. One-beat packets of
-pseudowires that have no context are taken at one every other clk_psn cycle,
-whether they belong to one pseudowire or to several. These are runts, packets
-behind the window, packets of a disabled pseudowire and middle or last
+pseudowires that have no context are taken in two of every three clk_psn
+cycles, whether they belong to one pseudowire or to several. These are runts,
+packets behind the window, packets of a disabled pseudowire and middle or last
 fragments with no frame open, and all of them are dropped.
 
 Port windows
