@@ -512,7 +512,7 @@ empty is written back to the RX entry and is closing until that write is
 done while no packet of its pseudowire is in flight. On an idle RX table
 that takes 5 or 6 clk_core cycles from the update that emptied the context.
 Lookups, AHB accesses and other write-backs take turns with the write, and up
-to 45 cycles were measured with all three competing. A packet of the
+to 12 cycles were measured with all three competing. A packet of the
 pseudowire that is classified meanwhile starts the time again, so a context
 stays closing while packets of its pseudowire keep arriving. There are 64
 contexts, open or closing. The number *d* below is (seq - expected) mod
@@ -658,7 +658,7 @@ its sequence number, and is then handled as an in-order packet.
   pair (specification, section Pointer memory accesses). The count can
   therefore lag by all the cells of the chains that wait for the walker, which after a
   context with long chains is given up can be most of the buffer. In the
-  testbench a chain waited up to 441 cycles before its walk began, and a
+  testbench a chain waited up to 702 cycles before its walk began, and a
   192-cell chain was counted free 842 cycles after it was freed.
 * The reserve is kept for in-order packets whose cells leave the buffer once
   they are taken: whole frames and last fragments. An in-order first or middle
@@ -1031,9 +1031,9 @@ value clears it. ``rst_core_n`` clears all counters. Counters 20 to 31 read 0.
      - ac_rx_cut
      - an AC receive frame ended with an error because ``rst_ac_n`` cut it
 
-An AC frame cut by ``rst_ac_n`` before any of its beats reached the
-fragmenter is counted in ``ac_rx_cut``, ``tx_err`` and ``tx_drop_length``, and
-no packet of it is sent.
+An AC frame cut by ``rst_ac_n`` while all of its beats are still in the AC
+receive gearbox is discarded with the gearbox's entries. It is counted in no
+counter, and no packet of it is sent.
 
 A counter counts at most one event per clk_core cycle. Each event is
 registered once before it is counted.
