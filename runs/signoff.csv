@@ -89,3 +89,26 @@ pwfr_fast,setup_slack_ns,0.008592
 pwfr_fast,synth_cells,88069
 pwfr_fast,timed_endpoints,97256
 pwfr_fast,wire_length_um,988248
+pwfr_std,bench_cycles,160575
+pwfr_std,bench_first_beat_cycles,24
+pwfr_std,bench_idle_from_ns,845.3
+pwfr_std,bench_idle_to_ns,3667.5
+pwfr_std,bench_psn_rx_gbps,272.05
+pwfr_std,bench_psn_rx_refused_across_moves,0
+pwfr_std,bench_psn_rx_refused_after_gaps,0
+pwfr_std,bench_psn_tx_gbps,272.05
+pwfr_std,bench_steady_from_ns,145962
+pwfr_std,bench_steady_to_ns,148219
+pwfr_std,cell_area_um2,16880.3
+pwfr_std,core_area_um2,59860.9
+pwfr_std,die_area_um2,60929.1
+pwfr_std,excepted_endpoints,353
+pwfr_std,exceptions,11
+pwfr_std,hold_slack_ns,0.01164
+pwfr_std,max_delays_ns,3.141
+pwfr_std,period_ns,0.941
+pwfr_std,power_mw,169.818
+pwfr_std,setup_slack_ns,0.039449
+pwfr_std,synth_cells,89333
+pwfr_std,timed_endpoints,97260
+pwfr_std,wire_length_um,955454
