@@ -5,8 +5,69 @@ Azha-PWFR release notes
 ``pwfr``, the pseudowire fragmentation and reassembly engine, is delivered to
 chip integration as a hard macro of 221.022 by 275.67 um in ASAP7 with 19 SRAM
 macros, closed at 1.0625 GHz in modes func and shift at SS and FF, and as a
-1.25 GHz grade (releases 1.2 and 1.3). Each release is named by its commit. A
+1.25 GHz grade (releases 1.2 to 1.4). Each release is named by its commit. A
 tag, where a clone has one, marks the same commit.
+
+Release 1.4
+===========
+
+Release 1.4 repairs twelve faults that releases 1.0 to 1.3 share, found by
+driving the block at its ports from the interface specification: five lost or
+corrupted data or stopped the receive path for good (a header drop that
+rewrote the record of the packet before it, a glued frame after a window
+give-up, undefined bytes sent in a cut AC frame, a reclaim walk ahead of its
+links, an expiry acting after the packet that filled the gap), and seven broke
+a stated rule, a counter or a rate (``ahb_hreadyout`` in reset, reserved bits,
+``tx_err`` of dropped frames, sequence number 0 against RFC 4385, the
+two-bank latency, back-to-back write-backs of both tables). Each repair has a
+case that fails on release 1.3's RTL and passes (record Release 1.4 repairs).
+Both grades are built again from synthesis in release 1.0's outline, pins and
+abstract: ``pwfr_std`` at 1.0625 GHz with release 1.0's flow and constraints,
+and ``pwfr_fast`` at 1.25 GHz. The ECO stages of releases 1.1 and 1.3 are no
+longer built; they run at ``0610a42``.
+
+Changes
+-------
+
+=================================== ====================================================
+change                              where
+=================================== ====================================================
+the repairs                         ``repair/repair_rtl.patch``, after ECO 1's and ECO
+                                    2's patches (``make grade-sources GRADE=std``)
+testbench: cases, commands, checks  ``repair/repair_tb.patch``; cases in
+                                    ``tests/cases/release_1.4`` (``model/generate_cases.py
+                                    --release 1.4``)
+the 1.0625 GHz grade                ``GRADE=std``: ``signoff/pwfr_std.toml``,
+                                    ``grade/std_design.json``, release 1.0's flow
+constraints                         the path from ``hresetn`` to ``ahb_hreadyout``
+unit testbenches, monitor           ``make unit-benches``, ``make chain-order``
+=================================== ====================================================
+
+Records of 1.4
+--------------
+
+Each grade's run of the sign-off command with ``--record`` wrote its figures
+to ``runs/signoff.csv``. At 1.0625 GHz it ended SIGNOFF PASS on 28 checks, with
+setup +39.4 ps and hold +11.6 ps in both modes at SS, TT and FF, 169.8 mW and a
+static drop of 2.78%. At 1.25 GHz it ended SIGNOFF PASS on 28 checks, with
+setup +14.0 ps and hold +10.3 ps, 197.1 mW and a static drop of 2.15%. The own checks of both layouts are in record
+Release 1.4 records. Release 1.4 is signed off when ``make signoff`` with
+``--release`` from a clean checkout of the commit that holds both records ends
+SIGNOFF PASS at ``pwfr_std`` and ``pwfr_fast``, which has not run yet.
+
+Known limitations of 1.4
+------------------------
+
+* The global route of both grades ends with GCell edges one track over after
+  its repair (6 at 1.0625 GHz, 59 at 1.25 GHz) before a detailed route that
+  ends clean (pending list).
+* The buffer unit testbench's pause cases still miss, as in releases 1.1 and
+  1.3 (pending list).
+* A TX entry left at its reset value sends its first packet numbered 0, which
+  a far end that follows RFC 4385 takes as unnumbered (integration notes).
+* Some figures of the interface specification are measurements, not bounds:
+  the time a context stays closing and the lag of the free count.
+* The other limitations of release 1.3 apply, except the two-bank rows.
 
 Release 1.3
 ===========

@@ -42,3 +42,6 @@ fast-grid-route,global-route,114585,54.60,17.2,0.0,11.1,21,,16910.7
 fast-grid-route,route,115578,54.63,31.2,0.0,11.7,,0,16933.8
 fast-grid-route,route-pointer-memories-trial,116340,54.61,20.9,0.0,9.0,97,0,16921.0
 release-1.2,signoff,115578,54.63,38.2,0.0,11.4,,0,16933.8
+release-1.4-std,route,114303,54.55,31.7,0.0,12.2,6,0,16880.3
+release-1.4-std,signoff,114303,54.55,39.4,0.0,11.6,,0,16880.3
+release-1.4-fast,route,115606,54.56,9.7,0.0,11.0,59,0,16887.4
