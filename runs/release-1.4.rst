@@ -181,5 +181,15 @@ buffer-unit                 4 of 40 directed slot cases miss (the pause cases, l
 Clean checkout
 --------------
 
-``make signoff`` from a clean checkout of the commit that holds both records, with
-``--release``, has not run yet.
+A fresh clone of ``95ef023``, the commit that holds both records, with a build folder of its
+own, rebuilt both grades with ``make route GRADE=std`` and ``make route GRADE=fast`` to the
+working build's DEF (SHA-256 beginning ``4af92902`` and ``e49af8d3``), figures files and GDS
+(``strmcmp`` finds no difference). On the 1.0625 GHz grade of that clone the sign-off command
+with ``--release`` (``signoff run signoff/pwfr_std.toml --release -j 8``, 01:21 to 02:28)
+ended::
+
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS pwfr_std: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its own checks ran on the identical layout in the working build (above). The 1.25 GHz grade's
+run with ``--release``, and ``make signoff`` as one run at each grade, have not run yet.

@@ -84,12 +84,14 @@ are in their records ([runs/release-1.0.rst](runs/release-1.0.rst) to
 ## Status
 
 Release 1.4 is not yet signed off as a release. At both grades the sign-off command ran on
-the routed layout in the working build with `--record`: at 1.0625 GHz it ended SIGNOFF PASS
-on 28 checks (at `c43e27b`, 67 minutes), and at 1.25 GHz SIGNOFF PASS on 28 checks (at
-`e074ad1`, 93 minutes). Every own check of both
-layouts passed, and each spoiled input failed. `make signoff` from a clean checkout of the
-commit that holds both records, which runs the sign-off command with `--release`, has not
-run yet; it takes about two hours a grade. Closed for release 1.4:
+the routed layout in the working build with `--record`, and each run ended SIGNOFF PASS on
+28 checks: at 1.0625 GHz at `c43e27b` and at 1.25 GHz at `e074ad1`. Every own check of both
+layouts passed, and each spoiled input failed. A fresh clone of `95ef023`, which holds both
+records, rebuilt both layouts to the same DEF and GDS, and on its 1.0625 GHz layout the
+sign-off command with `--release` ended SIGNOFF PASS on 29 checks, the record's 25 figures
+equal ([runs/release-1.4.rst](runs/release-1.4.rst)). The 1.25 GHz grade's run with
+`--release`, and `make signoff` from a clean checkout as one run at each grade, have not run
+yet; a grade takes about two hours. Closed for release 1.4:
 
 - the twelve repairs, each with a case that fails on release 1.3's RTL and passes
   ([runs/release-1.4-repairs.rst](runs/release-1.4-repairs.rst)), at 941 and 799 ps;
@@ -103,7 +105,8 @@ run yet; it takes about two hours a grade. Closed for release 1.4:
 
 Still open:
 
-- `make signoff` with `--release` from a clean checkout, at both grades.
+- `make signoff` from a clean checkout as one run at each grade, with the 1.25 GHz grade's
+  sign-off run with `--release`.
 - The global route of both grades ends with GCell edges one track over after its repair (6
   at 1.0625 GHz, 59 at 1.25 GHz, pending rows `std-global-route` and
   `fast-global-route`); the detailed routes end with 0 violations, and the sign-off routing
@@ -146,7 +149,7 @@ grade's flow through placement with its own checks (constraints that match nothi
 floorplan check and its spoiled inputs, the equivalence check of the placed netlist with
 the RTL) and the sign-off command's early checks on the placed layout; for the 1.25 GHz
 grade it also runs the ager's unit testbench and its spoiled copies. On a clean clone of
-`e074ad1` with an empty HOME, `bash .ci/run` passed in 18 minutes.
+`e074ad1` and of `95ef023` with an empty HOME, `bash .ci/run` passed in 18 and 17 minutes.
 
 Only the whole sign-off run (`make signoff`) runs the routed layouts, gate-level
 simulation, power and IR, DRC, LVS, the timing audits and the record, and the own checks of
