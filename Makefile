@@ -411,7 +411,8 @@ views-check-faults: $(VIEWS) $(if $(ECO)$(GRADE),$(BUILD)/views/$(TOP).lef) $(OU
 # command does not measure on each, and fails if any of them fails. Only SIGNOFF PASS counts:
 # an open item on the pending list fails it too. LEVELS=fast runs the 1.25 GHz grade alone.
 # The levels release, eco1 and eco2 are releases 1.0, 1.1 and 1.3's, signed off at their own
-# commits.
+# commits. The own checks read only the routed layout, so they run beside the command, whose
+# timing audits leave most cores idle; each check's log is own-CHECK.log in the level's folder.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_ARGS ?= --release
 OWN_CHECKS := layout-targets layout-targets-faults clock-tree clock-tree-faults scan-sim scan-sim-faults xcheck \
@@ -437,11 +438,17 @@ signoff:
 
 signoff-level: route
 	@failed=""; \
+	( for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory ECO=$(ECO) GRADE=$(GRADE) $$check > $(OUT)/own-$$check.log 2>&1; \
+		then result=pass; else result=FAIL; fi; \
+		echo "own check $(LEVEL) $$check $$result: $$(tail -1 $(OUT)/own-$$check.log)"; \
+	done ) > $(OUT)/own-checks.txt 2>&1 & own=$$!; \
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(OUT)/signoff.log; \
 	tail -1 $(OUT)/signoff.log | grep -q "^SIGNOFF PASS" || failed="signoff"; \
+	wait $$own || failed="$$failed own-checks"; \
+	cat $(OUT)/own-checks.txt; \
 	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory ECO=$(ECO) GRADE=$(GRADE) $$check > $(OUT)/own-$$check.log 2>&1 || failed="$$failed $$check"; \
-		echo "own check $(LEVEL) $$check: $$(tail -1 $(OUT)/own-$$check.log)"; \
+		grep -q "^own check $(LEVEL) $$check pass: " $(OUT)/own-checks.txt || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "$(LEVEL) failed: $$failed"; exit 1; fi
 
