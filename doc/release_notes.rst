@@ -53,9 +53,19 @@ static drop of 2.78%. At 1.25 GHz it ended SIGNOFF PASS on 28 checks, with
 setup +14.0 ps and hold +10.3 ps, 197.1 mW and a static drop of 2.15%. The own checks of both layouts are in record
 Release 1.4 records, which also gives a fresh clone's rebuild of both layouts to
 the same DEF and GDS and its run with ``--release`` at ``pwfr_std`` (SIGNOFF PASS
-on 29 checks). Release 1.4 is signed off when ``make signoff`` from a clean
-checkout of the commit that holds both records ends SIGNOFF PASS at
-``pwfr_std`` and ``pwfr_fast``, which has not run yet.
+on 29 checks).
+
+Sign-off of 1.4
+---------------
+
+Release 1.4 is ``6c48485`` and is signed off at both grades by ``make
+signoff``, which builds both grades from a clean checkout, runs the sign-off
+command with ``--release`` on each and, beside it, the own checks on each
+layout. Run from a clean checkout of ``6c48485`` in 157 minutes, it rebuilt
+both layouts to the records' DEF and ended SIGNOFF PASS on 29 checks at
+``pwfr_std`` and on 29 checks at ``pwfr_fast``, the record's 25 figures equal
+at each; every own check passed and each of its spoiled inputs failed (record
+Release 1.4 records, section Release run).
 
 Known limitations of 1.4
 ------------------------

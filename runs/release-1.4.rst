@@ -5,8 +5,8 @@ Release 1.4 builds both grades again from synthesis with the repairs (record Rel
 repairs): ``pwfr_std`` at 941 ps with release 1.0's flow and constraints, and ``pwfr_fast``
 at 799 ps. This record gives each grade's layout, its run of the sign-off command with
 ``--record``, which writes the figures that later runs compare with, and the own checks of
-both layouts in the working build. The clean-checkout runs with ``--release`` follow from
-the commit that holds both records.
+both layouts in the working build, a fresh clone's rebuild of both layouts, and the release
+run: ``make signoff`` from a clean checkout of ``6c48485``, which signs release 1.4 off.
 
 Layouts
 -------
@@ -191,5 +191,71 @@ ended::
     PASS  record       25 of 25 items passed, 0 s
     SIGNOFF PASS pwfr_std: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its own checks ran on the identical layout in the working build (above). The 1.25 GHz grade's
-run with ``--release``, and ``make signoff`` as one run at each grade, have not run yet.
+Its own checks ran on the identical layout in the working build (above).
+
+Release run
+-----------
+
+``make signoff SIGNOFF_THREADS=8`` ran in a fresh clone of ``6c48485`` (the records' commit
+with ``make signoff`` running each level's own checks beside the sign-off command), with an
+empty build folder of its own and 8 threads for the flow. It started at 02:48 and ended with
+exit 0 at 05:24, after 9,397 s. The 1.0625 GHz level built its layout from synthesis and ran
+from 02:51 to 03:57; the 1.25 GHz grade's layout was built in the same clone by ``make route
+GRADE=fast`` while the first level's timing audits ran (03:53 to 03:57), so the second level
+found it up to date and ran from 03:57 to 05:24. Both routed DEFs equal the records' layouts
+(SHA-256 beginning ``4af92902`` and ``e49af8d3``).
+
+The sign-off command with ``--release`` at each level, from ``build/std/signoff.log`` and
+``build/fast/signoff.log``::
+
+    1.0625 GHz (pwfr_std), 02:51 to 03:56
+    PASS  slack        36 of 36 items passed, 390 s
+    PASS  gatesim      24 of 24 items passed, 1541 s
+    PASS  drc          3 of 3 items passed, 1824 s
+    PASS  sdc          21 of 21 items passed, 3880 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS pwfr_std: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    1.25 GHz (pwfr_fast), 03:57 to 05:24
+    PASS  slack        36 of 36 items passed, 343 s
+    PASS  gatesim      24 of 24 items passed, 1487 s
+    PASS  drc          3 of 3 items passed, 1737 s
+    PASS  sdc          21 of 21 items passed, 5257 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS pwfr_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Each run's figures line equals its record's (setup +39.4 and +14.0 ps, hold +11.6 and
++10.3 ps, 169.8 and 197.1 mW, 272.05 and 320.40 Gb/s, 24 cycles). The own checks, from the
+run's ``own-checks.txt`` of each level (the last line of each check's log)::
+
+    own check pwfr_std layout-targets pass: LAYOUT_TARGETS PASS
+    own check pwfr_std layout-targets-faults pass: layout-targets fails with fault chain-sync-end: ...
+    own check pwfr_std clock-tree pass: CLOCK_TREE PASS
+    own check pwfr_std clock-tree-faults pass: clock-tree fails with fault no-spef: ...
+    own check pwfr_std scan-sim pass: run time 2 s
+    own check pwfr_std scan-sim-faults pass: scan-sim fails with fault scan-enable in the simulation: ...
+    own check pwfr_std xcheck pass: run time 1 s
+    own check pwfr_std idle-power pass: PASS: idle standard-cell power is 1.1% of full load (limit 15%)
+    own check pwfr_std idle-power-faults pass: idle-power fails with fault missing: ...
+    own check pwfr_std views-check pass: VIEWS_CHECK PASS
+    own check pwfr_std views-check-faults pass: views-check fails with fault pin-order-swapped: ...
+    own check pwfr_fast layout-targets pass: LAYOUT_TARGETS PASS
+    own check pwfr_fast layout-targets-faults pass: layout-targets fails with fault chain-sync-end: ...
+    own check pwfr_fast clock-tree pass: CLOCK_TREE PASS
+    own check pwfr_fast clock-tree-faults pass: clock-tree fails with fault no-spef: ...
+    own check pwfr_fast scan-sim pass: run time 2 s
+    own check pwfr_fast scan-sim-faults pass: scan-sim fails with fault scan-enable in the simulation: ...
+    own check pwfr_fast xcheck pass: run time 1 s
+    own check pwfr_fast idle-power pass: PASS: idle standard-cell power is 1.4% of full load (limit 15%)
+    own check pwfr_fast idle-power-faults pass: idle-power fails with fault missing: ...
+    own check pwfr_fast views-check pass: VIEWS_CHECK PASS
+    own check pwfr_fast views-check-faults pass: views-check fails with fault pin-order-swapped: ...
+
+A faults line names the last spoiled input of the check; each one before it failed too (the
+loop stops at the first that passes): 7, 2, 2, 3 and 19 spoiled inputs for layout-targets,
+clock-tree, scan-sim, idle-power and views-check at each level, all failing. The checks' figures equal the working build's above:
+SLVT 1.05% and 9.50%, clk_core latest pin 320.6 and 332.9 ps with spreads 46.0 and 47.7 ps
+at SS, 2,824 shifts with none failed, 0 four-state errors, idle standard-cell power 0.674 of
+59.780 mW and 0.972 of 70.981 mW. The unit testbenches, the chain-order monitor and the
+buffer unit testbench are not part of ``make signoff``; their results are the working
+build's above, with the buffer unit pause cases a listed miss.

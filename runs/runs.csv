@@ -45,3 +45,4 @@ release-1.2,signoff,115578,54.63,38.2,0.0,11.4,,0,16933.8
 release-1.4-std,route,114303,54.55,31.7,0.0,12.2,6,0,16880.3
 release-1.4-std,signoff,114303,54.55,39.4,0.0,11.6,,0,16880.3
 release-1.4-fast,route,115606,54.56,9.7,0.0,11.0,59,0,16887.4
+release-1.4-fast,signoff,115606,54.56,14.0,0.0,10.3,,0,16887.4

@@ -25,7 +25,7 @@ Each release is named by its commit; a tag, where a clone has one, marks the sam
 | 1.1 | `6d22ef2` | ECO 1: after a `div_sync` move in traffic the buffer slots realign, so PSN ingress keeps 272 Gb/s; a functional ECO on the routed 1.0 layout, with the same pins, abstract and clock tree |
 | 1.2 | `8b5ee3b` | the 1.25 GHz grade (`GRADE=fast`): release 1.1's function implemented again at 799 ps in release 1.0's outline, pins and supply pins, with its own grid below M9; not signed off |
 | 1.3 | `0610a42` | ECO 2: after a `psn_rx` gap the buffer writer keeps the next cell in the stashed beat's pair (design review, E9); an ECO on release 1.1's routed layout (`ECO=eco2`) and the grade built again with it; records written, not signed off as a release |
-| 1.4 | not yet named | twelve repairs of the reassembly, the fragmenter, the buffer manager and the AHB slave (specification, section Release 1.4), with both grades built again from synthesis: `GRADE=std` at 1.0625 GHz with release 1.0's flow and constraints, `GRADE=fast` at 1.25 GHz |
+| 1.4 | `6c48485` | twelve repairs of the reassembly, the fragmenter, the buffer manager and the AHB slave (specification, section Release 1.4), with both grades built again from synthesis: `GRADE=std` at 1.0625 GHz with release 1.0's flow and constraints, `GRADE=fast` at 1.25 GHz; signed off at both grades |
 
 Release 1.4 is built by `make route GRADE=std` and `make route GRADE=fast`. The RTL and
 testbench of releases 1.0 and 1.1 stay as they are in `rtl/`, `tb/` and `eco/`, and every
@@ -41,9 +41,11 @@ grade is built from its own commit.
 
 Both columns are release 1.4's, on the layouts that `make route GRADE=std` and `make route
 GRADE=fast` build. The sign-off command's figures are from its runs with `--record`: at the
-1.0625 GHz grade at `c43e27b`, which ended SIGNOFF PASS on 28 checks, and at the 1.25 GHz
-grade at `e074ad1`, which ended SIGNOFF PASS on 28 checks. The own checks' figures are from the
-working build of the same layouts ([runs/release-1.4.rst](runs/release-1.4.rst)). The grade
+1.0625 GHz grade at `c43e27b` and at the 1.25 GHz grade at `e074ad1`, each of which ended
+SIGNOFF PASS on 28 checks. `make signoff` from a clean checkout of `6c48485` rebuilt both
+layouts to the same DEF, and its runs with `--release` gave the same figures (the record's 25
+of 25 equal at each grade); the own checks' figures are from that run
+([runs/release-1.4.rst](runs/release-1.4.rst), section Release run). The grade
 has its own targets in `signoff/pwfr_fast.limits.toml`. The figures of releases 1.0 to 1.3
 are in their records ([runs/release-1.0.rst](runs/release-1.0.rst) to
 [runs/release-1.3.rst](runs/release-1.3.rst)) and in the README at their commits.
@@ -83,15 +85,13 @@ are in their records ([runs/release-1.0.rst](runs/release-1.0.rst) to
 
 ## Status
 
-Release 1.4 is not yet signed off as a release. At both grades the sign-off command ran on
-the routed layout in the working build with `--record`, and each run ended SIGNOFF PASS on
-28 checks: at 1.0625 GHz at `c43e27b` and at 1.25 GHz at `e074ad1`. Every own check of both
-layouts passed, and each spoiled input failed. A fresh clone of `95ef023`, which holds both
-records, rebuilt both layouts to the same DEF and GDS, and on its 1.0625 GHz layout the
-sign-off command with `--release` ended SIGNOFF PASS on 29 checks, the record's 25 figures
-equal ([runs/release-1.4.rst](runs/release-1.4.rst)). The 1.25 GHz grade's run with
-`--release`, and `make signoff` from a clean checkout as one run at each grade, have not run
-yet; a grade takes about two hours. Closed for release 1.4:
+Release 1.4 (`6c48485`) is signed off at both grades. `make signoff` from a clean checkout
+of `6c48485` rebuilt both layouts from synthesis to the DEF and GDS of the records' layouts,
+ran the sign-off command with `--release` on each, which ended SIGNOFF PASS on 29 checks at
+1.0625 GHz and on 29 checks at 1.25 GHz with the record's 25 figures equal, and every own
+check passed on each layout with each spoiled input failing; it ended with exit 0 after 157
+minutes ([runs/release-1.4.rst](runs/release-1.4.rst), section Release run). Closed for
+release 1.4:
 
 - the twelve repairs, each with a case that fails on release 1.3's RTL and passes
   ([runs/release-1.4-repairs.rst](runs/release-1.4-repairs.rst)), at 941 and 799 ps;
@@ -103,10 +103,8 @@ yet; a grade takes about two hours. Closed for release 1.4:
 - `rx_buffer_tb`'s expectation of exactly one timeout, which held only with release 1.0's
   slot timing (record Release 1.4 repairs).
 
-Still open:
+Still open (listed weaknesses of the signed-off release):
 
-- `make signoff` from a clean checkout as one run at each grade, with the 1.25 GHz grade's
-  sign-off run with `--release`.
 - The global route of both grades ends with GCell edges one track over after its repair (6
   at 1.0625 GHz, 59 at 1.25 GHz, pending rows `std-global-route` and
   `fast-global-route`); the detailed routes end with 0 violations, and the sign-off routing
@@ -148,8 +146,9 @@ runs the sign-off command's lock, design, bench, coverage and mutant checks on i
 grade's flow through placement with its own checks (constraints that match nothing, the
 floorplan check and its spoiled inputs, the equivalence check of the placed netlist with
 the RTL) and the sign-off command's early checks on the placed layout; for the 1.25 GHz
-grade it also runs the ager's unit testbench and its spoiled copies. On a clean clone of
-`e074ad1` and of `95ef023` with an empty HOME, `bash .ci/run` passed in 18 and 17 minutes.
+grade it also runs the ager's unit testbench and its spoiled copies. On clean clones of
+`e074ad1`, `95ef023` and `6c48485` with an empty HOME, `bash .ci/run` passed in 18, 17 and
+17 minutes.
 
 Only the whole sign-off run (`make signoff`) runs the routed layouts, gate-level
 simulation, power and IR, DRC, LVS, the timing audits and the record, and the own checks of
@@ -172,7 +171,7 @@ buffer-unit GRADE=std`), whose pause cases are listed misses, run outside CI.
 | `make views`, `make views-check` | hand-off views in `build/GRADE/views/`, their ports, clock arcs and corners compared, the abstract and pin order compared with release 1.0's, and each mode's SDC read in OpenSTA with the views alone |
 | `make unit-benches`, `make chain-order`, `make buffer-unit` | the unit testbenches of a grade's copy, the chain unit's port-order monitor beside the system bench, and the buffer unit testbench's directed slot cases |
 | `make path-classes STAGE=...`, `make loop-paths STAGE=...` | failing setup paths of a saved stage by register class, and the context and free-list loops with their latencies |
-| `make signoff` | every level of `LEVELS` (`std fast` by default) from a clean checkout to GDS, each with the whole sign-off run with the release bars and the own checks with their spoiled inputs; fails unless all pass |
+| `make signoff` | every level of `LEVELS` (`std fast` by default) from a clean checkout to GDS, each with the whole sign-off run with the release bars and, beside it, the own checks with their spoiled inputs; fails unless all pass |
 | `make picture` | `doc/layout.png` from the routed layout |
 | `make maps` | placement density, estimated routing demand and each unit's registers of the routed layout |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
