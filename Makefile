@@ -10,11 +10,12 @@ SDC_SHIFT := constraints/pwfr_shift.sdc
 # Empty ECO and GRADE build release 1.0 from rtl/ and tb/. ECO=eco1 takes the patched copy of
 # both, synthesizes it and builds the ECO on the routed release 1.0 layout, in build/eco1.
 # ECO=eco2 takes ECO 1's and ECO 2's patches and builds its ECO on the routed release 1.1
-# layout, in build/eco2. Release 1.4 builds two grades from synthesis, each in its own
+# layout, in build/eco2. Releases 1.4 and 1.5 build two grades from synthesis, each in its own
 # build/GRADE: GRADE=std takes the copy patched by ECO 1, ECO 2 and the repairs in repair/ and
 # implements it with release 1.0's flow, constraints and clocks, and GRADE=fast adds the
 # grade's own patches and implements it at the 1.25 GHz grade's clocks. A grade's own
-# constraints and flow settings, where it has them, replace the release's.
+# constraints and flow settings, where it has them, replace the release's. RELEASE=1.4 builds
+# release 1.4's grades (see the grades below).
 ECO ?=
 GRADE ?=
 BUILD ?= build
@@ -248,7 +249,7 @@ ci-eco2: eco2-sources
 	$(MAKE) --no-print-directory ECO=eco2 eco2-bench-faults
 	$(MAKE) --no-print-directory ECO=eco2 buffer-unit-faults
 
-# release 1.4's grades: each patched copy through the same sign-off checks, and each grade's
+# release 1.5's grades: each patched copy through the same sign-off checks, and each grade's
 # flow through placement with release 1.0's own checks and the early sign-off run; the
 # 1.25 GHz grade adds the ager's unit bench
 ci-std:
@@ -406,7 +407,7 @@ views-check-faults: $(VIEWS) $(if $(ECO)$(GRADE),$(BUILD)/views/$(TOP).lef) $(OU
 	done
 
 # sign-off
-# Rebuilds each level of LEVELS from the sources (by default release 1.4's two grades from
+# Rebuilds each level of LEVELS from the sources (by default release 1.5's two grades from
 # synthesis), runs the whole sign-off and the project's own checks of the targets that the
 # command does not measure on each, and fails if any of them fails. Only SIGNOFF PASS counts:
 # an open item on the pending list fails it too. LEVELS=fast runs the 1.25 GHz grade alone.
@@ -537,11 +538,14 @@ $(STAMPS)/eco_finish.stamp: FORCE
 endif
 
 
-# release 1.4: the grades
+# releases 1.4 and 1.5: the grades
 # The repairs stand as patches in repair/ and the 1.25 GHz grade's own changes in grade/.
 # Both are applied after ECO 1's and ECO 2's patches to a copy of rtl/ and tb/ under
-# build/GRADE/src.
-REPAIR_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard repair/*.patch))
+# build/GRADE/src. Release 1.5 adds the window's patches, which RELEASE=1.4 leaves out; give
+# that build a folder of its own (BUILD=build/release-1.4).
+RELEASE ?= 1.5
+WINDOW_PATCHES := $(if $(filter 1.4,$(RELEASE)),$(sort $(wildcard repair/window_*.patch)))
+REPAIR_PATCHES := $(ECO2_PATCHES) $(filter-out $(WINDOW_PATCHES),$(sort $(wildcard repair/*.patch)))
 
 ifneq ($(GRADE),)
 GRADE_PATCHES := $(REPAIR_PATCHES) $(sort $(wildcard grade/$(GRADE)_*.patch))

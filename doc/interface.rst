@@ -515,9 +515,9 @@ Lookups, AHB accesses and other write-backs take turns with the write, and up
 to 12 cycles were measured with all three competing. A packet of the
 pseudowire that is classified meanwhile starts the time again, so a context
 stays closing while packets of its pseudowire keep arriving. There are 64
-contexts, open or closing. The number *d* below is (seq - expected) mod
-65,536. It counts the unused number 0 where the window crosses 65,535, so
-such a window holds seven numbers.
+contexts, open or closing. The number *d* below counts the numbers from the
+expected one to seq in the order that the far end sends them, 0 left out:
+(seq - expected) mod 65,535, or seq while the expected number is 0.
 
 Checks and classification
 -------------------------
@@ -741,7 +741,7 @@ resynchronisation of a pseudowire with no open context, so it is counted in
 follow it wait until it has been taken. A lost packet therefore holds a
 pseudowire up only until the ninth number after it arrives, whatever T8 is.
 
-A context can live across a lap of 65,536 numbers only if none of the 32,759
+A context can live across a lap of 65,535 numbers only if none of the 32,759
 numbers beyond its window arrives while it is open, every one being lost or
 arriving more than half the sequence space late. Its held packets would then
 be joined behind the next lap's packet at the expected number.
@@ -921,8 +921,9 @@ bits       field       meaning
 ========== =========== ============================================
 
 Slot *k* (*k* = 0 to 7) holds the held packet whose sequence number has
-*k* in its low three bits, and occupies context bits 40 + 27\ *k* to
-66 + 27\ *k*, with these fields:
+*k* in its low three bits, or *k* + 1 for a number that lies past 65,535 from
+the expected number, and occupies context bits 40 + 27\ *k* to 66 + 27\ *k*,
+with these fields:
 
 ========== =========== ============================================
 slot bits  field       meaning

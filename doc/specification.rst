@@ -549,7 +549,10 @@ Context
 A context holds the expected sequence number, the partial frame (head, tail
 and fill of the last cell) and eight slots, each with a valid bit, the
 fragment field, and the head, tail and fill of one held packet. A held packet
-goes to the slot given by the low three bits of its sequence number. The 256
+goes to the slot given by the low three bits of its sequence number, less one
+for a number that lies past 65,535 from the expected number, because 0 is not
+sent in sequence. As the expected number passes 65,535 the update turns the
+slots by one, so a held number is then found at its own low three bits. The 256
 bits are spread over the four register files, 64 bits in each. The bit layout
 is given in the interface specification, section Context words. The fields
 fill the 256 bits exactly (16 + 24 + 8 x 27).
@@ -1750,3 +1753,43 @@ case that fails on release 1.3's RTL and passes on release 1.4's, in the
 system bench (13 cases, run by the sign-off bench of both grades) or in a unit
 bench (``make unit-benches GRADE=std``). The chain unit's port order is also
 checked by a monitor beside the system bench (``make chain-order GRADE=std``).
+
+
+Release 1.5: the window across the sequence wrap
+================================================
+
+Release 1.4's commit is ``6c48485``. Release 1.5 counts the reassembly window
+in the numbers that the far end sends, which leave out 0, so the eight numbers
+after the expected one are held where the window crosses 65,535 (interface
+specification, section Reassembly). The change stands as patches in
+``repair/`` (``window_rtl.patch`` and ``window_tb.patch``), which make applies
+after release 1.4's, and both grades are built again from synthesis with
+release 1.4's flow, constraints, outline and pins. ``make grade-sources
+GRADE=std RELEASE=1.4`` writes release 1.4's copy instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - change
+   * - context unit
+     - The window decision takes the distance less one where the window
+       crosses 65,535, found from the top twelve bits of the packet's number
+       and of the expected number. A held number past the crossing goes to
+       the slot of the number before it, so the duplicate check reads that
+       slot too, and the update turns the slots by one as the expected number
+       passes 65,535, which the expiry's skip and the give-up's drain do one
+       number at a time (`Context`_).
+
+Release 1.5's cases stand in ``tests/cases/release_1.5``, which
+``model/generate_cases.py --release 1.5`` and ``tests/corner_cases.py --release
+1.5`` write with the release's rules in the reference model, and the patched
+system bench reads them by default. The case ``window_wrap`` runs at the end of
+the latency run. It sends the eighth number after each expected number from
+65,528 to 65,535 ahead of the eight before it, with and without an open
+context, holds numbers on both sides of the crossing with duplicates, gives up
+and expires contexts across it, sends numbers in random order within the
+window, and checks the late and resynchronising numbers half a lap away. It
+fails on release 1.4's RTL and passes on release 1.5's at both grades. The
+reorder run's case also changes, because some of its numbers cross 65,535.

@@ -1651,6 +1651,113 @@ def gen_sequence_wrap(case):
     case.check_counters()
 
 
+def gen_window_wrap(case):
+    # The window holds the eight numbers after the expected one where it crosses 65535, which
+    # the far end follows with 1.
+    prologue(case)
+    rng = case.rng
+    last = 65535
+
+    def frame(pw, seq):
+        return case.frame_packets(pw, seq, rng.randint(60, 200))[0]
+
+    def numbers(start, count):
+        return [seq_after(start, k, case.release) for k in range(count)]
+
+    # the eighth number first, then the eight before it in order
+    case.note(1)
+    for pw, expected in enumerate(range(last - 7, last + 1), 700):
+        case.config_rx(pw, 1, 0, expected)
+        run = numbers(expected, 9)
+        case.psn(frame(pw, run[8]))
+        for seq in run[:8]:
+            case.psn(frame(pw, seq))
+        case.drain()
+    case.check_counters()
+
+    # with a context open: the next number held, then the eighth, then the rest
+    case.note(2)
+    for pw, expected in enumerate(range(last - 7, last + 1), 710):
+        case.config_rx(pw, 1, 0, expected)
+        run = numbers(expected, 9)
+        for seq in [run[1], run[8], run[0]] + run[2:8]:
+            case.psn(frame(pw, seq))
+        case.drain()
+    case.check_counters()
+
+    # held numbers on both sides of the crossing, a duplicate of each, and every order of
+    # arrival of the gap
+    case.note(3)
+    for pw, expected in enumerate(range(last - 5, last + 1), 720):
+        case.config_rx(pw, 1, 0, expected)
+        run = numbers(expected, 9)
+        held = [run[8], run[3], run[6]]
+        for seq in held + held[:2]:
+            case.psn(frame(pw, seq))
+        gap = [seq for seq in run[:8] if seq not in held]
+        rng.shuffle(gap)
+        for seq in gap:
+            case.psn(frame(pw, seq))
+        case.drain()
+    case.check_counters()
+
+    # a packet beyond the window gives up a context that holds numbers past the crossing
+    case.note(4)
+    for pw, expected in enumerate(range(last - 6, last + 1, 2), 730):
+        case.config_rx(pw, 1, 0, expected)
+        run = numbers(expected, 9)
+        for seq in (run[8], run[2], run[5]):
+            case.psn(frame(pw, seq))
+        case.psn(frame(pw, seq_after(expected, 40, case.release)))
+        case.drain()
+    case.check_counters()
+
+    # expiries skip gaps across the crossing to the lowest held number
+    case.note(5)
+    skipping = []
+    for pw, expected in enumerate(range(last - 7, last + 1), 740):
+        case.config_rx(pw, 1, 2, expected)
+        run = numbers(expected, 9)
+        for seq in (run[8], run[4]):
+            case.psn(frame(pw, seq))
+        skipping.append(pw)
+    case.cmd("order", **{"global": 0})
+    for pw in skipping:
+        case.expect_frames(case.engine.reassembly.timeout(pw))
+    for pw in skipping:
+        case.expect_frames(case.engine.reassembly.timeout(pw))
+    case.cmd("wait", cycles=7000)
+    for pw in skipping:
+        send_frame(case, pw, 100)
+    case.drain()
+    case.cmd("order", **{"global": 1})
+    case.check_counters()
+
+    # random order within the window across the crossing, with duplicates
+    case.note(7)
+    for pw in range(760, 772):
+        expected = rng.randint(last - 15, last)
+        case.config_rx(pw, 1, 0, expected)
+        keys = [k + rng.uniform(0, 8.5) for k in range(24)]
+        run = [seq for key, seq in sorted(zip(keys, numbers(expected, 24)))]
+        for seq in run:
+            case.psn(frame(pw, seq))
+            if rng.random() < 0.15:
+                case.psn(frame(pw, seq))
+        case.drain()
+    case.check_counters()
+
+    # late and resynchronising numbers half a lap away, across the crossing
+    case.note(6)
+    for pw, (expected, seq) in enumerate([(40000, 7232), (40000, 7233), (65535, 32767), (65535, 32768),
+                                          (20000, 52768), (20000, 52767)], 750):
+        case.config_rx(pw, 1, 0, expected)
+        case.psn(frame(pw, seq))
+        send_frame(case, pw, 100)
+        case.drain()
+    case.check_counters()
+
+
 def gen_bus_reset_ready(case):
     # hresetn in the data phase of a write that crosses to the core, held 4 to 8 hclk cycles;
     # the write goes to the entry of a pseudowire left at 0, so it may or may not take effect
@@ -1710,6 +1817,11 @@ REPAIR_CASES = [
     ("reclaim_after_links", gen_reclaim_after_links, 1),
 ]
 
+# release 1.5's own case
+WINDOW_CASES = [
+    ("window_wrap", gen_window_wrap, 1),
+]
+
 
 # The sign-off bench takes at most 12 runs, so release 1.4's repair cases also run at the end of
 # three of the runs above (the corners run takes its share in tests/corner_cases.py).
@@ -1730,12 +1842,17 @@ def followed(function, appended):
     return run
 
 
+# release 1.5 runs its case at the end of the latency run too
+APPENDED_1_5 = dict(APPENDED, latency=APPENDED["latency"] + [gen_window_wrap])
+
 RELEASE_CASES = {
     "1.0": CASES,
     "1.4": [(name, followed(function, APPENDED.get(name, [])), seed) for name, function, seed in CASES]
     + REPAIR_CASES,
+    "1.5": [(name, followed(function, APPENDED_1_5.get(name, [])), seed) for name, function, seed in CASES]
+    + REPAIR_CASES + WINDOW_CASES,
 }
-RELEASE_OUT = {"1.0": "tests/cases", "1.4": "tests/cases/release_1.4"}
+RELEASE_OUT = {"1.0": "tests/cases", "1.4": "tests/cases/release_1.4", "1.5": "tests/cases/release_1.5"}
 
 
 def main():

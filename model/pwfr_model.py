@@ -54,7 +54,7 @@ TX_WRITABLE = 0x8FFFFFFF
 
 def seq_after(seq, k, release):
     """The number k packets after seq.  From release 1.4, 65535 is followed by 1 (RFC 4385)."""
-    if release != "1.4" or k == 0:
+    if release == "1.0" or k == 0:
         return (seq + k) % SEQ_MOD
     start = seq if seq else SEQ_MOD - 1
     return (start - 1 + k) % (SEQ_MOD - 1) + 1
@@ -149,7 +149,7 @@ class Fragmenter:
 
     def frame(self, pw, length, actual, err, seed, cut=False):
         """cut: a new sop or rst_ac_n ended the frame, which counts as err on its last beat."""
-        assert not cut or (self.release == "1.4" and err), (cut, err)
+        assert not cut or (self.release != "1.0" and err), (cut, err)
         entry = self.table[pw]
         if not entry >> 31:
             self.counters.add("tx_drop_disabled")
@@ -202,7 +202,7 @@ class Fragmenter:
 
     def _dropped_err(self, err):
         # a dropped frame with err on its eop beat is still counted in tx_err
-        if err and self.release == "1.4":
+        if err and self.release != "1.0":
             self.counters.add("tx_err")
 
 
@@ -235,7 +235,7 @@ class Reassembly:
         self.uncertain = set()
 
     def write_entry(self, pw, data):
-        if self.release == "1.4":
+        if self.release != "1.0":
             # reserved bits 30 to 24 are not stored
             data &= ~0x7F000000
         self.table[pw] = data
@@ -253,7 +253,15 @@ class Reassembly:
     def unnumbered(self, p):
         """From release 1.4 a packet numbered 0 carries no sequence number (RFC 4385).  It
         is taken in order and leaves the expected number unchanged, unless that is 0."""
-        return self.release == "1.4" and p.seq == 0 and self.expected(p.pw) != 0
+        return self.release != "1.0" and p.seq == 0 and self.expected(p.pw) != 0
+
+    def distance(self, pw, seq):
+        """How many numbers seq lies after the expected one.  From release 1.5 the count
+        leaves out 0, which the far end never sends in sequence, where it crosses 65535."""
+        exp = self.expected(pw)
+        if self.release == "1.5" and exp != 0 and seq != 0:
+            return (seq - exp) % (SEQ_MOD - 1)
+        return (seq - exp) % SEQ_MOD
 
     def advance(self, p):
         """The expected number after in-order packet p."""
@@ -319,8 +327,7 @@ class Reassembly:
         ctx = self.contexts.get(pw)
         while ctx is not None and ctx.held:
             ctx.partial = None
-            exp = self.expected(pw)
-            nxt = min(ctx.held, key=lambda s: (s - exp) % SEQ_MOD)
+            nxt = min(ctx.held, key=lambda s: self.distance(pw, s))
             self.set_expected(pw, nxt)
             self._join(pw, out)
             ctx = self.contexts.get(pw)
@@ -351,7 +358,7 @@ class Reassembly:
             self.counters.add("rx_drop_disabled")
             return out
         unnumbered = self.unnumbered(p)
-        d = 0 if unnumbered else (p.seq - self.expected(p.pw)) % SEQ_MOD
+        d = 0 if unnumbered else self.distance(p.pw, p.seq)
         if p.pw in self.uncertain:
             # the number may or may not have been consumed: only a resynchronisation is
             # decided the same way for both
@@ -418,15 +425,14 @@ class Reassembly:
         self.counters.add("rx_timeout")
         ctx.partial = None
         if ctx.held:
-            exp = self.expected(pw)
-            nxt = min(ctx.held, key=lambda s: (s - exp) % SEQ_MOD)
+            nxt = min(ctx.held, key=lambda s: self.distance(pw, s))
             self.set_expected(pw, nxt)
             self._join(pw, out)
         self._close_if_empty(pw)
         return out
 
 
-RELEASES = ("1.0", "1.4")
+RELEASES = ("1.0", "1.4", "1.5")
 
 
 class Engine:
@@ -457,7 +463,7 @@ class Engine:
         elif 0x1000 <= addr < 0x2000:
             self.reassembly.write_entry((addr - 0x1000) // 4, data)
         elif 0x2000 <= addr < 0x3000:
-            if self.release == "1.4":
+            if self.release != "1.0":
                 data &= TX_WRITABLE
             self.fragmenter.table[(addr - 0x2000) // 4] = data
 

@@ -191,17 +191,17 @@ def gen_corners(case):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--release", choices=["1.0", "1.4"], default="1.0",
+    parser.add_argument("--release", choices=["1.0", "1.4", "1.5"], default="1.0",
                         help="the rules of this release: 1.0 for releases 1.0 to 1.3")
     parser.add_argument("--out")
     parser.add_argument("--check", action="store_true",
                         help="compare the file in --out with what would be written")
     args = parser.parse_args()
     if args.out is None:
-        args.out = "tests/cases" if args.release == "1.0" else "tests/cases/release_1.4"
+        args.out = generate_cases.RELEASE_OUT[args.release]
     case = Case(NAME, 1, args.release)
     gen_corners(case)
-    if args.release == "1.4":
+    if args.release != "1.0":
         for more in generate_cases.CORNERS_APPENDED:
             more(case)
     path = os.path.join(args.out, NAME + ".hex")
