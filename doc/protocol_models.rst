@@ -284,7 +284,7 @@ while writing the models. The specification must record them.
    repeated timeouts would, until it holds nothing, and is then taken as a
    resynchronisation. With window drops instead, the packets that follow a
    lost gap packet were dropped until the timeout, and a context could stay
-   open across a lap of 65,536 numbers and join the previous lap's held
+   open across a lap of 65,535 numbers and join the previous lap's held
    packets behind the next lap's packet at the expected number. The rule
    needs no limit on the timeout. It leaves one case open: a context whose
    32,759 numbers beyond the window are all lost or more than half a lap
