@@ -1015,10 +1015,15 @@ completion queue, so PSN ingress falls to two thirds of the full rate,
 fragments fall short even where their chains alternate. Two-fragment frames
 of one pseudowire sent back to back gave 218 Gb/s at 941 ps and 256 Gb/s at
 799 ps, and three-fragment frames 204 Gb/s at 941 ps. One-beat packets of
-pseudowires that have no context are taken in two of every three clk_psn
-cycles, whether they belong to one pseudowire or to several. These are runts,
-packets behind the window, packets of a disabled pseudowire and middle or last
-fragments with no frame open, and all of them are dropped.
+pseudowires that have no context are taken on average in at least one of every
+two clk_psn cycles, whether they belong to one pseudowire or to several, less
+one packet for each AHB access to the RX table. These are runts, packets
+behind the window, packets of a disabled pseudowire and middle or last
+fragments with no frame open, and all of them are dropped. Each of them takes
+a lookup and a write-back of its expected number in the RX table. A write-back
+takes three clk_core cycles and one more for each lookup in its read or write
+cycle, so the table needs at most four clk_core cycles, two clk_psn cycles,
+for each packet. An AHB access takes the table for three cycles in the same way.
 
 Port windows
 ------------
