@@ -509,12 +509,19 @@ an expected sequence number. While anything of a pseudowire is held, the
 pseudowire has an open context, which holds the expected number, the partial
 frame in progress and up to eight early packets. A context that has become
 empty is written back to the RX entry and is closing until that write is
-done while no packet of its pseudowire is in flight. On an idle RX table
-that takes 5 or 6 clk_core cycles from the update that emptied the context.
-Lookups, AHB accesses and other write-backs take turns with the write, and up
-to 12 cycles were measured with all three competing. A packet of the
-pseudowire that is classified meanwhile starts the time again, so a context
-stays closing while packets of its pseudowire keep arriving. There are 64
+done while no packet of its pseudowire is in flight. While no other packet of
+its pseudowire arrives, a context stays closing for at most 38 clk_core cycles
+after the update that emptied it, and for 5 on an idle RX table. At most five
+table operations of three cycles end before the write or with it (the one in
+progress, two AHB accesses, the write-back queued ahead and its own), and each
+lookup in one of their read or write cycles holds the table one cycle. A
+lookup comes with each packet header, at most one per clk_psn cycle and five
+for packets already inside the block, so at most 23 fall in 38 cycles. A
+packet of the pseudowire that arrives before the write is done keeps the
+context closing until it has been classified, and the time starts again from
+its update. This includes a packet dropped at step 1 whose header is in the
+header strip as the write is done, after which the context stays closing until
+the next packet of the pseudowire has been classified. There are 64
 contexts, open or closing. The number *d* below counts the numbers from the
 expected one to seq in the order that the far end sends them, 0 left out:
 (seq - expected) mod 65,535, or seq while the expected number is 0.
@@ -653,13 +660,19 @@ its sequence number, and is then handled as an in-order packet.
 * Cells that the egress reader has read are counted free a cycle later.
   Cells of a dropped packet or a freed chain are counted free only as the
   reclaim walker reaches them. The walker takes chains one at a time in the
-  order in which they were freed and returns one cell per step, and each step
-  waits at most 4 clk_core cycles, plus 4 for each link write or spill of its
-  pair (specification, section Pointer memory accesses). The count can
-  therefore lag by all the cells of the chains that wait for the walker, which after a
-  context with long chains is given up can be most of the buffer. In the
-  testbench a chain waited up to 702 cycles before its walk began, and a
-  192-cell chain was counted free 842 cycles after it was freed.
+  order in which they were freed and returns one cell per step. Each step,
+  the first of a chain included, asks for its pointer memory 2 clk_core cycles
+  after the step before and waits at most 4 cycles, plus 4 for each link write
+  or spill of its pair (specification, section Pointer memory accesses).
+  While chains wait, the walker therefore returns at least one cell every 6
+  cycles, plus 4 for each such link write or spill. A freed chain is
+  counted free at most 6 x n + 4 x k + 4 cycles after it is freed, where n
+  counts its own cells and those of the chains that the walker takes before
+  it, and k the link writes and spills in that time. A chain freed behind a
+  delivery that waits for room in the completion queue waits with it. The
+  count can therefore lag by all the cells of the chains that wait for the
+  walker, which after a context with long chains is given up can be most of
+  the buffer.
 * The reserve is kept for in-order packets whose cells leave the buffer once
   they are taken: whole frames and last fragments. An in-order first or middle
   fragment stays in the buffer until its frame ends, so while any context
