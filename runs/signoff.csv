@@ -76,17 +76,17 @@ pwfr_fast,bench_psn_rx_refused_after_gaps,0
 pwfr_fast,bench_psn_tx_gbps,320.4
 pwfr_fast,bench_steady_from_ns,131942
 pwfr_fast,bench_steady_to_ns,133858
-pwfr_fast,cell_area_um2,16887.4
+pwfr_fast,cell_area_um2,16899.7
 pwfr_fast,core_area_um2,59860.9
 pwfr_fast,die_area_um2,60929.1
 pwfr_fast,excepted_endpoints,301
 pwfr_fast,exceptions,11
-pwfr_fast,hold_slack_ns,0.010332
+pwfr_fast,hold_slack_ns,0.008405
 pwfr_fast,max_delays_ns,2.999
 pwfr_fast,period_ns,0.799
-pwfr_fast,power_mw,197.098
-pwfr_fast,setup_slack_ns,0.013985
-pwfr_fast,synth_cells,88913
+pwfr_fast,power_mw,197.262
+pwfr_fast,setup_slack_ns,0.031605
+pwfr_fast,synth_cells,88856
 pwfr_fast,timed_endpoints,97284
 pwfr_fast,wire_length_um,997274
 pwfr_std,bench_cycles,160575
@@ -99,16 +99,16 @@ pwfr_std,bench_psn_rx_refused_after_gaps,0
 pwfr_std,bench_psn_tx_gbps,272.05
 pwfr_std,bench_steady_from_ns,145962
 pwfr_std,bench_steady_to_ns,148219
-pwfr_std,cell_area_um2,16880.3
+pwfr_std,cell_area_um2,17048.7
 pwfr_std,core_area_um2,59860.9
 pwfr_std,die_area_um2,60929.1
 pwfr_std,excepted_endpoints,353
 pwfr_std,exceptions,11
-pwfr_std,hold_slack_ns,0.01164
+pwfr_std,hold_slack_ns,0.010999
 pwfr_std,max_delays_ns,3.141
 pwfr_std,period_ns,0.941
-pwfr_std,power_mw,169.818
-pwfr_std,setup_slack_ns,0.039449
-pwfr_std,synth_cells,89333
+pwfr_std,power_mw,170.219
+pwfr_std,setup_slack_ns,0.034427
+pwfr_std,synth_cells,88258
 pwfr_std,timed_endpoints,97260
 pwfr_std,wire_length_um,955454
