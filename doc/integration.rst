@@ -98,6 +98,17 @@ supply).
 What does not change at either level: the ports, the port budgets, the reset
 lengths, the ``div_sync`` rule, the register map and the test procedure.
 
+Release 1.5
+===========
+
+Release 1.5 holds the eight numbers after the expected one where the
+reassembly window crosses 65,535 (specification, section Release 1.5) and
+builds both grades again from synthesis, in ``build/std/`` and
+``build/fast/`` as release 1.4. The outline, pins, pin order, supply pins,
+ports, port budgets and register map are release 1.4's, and the top swaps
+every view. A far end that reorders packets within eight places across the
+wrap no longer loses frames there.
+
 Release 1.4
 ===========
 

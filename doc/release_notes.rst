@@ -5,8 +5,78 @@ Azha-PWFR release notes
 ``pwfr``, the pseudowire fragmentation and reassembly engine, is delivered to
 chip integration as a hard macro of 221.022 by 275.67 um in ASAP7 with 19 SRAM
 macros, closed at 1.0625 GHz in modes func and shift at SS and FF, and as a
-1.25 GHz grade (releases 1.2 to 1.4). Each release is named by its commit. A
+1.25 GHz grade (releases 1.2 to 1.5). Each release is named by its commit. A
 tag, where a clone has one, marks the same commit.
+
+Release 1.5
+===========
+
+Release 1.5 repairs the reassembly window where it crosses 65,535. Release 1.4
+made 65,535 followed by 1, as RFC 4385 asks, but the window still counted the
+unused number 0 there, so it held seven numbers: a packet eight numbers ahead
+was taken as a resynchronisation, or gave an open context up, and the packets
+before it were dropped as late. The context unit now counts the numbers in
+use in the window decision, the held slots, the duplicate check, the expiry's
+skip and the give-up's drain (specification, section Release 1.5). The case
+``window_wrap`` fails on release 1.4's RTL and passes on release 1.5's at both
+grades. Both grades are built again from synthesis with release 1.4's flow,
+constraints, outline and pins. Release 1.4's grades still build from the tree
+with ``RELEASE=1.4``.
+
+Changes
+-------
+
+=================================== ====================================================
+change                              where
+=================================== ====================================================
+the window across 65,535            ``repair/window_rtl.patch``, after release 1.4's
+                                    patches (``make grade-sources GRADE=std``)
+testbench: release 1.5's cases      ``repair/window_tb.patch``; cases in
+                                    ``tests/cases/release_1.5`` (``model/generate_cases.py
+                                    --release 1.5``), the new case ``window_wrap``
+interface specification             *d* counted in the numbers in use; the closing time
+                                    of a context and the free count's lag given as
+                                    bounds
+specification                       the rate of one-beat packets of pseudowires with no
+                                    context given as a bound
+=================================== ====================================================
+
+Sign-off of 1.5
+---------------
+
+Release 1.5 is ``f670f8d``. ``make signoff`` from a clean checkout of it
+rebuilt both layouts from synthesis and ran the sign-off command with
+``--release`` on each, with the own checks beside it. At ``pwfr_std`` it ended
+SIGNOFF PASS on 29 checks, with setup +34.4 ps and hold +11.0 ps in both modes
+at SS, TT and FF, 170.2 mW and a static drop of 2.78%, so release 1.5 is
+signed off at 1.0625 GHz. At ``pwfr_fast`` every check passed but the record
+(setup +31.6 ps, hold +8.4 ps, 197.3 mW, a static drop of 2.15%): the record
+had been renewed for the size, placement, slack and power checks only, and the
+count of endpoints under exceptions, which the timing audits give, moved from
+release 1.4's 301 to 253 with the new netlist (pending list). The grade is
+signed off once a run with ``--record`` renews those figures and ``make
+signoff`` passes again. Every own check passed on both layouts and each of its
+spoiled inputs failed (record Release 1.5 records, section Release run).
+
+Known limitations of 1.5
+------------------------
+
+* The 1.25 GHz grade is not signed off yet (above).
+* The global route of both grades ends with GCell edges one track over after
+  its repair (6 at 1.0625 GHz, 59 at 1.25 GHz) before a detailed route that
+  ends clean (pending list).
+* The buffer unit testbench's pause cases still miss, as in releases 1.1 to
+  1.4 (pending list).
+* A packet dropped for its header (step 1 of the checks) whose header is in
+  the header strip as a closing context's write-back is done keeps that
+  context closing until the next packet of its pseudowire has been
+  classified. Meanwhile the RX entry's enable and T8 do not apply to its
+  pseudowire, the context counts among the 64 and the idle clock gate stays
+  open (interface specification, section Reassembly). No bench case checks
+  it.
+* A TX entry left at its reset value sends its first packet numbered 0, which
+  a far end that follows RFC 4385 takes as unnumbered (integration notes).
+* The other limitations of release 1.3 apply, except the two-bank rows.
 
 Release 1.4
 ===========

@@ -48,3 +48,5 @@ release-1.4-fast,route,115606,54.56,9.7,0.0,11.0,59,0,16887.4
 release-1.4-fast,signoff,115606,54.56,14.0,0.0,10.3,,0,16887.4
 release-1.5-std,route,114050,54.83,27.7,0.0,11.7,6,0,17048.7
 release-1.5-fast,route,116034,54.58,22.7,0.0,12.1,59,0,16899.7
+release-1.5-std,signoff,114050,54.83,34.4,0.0,11.0,,0,17048.7
+release-1.5-fast,signoff,116034,54.58,31.6,0.0,8.4,,0,16899.7

@@ -6,14 +6,15 @@ east) are split at each pseudowire's fragment size and sent to the packet proces
 side, west) with the Ethernet pseudowire control word. Packets from the packet processor
 are checked, reordered within a window of eight and joined into frames for the traffic
 manager. The block is one flat level, `pwfr`, in ASAP7 with 19 SRAM macros and a 256-bit
-core datapath that carries one beat per cycle in each direction. Release 1.4 repairs
-twelve faults of the earlier releases and builds the block again from synthesis at two
-grades in the same outline and pins: `pwfr_std` at 1.0625 GHz and `pwfr_fast` at 1.25 GHz.
+core datapath that carries one beat per cycle in each direction. Release 1.5 holds the
+eight numbers after the expected one where the reassembly window crosses 65,535, and builds
+the block again from synthesis at two grades in the same outline and pins: `pwfr_std` at
+1.0625 GHz and `pwfr_fast` at 1.25 GHz.
 
-![routed layout of release 1.4 at 1.0625 GHz: memories in columns on the south and west, TX tables at the north-east, cells around them](doc/layout.png)
+![routed layout of release 1.5 at 1.0625 GHz: memories in columns on the south and west, TX tables at the north-east, cells around them](doc/layout.png)
 
-The picture is the routed layout of release 1.4's 1.0625 GHz grade, drawn by `make picture
-GRADE=std` at `c43e27b`. The 1.25 GHz grade's is [runs/fast-layout.png](runs/fast-layout.png).
+The picture is the routed layout of release 1.5's 1.0625 GHz grade, drawn by `make picture
+GRADE=std` at `f670f8d`. The 1.25 GHz grade's is [runs/fast-layout.png](runs/fast-layout.png).
 
 ## Releases
 
@@ -26,11 +27,15 @@ Each release is named by its commit; a tag, where a clone has one, marks the sam
 | 1.2 | `8b5ee3b` | the 1.25 GHz grade (`GRADE=fast`): release 1.1's function implemented again at 799 ps in release 1.0's outline, pins and supply pins, with its own grid below M9; not signed off |
 | 1.3 | `0610a42` | ECO 2: after a `psn_rx` gap the buffer writer keeps the next cell in the stashed beat's pair (design review, E9); an ECO on release 1.1's routed layout (`ECO=eco2`) and the grade built again with it; records written, not signed off as a release |
 | 1.4 | `6c48485` | twelve repairs of the reassembly, the fragmenter, the buffer manager and the AHB slave (specification, section Release 1.4), with both grades built again from synthesis: `GRADE=std` at 1.0625 GHz with release 1.0's flow and constraints, `GRADE=fast` at 1.25 GHz; signed off at both grades |
+| 1.5 | `f670f8d` | the reassembly window counts the numbers in use, so it holds eight numbers where it crosses 65,535 (specification, section Release 1.5), with both grades built again from synthesis; signed off at 1.0625 GHz, and at 1.25 GHz every check passed but the record (pending list) |
 
-Release 1.4 is built by `make route GRADE=std` and `make route GRADE=fast`. The RTL and
+Release 1.5 is built by `make route GRADE=std` and `make route GRADE=fast`. The RTL and
 testbench of releases 1.0 and 1.1 stay as they are in `rtl/`, `tb/` and `eco/`, and every
-later release is patches applied to a copy: ECO 1's and ECO 2's in `eco/`, the repairs in
-`repair/`, the grade's own in `grade/`. `make route` still builds release 1.0. The ECO
+later release is patches applied to a copy: ECO 1's and ECO 2's in `eco/`, the repairs of
+releases 1.4 and 1.5 in `repair/`, the grade's own in `grade/`. `RELEASE=1.4` leaves
+release 1.5's patches out, so `make route GRADE=std RELEASE=1.4 BUILD=build/release-1.4`
+builds release 1.4's layout; its sign-off configurations read `build/`, so release 1.4 is
+signed off at its own commit. `make route` still builds release 1.0. The ECO
 stages of releases 1.1 and 1.3 (`flow/eco*_edit.tcl`, `flow/eco*_finish.tcl`,
 `scripts/eco_cone.py`, `scripts/eco_select.py`, `signoff/pwfr_eco1.toml`,
 `signoff/pwfr_eco2.toml`) stay in the tree, and neither CI nor `make signoff` runs them;
@@ -39,16 +44,16 @@ grade is built from its own commit.
 
 ## Targets and results
 
-Both columns are release 1.4's, on the layouts that `make route GRADE=std` and `make route
-GRADE=fast` build. The sign-off command's figures are from its runs with `--record`: at the
-1.0625 GHz grade at `c43e27b` and at the 1.25 GHz grade at `e074ad1`, each of which ended
-SIGNOFF PASS on 28 checks. `make signoff` from a clean checkout of `6c48485` rebuilt both
-layouts to the same DEF, and its runs with `--release` gave the same figures (the record's 25
-of 25 equal at each grade); the own checks' figures are from that run
-([runs/release-1.4.rst](runs/release-1.4.rst), section Release run). The grade
-has its own targets in `signoff/pwfr_fast.limits.toml`. The figures of releases 1.0 to 1.3
-are in their records ([runs/release-1.0.rst](runs/release-1.0.rst) to
-[runs/release-1.3.rst](runs/release-1.3.rst)) and in the README at their commits.
+Both columns are release 1.5's, on the layouts that `make route GRADE=std` and `make route
+GRADE=fast` build. The sign-off command's figures and the own checks' figures are from `make
+signoff` on a clean checkout of `f670f8d` (SIGNOFF PASS on 29 checks at 1.0625 GHz, and
+SIGNOFF FAIL on the record check alone at 1.25 GHz,
+[runs/release-1.5.rst](runs/release-1.5.rst), section Release run). The bench figures,
+coverage and mutants are from the sign-off command's checks of the patched copies, and the
+unit testbenches' results from `make unit-benches` and `make chain-order` (same record,
+section Case). The grade has its own targets in `signoff/pwfr_fast.limits.toml`. The figures
+of releases 1.0 to 1.4 are in their records ([runs/release-1.0.rst](runs/release-1.0.rst) to
+[runs/release-1.4.rst](runs/release-1.4.rst)) and in the README at their commits.
 
 | target | requirement | 1.0625 GHz (`pwfr_std`) | 1.25 GHz (`pwfr_fast`) | from |
 |---|---|---|---|---|
@@ -57,21 +62,22 @@ are in their records ([runs/release-1.0.rst](runs/release-1.0.rst) to
 | PSN egress rate | at least 272 Gb/s (grade 320) | 272.05 Gb/s | 320.40 Gb/s | bench `+test=workload` |
 | PSN beats refused across moves, after gaps | none (releases 1.1 and 1.3) | 0 and 0 | 0 and 0 | bench `+test=workload` |
 | repair cases | each fails on release 1.3's RTL and passes | 13 system cases pass (latency, resets and corners runs); unit cases pass | the same | bench, `make unit-benches`, `make chain-order` |
+| window across 65,535 | eight numbers after the expected one (release 1.5) | `window_wrap` passes; release 1.4's RTL fails it | the same | bench `+test=latency`, `+test=window_wrap` |
 | first-beat latency | at most 26 core cycles | 24 cycles | 24 cycles | bench `+test=latency` |
-| setup, both modes | no negative slack at SS, TT, FF | +39.4 ps worst (func, SS) | +14.0 ps worst (func, SS) | sign-off slack |
-| hold, both modes | no negative slack at SS, TT, FF | +11.6 ps worst | +10.3 ps worst | sign-off slack |
+| setup, both modes | no negative slack at SS, TT, FF | +34.4 ps worst (func, SS) | +31.6 ps worst (func, SS) | sign-off slack |
+| hold, both modes | no negative slack at SS, TT, FF | +11.0 ps worst | +8.4 ps worst | sign-off slack |
 | slew, capacitance, fanout | Liberty and SDC limits | met | met | sign-off electrical |
-| insertion delay | clk_core 350 ps, divided clocks 420 ps | latest pin 320.6, 305.8, 310.6 ps at SS | latest pin 332.9, 323.7, 322.9 ps at SS | `make clock-tree` |
-| skew within a domain | 80 ps | 46.0, 24.4, 31.5 ps at SS | 47.7, 28.0, 34.5 ps at SS | `make clock-tree` |
-| skew at crossing registers | 80 ps | 33.6 ps (clk_psn), 32.5 ps (clk_ac) at SS | 32.4 ps (clk_psn), 32.2 ps (clk_ac) at SS | `make clock-tree` |
-| idle power | at most 15% of full load, standard cells at TT | 1.1% (0.674 of 59.780 mW) | 1.4% (0.972 of 70.981 mW) | `make idle-power` |
-| SLVT share | at most 25% of cells (grade 10%) | 1.05% (1,200 of 114,303) | 9.50% (10,984 of 115,606), limit 10% | `make layout-targets` |
-| utilization, outline | 54%, 1.25 tall to 1 wide | 54.55%; core 218.862 x 273.510 um (1.2497) | 54.56%; the same outline | `make layout-targets` |
+| insertion delay | clk_core 350 ps, divided clocks 420 ps | latest pin 325.8, 312.3, 316.4 ps at SS | latest pin 338.2, 323.5, 326.5 ps at SS | `make clock-tree` |
+| skew within a domain | 80 ps | 41.6, 23.7, 36.5 ps at SS | 46.4, 26.5, 29.1 ps at SS | `make clock-tree` |
+| skew at crossing registers | 80 ps | 30.7 ps (clk_psn), 33.0 ps (clk_ac) at SS | -36.0 ps (clk_psn, launch minus capture), 29.1 ps (clk_ac) at SS | `make clock-tree` |
+| idle power | at most 15% of full load, standard cells at TT | 1.2% (0.751 of 60.362 mW) | 1.4% (1.023 of 71.286 mW) | `make idle-power` |
+| SLVT share | at most 25% of cells (grade 10%) | 1.10% (1,250 of 114,050) | 8.93% (10,360 of 116,034), limit 10% | `make layout-targets` |
+| utilization, outline | 54%, 1.25 tall to 1 wide | 54.83%; core 218.862 x 273.510 um (1.2497) | 54.58%; the same outline | `make layout-targets` |
 | die area | at most 61,400 um2 | 60,929 um2 | 60,929 um2 | sign-off goals |
 | abstract, pins, pin order | equal to release 1.0's | equal | equal | `make views-check` |
 | scan | 16 chains within 5% | 1,411 to 1,412 flops; 2,824 shifts pass | 1,411 to 1,412 flops; 2,824 shifts pass | `make layout-targets`, `make scan-sim` |
 | static IR drop | 3% per rail | 2.78% (19.5 mV, VSS) | 2.15% (15.0 mV) | sign-off ir |
-| power | none | 169.8 mW at TT | 197.1 mW at TT | sign-off power |
+| power | none | 170.2 mW at TT | 197.3 mW at TT | sign-off power |
 | global route | no overflow left unrecorded | 6 GCell edges one track over (listed) | 59 GCell edges one track over (listed) | flow |
 | DRC, LVS, routing | clean | clean; 0 router violations | clean; 0 router violations | sign-off drc, lvs, routing |
 | coverage | 90% of lines and branches | 99.6% lines, 99.4% branches | 99.6% lines, 99.3% branches | sign-off coverage |
@@ -81,44 +87,58 @@ are in their records ([runs/release-1.0.rst](runs/release-1.0.rst) to
 | crossings | every crossing by a listed scheme | 7 of 7 | 7 of 7 | sign-off crossings |
 | no unknown control output after reset | four-state simulation | 0 errors on the RTL and the routed netlist | 0 errors on the RTL and the routed netlist | `make xcheck` |
 | hand-off views | GDS, LEF, SS and FF Liberty of both modes, netlist, SPEF, SDC, pin order | written and checked | written and checked | `make views-check` |
-| size | about 50,000 placed cells | 114,303 routed | 115,606 routed | flow |
+| size | about 50,000 placed cells | 114,050 routed | 116,034 routed | flow |
 
 ## Status
 
-Release 1.4 (`6c48485`) is signed off at both grades. `make signoff` from a clean checkout
-of `6c48485` rebuilt both layouts from synthesis to the DEF and GDS of the records' layouts,
-ran the sign-off command with `--release` on each, which ended SIGNOFF PASS on 29 checks at
-1.0625 GHz and on 29 checks at 1.25 GHz with the record's 25 figures equal, and every own
-check passed on each layout with each spoiled input failing; it ended with exit 0 after 157
-minutes ([runs/release-1.4.rst](runs/release-1.4.rst), section Release run). Closed for
-release 1.4:
+Release 1.5 is `f670f8d`. It is signed off at 1.0625 GHz and not yet at 1.25 GHz. `make
+signoff` from a clean checkout of `f670f8d` rebuilt both layouts from synthesis to the working
+build's DEF. At `pwfr_std` the sign-off command with `--release` ended SIGNOFF PASS on 29
+checks with the record's 25 figures equal. At `pwfr_fast` it ended SIGNOFF FAIL on the record
+check alone, with the other 28 checks passing: the count of endpoints under exceptions (253)
+comes from the timing audits, whose figures the record had not renewed, and lies 16% from
+release 1.4's 301 (pending row `pwfr_fast:record:excepted_endpoints`). Every own check passed
+on both layouts with each spoiled input failing ([runs/release-1.5.rst](runs/release-1.5.rst),
+section Release run). The grade is signed off once a run with `--record` renews the timing
+audits' figures and `make signoff` passes on the commit that holds them.
 
-- the twelve repairs, each with a case that fails on release 1.3's RTL and passes
-  ([runs/release-1.4-repairs.rst](runs/release-1.4-repairs.rst)), at 941 and 799 ps;
-- the documents' statements that the design contradicted and the rules a reader had to
-  guess (interface specification and specification), with their figures measured again on
-  release 1.4's RTL;
-- both grades built again from synthesis with release 1.0's outline, pins and abstract, and
-  timing met in both modes at every corner;
-- `rx_buffer_tb`'s expectation of exactly one timeout, which held only with release 1.0's
-  slot timing (record Release 1.4 repairs).
+Closed for release 1.5:
 
-Still open (listed weaknesses of the signed-off release):
+- the reassembly window holds the eight numbers after the expected one where it crosses
+  65,535, in the window decision, the held slots, the duplicate check, the expiry's skip and
+  the give-up's drain; the case `window_wrap` fails on release 1.4's RTL and passes at 941
+  and 799 ps ([runs/release-1.5.rst](runs/release-1.5.rst), section Case);
+- the interface specification's closing time of a context and lag of the free count, and the
+  specification's rate of one-beat packets of pseudowires with no context, are bounds
+  derived from the RTL instead of measurements;
+- both grades built again from synthesis with release 1.4's flow, outline, pins and
+  abstract, and timing met in both modes at every corner;
+- release 1.4's layouts still build from the tree (`RELEASE=1.4`, to the same DEF).
 
+Still open:
+
+- The 1.25 GHz grade's sign-off, on the record check alone (above).
 - The global route of both grades ends with GCell edges one track over after its repair (6
   at 1.0625 GHz, 59 at 1.25 GHz, pending rows `std-global-route` and
   `fast-global-route`); the detailed routes end with 0 violations, and the sign-off routing
   and DRC checks pass.
-- The buffer unit testbench's pause cases still miss on release 1.4's RTL, for the slot
-  hold's reason, as in releases 1.1 and 1.3 (pending row `buffer-unit-pause`).
-- Cases that no repair case covers, and the measured figures that are not bounds (record
-  Release 1.4 repairs, section What is not covered; interface specification, sections
-  Reassembly and Held packets).
+- The buffer unit testbench's pause cases still miss on release 1.5's RTL, for the slot
+  hold's reason, as in releases 1.1 to 1.4 (pending row `buffer-unit-pause`).
+- A packet dropped for its header whose header is in the header strip as a closing
+  context's write-back is done keeps the context closing until the next packet of its
+  pseudowire (interface specification, section Reassembly); no bench case checks it.
+- The one-beat packet rate is a bound on the average, not on every window of clk_psn
+  cycles: the port can refuse three beats in a row (specification, section Beat rates).
+- Cases that no repair case covers (record Release 1.4 repairs, section What is not
+  covered).
 - As before: a context can outlive a sequence lap if every one of the 32,759 numbers beyond
   its window is lost while it is open; the reclaim step and the refill have fixed wait bounds
   of 2,052 and 3,076 cycles; the cell count is about twice the requirements' estimate of
   50,000.
 
+Release 1.4 (`6c48485`) is signed off at both grades: `make signoff` from a clean checkout
+of it ended with exit 0, SIGNOFF PASS on 29 checks at each grade and every own check passing
+([runs/release-1.4.rst](runs/release-1.4.rst), section Release run).
 Releases 1.0 (`51a1680`) and 1.1 (`6d22ef2`) are signed off: `make signoff` from a clean
 checkout of each ran the sign-off command with `--release`, which ended SIGNOFF PASS, with
 every own check passing ([runs/release-1.0.rst](runs/release-1.0.rst),
@@ -141,7 +161,7 @@ off from a clean checkout ([runs/release-1.3.rst](runs/release-1.3.rst)).
 
 ## Building and testing
 
-The test command is `make ci`. For each grade of release 1.4 it writes the patched copy,
+The test command is `make ci`. For each grade of release 1.5 it writes the patched copy,
 runs the sign-off command's lock, design, bench, coverage and mutant checks on it, then the
 grade's flow through placement with its own checks (constraints that match nothing, the
 floorplan check and its spoiled inputs, the equivalence check of the placed netlist with
@@ -159,7 +179,7 @@ buffer-unit GRADE=std`), whose pause cases are listed misses, run outside CI.
 
 | target | what it does |
 |---|---|
-| `make grade-sources GRADE=std` | ECO 1's, ECO 2's and the repairs' patches applied to a copy of `rtl/` and `tb/` in `build/std/src/`; `GRADE=fast` adds the grade's own patch in `build/fast/src/` |
+| `make grade-sources GRADE=std` | ECO 1's, ECO 2's and the repairs' patches applied to a copy of `rtl/` and `tb/` in `build/std/src/`; `GRADE=fast` adds the grade's own patch in `build/fast/src/`; `RELEASE=1.4` leaves release 1.5's patches out |
 | `make synth GRADE=...` | synthesis of the patched copy to `build/GRADE/synth/pwfr.v` |
 | `make floorplan`, `make place` | floorplan and placement, with a database after each stage |
 | `make cts`, `make global-route`, `make route` | clock tree, global route, detailed route with the routed ECO, fill and GDS in `build/GRADE/route/` |
