@@ -175,3 +175,12 @@ idle-power                  0.751 of 60.362 mW                 1.023 of 71.286 m
 views-check                 abstract and pin order equal to    the same
                             release 1.0's
 =========================== ================================== ==================================
+
+Record after the release run
+----------------------------
+
+At ``67788c0``, ``signoff run signoff/pwfr_GRADE.toml --record --only routing`` at each grade
+renewed the wire length (979,370 and 965,390 um, from 997,274 and 955,454). A run of the
+grade's timing audits with ``--record`` (``--only exceptions,clocks,constrained,sdc``) was
+started at 10:48 and stopped unfinished at 12:40, so the endpoints under exceptions are
+still release 1.4's in the record (pending list).

@@ -88,7 +88,7 @@ pwfr_fast,power_mw,197.262
 pwfr_fast,setup_slack_ns,0.031605
 pwfr_fast,synth_cells,88856
 pwfr_fast,timed_endpoints,97284
-pwfr_fast,wire_length_um,997274
+pwfr_fast,wire_length_um,979370
 pwfr_std,bench_cycles,160575
 pwfr_std,bench_first_beat_cycles,24
 pwfr_std,bench_idle_from_ns,845.3
@@ -111,4 +111,4 @@ pwfr_std,power_mw,170.219
 pwfr_std,setup_slack_ns,0.034427
 pwfr_std,synth_cells,88258
 pwfr_std,timed_endpoints,97260
-pwfr_std,wire_length_um,955454
+pwfr_std,wire_length_um,965393

@@ -99,8 +99,9 @@ check alone, with the other 28 checks passing: the count of endpoints under exce
 comes from the timing audits, whose figures the record had not renewed, and lies 16% from
 release 1.4's 301 (pending row `pwfr_fast:record:excepted_endpoints`). Every own check passed
 on both layouts with each spoiled input failing ([runs/release-1.5.rst](runs/release-1.5.rst),
-section Release run). The grade is signed off once a run with `--record` renews the timing
-audits' figures and `make signoff` passes on the commit that holds them.
+section Release run). The wire lengths of both grades have since been renewed with
+`--record`; the grade is signed off once a run with `--record` renews its timing audits'
+figures and `make signoff` passes on the commit that holds them.
 
 Closed for release 1.5:
 
@@ -167,8 +168,8 @@ grade's flow through placement with its own checks (constraints that match nothi
 floorplan check and its spoiled inputs, the equivalence check of the placed netlist with
 the RTL) and the sign-off command's early checks on the placed layout; for the 1.25 GHz
 grade it also runs the ager's unit testbench and its spoiled copies. On clean clones of
-`e074ad1`, `95ef023` and `6c48485` with an empty HOME, `bash .ci/run` passed in 18, 17 and
-17 minutes.
+`6c48485`, `f670f8d` and `67788c0` with an empty HOME, `bash .ci/run` passed in 17, 15 and
+16 minutes.
 
 Only the whole sign-off run (`make signoff`) runs the routed layouts, gate-level
 simulation, power and IR, DRC, LVS, the timing audits and the record, and the own checks of
