@@ -53,9 +53,10 @@ signed off at 1.0625 GHz. At ``pwfr_fast`` every check passed but the record
 (setup +31.6 ps, hold +8.4 ps, 197.3 mW, a static drop of 2.15%): the record
 had been renewed for the size, placement, slack and power checks only, and the
 count of endpoints under exceptions, which the timing audits give, moved from
-release 1.4's 301 to 253 with the new netlist (pending list). The grade is
-signed off once a run with ``--record`` renews those figures and ``make
-signoff`` passes again. Every own check passed on both layouts and each of its
+release 1.4's 301 to 253 with the new netlist. A run with ``--record`` has
+since renewed the timing audits' figures (record Release 1.5 records, section
+Record after the release run); the grade is signed off once ``make signoff``
+passes on the commit that holds them. Every own check passed on both layouts and each of its
 spoiled inputs failed (record Release 1.5 records, section Release run).
 
 Known limitations of 1.5

@@ -180,7 +180,23 @@ Record after the release run
 ----------------------------
 
 At ``67788c0``, ``signoff run signoff/pwfr_GRADE.toml --record --only routing`` at each grade
-renewed the wire length (979,370 and 965,390 um, from 997,274 and 955,454). A run of the
-grade's timing audits with ``--record`` (``--only exceptions,clocks,constrained,sdc``) was
-started at 10:48 and stopped unfinished at 12:40, so the endpoints under exceptions are
-still release 1.4's in the record (pending list).
+renewed the wire length (979,370 and 965,390 um, from 997,274 and 955,454). A first run of the
+grade's timing audits with ``--record`` was stopped unfinished.
+
+At ``820a6a4``, on the working build's layout of the grade (DEF SHA-256 beginning
+``00c3a57e``), ``signoff run signoff/pwfr_fast.toml --record --only
+exceptions,clocks,constrained,sdc -j 4`` ran from 12:57 to 14:58 and wrote the four figures of
+the timing audits::
+
+    PASS  exceptions   3 of 3 items passed, 7282 s
+    PASS  constrained  19 of 19 items passed, 7283 s
+    PASS  clocks       19 of 19 items passed, 7283 s
+    PASS  sdc          21 of 21 items passed, 7285 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/excepted_endpoints: nothing fails under the pending row pwfr_fast:record:excepted_endpoints: remove the row
+            note: 4 figures were written to runs/signoff.csv, not compared
+    figures: timed_endpoints=97284 exceptions=11 excepted_endpoints=253 max_delays_ns=2.999
+
+Only ``excepted_endpoints`` changed (301 to 253); the other three equal release 1.4's. The
+record check failed only because the pending row that it names was still open; the row was
+then removed.

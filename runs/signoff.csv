@@ -79,7 +79,7 @@ pwfr_fast,bench_steady_to_ns,133858
 pwfr_fast,cell_area_um2,16899.7
 pwfr_fast,core_area_um2,59860.9
 pwfr_fast,die_area_um2,60929.1
-pwfr_fast,excepted_endpoints,301
+pwfr_fast,excepted_endpoints,253
 pwfr_fast,exceptions,11
 pwfr_fast,hold_slack_ns,0.008405
 pwfr_fast,max_delays_ns,2.999

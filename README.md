@@ -96,12 +96,13 @@ signoff` from a clean checkout of `f670f8d` rebuilt both layouts from synthesis 
 build's DEF. At `pwfr_std` the sign-off command with `--release` ended SIGNOFF PASS on 29
 checks with the record's 25 figures equal. At `pwfr_fast` it ended SIGNOFF FAIL on the record
 check alone, with the other 28 checks passing: the count of endpoints under exceptions (253)
-comes from the timing audits, whose figures the record had not renewed, and lies 16% from
-release 1.4's 301 (pending row `pwfr_fast:record:excepted_endpoints`). Every own check passed
-on both layouts with each spoiled input failing ([runs/release-1.5.rst](runs/release-1.5.rst),
-section Release run). The wire lengths of both grades have since been renewed with
-`--record`; the grade is signed off once a run with `--record` renews its timing audits'
-figures and `make signoff` passes on the commit that holds them.
+comes from the timing audits, whose figures the record had not renewed, and lay 16% from
+release 1.4's 301. Every own check passed on both layouts with each spoiled input failing
+([runs/release-1.5.rst](runs/release-1.5.rst), section Release run). Since then, runs with
+`--record` have renewed the wire lengths of both grades and the grade's four timing-audit
+figures (only the endpoints under exceptions changed, to 253; same record, section Record
+after the release run), and the pending row is gone. The grade is signed off once `make
+signoff` passes on the commit that holds that record.
 
 Closed for release 1.5:
 
@@ -118,7 +119,8 @@ Closed for release 1.5:
 
 Still open:
 
-- The 1.25 GHz grade's sign-off, on the record check alone (above).
+- The 1.25 GHz grade's sign-off: `make signoff` on the commit that holds the renewed record
+  (above).
 - The global route of both grades ends with GCell edges one track over after its repair (6
   at 1.0625 GHz, 59 at 1.25 GHz, pending rows `std-global-route` and
   `fast-global-route`); the detailed routes end with 0 violations, and the sign-off routing
