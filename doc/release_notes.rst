@@ -44,25 +44,26 @@ specification                       the rate of one-beat packets of pseudowires 
 Sign-off of 1.5
 ---------------
 
-Release 1.5 is ``f670f8d``. ``make signoff`` from a clean checkout of it
-rebuilt both layouts from synthesis and ran the sign-off command with
-``--release`` on each, with the own checks beside it. At ``pwfr_std`` it ended
-SIGNOFF PASS on 29 checks, with setup +34.4 ps and hold +11.0 ps in both modes
-at SS, TT and FF, 170.2 mW and a static drop of 2.78%, so release 1.5 is
-signed off at 1.0625 GHz. At ``pwfr_fast`` every check passed but the record
-(setup +31.6 ps, hold +8.4 ps, 197.3 mW, a static drop of 2.15%): the record
-had been renewed for the size, placement, slack and power checks only, and the
-count of endpoints under exceptions, which the timing audits give, moved from
-release 1.4's 301 to 253 with the new netlist. A run with ``--record`` has
-since renewed the timing audits' figures (record Release 1.5 records, section
-Record after the release run); the grade is signed off once ``make signoff``
-passes on the commit that holds them. Every own check passed on both layouts and each of its
-spoiled inputs failed (record Release 1.5 records, section Release run).
+Release 1.5 is ``5387c87``: the sources, flow and layouts of ``f670f8d`` with
+the 1.25 GHz grade's record renewed. It is signed off at both grades.
+``make signoff`` from a clean checkout of ``f670f8d`` rebuilt both layouts
+from synthesis and ran the sign-off command with ``--release`` on each, with
+the own checks beside it. At ``pwfr_std`` it ended SIGNOFF PASS on 29 checks,
+with setup +34.4 ps and hold +11.0 ps in both modes at SS, TT and FF,
+170.2 mW and a static drop of 2.78%. At ``pwfr_fast`` every check passed but
+the record: the count of endpoints under exceptions, which the timing audits
+give, had moved from release 1.4's 301 to 253 with the new netlist, and the
+record had not been renewed for the timing audits. A run with ``--record``
+renewed those figures, and ``make signoff LEVELS=fast`` from a clean checkout
+of ``5387c87`` rebuilt the grade's layout to the same DEF and ended SIGNOFF
+PASS on 29 checks (setup +31.6 ps, hold +8.4 ps, 197.3 mW, a static drop of
+2.15%). Every own check passed on both layouts and each of its spoiled inputs
+failed (record Release 1.5 records, sections Release run and Release run of
+the 1.25 GHz grade).
 
 Known limitations of 1.5
 ------------------------
 
-* The 1.25 GHz grade is not signed off yet (above).
 * The global route of both grades ends with GCell edges one track over after
   its repair (6 at 1.0625 GHz, 59 at 1.25 GHz) before a detailed route that
   ends clean (pending list).

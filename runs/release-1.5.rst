@@ -136,12 +136,13 @@ The sign-off command with ``--release`` at each level, from ``build/std/signoff.
             fail excepted_endpoints: 253, recorded as 301 (within 0.02)
     SIGNOFF FAIL pwfr_fast (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 1.5 is therefore signed off at 1.0625 GHz and not at 1.25 GHz. The grade's only
+This run therefore signed release 1.5 off at 1.0625 GHz and not at 1.25 GHz. The grade's only
 failure is the record: the count of endpoints under exceptions comes from the timing audits,
 whose figures the partial record runs did not renew, so it was compared with release 1.4's
 301. In the new netlist the hclk crossings' max-delay and false-path exceptions reach 66 and
 55 endpoints at SS against 78 and 67 in release 1.4's, and the exceptions, constrained and
-sdc checks pass (pending row ``pwfr_fast:record:excepted_endpoints``). The other figures
+sdc checks pass (then pending row ``pwfr_fast:record:excepted_endpoints``, removed after the
+record below). The other figures
 equal the record runs' (setup +34.4 and +31.6 ps, hold +11.0 and +8.4 ps, 170.2 and
 197.3 mW); the static drop is 2.78% (19.5 mV, VSS) and 2.15% (15.0 mV), as in release 1.4.
 
@@ -180,7 +181,8 @@ Record after the release run
 ----------------------------
 
 At ``67788c0``, ``signoff run signoff/pwfr_GRADE.toml --record --only routing`` at each grade
-renewed the wire length (979,370 and 965,390 um, from 997,274 and 955,454). A first run of the
+renewed the wire length: 965,393 um at 1.0625 GHz (from 955,454) and 979,370 um at 1.25 GHz
+(from 997,274). A first run of the
 grade's timing audits with ``--record`` was stopped unfinished.
 
 At ``820a6a4``, on the working build's layout of the grade (DEF SHA-256 beginning
@@ -200,3 +202,38 @@ the timing audits::
 Only ``excepted_endpoints`` changed (301 to 253); the other three equal release 1.4's. The
 record check failed only because the pending row that it names was still open; the row was
 then removed.
+
+Release run of the 1.25 GHz grade
+---------------------------------
+
+``make signoff LEVELS=fast SIGNOFF_THREADS=8`` ran in a fresh clone of ``5387c87`` with an
+empty build folder of its own, from 14:58 to 17:04 (exit 0). It built the grade's layout from
+synthesis by 15:07, to the working build's DEF (SHA-256 beginning ``00c3a57e``), and ran the
+sign-off command with ``--release`` and the own checks beside it. From
+``build/fast/signoff.log``::
+
+    PASS  slack        36 of 36 items passed, 414 s
+    PASS  gatesim      24 of 24 items passed, 1351 s
+    PASS  power        4 of 4 items passed, 1482 s
+    PASS  ir           2 of 2 items passed, 1676 s
+    PASS  drc          3 of 3 items passed, 1744 s
+    PASS  mutants      2 of 2 items passed, 1774 s
+    PASS  exceptions   3 of 3 items passed, 7320 s
+    PASS  sdc          21 of 21 items passed, 7324 s
+    PASS  record       25 of 25 items passed, 0 s
+    figures: ... power_mw=197.26 period_ns=0.799 setup_slack_ns=0.031605 hold_slack_ns=0.008405 timed_endpoints=97284 exceptions=11 excepted_endpoints=253 max_delays_ns=2.999
+    SIGNOFF PASS pwfr_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    own check pwfr_fast layout-targets pass: LAYOUT_TARGETS PASS
+    own check pwfr_fast clock-tree pass: CLOCK_TREE PASS
+    own check pwfr_fast scan-sim pass: run time 2 s
+    own check pwfr_fast xcheck pass: run time 0 s
+    own check pwfr_fast idle-power pass: PASS: idle standard-cell power is 1.4% of full load (limit 15%)
+    own check pwfr_fast views-check pass: VIEWS_CHECK PASS
+
+Each own check's spoiled inputs failed (7, 2, 2, 3 and 19 for layout-targets, clock-tree,
+scan-sim, idle-power and views-check, from the ``own-CHECK-faults.log`` files). Release 1.5 is therefore signed off at 1.25 GHz at ``5387c87``, whose
+sources and layouts are ``f670f8d``'s, where the 1.0625 GHz grade was signed off.
+
+``bash .ci/run`` with an empty HOME on a clean clone of ``5387c87`` passed in 16 minutes
+(15:14 to 15:30), beside this run.

@@ -27,7 +27,7 @@ Each release is named by its commit; a tag, where a clone has one, marks the sam
 | 1.2 | `8b5ee3b` | the 1.25 GHz grade (`GRADE=fast`): release 1.1's function implemented again at 799 ps in release 1.0's outline, pins and supply pins, with its own grid below M9; not signed off |
 | 1.3 | `0610a42` | ECO 2: after a `psn_rx` gap the buffer writer keeps the next cell in the stashed beat's pair (design review, E9); an ECO on release 1.1's routed layout (`ECO=eco2`) and the grade built again with it; records written, not signed off as a release |
 | 1.4 | `6c48485` | twelve repairs of the reassembly, the fragmenter, the buffer manager and the AHB slave (specification, section Release 1.4), with both grades built again from synthesis: `GRADE=std` at 1.0625 GHz with release 1.0's flow and constraints, `GRADE=fast` at 1.25 GHz; signed off at both grades |
-| 1.5 | `f670f8d` | the reassembly window counts the numbers in use, so it holds eight numbers where it crosses 65,535 (specification, section Release 1.5), with both grades built again from synthesis; signed off at 1.0625 GHz, and at 1.25 GHz every check passed but the record (pending list) |
+| 1.5 | `5387c87` | the reassembly window counts the numbers in use, so it holds eight numbers where it crosses 65,535 (specification, section Release 1.5), with both grades built again from synthesis; signed off at both grades (sources and layouts those of `f670f8d`, with the 1.25 GHz grade's record renewed) |
 
 Release 1.5 is built by `make route GRADE=std` and `make route GRADE=fast`. The RTL and
 testbench of releases 1.0 and 1.1 stay as they are in `rtl/`, `tb/` and `eco/`, and every
@@ -46,9 +46,9 @@ grade is built from its own commit.
 
 Both columns are release 1.5's, on the layouts that `make route GRADE=std` and `make route
 GRADE=fast` build. The sign-off command's figures and the own checks' figures are from `make
-signoff` on a clean checkout of `f670f8d` (SIGNOFF PASS on 29 checks at 1.0625 GHz, and
-SIGNOFF FAIL on the record check alone at 1.25 GHz,
-[runs/release-1.5.rst](runs/release-1.5.rst), section Release run). The bench figures,
+signoff` on clean checkouts of `f670f8d` at 1.0625 GHz and of `5387c87` at 1.25 GHz
+(SIGNOFF PASS on 29 checks at each, [runs/release-1.5.rst](runs/release-1.5.rst), sections
+Release run and Release run of the 1.25 GHz grade). The bench figures,
 coverage and mutants are from the sign-off command's checks of the patched copies, and the
 unit testbenches' results from `make unit-benches` and `make chain-order` (same record,
 section Case). The grade has its own targets in `signoff/pwfr_fast.limits.toml`. The figures
@@ -91,18 +91,18 @@ of releases 1.0 to 1.4 are in their records ([runs/release-1.0.rst](runs/release
 
 ## Status
 
-Release 1.5 is `f670f8d`. It is signed off at 1.0625 GHz and not yet at 1.25 GHz. `make
-signoff` from a clean checkout of `f670f8d` rebuilt both layouts from synthesis to the working
-build's DEF. At `pwfr_std` the sign-off command with `--release` ended SIGNOFF PASS on 29
-checks with the record's 25 figures equal. At `pwfr_fast` it ended SIGNOFF FAIL on the record
-check alone, with the other 28 checks passing: the count of endpoints under exceptions (253)
-comes from the timing audits, whose figures the record had not renewed, and lay 16% from
-release 1.4's 301. Every own check passed on both layouts with each spoiled input failing
-([runs/release-1.5.rst](runs/release-1.5.rst), section Release run). Since then, runs with
-`--record` have renewed the wire lengths of both grades and the grade's four timing-audit
-figures (only the endpoints under exceptions changed, to 253; same record, section Record
-after the release run), and the pending row is gone. The grade is signed off once `make
-signoff` passes on the commit that holds that record.
+Release 1.5 is `5387c87`, signed off at both grades. Its sources, flow and layouts are those
+of `f670f8d`; it adds the 1.25 GHz grade's renewed record. `make signoff` from a clean checkout
+of `f670f8d` rebuilt both layouts from synthesis to the working build's DEF; at `pwfr_std` the
+sign-off command with `--release` ended SIGNOFF PASS on 29 checks with the record's 25 figures
+equal. At `pwfr_fast` that run failed the record check alone (253 endpoints under exceptions
+against release 1.4's 301, a timing-audit figure that the record had not renewed). After a run
+with `--record` of the grade's timing audits, `make signoff LEVELS=fast` from a clean checkout
+of `5387c87` rebuilt the grade's layout to the same DEF and ended SIGNOFF PASS on 29 checks
+with the record's 25 figures equal (setup +31.6 ps, hold +8.4 ps, 197.3 mW). Every own check
+passed on both layouts with each spoiled input failing
+([runs/release-1.5.rst](runs/release-1.5.rst), sections Release run, Record after the
+release run and Release run of the 1.25 GHz grade).
 
 Closed for release 1.5:
 
@@ -114,13 +114,11 @@ Closed for release 1.5:
   specification's rate of one-beat packets of pseudowires with no context, are bounds
   derived from the RTL instead of measurements;
 - both grades built again from synthesis with release 1.4's flow, outline, pins and
-  abstract, and timing met in both modes at every corner;
+  abstract, timing met in both modes at every corner, and each signed off (above);
 - release 1.4's layouts still build from the tree (`RELEASE=1.4`, to the same DEF).
 
 Still open:
 
-- The 1.25 GHz grade's sign-off: `make signoff` on the commit that holds the renewed record
-  (above).
 - The global route of both grades ends with GCell edges one track over after its repair (6
   at 1.0625 GHz, 59 at 1.25 GHz, pending rows `std-global-route` and
   `fast-global-route`); the detailed routes end with 0 violations, and the sign-off routing
@@ -170,8 +168,8 @@ grade's flow through placement with its own checks (constraints that match nothi
 floorplan check and its spoiled inputs, the equivalence check of the placed netlist with
 the RTL) and the sign-off command's early checks on the placed layout; for the 1.25 GHz
 grade it also runs the ager's unit testbench and its spoiled copies. On clean clones of
-`6c48485`, `f670f8d` and `67788c0` with an empty HOME, `bash .ci/run` passed in 17, 15 and
-16 minutes.
+`f670f8d`, `67788c0`, `820a6a4` and `5387c87` with an empty HOME, `bash .ci/run` passed in
+15, 16, 16 and 16 minutes.
 
 Only the whole sign-off run (`make signoff`) runs the routed layouts, gate-level
 simulation, power and IR, DRC, LVS, the timing audits and the record, and the own checks of
