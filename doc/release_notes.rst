@@ -57,7 +57,8 @@ record had not been renewed for the timing audits. A run with ``--record``
 renewed those figures, and ``make signoff LEVELS=fast`` from a clean checkout
 of ``5387c87`` rebuilt the grade's layout to the same DEF and ended SIGNOFF
 PASS on 29 checks (setup +31.6 ps, hold +8.4 ps, 197.3 mW, a static drop of
-2.15%). Every own check passed on both layouts and each of its spoiled inputs
+2.15%); ``make signoff LEVELS=std`` in the same checkout ended SIGNOFF PASS on
+29 checks at ``pwfr_std`` as well. Every own check passed on both layouts and each of its spoiled inputs
 failed (record Release 1.5 records, sections Release run and Release run of
 the 1.25 GHz grade).
 

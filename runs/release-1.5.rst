@@ -237,3 +237,34 @@ sources and layouts are ``f670f8d``'s, where the 1.0625 GHz grade was signed off
 
 ``bash .ci/run`` with an empty HOME on a clean clone of ``5387c87`` passed in 16 minutes
 (15:14 to 15:30), beside this run.
+
+Release run of the 1.0625 GHz grade at ``5387c87``
+--------------------------------------------------
+
+``make signoff LEVELS=std SIGNOFF_THREADS=8`` then ran in the same clone of ``5387c87``, from
+17:04 to 18:06 (exit 0). It built the layout from synthesis to the working build's DEF (SHA-256
+beginning ``dde8c682``). From ``build/std/signoff.log``::
+
+    PASS  slack        36 of 36 items passed, 435 s
+    PASS  power        4 of 4 items passed, 1366 s
+    PASS  gatesim      24 of 24 items passed, 1464 s
+    PASS  ir           2 of 2 items passed, 1608 s
+    PASS  drc          3 of 3 items passed, 1766 s
+    PASS  sdc          21 of 21 items passed, 3335 s
+    PASS  record       25 of 25 items passed, 0 s
+    figures: ... power_mw=170.22 period_ns=0.941 setup_slack_ns=0.034427 hold_slack_ns=0.010999 timed_endpoints=97260 exceptions=11 excepted_endpoints=353 max_delays_ns=3.141
+    SIGNOFF PASS pwfr_std: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+From ``own-checks.txt``::
+
+    own check pwfr_std layout-targets pass: LAYOUT_TARGETS PASS
+    own check pwfr_std clock-tree pass: CLOCK_TREE PASS
+    own check pwfr_std scan-sim pass: run time 6 s
+    own check pwfr_std xcheck pass: run time 2 s
+    own check pwfr_std idle-power pass: PASS: idle standard-cell power is 1.2% of full load (limit 15%)
+    own check pwfr_std views-check pass: VIEWS_CHECK PASS
+
+Each own check's spoiled inputs failed (7, 2, 2, 3 and 19, from the ``own-CHECK-faults.log``
+files). With this run release 1.5 at ``5387c87`` is signed off at both grades by ``make
+signoff`` from one clean checkout.
+

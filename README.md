@@ -27,7 +27,7 @@ Each release is named by its commit; a tag, where a clone has one, marks the sam
 | 1.2 | `8b5ee3b` | the 1.25 GHz grade (`GRADE=fast`): release 1.1's function implemented again at 799 ps in release 1.0's outline, pins and supply pins, with its own grid below M9; not signed off |
 | 1.3 | `0610a42` | ECO 2: after a `psn_rx` gap the buffer writer keeps the next cell in the stashed beat's pair (design review, E9); an ECO on release 1.1's routed layout (`ECO=eco2`) and the grade built again with it; records written, not signed off as a release |
 | 1.4 | `6c48485` | twelve repairs of the reassembly, the fragmenter, the buffer manager and the AHB slave (specification, section Release 1.4), with both grades built again from synthesis: `GRADE=std` at 1.0625 GHz with release 1.0's flow and constraints, `GRADE=fast` at 1.25 GHz; signed off at both grades |
-| 1.5 | `5387c87` | the reassembly window counts the numbers in use, so it holds eight numbers where it crosses 65,535 (specification, section Release 1.5), with both grades built again from synthesis; signed off at both grades (sources and layouts those of `f670f8d`, with the 1.25 GHz grade's record renewed) |
+| 1.5 | `5387c87` | the reassembly window counts the numbers in use, so it holds eight numbers where it crosses 65,535 (specification, section Release 1.5), with both grades built again from synthesis; signed off at both grades by `make signoff` from a clean checkout (sources and layouts those of `f670f8d`, with the 1.25 GHz grade's record renewed) |
 
 Release 1.5 is built by `make route GRADE=std` and `make route GRADE=fast`. The RTL and
 testbench of releases 1.0 and 1.1 stay as they are in `rtl/`, `tb/` and `eco/`, and every
@@ -99,10 +99,13 @@ equal. At `pwfr_fast` that run failed the record check alone (253 endpoints unde
 against release 1.4's 301, a timing-audit figure that the record had not renewed). After a run
 with `--record` of the grade's timing audits, `make signoff LEVELS=fast` from a clean checkout
 of `5387c87` rebuilt the grade's layout to the same DEF and ended SIGNOFF PASS on 29 checks
-with the record's 25 figures equal (setup +31.6 ps, hold +8.4 ps, 197.3 mW). Every own check
+with the record's 25 figures equal (setup +31.6 ps, hold +8.4 ps, 197.3 mW), and `make
+signoff LEVELS=std` in the same checkout did the same at `pwfr_std` (SIGNOFF PASS on 29
+checks, record 25 of 25, DEF equal to the working build's). Every own check
 passed on both layouts with each spoiled input failing
 ([runs/release-1.5.rst](runs/release-1.5.rst), sections Release run, Record after the
-release run and Release run of the 1.25 GHz grade).
+release run, Release run of the 1.25 GHz grade and Release run of the 1.0625 GHz grade at
+`5387c87`).
 
 Closed for release 1.5:
 
@@ -168,8 +171,8 @@ grade's flow through placement with its own checks (constraints that match nothi
 floorplan check and its spoiled inputs, the equivalence check of the placed netlist with
 the RTL) and the sign-off command's early checks on the placed layout; for the 1.25 GHz
 grade it also runs the ager's unit testbench and its spoiled copies. On clean clones of
-`f670f8d`, `67788c0`, `820a6a4` and `5387c87` with an empty HOME, `bash .ci/run` passed in
-15, 16, 16 and 16 minutes.
+`f670f8d`, `67788c0`, `820a6a4`, `5387c87` and `0340ebf` with an empty HOME, `bash .ci/run`
+passed in 15, 16, 16, 16 and 19 minutes (the last beside a sign-off run).
 
 Only the whole sign-off run (`make signoff`) runs the routed layouts, gate-level
 simulation, power and IR, DRC, LVS, the timing audits and the record, and the own checks of
