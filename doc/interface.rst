@@ -647,7 +647,8 @@ Held packets
 ------------
 
 A packet with 1 <= d <= 8 is held in its pseudowire's context, in the slot
-given by the low three bits of its sequence number. A context is opened for
+given by the low three bits of its sequence number, less one for a number that
+lies past 65,535 from the expected number. A context is opened for
 it if none is open. A held packet is taken when the expected number reaches
 its sequence number, and is then handled as an in-order packet.
 
@@ -733,7 +734,7 @@ T8 x 1,024 clk_core cycles after it, and the expiry takes effect a few cycles
 later. At expiry:
 
 1. the partial frame, if any, is freed without a count of its own,
-2. the expected number skips to the lowest held sequence number, and
+2. the expected number skips to the held sequence number with the lowest d, and
 3. held packets are then joined by the in-order rules, so that complete frames
    behind the gap are delivered.
 
