@@ -10,12 +10,12 @@ SDC_SHIFT := constraints/pwfr_shift.sdc
 # Empty ECO and GRADE build release 1.0 from rtl/ and tb/. ECO=eco1 takes the patched copy of
 # both, synthesizes it and builds the ECO on the routed release 1.0 layout, in build/eco1.
 # ECO=eco2 takes ECO 1's and ECO 2's patches and builds its ECO on the routed release 1.1
-# layout, in build/eco2. Releases 1.4 and 1.5 build two grades from synthesis, each in its own
+# layout, in build/eco2. Releases 1.4 to 1.6 build two grades from synthesis, each in its own
 # build/GRADE: GRADE=std takes the copy patched by ECO 1, ECO 2 and the repairs in repair/ and
 # implements it with release 1.0's flow, constraints and clocks, and GRADE=fast adds the
 # grade's own patches and implements it at the 1.25 GHz grade's clocks. A grade's own
-# constraints and flow settings, where it has them, replace the release's. RELEASE=1.4 builds
-# release 1.4's grades (see the grades below).
+# constraints and flow settings, where it has them, replace the release's. RELEASE=1.4 and
+# RELEASE=1.5 build those releases' grades (see the grades below).
 ECO ?=
 GRADE ?=
 BUILD ?= build
@@ -538,14 +538,20 @@ $(STAMPS)/eco_finish.stamp: FORCE
 endif
 
 
-# releases 1.4 and 1.5: the grades
+# releases 1.4 to 1.6: the grades
 # The repairs stand as patches in repair/ and the 1.25 GHz grade's own changes in grade/.
 # Both are applied after ECO 1's and ECO 2's patches to a copy of rtl/ and tb/ under
-# build/GRADE/src. Release 1.5 adds the window's patches, which RELEASE=1.4 leaves out; give
-# that build a folder of its own (BUILD=build/release-1.4).
-RELEASE ?= 1.5
-WINDOW_PATCHES := $(if $(filter 1.4,$(RELEASE)),$(sort $(wildcard repair/window_*.patch)))
-REPAIR_PATCHES := $(ECO2_PATCHES) $(filter-out $(WINDOW_PATCHES),$(sort $(wildcard repair/*.patch)))
+# build/GRADE/src, the repairs in the order of their releases. RELEASE=1.4 and RELEASE=1.5
+# leave out the later releases' patches; give such a build a folder of its own
+# (BUILD=build/release-1.5).
+RELEASE ?= 1.6
+REPAIRS_1.4 := repair/repair_rtl.patch repair/repair_tb.patch
+REPAIRS_1.5 := $(REPAIRS_1.4) repair/window_rtl.patch repair/window_tb.patch
+REPAIRS_1.6 := $(REPAIRS_1.5) repair/closing_rtl.patch repair/closing_tb.patch
+ifeq ($(REPAIRS_$(RELEASE)),)
+$(error RELEASE=$(RELEASE) names no release with grades: 1.4, 1.5 or 1.6)
+endif
+REPAIR_PATCHES := $(ECO2_PATCHES) $(REPAIRS_$(RELEASE))
 
 ifneq ($(GRADE),)
 GRADE_PATCHES := $(REPAIR_PATCHES) $(sort $(wildcard grade/$(GRADE)_*.patch))

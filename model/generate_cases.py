@@ -132,7 +132,8 @@ class Case:
 
     # PSN ingress
     def psn(self, p, start_phase=0, outcome=None):
-        record = self.cmd("psn_packet", seed=p.seed, off=p.off, plen=p.plen, seq=p.seq,
+        # a frame of fewer than 8 bytes has plen 8 - bytes below 16,384
+        record = self.cmd("psn_packet", seed=p.seed, off=p.off, plen=p.plen % 16384, seq=p.seq,
                           byte5=(p.frg << 6) | p.length6, byte4=(p.nibble << 4) | p.flags,
                           byte3=p.byte3, byte2=p.byte2, byte0=(p.pw >> 8) & 3,
                           byte1=p.pw & 0xFF, err=int(p.err), exp_ac=cf.NO_FRAME,
@@ -1800,6 +1801,99 @@ def gen_reclaim_after_links(case):
         case.check_counters()
 
 
+def step1_drop(case, pw, kind, k):
+    """A packet of pw that step 1 drops: a one-beat packet whose byte 4 has bits 7 to 4 set
+    (kind "nibble"), or a frame of 2 to 8 bytes (kind "short")."""
+    p = case.frame_packets(pw, 0, 47)[0]
+    if kind == "nibble":
+        p.nibble = 1 + k % 15
+    else:
+        p.plen = -(k % 7)
+    return p
+
+
+def gen_closing_drop(case):
+    # A context emptied by a last fragment, with packets of its pseudowire that step 1 drops
+    # right behind it, closes: the engine sleeps, and the RX entry written afterwards decides
+    # the next packets of the pseudowire.
+    prologue(case)
+    rng = case.rng
+    case.cmd("gaps", psn_rx=0, ac_rx=0, psn_tx=0, ac_tx=0)
+
+    def emptied(pw, expected, last_len, kind, drops, runt_pw=None, edges=0):
+        case.config_rx(pw, 1, rng.randrange(4), expected)
+        case.drain(idle=16)
+        for p in case.frame_packets(pw, expected, 100 + last_len, [100, last_len]):
+            case.psn(p)
+        if runt_pw is not None:
+            case.psn(case.frame_packets(runt_pw, next_rx_seq(case, runt_pw), rng.randint(20, 59))[0])
+        late_beat(case, 0, edges)
+        for k in range(drops):
+            case.psn(step1_drop(case, pw, kind, k))
+
+    def restart(pw, frames):
+        # the far end starts again 100 to 20,000 numbers behind
+        behind = rng.randint(100, 20000)
+        case.config_rx(pw, 1, rng.randrange(4), (next_rx_seq(case, pw) - behind) % 65536)
+        for _ in range(frames):
+            send_frame(case, pw, 100)
+
+    # 24 packets dropped at step 1 behind the last fragment, then 3,000 quiet cycles
+    case.note(1)
+    for pw, kind in ((800, "nibble"), (801, "short")):
+        emptied(pw, rng.randint(30000, 60000), 56, kind, 24)
+        case.drain()
+        case.cmd("quiet_check", cycles=3000)
+        restart(pw, 3)
+        case.drain()
+        case.check_counters()
+
+    # the enable written after such drops applies to the next packet
+    case.note(2)
+    pw = 802
+    emptied(pw, rng.randint(30000, 60000), 56, "nibble", 24)
+    case.drain()
+    case.config_rx(pw, 0, 0, next_rx_seq(case, pw))
+    send_frame(case, pw, 100)
+    case.drain()
+    case.config_rx(pw, 1, 0, next_rx_seq(case, pw))
+    send_frame(case, pw, 100)
+    case.drain()
+    case.check_counters()
+
+    # the write-back moved against the drops: last fragments of 56 to 120 bytes, a runt of
+    # another pseudowire between, the drops starting 0 to 2 clk_psn cycles later
+    case.note(3)
+    case.config_rx(899, 1, 0, 100)
+    pw = 810
+    for last_len in (56, 88, 120):
+        for runt in (False, True):
+            for edges in range(3):
+                for kind in ("nibble", "short"):
+                    emptied(pw, rng.randint(30000, 60000), last_len, kind, 8,
+                            899 if runt else None, edges)
+                    case.drain(idle=32)
+                    case.cmd("quiet_check", cycles=200)
+                    restart(pw, 1)
+                    pw += 1
+    case.drain()
+    case.check_counters()
+
+    # 80 pseudowires left so, then a frame of two fragments of another one
+    case.note(4)
+    for pw in range(860, 940):
+        emptied(pw, rng.randint(30000, 60000), 56, "nibble" if pw % 2 else "short", 24)
+    case.drain()
+    case.cmd("quiet_check", cycles=200)
+    case.config_rx(950, 1, 0, rng.randint(1000, 60000))
+    send_frame(case, 950, 200, [100, 100])
+    case.drain()
+    for pw in range(860, 940, 7):
+        restart(pw, 1)
+    case.drain()
+    case.check_counters()
+
+
 # release 1.4's own cases, run after the cases above
 REPAIR_CASES = [
     ("header_drop", gen_header_drop, 1),
@@ -1820,6 +1914,11 @@ REPAIR_CASES = [
 # release 1.5's own case
 WINDOW_CASES = [
     ("window_wrap", gen_window_wrap, 1),
+]
+
+# release 1.6's own case
+CLOSING_CASES = [
+    ("closing_drop", gen_closing_drop, 1),
 ]
 
 
@@ -1845,14 +1944,20 @@ def followed(function, appended):
 # release 1.5 runs its case at the end of the latency run too
 APPENDED_1_5 = dict(APPENDED, latency=APPENDED["latency"] + [gen_window_wrap])
 
+# and release 1.6 its own after that
+APPENDED_1_6 = dict(APPENDED, latency=APPENDED_1_5["latency"] + [gen_closing_drop])
+
 RELEASE_CASES = {
     "1.0": CASES,
     "1.4": [(name, followed(function, APPENDED.get(name, [])), seed) for name, function, seed in CASES]
     + REPAIR_CASES,
     "1.5": [(name, followed(function, APPENDED_1_5.get(name, [])), seed) for name, function, seed in CASES]
     + REPAIR_CASES + WINDOW_CASES,
+    "1.6": [(name, followed(function, APPENDED_1_6.get(name, [])), seed) for name, function, seed in CASES]
+    + REPAIR_CASES + WINDOW_CASES + CLOSING_CASES,
 }
-RELEASE_OUT = {"1.0": "tests/cases", "1.4": "tests/cases/release_1.4", "1.5": "tests/cases/release_1.5"}
+RELEASE_OUT = {"1.0": "tests/cases", "1.4": "tests/cases/release_1.4", "1.5": "tests/cases/release_1.5",
+               "1.6": "tests/cases/release_1.6"}
 
 
 def main():

@@ -259,7 +259,7 @@ class Reassembly:
         """How many numbers seq lies after the expected one.  From release 1.5 the count
         leaves out 0, which the far end never sends in sequence, where it crosses 65535."""
         exp = self.expected(pw)
-        if self.release == "1.5" and exp != 0 and seq != 0:
+        if self.release in ("1.5", "1.6") and exp != 0 and seq != 0:
             return (seq - exp) % (SEQ_MOD - 1)
         return (seq - exp) % SEQ_MOD
 
@@ -432,7 +432,7 @@ class Reassembly:
         return out
 
 
-RELEASES = ("1.0", "1.4", "1.5")
+RELEASES = ("1.0", "1.4", "1.5", "1.6")
 
 
 class Engine:

@@ -191,7 +191,7 @@ def gen_corners(case):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--release", choices=["1.0", "1.4", "1.5"], default="1.0",
+    parser.add_argument("--release", choices=["1.0", "1.4", "1.5", "1.6"], default="1.0",
                         help="the rules of this release: 1.0 for releases 1.0 to 1.3")
     parser.add_argument("--out")
     parser.add_argument("--check", action="store_true",
