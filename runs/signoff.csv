@@ -99,16 +99,16 @@ pwfr_std,bench_psn_rx_refused_after_gaps,0
 pwfr_std,bench_psn_tx_gbps,272.05
 pwfr_std,bench_steady_from_ns,145962
 pwfr_std,bench_steady_to_ns,148219
-pwfr_std,cell_area_um2,17048.7
+pwfr_std,cell_area_um2,17153.7
 pwfr_std,core_area_um2,59860.9
 pwfr_std,die_area_um2,60929.1
-pwfr_std,excepted_endpoints,353
+pwfr_std,excepted_endpoints,397
 pwfr_std,exceptions,11
-pwfr_std,hold_slack_ns,0.010999
+pwfr_std,hold_slack_ns,0.010312
 pwfr_std,max_delays_ns,3.141
 pwfr_std,period_ns,0.941
-pwfr_std,power_mw,170.219
-pwfr_std,setup_slack_ns,0.034427
-pwfr_std,synth_cells,88258
-pwfr_std,timed_endpoints,97260
-pwfr_std,wire_length_um,965393
+pwfr_std,power_mw,170.478
+pwfr_std,setup_slack_ns,0.035635
+pwfr_std,synth_cells,89105
+pwfr_std,timed_endpoints,97840
+pwfr_std,wire_length_um,984744
