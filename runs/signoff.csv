@@ -76,19 +76,19 @@ pwfr_fast,bench_psn_rx_refused_after_gaps,0
 pwfr_fast,bench_psn_tx_gbps,320.4
 pwfr_fast,bench_steady_from_ns,131942
 pwfr_fast,bench_steady_to_ns,133858
-pwfr_fast,cell_area_um2,16899.7
+pwfr_fast,cell_area_um2,17026.4
 pwfr_fast,core_area_um2,59860.9
 pwfr_fast,die_area_um2,60929.1
 pwfr_fast,excepted_endpoints,253
 pwfr_fast,exceptions,11
-pwfr_fast,hold_slack_ns,0.008405
+pwfr_fast,hold_slack_ns,0.010641
 pwfr_fast,max_delays_ns,2.999
 pwfr_fast,period_ns,0.799
-pwfr_fast,power_mw,197.262
-pwfr_fast,setup_slack_ns,0.031605
-pwfr_fast,synth_cells,88856
+pwfr_fast,power_mw,197.308
+pwfr_fast,setup_slack_ns,0.027446
+pwfr_fast,synth_cells,90071
 pwfr_fast,timed_endpoints,97284
-pwfr_fast,wire_length_um,979370
+pwfr_fast,wire_length_um,984305
 pwfr_std,bench_cycles,160575
 pwfr_std,bench_first_beat_cycles,24
 pwfr_std,bench_idle_from_ns,845.3
