@@ -79,7 +79,7 @@ pwfr_fast,bench_steady_to_ns,133858
 pwfr_fast,cell_area_um2,17026.4
 pwfr_fast,core_area_um2,59860.9
 pwfr_fast,die_area_um2,60929.1
-pwfr_fast,excepted_endpoints,253
+pwfr_fast,excepted_endpoints,393
 pwfr_fast,exceptions,11
 pwfr_fast,hold_slack_ns,0.010641
 pwfr_fast,max_delays_ns,2.999
@@ -87,7 +87,7 @@ pwfr_fast,period_ns,0.799
 pwfr_fast,power_mw,197.308
 pwfr_fast,setup_slack_ns,0.027446
 pwfr_fast,synth_cells,90071
-pwfr_fast,timed_endpoints,97284
+pwfr_fast,timed_endpoints,97864
 pwfr_fast,wire_length_um,984305
 pwfr_std,bench_cycles,160575
 pwfr_std,bench_first_beat_cycles,24
