@@ -98,6 +98,18 @@ supply).
 What does not change at either level: the ports, the port budgets, the reset
 lengths, the ``div_sync`` rule, the register map and the test procedure.
 
+Release 1.6
+===========
+
+Release 1.6 frees a closing context of the reassembly once nothing of its
+pseudowire is in flight, also after packets that are dropped for their header
+(specification, section Release 1.6), and builds both grades again from
+synthesis, in ``build/std/`` and ``build/fast/`` as release 1.5. The outline,
+pins, pin order, supply pins, ports, port budgets and register map are release
+1.5's, and the top swaps every view. Packets dropped for their header no
+longer keep the engine awake, hold a context or set aside an RX entry that
+software writes.
+
 Release 1.5
 ===========
 

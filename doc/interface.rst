@@ -519,12 +519,13 @@ lookup comes with each packet header, at most one per clk_psn cycle and five
 for packets already inside the block, so at most 23 fall in 38 cycles. A
 packet of the pseudowire that arrives before the write is done keeps the
 context closing until it has been classified, and the time starts again from
-its update. This includes a packet dropped at step 1 whose header is in the
-header strip as the write is done, after which the context stays closing until
-the next packet of the pseudowire has been classified. There are 64
-contexts, open or closing. The number *d* below counts the numbers from the
-expected one to seq in the order that the far end sends them, 0 left out:
-(seq - expected) mod 65,535, or seq while the expected number is 0.
+its update. A packet that step 1 drops makes no update, and the context then
+closes at most 2 x *P* + 1 clk_core cycles after that packet has left the
+header strip, where *P* is the number of contexts (1 to 64) that are closing
+so at once. There are 64 contexts, open or closing. The number *d* below
+counts the numbers from the expected one to seq in the order that the far end
+sends them, 0 left out: (seq - expected) mod 65,535, or seq while the expected
+number is 0.
 
 Checks and classification
 -------------------------

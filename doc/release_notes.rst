@@ -5,8 +5,66 @@ Azha-PWFR release notes
 ``pwfr``, the pseudowire fragmentation and reassembly engine, is delivered to
 chip integration as a hard macro of 221.022 by 275.67 um in ASAP7 with 19 SRAM
 macros, closed at 1.0625 GHz in modes func and shift at SS and FF, and as a
-1.25 GHz grade (releases 1.2 to 1.5). Each release is named by its commit. A
+1.25 GHz grade (releases 1.2 to 1.6). Each release is named by its commit. A
 tag, where a clone has one, marks the same commit.
+
+Release 1.6
+===========
+
+Release 1.6 frees a closing context of the reassembly once nothing of its
+pseudowire is in flight. In release 1.5 a context was freed only in the cycle
+in which its write-back was done; a packet of its pseudowire that was still in
+flight then kept it closing until the next update of that context, and a
+packet dropped for its header (step 1 of the checks) makes no update. The
+context unit now parks such a context and tries it again until nothing of its
+pseudowire is in flight (specification, section Release 1.6). The case
+``closing_drop`` fails on release 1.5's RTL and passes on release 1.6's at
+both grades. Both grades are built again from synthesis with release 1.5's
+flow, constraints, outline and pins. Release 1.5's grades still build from the
+tree with ``RELEASE=1.5``, and release 1.4's with ``RELEASE=1.4``.
+
+Changes
+-------
+
+=================================== ====================================================
+change                              where
+=================================== ====================================================
+closing contexts tried again        ``repair/closing_rtl.patch``, after release 1.5's
+                                    patches (``make grade-sources GRADE=std``)
+testbench: release 1.6's cases,     ``repair/closing_tb.patch``; cases in
+frames of 2 to 7 bytes              ``tests/cases/release_1.6`` (``model/generate_cases.py
+                                    --release 1.6``), the new case ``closing_drop``
+interface specification             a context closes after packets dropped at step 1;
+                                    a held number's slot and an expiry's skip across
+                                    65,535
+=================================== ====================================================
+
+Sign-off of 1.6
+---------------
+
+Release 1.6 has the sources, flow and layouts of ``42e06e3``, with both grades'
+records at ``a2244c9``. ``make signoff LEVELS=std`` from a clean checkout of
+``cbc2b16`` (the same sources and layouts, with the 1.0625 GHz grade's record)
+rebuilt that grade's layout from synthesis to the working build's DEF and ran
+the sign-off command with ``--release``, with the own checks beside it: SIGNOFF
+PASS on 29 checks with the record's 25 figures equal, setup +35.6 ps and hold
++10.3 ps in both modes at SS, TT and FF, 170.5 mW and a static drop of 2.78%.
+Every own check passed and each of its spoiled inputs failed (record Release
+1.6 records, section Release run of the 1.0625 GHz grade). The 1.25 GHz
+grade's record is written; its release run has not ended, and it is not signed
+off yet.
+
+Known limitations of 1.6
+------------------------
+
+* The global route of both grades ends with GCell edges one track over after
+  its repair (6 at 1.0625 GHz, 59 at 1.25 GHz) before a detailed route that
+  ends clean (pending list).
+* The buffer unit testbench's pause cases still miss, as in releases 1.1 to
+  1.5 (pending list).
+* A TX entry left at its reset value sends its first packet numbered 0, which
+  a far end that follows RFC 4385 takes as unnumbered (integration notes).
+* The other limitations of release 1.3 apply, except the two-bank rows.
 
 Release 1.5
 ===========
@@ -70,13 +128,6 @@ Known limitations of 1.5
   ends clean (pending list).
 * The buffer unit testbench's pause cases still miss, as in releases 1.1 to
   1.4 (pending list).
-* A packet dropped for its header (step 1 of the checks) whose header is in
-  the header strip as a closing context's write-back is done keeps that
-  context closing until the next packet of its pseudowire has been
-  classified. Meanwhile the RX entry's enable and T8 do not apply to its
-  pseudowire, the context counts among the 64 and the idle clock gate stays
-  open (interface specification, section Reassembly). No bench case checks
-  it.
 * A TX entry left at its reset value sends its first packet numbered 0, which
   a far end that follows RFC 4385 takes as unnumbered (integration notes).
 * The other limitations of release 1.3 apply, except the two-bank rows.

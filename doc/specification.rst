@@ -215,7 +215,12 @@ joins or is dropped in error.
 A context that ends empty is written back (expected number only) through the
 RX table's write-back queue and marked closing. It is freed once the
 write-back is done and no packet of its pseudowire is in flight, so a closing
-context still occupies its entry.
+context still occupies its entry. A packet in flight as the write-back is done
+may end without updating the context (dropped at step 1, or an expiry made
+void), so the context is then parked: the parked contexts are tried again in
+turn, one a cycle, with the same test for their pseudowire, and a parked
+context is freed as soon as nothing of its pseudowire is in flight, or leaves
+the turn when an update of it closes it again or reopens it.
 
 Egress reader
 -------------
@@ -1798,3 +1803,44 @@ and expires contexts across it, sends numbers in random order within the
 window, and checks the late and resynchronising numbers half a lap away. It
 fails on release 1.4's RTL and passes on release 1.5's at both grades. The
 reorder run's case also changes, because some of its numbers cross 65,535.
+
+Release 1.6: a closing context freed after a drop at step 1
+===========================================================
+
+Release 1.5's commit is ``5387c87``. Release 1.6 frees a closing context once
+nothing of its pseudowire is in flight, also where what was in flight as its
+write-back was done leads to no later update of it (interface specification,
+section Reassembly). The change stands as patches in ``repair/``
+(``closing_rtl.patch`` and ``closing_tb.patch``), which make applies after
+release 1.5's, and both grades are built again from synthesis with release
+1.5's flow, constraints, outline and pins. ``make grade-sources GRADE=std
+RELEASE=1.5`` writes release 1.5's copy instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - change
+   * - context unit
+     - A closing context whose release a packet in flight held at the
+       write-back is parked, and the parked contexts are tried again in turn,
+       one a cycle, against the packets in flight for the pseudowire of each
+       (`Reassembly pipeline`_).
+   * - admission
+     - A second lookup of the packets in flight by pseudowire, for the
+       parked context being tried.
+
+Release 1.6's cases stand in ``tests/cases/release_1.6``, which
+``model/generate_cases.py --release 1.6`` and ``tests/corner_cases.py --release
+1.6`` write, and the patched system bench reads them by default; the bench
+also sends frames of 2 to 7 bytes, which a packet's payload length of -6 to -1
+stands for. The case ``closing_drop`` runs at the end of the latency run. It
+empties contexts with a last fragment and sends packets of the pseudowire that
+step 1 drops right behind it, one-beat packets whose byte 4 has bits 7 to 4 set
+and frames of 2 to 8 bytes, then checks that the engine goes to sleep and that
+the RX entry written afterwards decides the next packets; it moves the
+write-back against the drops with last fragments of 56 to 120 bytes, a runt of
+another pseudowire between and the drops starting 0 to 2 clk_psn cycles later,
+and leaves 80 pseudowires so before a fragmented frame of another one. It fails
+on release 1.5's RTL and passes on release 1.6's at both grades.

@@ -50,3 +50,6 @@ release-1.5-std,route,114050,54.83,27.7,0.0,11.7,6,0,17048.7
 release-1.5-fast,route,116034,54.58,22.7,0.0,12.1,59,0,16899.7
 release-1.5-std,signoff,114050,54.83,34.4,0.0,11.0,,0,17048.7
 release-1.5-fast,signoff,116034,54.58,31.6,0.0,8.4,,0,16899.7
+release-1.6-std,route,115782,55.00,20.3,0.0,10.9,6,0,17153.7
+release-1.6-fast,route,116591,54.79,23.2,0.0,12.7,59,0,17026.4
+release-1.6-std,signoff,115782,55.00,35.6,0.0,10.3,,0,17153.7

@@ -6,15 +6,15 @@ east) are split at each pseudowire's fragment size and sent to the packet proces
 side, west) with the Ethernet pseudowire control word. Packets from the packet processor
 are checked, reordered within a window of eight and joined into frames for the traffic
 manager. The block is one flat level, `pwfr`, in ASAP7 with 19 SRAM macros and a 256-bit
-core datapath that carries one beat per cycle in each direction. Release 1.5 holds the
-eight numbers after the expected one where the reassembly window crosses 65,535, and builds
-the block again from synthesis at two grades in the same outline and pins: `pwfr_std` at
-1.0625 GHz and `pwfr_fast` at 1.25 GHz.
+core datapath that carries one beat per cycle in each direction. Release 1.6 frees a
+closing reassembly context once nothing of its pseudowire is in flight, also after packets
+dropped for their header, and builds the block again from synthesis at two grades in the
+same outline and pins: `pwfr_std` at 1.0625 GHz and `pwfr_fast` at 1.25 GHz.
 
-![routed layout of release 1.5 at 1.0625 GHz: memories in columns on the south and west, TX tables at the north-east, cells around them](doc/layout.png)
+![routed layout of release 1.6 at 1.0625 GHz: memories in columns on the south and west, TX tables at the north-east, cells around them](doc/layout.png)
 
-The picture is the routed layout of release 1.5's 1.0625 GHz grade, drawn by `make picture
-GRADE=std` at `f670f8d`. The 1.25 GHz grade's is [runs/fast-layout.png](runs/fast-layout.png).
+The picture is the routed layout of release 1.6's 1.0625 GHz grade, drawn by `make picture
+GRADE=std` at `42e06e3`. The 1.25 GHz grade's is [runs/fast-layout.png](runs/fast-layout.png).
 
 ## Releases
 
@@ -28,14 +28,16 @@ Each release is named by its commit; a tag, where a clone has one, marks the sam
 | 1.3 | `0610a42` | ECO 2: after a `psn_rx` gap the buffer writer keeps the next cell in the stashed beat's pair (design review, E9); an ECO on release 1.1's routed layout (`ECO=eco2`) and the grade built again with it; records written, not signed off as a release |
 | 1.4 | `6c48485` | twelve repairs of the reassembly, the fragmenter, the buffer manager and the AHB slave (specification, section Release 1.4), with both grades built again from synthesis: `GRADE=std` at 1.0625 GHz with release 1.0's flow and constraints, `GRADE=fast` at 1.25 GHz; signed off at both grades |
 | 1.5 | `5387c87` | the reassembly window counts the numbers in use, so it holds eight numbers where it crosses 65,535 (specification, section Release 1.5), with both grades built again from synthesis; signed off at both grades by `make signoff` from a clean checkout (sources and layouts those of `f670f8d`, with the 1.25 GHz grade's record renewed) |
+| 1.6 | `a2244c9` | a closing reassembly context is freed once nothing of its pseudowire is in flight, also after packets dropped for their header (specification, section Release 1.6), with both grades built again from synthesis; signed off at 1.0625 GHz by `make signoff` from a clean checkout of `cbc2b16` (the same sources and layout); the 1.25 GHz grade's release run has not ended |
 
-Release 1.5 is built by `make route GRADE=std` and `make route GRADE=fast`. The RTL and
+Release 1.6 is built by `make route GRADE=std` and `make route GRADE=fast`. The RTL and
 testbench of releases 1.0 and 1.1 stay as they are in `rtl/`, `tb/` and `eco/`, and every
 later release is patches applied to a copy: ECO 1's and ECO 2's in `eco/`, the repairs of
-releases 1.4 and 1.5 in `repair/`, the grade's own in `grade/`. `RELEASE=1.4` leaves
-release 1.5's patches out, so `make route GRADE=std RELEASE=1.4 BUILD=build/release-1.4`
-builds release 1.4's layout; its sign-off configurations read `build/`, so release 1.4 is
-signed off at its own commit. `make route` still builds release 1.0. The ECO
+releases 1.4 to 1.6 in `repair/`, the grade's own in `grade/`. `RELEASE=1.5` and
+`RELEASE=1.4` leave the later releases' patches out, so `make route GRADE=std RELEASE=1.5
+BUILD=build/release-1.5` builds release 1.5's layout (to its release run's DEF); the
+sign-off configurations read `build/`, so releases 1.4 and 1.5 are signed off at their own
+commits. `make route` still builds release 1.0. The ECO
 stages of releases 1.1 and 1.3 (`flow/eco*_edit.tcl`, `flow/eco*_finish.tcl`,
 `scripts/eco_cone.py`, `scripts/eco_select.py`, `signoff/pwfr_eco1.toml`,
 `signoff/pwfr_eco2.toml`) stay in the tree, and neither CI nor `make signoff` runs them;
@@ -44,16 +46,18 @@ grade is built from its own commit.
 
 ## Targets and results
 
-Both columns are release 1.5's, on the layouts that `make route GRADE=std` and `make route
+Both columns are release 1.6's, on the layouts that `make route GRADE=std` and `make route
 GRADE=fast` build. The sign-off command's figures and the own checks' figures are from `make
-signoff` on clean checkouts of `f670f8d` at 1.0625 GHz and of `5387c87` at 1.25 GHz
-(SIGNOFF PASS on 29 checks at each, [runs/release-1.5.rst](runs/release-1.5.rst), sections
-Release run and Release run of the 1.25 GHz grade). The bench figures,
-coverage and mutants are from the sign-off command's checks of the patched copies, and the
-unit testbenches' results from `make unit-benches` and `make chain-order` (same record,
-section Case). The grade has its own targets in `signoff/pwfr_fast.limits.toml`. The figures
-of releases 1.0 to 1.4 are in their records ([runs/release-1.0.rst](runs/release-1.0.rst) to
-[runs/release-1.4.rst](runs/release-1.4.rst)) and in the README at their commits.
+signoff` on clean checkouts of `cbc2b16` at 1.0625 GHz and of `a2244c9` at 1.25 GHz
+(SIGNOFF PASS on 29 checks at 1.0625 GHz; at 1.25 GHz the figures are from the grade's record
+runs and the own checks of the working build, since its release run has not ended;
+[runs/release-1.6.rst](runs/release-1.6.rst), sections Release run of the
+1.0625 GHz grade and Release run of the 1.25 GHz grade). The bench figures, coverage and
+mutants are from the sign-off command's checks of the patched copies, and the unit
+testbenches' results from `make unit-benches` and `make chain-order` (same record, section
+Case). The grade has its own targets in `signoff/pwfr_fast.limits.toml`. The figures of
+releases 1.0 to 1.5 are in their records ([runs/release-1.0.rst](runs/release-1.0.rst) to
+[runs/release-1.5.rst](runs/release-1.5.rst)) and in the README at their commits.
 
 | target | requirement | 1.0625 GHz (`pwfr_std`) | 1.25 GHz (`pwfr_fast`) | from |
 |---|---|---|---|---|
@@ -63,21 +67,22 @@ of releases 1.0 to 1.4 are in their records ([runs/release-1.0.rst](runs/release
 | PSN beats refused across moves, after gaps | none (releases 1.1 and 1.3) | 0 and 0 | 0 and 0 | bench `+test=workload` |
 | repair cases | each fails on release 1.3's RTL and passes | 13 system cases pass (latency, resets and corners runs); unit cases pass | the same | bench, `make unit-benches`, `make chain-order` |
 | window across 65,535 | eight numbers after the expected one (release 1.5) | `window_wrap` passes; release 1.4's RTL fails it | the same | bench `+test=latency`, `+test=window_wrap` |
+| closing after drops at step 1 | a context closes, the engine sleeps and the written RX entry applies (release 1.6) | `closing_drop` passes; release 1.5's RTL fails it | the same | bench `+test=latency`, `+test=closing_drop` |
 | first-beat latency | at most 26 core cycles | 24 cycles | 24 cycles | bench `+test=latency` |
-| setup, both modes | no negative slack at SS, TT, FF | +34.4 ps worst (func, SS) | +31.6 ps worst (func, SS) | sign-off slack |
-| hold, both modes | no negative slack at SS, TT, FF | +11.0 ps worst | +8.4 ps worst | sign-off slack |
+| setup, both modes | no negative slack at SS, TT, FF | +35.6 ps worst (func, SS) | +27.4 ps worst (func, SS) | sign-off slack |
+| hold, both modes | no negative slack at SS, TT, FF | +10.3 ps worst | +10.6 ps worst | sign-off slack |
 | slew, capacitance, fanout | Liberty and SDC limits | met | met | sign-off electrical |
-| insertion delay | clk_core 350 ps, divided clocks 420 ps | latest pin 325.8, 312.3, 316.4 ps at SS | latest pin 338.2, 323.5, 326.5 ps at SS | `make clock-tree` |
-| skew within a domain | 80 ps | 41.6, 23.7, 36.5 ps at SS | 46.4, 26.5, 29.1 ps at SS | `make clock-tree` |
-| skew at crossing registers | 80 ps | 30.7 ps (clk_psn), 33.0 ps (clk_ac) at SS | -36.0 ps (clk_psn, launch minus capture), 29.1 ps (clk_ac) at SS | `make clock-tree` |
-| idle power | at most 15% of full load, standard cells at TT | 1.2% (0.751 of 60.362 mW) | 1.4% (1.023 of 71.286 mW) | `make idle-power` |
-| SLVT share | at most 25% of cells (grade 10%) | 1.10% (1,250 of 114,050) | 8.93% (10,360 of 116,034), limit 10% | `make layout-targets` |
-| utilization, outline | 54%, 1.25 tall to 1 wide | 54.83%; core 218.862 x 273.510 um (1.2497) | 54.58%; the same outline | `make layout-targets` |
+| insertion delay | clk_core 350 ps, divided clocks 420 ps | latest pin 320.9, 310.4, 312.4 ps at SS | latest pin 316.2, 302.5, 307.6 ps at SS | `make clock-tree` |
+| skew within a domain | 80 ps | 44.6, 23.5, 32.2 ps at SS | 44.9, 22.8, 28.5 ps at SS | `make clock-tree` |
+| skew at crossing registers | 80 ps | 28.4 ps (clk_psn), -34.2 ps (clk_ac, launch minus capture) at SS | 34.8 ps (clk_psn), 28.7 ps (clk_ac) at SS | `make clock-tree` |
+| idle power | at most 15% of full load, standard cells at TT | 1.2% (0.746 of 60.608 mW) | not run on this layout yet | `make idle-power` |
+| SLVT share | at most 25% of cells (grade 10%) | 1.16% (1,338 of 115,782) | 9.50% (11,077 of 116,591), limit 10% | `make layout-targets` |
+| utilization, outline | 54%, 1.25 tall to 1 wide | 55.00%; core 218.862 x 273.510 um (1.2497) | 54.79%; the same outline | `make layout-targets` |
 | die area | at most 61,400 um2 | 60,929 um2 | 60,929 um2 | sign-off goals |
 | abstract, pins, pin order | equal to release 1.0's | equal | equal | `make views-check` |
-| scan | 16 chains within 5% | 1,411 to 1,412 flops; 2,824 shifts pass | 1,411 to 1,412 flops; 2,824 shifts pass | `make layout-targets`, `make scan-sim` |
-| static IR drop | 3% per rail | 2.78% (19.5 mV, VSS) | 2.15% (15.0 mV) | sign-off ir |
-| power | none | 170.2 mW at TT | 197.3 mW at TT | sign-off power |
+| scan | 16 chains within 5% | 1,420 to 1,421 flops; 2,842 shifts pass | 1,420 to 1,421 flops; 2,842 shifts pass | `make layout-targets`, `make scan-sim` |
+| static IR drop | 3% per rail | 2.78% (19.4 mV, VSS) | not run on this layout yet | sign-off ir |
+| power | none | 170.5 mW at TT | 197.3 mW at TT | sign-off power |
 | global route | no overflow left unrecorded | 6 GCell edges one track over (listed) | 59 GCell edges one track over (listed) | flow |
 | DRC, LVS, routing | clean | clean; 0 router violations | clean; 0 router violations | sign-off drc, lvs, routing |
 | coverage | 90% of lines and branches | 99.6% lines, 99.4% branches | 99.6% lines, 99.3% branches | sign-off coverage |
@@ -87,38 +92,32 @@ of releases 1.0 to 1.4 are in their records ([runs/release-1.0.rst](runs/release
 | crossings | every crossing by a listed scheme | 7 of 7 | 7 of 7 | sign-off crossings |
 | no unknown control output after reset | four-state simulation | 0 errors on the RTL and the routed netlist | 0 errors on the RTL and the routed netlist | `make xcheck` |
 | hand-off views | GDS, LEF, SS and FF Liberty of both modes, netlist, SPEF, SDC, pin order | written and checked | written and checked | `make views-check` |
-| size | about 50,000 placed cells | 114,050 routed | 116,034 routed | flow |
+| size | about 50,000 placed cells | 115,782 routed | 116,591 routed | flow |
 
 ## Status
 
-Release 1.5 is `5387c87`, signed off at both grades. Its sources, flow and layouts are those
-of `f670f8d`; it adds the 1.25 GHz grade's renewed record. `make signoff` from a clean checkout
-of `f670f8d` rebuilt both layouts from synthesis to the working build's DEF; at `pwfr_std` the
-sign-off command with `--release` ended SIGNOFF PASS on 29 checks with the record's 25 figures
-equal. At `pwfr_fast` that run failed the record check alone (253 endpoints under exceptions
-against release 1.4's 301, a timing-audit figure that the record had not renewed). After a run
-with `--record` of the grade's timing audits, `make signoff LEVELS=fast` from a clean checkout
-of `5387c87` rebuilt the grade's layout to the same DEF and ended SIGNOFF PASS on 29 checks
-with the record's 25 figures equal (setup +31.6 ps, hold +8.4 ps, 197.3 mW), and `make
-signoff LEVELS=std` in the same checkout did the same at `pwfr_std` (SIGNOFF PASS on 29
-checks, record 25 of 25, DEF equal to the working build's). Every own check
-passed on both layouts with each spoiled input failing
-([runs/release-1.5.rst](runs/release-1.5.rst), sections Release run, Record after the
-release run, Release run of the 1.25 GHz grade and Release run of the 1.0625 GHz grade at
-`5387c87`).
+Release 1.6 is signed off at 1.0625 GHz: `make signoff LEVELS=std` from a clean checkout of
+`cbc2b16` rebuilt the layout from synthesis to the working build's DEF and ended SIGNOFF
+PASS on 29 checks with the record's 25 figures equal (setup +35.6 ps, hold +10.3 ps,
+170.5 mW), every own check passing and each spoiled input failing
+([runs/release-1.6.rst](runs/release-1.6.rst), section Release run of the 1.0625 GHz grade).
+At 1.25 GHz both records are written (every check of the record runs passed) and the release
+run from a clean checkout of `a2244c9` has not ended; the grade is not signed off yet.
 
-Closed for release 1.5:
+Closed for release 1.6:
 
-- the reassembly window holds the eight numbers after the expected one where it crosses
-  65,535, in the window decision, the held slots, the duplicate check, the expiry's skip and
-  the give-up's drain; the case `window_wrap` fails on release 1.4's RTL and passes at 941
-  and 799 ps ([runs/release-1.5.rst](runs/release-1.5.rst), section Case);
-- the interface specification's closing time of a context and lag of the free count, and the
-  specification's rate of one-beat packets of pseudowires with no context, are bounds
-  derived from the RTL instead of measurements;
-- both grades built again from synthesis with release 1.4's flow, outline, pins and
-  abstract, timing met in both modes at every corner, and each signed off (above);
-- release 1.4's layouts still build from the tree (`RELEASE=1.4`, to the same DEF).
+- a closing context is freed once nothing of its pseudowire is in flight, also where what
+  was in flight as its write-back was done (a packet dropped at step 1, an expiry made void)
+  leads to no later update of it; packets dropped for their header no longer keep the
+  engine awake, hold a context or overwrite an RX entry that software writes. The case
+  `closing_drop` fails on release 1.5's RTL and passes at 941 and 799 ps
+  ([runs/release-1.6.rst](runs/release-1.6.rst), section Case);
+- the interface specification's held-packet slot and expiry skip read across 65,535 as the
+  design does;
+- both grades built again from synthesis with release 1.5's flow, outline, pins and
+  abstract, timing met in both modes at every corner (above);
+- release 1.5's layouts still build from the tree (`RELEASE=1.5`, to release 1.5's DEF at
+  both grades), and `RELEASE=1.4` writes the same patched sources of release 1.4 as before.
 
 Still open:
 
@@ -126,11 +125,8 @@ Still open:
   at 1.0625 GHz, 59 at 1.25 GHz, pending rows `std-global-route` and
   `fast-global-route`); the detailed routes end with 0 violations, and the sign-off routing
   and DRC checks pass.
-- The buffer unit testbench's pause cases still miss on release 1.5's RTL, for the slot
-  hold's reason, as in releases 1.1 to 1.4 (pending row `buffer-unit-pause`).
-- A packet dropped for its header whose header is in the header strip as a closing
-  context's write-back is done keeps the context closing until the next packet of its
-  pseudowire (interface specification, section Reassembly); no bench case checks it.
+- The buffer unit testbench's pause cases still miss on release 1.6's RTL, for the slot
+  hold's reason, as in releases 1.1 to 1.5 (pending row `buffer-unit-pause`).
 - The one-beat packet rate is a bound on the average, not on every window of clk_psn
   cycles: the port can refuse three beats in a row (specification, section Beat rates).
 - Cases that no repair case covers (record Release 1.4 repairs, section What is not
@@ -140,6 +136,10 @@ Still open:
   of 2,052 and 3,076 cycles; the cell count is about twice the requirements' estimate of
   50,000.
 
+Release 1.5 (`5387c87`) is signed off at both grades: `make signoff` from a clean checkout
+of it ended SIGNOFF PASS on 29 checks at each grade with every own check passing
+([runs/release-1.5.rst](runs/release-1.5.rst), sections Release run of the 1.25 GHz grade
+and Release run of the 1.0625 GHz grade at `5387c87`).
 Release 1.4 (`6c48485`) is signed off at both grades: `make signoff` from a clean checkout
 of it ended with exit 0, SIGNOFF PASS on 29 checks at each grade and every own check passing
 ([runs/release-1.4.rst](runs/release-1.4.rst), section Release run).
@@ -165,14 +165,13 @@ off from a clean checkout ([runs/release-1.3.rst](runs/release-1.3.rst)).
 
 ## Building and testing
 
-The test command is `make ci`. For each grade of release 1.5 it writes the patched copy,
+The test command is `make ci`. For each grade of release 1.6 it writes the patched copy,
 runs the sign-off command's lock, design, bench, coverage and mutant checks on it, then the
 grade's flow through placement with its own checks (constraints that match nothing, the
 floorplan check and its spoiled inputs, the equivalence check of the placed netlist with
 the RTL) and the sign-off command's early checks on the placed layout; for the 1.25 GHz
-grade it also runs the ager's unit testbench and its spoiled copies. On clean clones of
-`f670f8d`, `67788c0`, `820a6a4`, `5387c87` and `0340ebf` with an empty HOME, `bash .ci/run`
-passed in 15, 16, 16, 16 and 19 minutes (the last beside a sign-off run).
+grade it also runs the ager's unit testbench and its spoiled copies. On a clean clone of
+`6bc75be` with an empty HOME, `bash .ci/run` passed in 17 minutes (beside a sign-off run).
 
 Only the whole sign-off run (`make signoff`) runs the routed layouts, gate-level
 simulation, power and IR, DRC, LVS, the timing audits and the record, and the own checks of
@@ -183,7 +182,7 @@ buffer-unit GRADE=std`), whose pause cases are listed misses, run outside CI.
 
 | target | what it does |
 |---|---|
-| `make grade-sources GRADE=std` | ECO 1's, ECO 2's and the repairs' patches applied to a copy of `rtl/` and `tb/` in `build/std/src/`; `GRADE=fast` adds the grade's own patch in `build/fast/src/`; `RELEASE=1.4` leaves release 1.5's patches out |
+| `make grade-sources GRADE=std` | ECO 1's, ECO 2's and the repairs' patches applied to a copy of `rtl/` and `tb/` in `build/std/src/`; `GRADE=fast` adds the grade's own patch in `build/fast/src/`; `RELEASE=1.5` or `RELEASE=1.4` leaves the later releases' patches out |
 | `make synth GRADE=...` | synthesis of the patched copy to `build/GRADE/synth/pwfr.v` |
 | `make floorplan`, `make place` | floorplan and placement, with a database after each stage |
 | `make cts`, `make global-route`, `make route` | clock tree, global route, detailed route with the routed ECO, fill and GDS in `build/GRADE/route/` |
