@@ -42,17 +42,19 @@ interface specification             a context closes after packets dropped at st
 Sign-off of 1.6
 ---------------
 
-Release 1.6 has the sources, flow and layouts of ``42e06e3``, with both grades'
-records at ``a2244c9``. ``make signoff LEVELS=std`` from a clean checkout of
-``cbc2b16`` (the same sources and layouts, with the 1.0625 GHz grade's record)
-rebuilt that grade's layout from synthesis to the working build's DEF and ran
-the sign-off command with ``--release``, with the own checks beside it: SIGNOFF
-PASS on 29 checks with the record's 25 figures equal, setup +35.6 ps and hold
-+10.3 ps in both modes at SS, TT and FF, 170.5 mW and a static drop of 2.78%.
-Every own check passed and each of its spoiled inputs failed (record Release
-1.6 records, section Release run of the 1.0625 GHz grade). The 1.25 GHz
-grade's record is written; its release run has not ended, and it is not signed
-off yet.
+Release 1.6 is ``a2244c9``: the sources, flow and layouts of ``42e06e3`` with
+both grades' records. It is signed off at both grades. ``make signoff
+LEVELS=fast`` from a clean checkout of ``a2244c9`` rebuilt the 1.25 GHz
+grade's layout from synthesis to the working build's DEF and ran the sign-off
+command with ``--release``, with the own checks beside it: SIGNOFF PASS on 29
+checks with the record's 25 figures equal, setup +27.4 ps and hold +10.6 ps in
+both modes at SS, TT and FF, 197.3 mW and a static drop of 2.15%. ``make
+signoff LEVELS=std`` from a clean checkout of ``cbc2b16`` (the same sources
+and layouts, with the 1.0625 GHz grade's record) did the same at ``pwfr_std``:
+SIGNOFF PASS on 29 checks, record 25 of 25, setup +35.6 ps, hold +10.3 ps,
+170.5 mW and a static drop of 2.78%. Every own check passed on both layouts and
+each of its spoiled inputs failed (record Release 1.6 records, sections Release
+run of the 1.0625 GHz grade and Release run of the 1.25 GHz grade).
 
 Known limitations of 1.6
 ------------------------

@@ -170,3 +170,52 @@ xcheck                      0 errors
 idle-power                  0.746 of 60.608 mW
 views-check                 abstract and pin order equal to release 1.0's
 =========================== ==================================
+
+Release run of the 1.25 GHz grade
+---------------------------------
+
+``make route GRADE=fast`` built the grade's layout in a fresh clone of ``a2244c9`` with an
+empty build folder of its own from 21:48 to 21:55, beside the 1.0625 GHz grade's release
+run, to the working build's DEF (SHA-256 beginning ``3f13a9a0``). ``make signoff LEVELS=fast
+SIGNOFF_THREADS=8`` then ran in that clone from 22:00 to 00:00 (exit 0), with the layout up to
+date, the sign-off command with ``--release`` and the own checks beside it. From
+``build/fast/signoff.log``::
+
+    PASS  slack        36 of 36 items passed, 417 s
+    PASS  power        4 of 4 items passed, 983 s
+    PASS  ir           2 of 2 items passed, 1246 s
+    PASS  gatesim      24 of 24 items passed, 1465 s
+    PASS  drc          3 of 3 items passed, 1594 s
+    PASS  exceptions   3 of 3 items passed, 7197 s
+    PASS  sdc          21 of 21 items passed, 7200 s
+    PASS  record       25 of 25 items passed, 0 s
+    figures: ... power_mw=197.31 period_ns=0.799 setup_slack_ns=0.027446 hold_slack_ns=0.010641 timed_endpoints=97864 exceptions=11 excepted_endpoints=393 max_delays_ns=2.999
+    SIGNOFF PASS pwfr_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The static drop is 2.15% (15.0 mV at VSS, 15 mV at VDD). From ``own-checks.txt``::
+
+    own check pwfr_fast layout-targets pass: LAYOUT_TARGETS PASS
+    own check pwfr_fast clock-tree pass: CLOCK_TREE PASS
+    own check pwfr_fast scan-sim pass: run time 1 s
+    own check pwfr_fast xcheck pass: run time 1 s
+    own check pwfr_fast idle-power pass: PASS: idle standard-cell power is 1.3% of full load (limit 15%)
+    own check pwfr_fast views-check pass: VIEWS_CHECK PASS
+
+Each own check's spoiled inputs failed (7, 2, 2, 3 and 19 for layout-targets, clock-tree,
+scan-sim, idle-power and views-check). Release 1.6 is therefore ``a2244c9``, signed off at
+both grades.
+
+=========================== ==================================
+check                       1.25 GHz
+=========================== ==================================
+layout-targets              SLVT 11,077 of 116,591 (9.50%, limit 10%), 54.79%, chains of 1,420 to 1,421
+clock-tree (SS)             latest pin 316.2, 302.5, 307.6 ps; spreads 44.9, 22.8, 28.5 ps;
+                            crossings 34.8 and 28.7 ps
+scan-sim                    2,842 shifts, 0 failed
+xcheck                      0 errors
+idle-power                  0.918 of 71.352 mW
+views-check                 abstract and pin order equal to release 1.0's
+=========================== ==================================
+
+``bash .ci/run`` with an empty HOME on a clean clone of ``23bd975`` passed in 15 minutes
+(22:33 to 22:48), beside this run.

@@ -53,3 +53,4 @@ release-1.5-fast,signoff,116034,54.58,31.6,0.0,8.4,,0,16899.7
 release-1.6-std,route,115782,55.00,20.3,0.0,10.9,6,0,17153.7
 release-1.6-fast,route,116591,54.79,23.2,0.0,12.7,59,0,17026.4
 release-1.6-std,signoff,115782,55.00,35.6,0.0,10.3,,0,17153.7
+release-1.6-fast,signoff,116591,54.79,27.4,0.0,10.6,,0,17026.4

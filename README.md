@@ -28,7 +28,7 @@ Each release is named by its commit; a tag, where a clone has one, marks the sam
 | 1.3 | `0610a42` | ECO 2: after a `psn_rx` gap the buffer writer keeps the next cell in the stashed beat's pair (design review, E9); an ECO on release 1.1's routed layout (`ECO=eco2`) and the grade built again with it; records written, not signed off as a release |
 | 1.4 | `6c48485` | twelve repairs of the reassembly, the fragmenter, the buffer manager and the AHB slave (specification, section Release 1.4), with both grades built again from synthesis: `GRADE=std` at 1.0625 GHz with release 1.0's flow and constraints, `GRADE=fast` at 1.25 GHz; signed off at both grades |
 | 1.5 | `5387c87` | the reassembly window counts the numbers in use, so it holds eight numbers where it crosses 65,535 (specification, section Release 1.5), with both grades built again from synthesis; signed off at both grades by `make signoff` from a clean checkout (sources and layouts those of `f670f8d`, with the 1.25 GHz grade's record renewed) |
-| 1.6 | `a2244c9` | a closing reassembly context is freed once nothing of its pseudowire is in flight, also after packets dropped for their header (specification, section Release 1.6), with both grades built again from synthesis; signed off at 1.0625 GHz by `make signoff` from a clean checkout of `cbc2b16` (the same sources and layout); the 1.25 GHz grade's release run has not ended |
+| 1.6 | `a2244c9` | a closing reassembly context is freed once nothing of its pseudowire is in flight, also after packets dropped for their header (specification, section Release 1.6), with both grades built again from synthesis; signed off at both grades by `make signoff` from clean checkouts of `a2244c9` (1.25 GHz) and of `cbc2b16` (1.0625 GHz, the same sources and layout) |
 
 Release 1.6 is built by `make route GRADE=std` and `make route GRADE=fast`. The RTL and
 testbench of releases 1.0 and 1.1 stay as they are in `rtl/`, `tb/` and `eco/`, and every
@@ -49,9 +49,7 @@ grade is built from its own commit.
 Both columns are release 1.6's, on the layouts that `make route GRADE=std` and `make route
 GRADE=fast` build. The sign-off command's figures and the own checks' figures are from `make
 signoff` on clean checkouts of `cbc2b16` at 1.0625 GHz and of `a2244c9` at 1.25 GHz
-(SIGNOFF PASS on 29 checks at 1.0625 GHz; at 1.25 GHz the figures are from the grade's record
-runs and the own checks of the working build, since its release run has not ended;
-[runs/release-1.6.rst](runs/release-1.6.rst), sections Release run of the
+(SIGNOFF PASS on 29 checks at each, [runs/release-1.6.rst](runs/release-1.6.rst), sections Release run of the
 1.0625 GHz grade and Release run of the 1.25 GHz grade). The bench figures, coverage and
 mutants are from the sign-off command's checks of the patched copies, and the unit
 testbenches' results from `make unit-benches` and `make chain-order` (same record, section
@@ -75,13 +73,13 @@ releases 1.0 to 1.5 are in their records ([runs/release-1.0.rst](runs/release-1.
 | insertion delay | clk_core 350 ps, divided clocks 420 ps | latest pin 320.9, 310.4, 312.4 ps at SS | latest pin 316.2, 302.5, 307.6 ps at SS | `make clock-tree` |
 | skew within a domain | 80 ps | 44.6, 23.5, 32.2 ps at SS | 44.9, 22.8, 28.5 ps at SS | `make clock-tree` |
 | skew at crossing registers | 80 ps | 28.4 ps (clk_psn), -34.2 ps (clk_ac, launch minus capture) at SS | 34.8 ps (clk_psn), 28.7 ps (clk_ac) at SS | `make clock-tree` |
-| idle power | at most 15% of full load, standard cells at TT | 1.2% (0.746 of 60.608 mW) | not run on this layout yet | `make idle-power` |
+| idle power | at most 15% of full load, standard cells at TT | 1.2% (0.746 of 60.608 mW) | 1.3% (0.918 of 71.352 mW) | `make idle-power` |
 | SLVT share | at most 25% of cells (grade 10%) | 1.16% (1,338 of 115,782) | 9.50% (11,077 of 116,591), limit 10% | `make layout-targets` |
 | utilization, outline | 54%, 1.25 tall to 1 wide | 55.00%; core 218.862 x 273.510 um (1.2497) | 54.79%; the same outline | `make layout-targets` |
 | die area | at most 61,400 um2 | 60,929 um2 | 60,929 um2 | sign-off goals |
 | abstract, pins, pin order | equal to release 1.0's | equal | equal | `make views-check` |
 | scan | 16 chains within 5% | 1,420 to 1,421 flops; 2,842 shifts pass | 1,420 to 1,421 flops; 2,842 shifts pass | `make layout-targets`, `make scan-sim` |
-| static IR drop | 3% per rail | 2.78% (19.4 mV, VSS) | not run on this layout yet | sign-off ir |
+| static IR drop | 3% per rail | 2.78% (19.4 mV, VSS) | 2.15% (15.0 mV, VSS) | sign-off ir |
 | power | none | 170.5 mW at TT | 197.3 mW at TT | sign-off power |
 | global route | no overflow left unrecorded | 6 GCell edges one track over (listed) | 59 GCell edges one track over (listed) | flow |
 | DRC, LVS, routing | clean | clean; 0 router violations | clean; 0 router violations | sign-off drc, lvs, routing |
@@ -96,13 +94,16 @@ releases 1.0 to 1.5 are in their records ([runs/release-1.0.rst](runs/release-1.
 
 ## Status
 
-Release 1.6 is signed off at 1.0625 GHz: `make signoff LEVELS=std` from a clean checkout of
-`cbc2b16` rebuilt the layout from synthesis to the working build's DEF and ended SIGNOFF
-PASS on 29 checks with the record's 25 figures equal (setup +35.6 ps, hold +10.3 ps,
-170.5 mW), every own check passing and each spoiled input failing
-([runs/release-1.6.rst](runs/release-1.6.rst), section Release run of the 1.0625 GHz grade).
-At 1.25 GHz both records are written (every check of the record runs passed) and the release
-run from a clean checkout of `a2244c9` has not ended; the grade is not signed off yet.
+Release 1.6 is `a2244c9`, signed off at both grades; its sources, flow and layouts are
+those of `42e06e3`, and it holds both grades' records. `make signoff LEVELS=fast` from a
+clean checkout of `a2244c9` rebuilt the 1.25 GHz layout from synthesis to the working
+build's DEF and ended SIGNOFF PASS on 29 checks with the record's 25 figures equal (setup
++27.4 ps, hold +10.6 ps, 197.3 mW). `make signoff LEVELS=std` from a clean checkout of
+`cbc2b16`, which has the same sources and layout and the 1.0625 GHz grade's record, did the
+same at `pwfr_std` (SIGNOFF PASS on 29 checks, record 25 of 25, setup +35.6 ps, hold
++10.3 ps, 170.5 mW). Every own check passed on both layouts with each spoiled input failing
+([runs/release-1.6.rst](runs/release-1.6.rst), sections Release run of the 1.0625 GHz grade
+and Release run of the 1.25 GHz grade).
 
 Closed for release 1.6:
 
@@ -115,7 +116,7 @@ Closed for release 1.6:
 - the interface specification's held-packet slot and expiry skip read across 65,535 as the
   design does;
 - both grades built again from synthesis with release 1.5's flow, outline, pins and
-  abstract, timing met in both modes at every corner (above);
+  abstract, timing met in both modes at every corner, and each signed off (above);
 - release 1.5's layouts still build from the tree (`RELEASE=1.5`, to release 1.5's DEF at
   both grades), and `RELEASE=1.4` writes the same patched sources of release 1.4 as before.
 
@@ -171,7 +172,8 @@ grade's flow through placement with its own checks (constraints that match nothi
 floorplan check and its spoiled inputs, the equivalence check of the placed netlist with
 the RTL) and the sign-off command's early checks on the placed layout; for the 1.25 GHz
 grade it also runs the ager's unit testbench and its spoiled copies. On a clean clone of
-`6bc75be` with an empty HOME, `bash .ci/run` passed in 17 minutes (beside a sign-off run).
+`6bc75be` and `23bd975` with an empty HOME, `bash .ci/run` passed in 17 and 15 minutes (each
+beside a sign-off run).
 
 Only the whole sign-off run (`make signoff`) runs the routed layouts, gate-level
 simulation, power and IR, DRC, LVS, the timing audits and the record, and the own checks of
